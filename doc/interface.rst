@@ -203,7 +203,7 @@ address    name               access  reset    content
 0x00       ``ID``             R       0x5C     block identifier
 0x01       ``CTRL``           R/W     0x03     bit 0 ``RUN`` (records are dequeued), bit 1 ``SUBTRACT`` (the
                                                subtraction pass writes back)
-0x02       ``STATUS``         R/W1C   0x00     sticky bits, below
+0x02       ``STATUS``         R/W1C   0x20     sticky bits, below (``CORE_RESET`` is set after power-up)
 0x03       ``DROP_COUNT``     R/WC    0x00     bursts dropped by the age rule
 0x04       ``FORMAT_COUNT``   R/WC    0x00     records dropped for their type or length
 0x05       ``LOST_COUNT``     R/WC    0x00     records discarded after a core reset
