@@ -191,8 +191,9 @@ byte     content
 A write or read frame with a hop count above zero leaves with the hop count one lower. One with a hop count of
 zero is executed here and leaves as a response (operation 2, hop count 0) with the same address. A read response
 carries the register's value in byte 2, and a write response carries the written data. Responses and reserved
-frames pass unchanged. A frame that ends before its third byte is passed on as it stands and is not executed. A
-write takes effect in the cycle after its byte 2.
+frames pass unchanged. A frame that ends before its third byte is not executed, and its bytes leave as the rules
+above change them, because byte 0 has left before the frame is seen to be short. A write takes effect in the cycle
+after its byte 2.
 
 Registers
 ---------
@@ -262,6 +263,7 @@ reset            minimum length          effect
 both             400 ns                  everything returns to its reset state, as at power-up
 ===============  ======================  =====================================================================
 
-After a core reset the first access that can succeed is an intake word with ``in_sync`` or a symbol word, in the
-first cycle after ``rst_n`` has been seen high on two rising edges of ``clk``. After a ring reset a frame can start
+After a core reset an intake word with ``in_sync`` is accepted in the first cycle after ``rst_n`` has been seen
+high on two rising edges of ``clk``, and ``sym_ready`` rises one cycle later, because it comes from a flip-flop
+released by the same synchronizer. After a ring reset a frame can start
 in the first ``ring_clk`` cycle after ``ring_rst_n`` has been seen high on two rising edges.
