@@ -121,7 +121,8 @@ with ``sym_last`` high.
 Scheduling and the age rule
 ---------------------------
 
-Records take effect in queue order while ``CTRL.RUN`` is set. A burst is cancelled in an estimation pass over its
+Records take effect in queue order while ``CTRL.RUN`` is set. Clearing ``RUN`` stops the dequeue of further
+records, and a record already dequeued runs to its end. A burst is cancelled in an estimation pass over its
 1,024 chips, a fit, and a subtraction pass that writes every chip of the burst once. The result of a burst is a
 function of the window contents after every earlier record has taken effect, so the order in which the passes of
 different bursts overlap in time is not visible.
@@ -138,7 +139,8 @@ A read-out that fails still delivers its ``N`` beats, each with data zero, and e
 
 A chip is expired when its age ``(W - c) mod 65536`` exceeds 4,064. The subtraction pass checks every chip when it
 reads it, and does not write back an expired chip, which counts in ``EXPIRED_COUNT`` and sets ``STATUS.EXPIRED``. A
-read-out checks both chips of every beat when it reads them. A beat with an expired chip carries data zero, counts
+read-out checks both chips of every beat when it reads them. While ``CTRL.SUBTRACT`` is clear nothing is
+written back and no chip counts as expired. A beat with an expired chip carries data zero, counts
 in ``OVERRUN_COUNT`` and sets ``STATUS.OVERRUN``.
 
 Read-out

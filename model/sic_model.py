@@ -531,6 +531,8 @@ class Window:
             self.status |= 1 << STATUS_BITS["CLAMP"]
 
         expired = 0
+        if not self.ctrl & 2:
+            return Result("burst", True, result, flags, expired)
         for j in range(BURST_CHIPS):
             chip = (start + j) & COUNT_MASK
             count = write_count if read_counts is None else read_counts[j]
@@ -538,8 +540,7 @@ class Window:
                 expired += 1
                 self.event("EXPIRED")
                 continue
-            if self.ctrl & 2:
-                self.words[chip & (WINDOW_CHIPS - 1)] = pack_word(samples[2 * j:2 * j + 2])
+            self.words[chip & (WINDOW_CHIPS - 1)] = pack_word(samples[2 * j:2 * j + 2])
         return Result("burst", True, result, flags, expired)
 
     def apply_readout(self, record, write_count, stored_count, read_counts):
