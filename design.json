@@ -34,7 +34,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=records", "+test=age", "+test=expiry", "+test=resets +seed=1",
+                 "+test=resets +seed=2", "+test=ring", "+test=dsp"]
   },
   "spec": "doc/interface.rst",
   "model": "model/sic_model.py",

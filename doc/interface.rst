@@ -110,8 +110,10 @@ Symbol queue
 ------------
 
 The queue holds up to 40 records in the symbol buffer, in arrival order. ``sym_ready`` is high while a record slot
-is free, and falls in the cycle after the word that fills the last slot is accepted, so the decoder must hold a
-word while ``sym_ready`` is low. A record is queued at its ``sym_last`` and leaves the queue when the scheduler
+is free. Symbol words are registered at the pins before they are decoded, so ``sym_ready`` falls in the second
+cycle after the word that fills the last slot is accepted. One more word can be accepted in between, and it is held
+in the input register, not lost and not yet queued, until a slot is free. The decoder must hold a word while
+``sym_ready`` is low. A record is queued at its ``sym_last`` and leaves the queue when the scheduler
 dequeues it.
 
 After a core reset the queue discards every word up to and including the next word with ``sym_last``, and counts
@@ -235,6 +237,7 @@ bit    name           set by
 
 Writing a one to a ``STATUS`` bit clears it. An event in the same cycle as its clear sets the bit again.
 
+A record's status event reaches the core's sticky bits and counters within 32 ``clk`` cycles of the event.
 Status, counters, ``QUEUE_LEVEL`` and the write count live in the core domain and are read from a snapshot that the
 ring domain refreshes continuously. A read returns core state that is at most 24 ``ring_clk`` cycles old, and a
 clear or a ``CTRL`` write reaches the core within 12 ``ring_clk`` cycles of the frame's byte 2. ``CORE_RESET`` lives
@@ -249,18 +252,20 @@ mode the synchronizers are bypassed. No port accepts a transfer while the logic 
 ===============  ======================  =====================================================================
 reset            minimum length          effect
 ===============  ======================  =====================================================================
-``rst_n``        200 ns (17 ``clk``      the core returns to its reset state. The queue, passes, read-out,
+``rst_n``        208 ns (17 ``clk``      the core returns to its reset state. The queue, passes, read-out,
                  cycles and 4            status, counters and configuration shadows are cleared (``CTRL`` reads
                  ``ring_clk`` cycles)    as its reset value in the core until the reload). ``sym_ready`` and
                                          ``res_valid`` are low, and intake words are ignored. The ring domain
                                          sets ``CORE_RESET`` and, once the core is out of reset, reloads the
-                                         core's shadows from the register file. The window contents are kept,
+                                         core's shadows from the register file within 40 ``ring_clk``
+                                         cycles of the release. The window contents are kept,
                                          but no chip older than the next ``in_sync`` can be used.
 ``ring_rst_n``   400 ns (8 ``ring_clk``  the ring domain returns to its reset state. The register file takes
                  cycles)                 its reset values, ``ring_out_valid`` is low and ring bytes are
                                          ignored. A transfer to or from the core that is pending completes
                                          first, and the registers it reads are held until then. After release
-                                         the ring loads the reset values into the core's shadows. The core keeps
+                                         the ring loads the reset values into the core's shadows within 40
+                                         ``ring_clk`` cycles. The core keeps
                                          running throughout.
 both             400 ns                  everything returns to its reset state, as at power-up
 ===============  ======================  =====================================================================

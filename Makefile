@@ -1,0 +1,42 @@
+SHELL := bash
+.DEFAULT_GOAL := all
+LANES ?= 4
+SIGNOFF_JOBS ?= 8
+
+include flow/flow.mk
+include flow/scan.mk
+include flow/back.mk
+include model/murphi/model.mk
+
+.PHONY: all tools bench function model-test xcheck early ci signoff handoff clean
+
+all: gds views
+
+# tools that the machine image may lack
+tools:
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
+	python3 -m pytest --version > /dev/null 2>&1 || python3 -m pip install pytest
+
+# function group on the RTL: lock, design.json, every bench run
+bench:
+	signoff run signoff/sic.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run signoff/sic.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+xcheck:
+	bash tests/xcheck/run
+
+early: place
+	signoff run signoff/sic.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/3_place.odb --out build/signoff/early
+
+ci: model-test xcheck function early check-floorplan
+
+signoff: all check_clocks check-scan check-spares xcheck
+	signoff run signoff/sic.toml -j $(SIGNOFF_JOBS) --out build/signoff/sic
+
+clean:
+	rm -rf build/*

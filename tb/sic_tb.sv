@@ -1,0 +1,2126 @@
+`timescale 1ns/1ps
+
+module sic_tb;
+
+  localparam int AGE_LIMIT = 3968;
+  localparam int EXPIRY_AGE = 4064;
+  localparam int WINDOW_CHIPS = 4096;
+  localparam int QUEUE_RECORDS = 40;
+
+  localparam logic [7:0] ID = 8'h00;
+  localparam logic [7:0] CTRL = 8'h01;
+  localparam logic [7:0] STATUS = 8'h02;
+  localparam logic [7:0] DROP_COUNT = 8'h03;
+  localparam logic [7:0] FORMAT_COUNT = 8'h04;
+  localparam logic [7:0] LOST_COUNT = 8'h05;
+  localparam logic [7:0] OVERRUN_COUNT = 8'h06;
+  localparam logic [7:0] EXPIRED_COUNT = 8'h07;
+  localparam logic [7:0] QUEUE_LEVEL = 8'h08;
+  localparam logic [7:0] WRITE_COUNT_LO = 8'h09;
+  localparam logic [7:0] WRITE_COUNT_HI = 8'h0A;
+
+  localparam logic [7:0] DROP = 8'h01;
+  localparam logic [7:0] FORMAT = 8'h02;
+  localparam logic [7:0] LOST = 8'h04;
+  localparam logic [7:0] OVERRUN = 8'h08;
+  localparam logic [7:0] EXPIRED = 8'h10;
+  localparam logic [7:0] CORE_RESET = 8'h20;
+
+  localparam logic [7:0] BLOCK_ID = 8'h5C;
+  localparam logic [7:0] CTRL_RESET = 8'h03;
+
+  localparam real RING_PERIOD = 50.0;
+
+  // clocks
+
+  real clock_period = 12.207;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clock_period))
+      clock_period = 12.207;
+    forever #(clock_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(7.3);
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // device
+
+  logic        rst_n = 1'b0;
+  logic        ring_rst_n = 1'b0;
+  logic        in_valid = 1'b0;
+  logic        in_sync = 1'b0;
+  logic [31:0] in_data = '0;
+  logic        res_valid;
+  logic [63:0] res_data;
+  logic        res_ready = 1'b0;
+  logic        sym_valid = 1'b0;
+  logic        sym_last = 1'b0;
+  logic [31:0] sym_data = '0;
+  logic        sym_ready;
+  logic        ring_in_valid = 1'b0;
+  logic [7:0]  ring_in_data = '0;
+  logic        ring_out_valid;
+  logic [7:0]  ring_out_data;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  sic_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_sync(in_sync),
+    .in_data(in_data),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_ready(res_ready),
+    .sym_valid(sym_valid),
+    .sym_last(sym_last),
+    .sym_data(sym_data),
+    .sym_ready(sym_ready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // checks
+
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int checks = 0;
+  int failures = 0;
+  string first_failure = "";
+  longint cycle = 0;
+  longint ring_cycle = 0;
+
+  function automatic void fail(string what);
+    failures++;
+    if (failures <= 200)
+      $display("CHECK FAIL at cycle %0d (ring cycle %0d, %0t ps): %s", cycle, ring_cycle, $time, what);
+    if (failures == 1)
+      first_failure = $sformatf("cycle %0d: %s", cycle, what);
+  endfunction
+
+  function automatic void check(bit ok, string what);
+    checks++;
+    if (!ok)
+      fail(what);
+  endfunction
+
+  function automatic void check_equal(longint got, longint expected, string what);
+    checks++;
+    if (got != expected)
+      fail($sformatf("%s: got 0x%0h, expected 0x%0h", what, got, expected));
+  endfunction
+
+  task automatic finish_run(string reason = "");
+    $display("checks %0d, failed %0d", checks, failures);
+    if (reason != "")
+      $display("BENCH FAIL: %s", reason);
+    else if (failures > 0)
+      $display("BENCH FAIL: %0d of %0d checks failed, first at %s", failures, checks, first_failure);
+    else if (checks == 0)
+      $display("BENCH FAIL: no check was made");
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // random numbers
+
+  int unsigned random_state = 32'h2545_F491;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic logic [31:0] hash_word(int epoch, int chip);
+    logic [31:0] x;
+    x = (32'(chip) + 32'h1) * 32'h9E37_79B9 ^ 32'(epoch) * 32'h85EB_CA6B;
+    x ^= x >> 15;
+    x *= 32'h2C1B_3C6D;
+    x ^= x >> 12;
+    x *= 32'h297A_2D39;
+    x ^= x >> 15;
+    if (x == 32'h0)
+      x = 32'h0101_0101;
+    return x;
+  endfunction
+
+  function automatic int age16(int write_count, int chip);
+    return (write_count - chip) & 16'hFFFF;
+  endfunction
+
+  // core domain timing
+
+  event core_tick;
+  event ring_tick;
+  longint core_negedge = 0;
+  longint ring_negedge = 0;
+  longint core_release_cycle = -100;
+  longint core_release_negedge = -100;
+  longint ring_release_negedge = -100;
+  int core_resets = 0;
+  int ring_resets = 0;
+
+  logic edge_sym_valid = 1'b0;
+  logic edge_sym_ready = 1'b0;
+  logic edge_res_valid = 1'b0;
+  logic edge_res_ready = 1'b0;
+  logic [63:0] edge_res_data = '0;
+  bit edge_quiet = 1'b1;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    edge_sym_valid = sym_valid;
+    edge_sym_ready = sym_ready;
+    edge_res_valid = res_valid;
+    edge_res_ready = res_ready;
+    edge_res_data = res_data;
+    edge_quiet = !rst_n || cycle <= core_release_cycle + 2;
+  end
+
+  always @(posedge ring_clk)
+    ring_cycle = ring_cycle + 1;
+
+  function automatic bit core_live();
+    return rst_n && core_negedge >= core_release_negedge + 2;
+  endfunction
+
+  function automatic bit ring_live();
+    return ring_rst_n && ring_negedge >= ring_release_negedge + 2;
+  endfunction
+
+  // intake
+
+  bit intake_on = 1'b0;
+  int intake_gap = 10;
+  int intake_countdown = 0;
+  bit intake_sync_pending = 1'b0;
+  int intake_junk = 0;
+  bit intake_force = 1'b0;
+  bit intake_aligned = 1'b0;
+  int intake_chip = 0;
+  int intake_epoch = 1;
+  int intake_ignored = 0;
+  bit intake_from_file = 1'b0;
+  int file_word_count = 0;
+  logic [31:0] file_words [0:65535];
+  logic [31:0] window_model [0:65535];
+  realtime chip_time [0:65535];
+  realtime alignment_time = 0;
+
+  function automatic logic [31:0] intake_word(int chip);
+    if (intake_from_file && chip < file_word_count)
+      return file_words[chip];
+    return hash_word(intake_epoch, chip);
+  endfunction
+
+  function automatic void drive_intake();
+    bit live;
+    in_valid = 1'b0;
+    in_sync = random_word() % 2;
+    in_data = random_word();
+    if (intake_countdown > 0)
+      intake_countdown--;
+    if (!(intake_on || intake_force) || (intake_countdown > 0 && !intake_force))
+      return;
+    if (intake_countdown > 0)
+      fail("bench fault: forced intake word closer than the minimum spacing");
+    intake_force = 1'b0;
+    intake_countdown = intake_gap;
+    live = core_live();
+    in_valid = 1'b1;
+    if (!live) begin
+      in_sync = 1'b1;
+      in_data = random_word();
+      intake_ignored++;
+      return;
+    end
+    in_sync = 1'b0;
+    if (intake_junk > 0) begin
+      intake_junk--;
+      in_data = random_word();
+      return;
+    end
+    if (intake_sync_pending) begin
+      intake_sync_pending = 1'b0;
+      intake_aligned = 1'b1;
+      intake_chip = 0;
+      intake_epoch++;
+      in_sync = 1'b1;
+      alignment_time = $realtime + clock_period / 2.0;
+    end
+    if (!intake_aligned) begin
+      in_data = random_word();
+      return;
+    end
+    in_data = intake_word(intake_chip);
+    window_model[intake_chip & 16'hFFFF] = in_data;
+    chip_time[intake_chip & 16'hFFFF] = $realtime + clock_period / 2.0;
+    intake_chip++;
+  endfunction
+
+  // chips since alignment that had arrived by a time
+  function automatic int sent_by(realtime when);
+    int low = 0;
+    int high = intake_chip;
+    if (!intake_aligned || when < alignment_time)
+      return 0;
+    while (low < high) begin
+      int middle = (low + high) / 2;
+      if (chip_time[middle & 16'hFFFF] <= when)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    return low;
+  endfunction
+
+  // symbol port
+
+  typedef struct {
+    logic [31:0] word;
+    bit last;
+    int record;
+  } word_t;
+
+  word_t sym_queue[$];
+  bit sym_presenting = 1'b0;
+  int sym_gap_percent = 0;
+  int words_accepted = 0;
+  int records_accepted = 0;
+  int record_count = 0;
+  realtime record_accept_time [int];
+  longint record_accept_cycle [int];
+
+  function automatic void monitor_symbols();
+    if (edge_quiet) begin
+      if (edge_sym_ready)
+        fail("sym_ready high while the core is in reset");
+      return;
+    end
+    if (edge_sym_valid && edge_sym_ready) begin
+      word_t item;
+      if (!sym_presenting || sym_queue.size() == 0) begin
+        fail("bench fault: symbol word accepted with none presented");
+        return;
+      end
+      item = sym_queue.pop_front();
+      sym_presenting = 1'b0;
+      words_accepted++;
+      if (item.last) begin
+        records_accepted++;
+        record_accept_time[item.record] = $realtime - clock_period / 2.0;
+        record_accept_cycle[item.record] = cycle;
+        if (readout_info.exists(item.record))
+          readout_info[item.record].submit_time = $realtime - clock_period / 2.0;
+      end
+    end
+  endfunction
+
+  function automatic void drive_symbols();
+    if (!sym_presenting && sym_queue.size() > 0 && (sym_gap_percent == 0 || random_range(0, 99) >= sym_gap_percent))
+      sym_presenting = 1'b1;
+    sym_valid = sym_presenting;
+    if (sym_presenting) begin
+      sym_data = sym_queue[0].word;
+      sym_last = sym_queue[0].last;
+    end else begin
+      sym_data = random_word();
+      sym_last = random_word() % 2;
+    end
+  endfunction
+
+  // residual port
+
+  localparam int BEAT_WINDOW = 0;
+  localparam int BEAT_MODEL = 1;
+
+  typedef struct {
+    int readout;
+    int index;
+    int kind;
+    logic [63:0] data;
+    bit presented;
+    realtime present_time;
+  } beat_t;
+
+  typedef struct {
+    int start;
+    int beats;
+    bit model;
+    realtime submit_time;
+    bit resolved;
+    bit accepted;
+    bit ambiguous;
+    int zero_beats;
+    int data_beats;
+    int delivered;
+    longint first_cycle;
+    longint last_cycle;
+  } readout_t;
+
+  beat_t beat_queue[$];
+  readout_t readout_info [int];
+  int res_ready_percent = 100;
+  bit res_hold_pending = 1'b0;
+  logic [63:0] res_hold_data = '0;
+  bit unexpected_reported = 1'b0;
+  int zero_beats_total = 0;
+  int beats_total = 0;
+
+  function automatic bit readout_accepts(int start, int length, int write_count);
+    int stored = write_count < WINDOW_CHIPS ? write_count : WINDOW_CHIPS;
+    int limit = stored < AGE_LIMIT ? stored : AGE_LIMIT;
+    int age = age16(write_count, start);
+    return length <= age && age <= limit;
+  endfunction
+
+  function automatic void judge_window_beat(ref beat_t beat, input logic [63:0] got);
+    readout_t info = readout_info[beat.readout];
+    int low = sent_by(info.submit_time - 8.0 * clock_period);
+    int high = sent_by(beat.present_time);
+    int first = info.start + 2 * beat.index;
+    bit may_data;
+    bit may_zero;
+    logic [63:0] expected;
+    if (!info.resolved) begin
+      bit any_accept = 1'b0;
+      bit any_reject = 1'b0;
+      for (int w = low; w <= high; w++) begin
+        if (readout_accepts(info.start, 2 * info.beats, w))
+          any_accept = 1'b1;
+        else
+          any_reject = 1'b1;
+      end
+      info.ambiguous = any_accept && any_reject;
+      info.accepted = any_accept;
+      info.resolved = !info.ambiguous;
+    end
+    may_data = info.accepted && age16(low, first) <= EXPIRY_AGE && first + 1 < intake_chip;
+    may_zero = !info.accepted || info.ambiguous || age16(high, first) > EXPIRY_AGE;
+    expected = {window_model[(first + 1) & 16'hFFFF], window_model[first & 16'hFFFF]};
+    checks++;
+    if (may_data && got == expected) begin
+      info.data_beats++;
+      if (info.ambiguous) begin
+        info.ambiguous = 1'b0;
+        info.resolved = 1'b1;
+      end
+    end else if (may_zero && got == 64'h0) begin
+      info.zero_beats++;
+      zero_beats_total++;
+      if (info.ambiguous && age16(high, first) <= EXPIRY_AGE) begin
+        info.ambiguous = 1'b0;
+        info.accepted = 1'b0;
+        info.resolved = 1'b1;
+      end
+    end else begin
+      fail($sformatf("read-out %0d beat %0d (chips %0d and %0d): got 0x%016h, expected %s%s",
+                     beat.readout, beat.index, first, first + 1, got,
+                     may_data ? $sformatf("0x%016h", expected) : "",
+                     may_zero ? (may_data ? " or zero" : "zero") : ""));
+    end
+    readout_info[beat.readout] = info;
+  endfunction
+
+  function automatic void monitor_residual();
+    if (edge_quiet) begin
+      if (edge_res_valid)
+        fail("res_valid high while the core is in reset");
+      res_hold_pending = 1'b0;
+      return;
+    end
+    if (res_hold_pending) begin
+      checks++;
+      if (!edge_res_valid)
+        fail("res_valid fell before its beat was accepted");
+      else if (edge_res_data != res_hold_data)
+        fail($sformatf("res_data changed from 0x%016h to 0x%016h before acceptance", res_hold_data, edge_res_data));
+    end
+    res_hold_pending = edge_res_valid && !edge_res_ready;
+    res_hold_data = edge_res_data;
+    if (!edge_res_valid)
+      return;
+    if (beat_queue.size() == 0) begin
+      if (!unexpected_reported)
+        fail($sformatf("residual beat 0x%016h with no read-out outstanding", edge_res_data));
+      unexpected_reported = 1'b1;
+      return;
+    end
+    if (!beat_queue[0].presented) begin
+      beat_queue[0].presented = 1'b1;
+      beat_queue[0].present_time = $realtime - clock_period / 2.0;
+      if (beat_queue[0].index == 0)
+        readout_info[beat_queue[0].readout].first_cycle = cycle;
+    end
+    if (edge_res_ready) begin
+      beat_t beat = beat_queue.pop_front();
+      beats_total++;
+      if (beat.kind == BEAT_MODEL) begin
+        check_equal(edge_res_data, beat.data,
+                    $sformatf("read-out %0d beat %0d against the model", beat.readout, beat.index));
+        if (edge_res_data == 64'h0) begin
+          readout_info[beat.readout].zero_beats++;
+          zero_beats_total++;
+        end
+      end else begin
+        judge_window_beat(beat, edge_res_data);
+      end
+      readout_info[beat.readout].delivered++;
+      readout_info[beat.readout].last_cycle = cycle;
+    end
+  endfunction
+
+  function automatic void drive_residual();
+    res_ready = res_ready_percent >= 100 || random_range(0, 99) < res_ready_percent;
+  endfunction
+
+  always @(negedge clk) begin
+    core_negedge = core_negedge + 1;
+    monitor_residual();
+    monitor_symbols();
+    drive_intake();
+    drive_symbols();
+    drive_residual();
+    -> core_tick;
+  end
+
+  // configuration ring
+
+  typedef struct {
+    bit valid;
+    logic [7:0] data;
+  } ring_byte_t;
+
+  typedef struct {
+    bit valid;
+    logic [7:0] data;
+    bit capture;
+    bit either;
+    logic [7:0] alternative;
+  } ring_expect_t;
+
+  typedef struct {
+    logic [7:0] data;
+    realtime when;
+    longint at_ring_cycle;
+  } ring_capture_t;
+
+  ring_byte_t ring_send_queue[$];
+  ring_expect_t ring_pipe[$];
+  ring_capture_t ring_captures[$];
+  int ring_position = 0;
+  logic [1:0] ring_operation = 2'd0;
+  bit ring_local = 1'b0;
+  bit ring_busy = 1'b0;
+  int ring_bytes_checked = 0;
+  realtime last_byte2_time = 0;
+  longint last_byte2_ring_cycle = 0;
+
+  function automatic ring_expect_t ring_transform(bit valid, logic [7:0] data, bit cut_ahead);
+    ring_expect_t expect_byte = '{default: 0};
+    if (!valid) begin
+      ring_position = 0;
+      return expect_byte;
+    end
+    expect_byte.valid = 1'b1;
+    expect_byte.data = data;
+    case (ring_position)
+      0: begin
+        ring_operation = data[7:6];
+        ring_local = 1'b0;
+        if (data[7:6] <= 2'd1) begin
+          ring_local = data[5:0] == 6'd0;
+          expect_byte.data = ring_local ? 8'h80 : {data[7:6], data[5:0] - 6'd1};
+          if (cut_ahead) begin
+            expect_byte.either = 1'b1;
+            expect_byte.alternative = data;
+          end
+        end
+        ring_position = 1;
+      end
+      1: ring_position = 2;
+      default: begin
+        if (ring_local && ring_operation == 2'd1)
+          expect_byte.capture = 1'b1;
+        ring_position = 0;
+      end
+    endcase
+    return expect_byte;
+  endfunction
+
+  function automatic void monitor_ring();
+    ring_expect_t expect_byte = ring_pipe.pop_front();
+    checks++;
+    ring_bytes_checked++;
+    if (ring_out_valid !== expect_byte.valid) begin
+      fail($sformatf("ring_out_valid is %b two ring cycles after input valid %b", ring_out_valid, expect_byte.valid));
+      return;
+    end
+    if (!expect_byte.valid)
+      return;
+    if (expect_byte.capture) begin
+      ring_capture_t item;
+      item.data = ring_out_data;
+      item.when = $realtime;
+      item.at_ring_cycle = ring_cycle;
+      ring_captures.push_back(item);
+    end else if (expect_byte.either) begin
+      if (ring_out_data !== expect_byte.data && ring_out_data !== expect_byte.alternative)
+        fail($sformatf("ring byte 0 of a cut frame: got 0x%02h, expected 0x%02h or 0x%02h",
+                       ring_out_data, expect_byte.data, expect_byte.alternative));
+    end else if (ring_out_data !== expect_byte.data) begin
+      fail($sformatf("ring byte: got 0x%02h, expected 0x%02h", ring_out_data, expect_byte.data));
+    end
+  endfunction
+
+  function automatic void drive_ring();
+    ring_byte_t next = '{default: 0};
+    ring_expect_t expect_byte;
+    bit cut_ahead;
+    if (ring_send_queue.size() > 0)
+      next = ring_send_queue.pop_front();
+    ring_in_valid = next.valid;
+    ring_in_data = next.valid ? next.data : 8'(random_word());
+    if (!ring_live()) begin
+      ring_position = 0;
+      ring_pipe.push_back('{default: 0});
+      return;
+    end
+    cut_ahead = ring_send_queue.size() < 2 || !ring_send_queue[0].valid || !ring_send_queue[1].valid;
+    expect_byte = ring_transform(next.valid, next.data, cut_ahead);
+    if (next.valid && ring_position == 0) begin
+      last_byte2_time = $realtime + RING_PERIOD / 2.0;
+      last_byte2_ring_cycle = ring_cycle + 1;
+    end
+    ring_pipe.push_back(expect_byte);
+  endfunction
+
+  initial begin
+    ring_pipe.push_back('{default: 0});
+    ring_pipe.push_back('{default: 0});
+  end
+
+  always @(negedge ring_clk) begin
+    ring_negedge = ring_negedge + 1;
+    monitor_ring();
+    drive_ring();
+    -> ring_tick;
+  end
+
+  // waiting
+
+  task automatic core_cycles(int count);
+    repeat (count) @(core_tick);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(ring_tick);
+  endtask
+
+  task automatic wait_chips(int count);
+    while (intake_chip < count)
+      @(core_tick);
+  endtask
+
+  task automatic settle();
+    core_cycles(32);
+    ring_cycles(26);
+  endtask
+
+  // ring access
+
+  task automatic ring_acquire();
+    while (ring_busy)
+      @(ring_tick);
+    ring_busy = 1'b1;
+  endtask
+
+  task automatic ring_release();
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic ring_push(bit valid, logic [7:0] data);
+    ring_byte_t item;
+    item.valid = valid;
+    item.data = data;
+    ring_send_queue.push_back(item);
+  endtask
+
+  task automatic ring_frame(logic [7:0] byte0, logic [7:0] address, logic [7:0] data);
+    ring_push(1'b1, byte0);
+    ring_push(1'b1, address);
+    ring_push(1'b1, data);
+  endtask
+
+  task automatic ring_drain();
+    while (ring_send_queue.size() > 0)
+      @(ring_tick);
+    ring_cycles(3);
+  endtask
+
+  task automatic ring_read_at(input logic [7:0] address, output logic [7:0] value, output realtime when);
+    ring_capture_t item;
+    int captured = ring_captures.size();
+    ring_acquire();
+    ring_frame(8'h40, address, 8'(random_word()));
+    ring_push(1'b0, 8'h0);
+    ring_drain();
+    ring_release();
+    if (ring_captures.size() != captured + 1) begin
+      fail($sformatf("no response to a read of register 0x%02h", address));
+      value = 8'hxx;
+      when = $realtime;
+      ring_captures.delete();
+      return;
+    end
+    item = ring_captures.pop_back();
+    value = item.data;
+    when = item.when;
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [7:0] value);
+    realtime when;
+    ring_read_at(address, value, when);
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [7:0] data);
+    ring_acquire();
+    ring_frame(8'h00, address, data);
+    ring_push(1'b0, 8'h0);
+    ring_drain();
+    ring_release();
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [7:0] expected, string what);
+    logic [7:0] value;
+    ring_read(address, value);
+    check_equal(value, expected, $sformatf("%s (register 0x%02h)", what, address));
+  endtask
+
+  task automatic set_ctrl(logic [7:0] value);
+    ring_write(CTRL, value);
+    ring_cycles(13);
+  endtask
+
+  task automatic clear_all();
+    ring_write(STATUS, 8'hFF);
+    for (int address = 3; address <= 7; address++)
+      ring_write(8'(address), 8'h00);
+    ring_cycles(13);
+    zero_beats_total = 0;
+  endtask
+
+  task automatic expect_counters(logic [7:0] status, int drops, int formats, int lost, int overruns, int expired,
+                                 string what);
+    expect_register(STATUS, status, {what, ", STATUS"});
+    expect_register(DROP_COUNT, 8'(drops > 255 ? 255 : drops), {what, ", DROP_COUNT"});
+    expect_register(FORMAT_COUNT, 8'(formats > 255 ? 255 : formats), {what, ", FORMAT_COUNT"});
+    expect_register(LOST_COUNT, 8'(lost > 255 ? 255 : lost), {what, ", LOST_COUNT"});
+    expect_register(OVERRUN_COUNT, 8'(overruns > 255 ? 255 : overruns), {what, ", OVERRUN_COUNT"});
+    expect_register(EXPIRED_COUNT, 8'(expired > 255 ? 255 : expired), {what, ", EXPIRED_COUNT"});
+  endtask
+
+  // records
+
+  function automatic int push_record(logic [31:0] words[$]);
+    int id = ++record_count;
+    foreach (words[n]) begin
+      word_t item;
+      item.word = words[n];
+      item.last = n == words.size() - 1;
+      item.record = id;
+      sym_queue.push_back(item);
+    end
+    return id;
+  endfunction
+
+  function automatic int push_words(logic [31:0] words[$], bit last_on_final);
+    int id = ++record_count;
+    foreach (words[n]) begin
+      word_t item;
+      item.word = words[n];
+      item.last = last_on_final && n == words.size() - 1;
+      item.record = id;
+      sym_queue.push_back(item);
+    end
+    return id;
+  endfunction
+
+  function automatic logic [31:0] readout_word(int start, int beats);
+    return {2'd1, 3'd0, 11'(beats), 16'(start)};
+  endfunction
+
+  function automatic void burst_words(output logic [31:0] words[$], input int start, int code_seed, int frequency,
+                                      int phase);
+    words.delete();
+    words.push_back({2'd0, 3'd0, 11'd0, 16'(start)});
+    words.push_back({2'd0, 2'(phase), 12'(frequency), 16'(code_seed)});
+    for (int n = 0; n < 4; n++)
+      words.push_back(random_word());
+  endfunction
+
+  function automatic int expect_readout(int id, int start, int beats);
+    readout_t info = '{default: 0};
+    info.start = start;
+    info.beats = beats;
+    if (record_accept_time.exists(id))
+      info.submit_time = record_accept_time[id];
+    readout_info[id] = info;
+    for (int k = 0; k < beats; k++) begin
+      beat_t beat = '{default: 0};
+      beat.readout = id;
+      beat.index = k;
+      beat.kind = BEAT_WINDOW;
+      beat_queue.push_back(beat);
+    end
+    return id;
+  endfunction
+
+  function automatic int send_readout(int start, int beats);
+    logic [31:0] words[$];
+    int id;
+    words.push_back(readout_word(start, beats));
+    id = push_record(words);
+    return expect_readout(id, start, beats);
+  endfunction
+
+  function automatic int send_burst(int start, int code_seed, int frequency, int phase);
+    logic [31:0] words[$];
+    burst_words(words, start, code_seed, frequency, phase);
+    return push_record(words);
+  endfunction
+
+  task automatic wait_accepted(int id);
+    while (!record_accept_cycle.exists(id))
+      @(core_tick);
+  endtask
+
+  task automatic wait_readout(int id);
+    while (!readout_info.exists(id) || readout_info[id].delivered < readout_info[id].beats)
+      @(core_tick);
+  endtask
+
+  task automatic wait_symbols_sent();
+    while (sym_queue.size() > 0)
+      @(core_tick);
+  endtask
+
+  task automatic wait_beats_drained();
+    while (beat_queue.size() > 0)
+      @(core_tick);
+  endtask
+
+  task automatic resync();
+    logic [31:0] words[$];
+    int id;
+    words.push_back(random_word());
+    id = push_record(words);
+    wait_accepted(id);
+  endtask
+
+  function automatic void check_readout(int id, int data_beats, int zero_beats, string what);
+    check_equal(readout_info[id].data_beats, data_beats, {what, ", beats with data"});
+    check_equal(readout_info[id].zero_beats, zero_beats, {what, ", beats delivered as zero"});
+  endfunction
+
+  // resets
+
+  function automatic void flush_core_expectations();
+    beat_queue.delete();
+    res_hold_pending = 1'b0;
+    intake_aligned = 1'b0;
+    intake_chip = 0;
+  endfunction
+
+  task automatic core_reset_begin(bit keep_words = 1'b0);
+    rst_n = 1'b0;
+    core_resets++;
+    flush_core_expectations();
+    if (!keep_words) begin
+      sym_queue.delete();
+      sym_presenting = 1'b0;
+    end
+  endtask
+
+  task automatic core_reset_end();
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+    core_release_negedge = core_negedge;
+  endtask
+
+  task automatic ring_reset_begin();
+    ring_rst_n = 1'b0;
+    ring_resets++;
+    foreach (ring_pipe[n])
+      ring_pipe[n] = '{default: 0};
+    ring_send_queue.delete();
+    ring_captures.delete();
+    ring_position = 0;
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic ring_reset_end();
+    ring_send_queue.delete();
+    ring_rst_n = 1'b1;
+    ring_release_negedge = ring_negedge;
+  endtask
+
+  task automatic core_reset_pulse(int length = 17);
+    intake_on = 1'b0;
+    core_cycles(2);
+    core_reset_begin();
+    core_cycles(length);
+    core_reset_end();
+    core_cycles(2);
+  endtask
+
+  // both resets at once, each released in its own domain after 400 ns
+  task automatic both_reset_pulse();
+    realtime start;
+    intake_on = 1'b0;
+    core_cycles(2);
+    start = $realtime;
+    core_reset_begin();
+    ring_reset_begin();
+    fork
+      begin
+        while ($realtime < start + 400.0)
+          @(core_tick);
+        core_reset_end();
+      end
+      begin
+        while ($realtime < start + 400.0)
+          @(ring_tick);
+        ring_reset_end();
+      end
+    join
+    core_cycles(2);
+    ring_cycles(2);
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_resets++;
+    ring_resets++;
+    #(450.0);
+    @(ring_tick);
+    ring_reset_end();
+    @(core_tick);
+    core_reset_end();
+    core_cycles(3);
+    ring_cycles(3);
+  endtask
+
+  task automatic start_intake(int gap, int junk);
+    intake_gap = gap;
+    intake_junk = junk;
+    intake_sync_pending = 1'b1;
+    intake_on = 1'b1;
+  endtask
+
+  task automatic pause_intake();
+    intake_on = 1'b0;
+    core_cycles(12);
+  endtask
+
+  // a one-beat read-out behind earlier records, to know that their passes have ended
+  task automatic fence();
+    int id = send_readout(intake_chip - 4, 1);
+    wait_readout(id);
+  endtask
+
+  task automatic count_offers(int count, output int offered);
+    offered = 0;
+    repeat (count) begin
+      @(core_tick);
+      if (res_valid)
+        offered++;
+    end
+  endtask
+
+  // returns once byte 2 is on the ring input
+  task automatic ring_write_nowait(logic [7:0] address, logic [7:0] data);
+    ring_acquire();
+    ring_frame(8'h00, address, data);
+    ring_push(1'b0, 8'h0);
+    while (ring_send_queue.size() > 1)
+      @(ring_tick);
+    ring_release();
+  endtask
+
+  // vector cases
+
+  localparam logic [7:0] ENTRY_LAST = 8'h01;
+  localparam logic [7:0] ENTRY_MEASURE_START = 8'h02;
+  localparam logic [7:0] ENTRY_MEASURE_END = 8'h04;
+  localparam logic [7:0] ENTRY_CONTROL = 8'h08;
+  localparam logic [7:0] ENTRY_POWER = 8'h10;
+  localparam logic [7:0] ENTRY_FIRST = 8'h20;
+
+  localparam int CONTROL_CTRL = 1;
+  localparam int CONTROL_GAP = 2;
+  localparam int CONTROL_DRAIN = 3;
+  localparam int CONTROL_READY = 4;
+
+  logic [63:0] file_entries [0:16383];
+  logic [63:0] file_beats [0:65535];
+  logic [31:0] file_registers [0:15];
+  int file_entry_count = 0;
+  int file_beat_count = 0;
+  int file_beat_next = 0;
+  int case_done = 0;
+  int case_measure_start = -1;
+  int case_measure_end = -1;
+  int case_bursts = 0;
+  int case_power_readouts[$];
+  logic [1:0] case_record_type = 2'd0;
+
+  task automatic load_case(string name);
+    logic [31:0] words [0:65536];
+    string path;
+    path = $sformatf("tests/cases/%s_intake.hex", name);
+    $readmemh(path, words);
+    file_word_count = int'(words[0]);
+    for (int n = 0; n < file_word_count; n++)
+      file_words[n] = words[n + 1];
+    path = $sformatf("tests/cases/%s_records.hex", name);
+    $readmemh(path, file_entries);
+    file_entry_count = int'(file_entries[0]);
+    path = $sformatf("tests/cases/%s_beats.hex", name);
+    $readmemh(path, file_beats);
+    file_beat_count = int'(file_beats[0]);
+    file_beat_next = 1;
+    path = $sformatf("tests/cases/%s_registers.hex", name);
+    $readmemh(path, file_registers);
+    if (file_word_count == 0 || file_entry_count == 0)
+      finish_run($sformatf("vector case %s is missing or empty", name));
+    $display("case %s: %0d intake words, %0d entries, %0d beats", name, file_word_count, file_entry_count,
+             file_beat_count);
+  endtask
+
+  task automatic run_case_entries();
+    int id = 0;
+    for (int n = 1; n <= file_entry_count; n++) begin
+      logic [63:0] entry = file_entries[n];
+      logic [7:0] flags = entry[63:56];
+      int release_chip = int'(entry[55:32]);
+      logic [31:0] word = entry[31:0];
+      wait_chips(release_chip);
+      if (flags & ENTRY_CONTROL) begin
+        case (int'(word[31:24]))
+          CONTROL_CTRL: set_ctrl(word[7:0]);
+          CONTROL_GAP: intake_gap = int'(word[7:0]);
+          CONTROL_DRAIN: begin
+            wait_symbols_sent();
+            wait_beats_drained();
+          end
+          CONTROL_READY: res_ready_percent = int'(word[7:0]);
+          default: fail($sformatf("bench fault: unknown control entry 0x%08h", word));
+        endcase
+        continue;
+      end
+      if (flags & ENTRY_FIRST) begin
+        id = ++record_count;
+        case_record_type = word[31:30];
+      end
+      begin
+        word_t item;
+        item.word = word;
+        item.last = (flags & ENTRY_LAST) != 0;
+        item.record = id;
+        sym_queue.push_back(item);
+      end
+      if (flags & ENTRY_MEASURE_START)
+        case_measure_start = id;
+      if ((flags & ENTRY_LAST) && case_record_type == 2'd0)
+        case_bursts++;
+      if ((flags & ENTRY_LAST) && (flags & ENTRY_FIRST) && word[31:30] == 2'd1) begin
+        int beats = int'(word[26:16]);
+        readout_t info = '{default: 0};
+        info.start = int'(word[15:0]);
+        info.beats = beats;
+        info.model = 1'b1;
+        readout_info[id] = info;
+        for (int k = 0; k < beats; k++) begin
+          beat_t beat = '{default: 0};
+          beat.readout = id;
+          beat.index = k;
+          beat.kind = BEAT_MODEL;
+          if (file_beat_next > file_beat_count)
+            fail("bench fault: the vector case has fewer beats than its read-outs");
+          beat.data = file_beats[file_beat_next++];
+          beat_queue.push_back(beat);
+        end
+        if (flags & ENTRY_MEASURE_END)
+          case_measure_end = id;
+        if (flags & ENTRY_POWER)
+          case_power_readouts.push_back(id);
+      end
+    end
+    case_done = 1;
+  endtask
+
+  int readout_order[$];
+
+  function automatic int readout_index(int id);
+    foreach (readout_order[n])
+      if (readout_order[n] == id)
+        return n;
+    return 0;
+  endfunction
+
+  function automatic real sample_power(logic [31:0] word);
+    real total = 0.0;
+    for (int s = 0; s < 4; s++) begin
+      int value = int'($signed(word[8 * s +: 8]));
+      total += real'(value * value);
+    end
+    return total / 2.0;
+  endfunction
+
+  function automatic real readout_power(int id, bit after);
+    real total = 0.0;
+    int beats = readout_info[id].beats;
+    int start = readout_info[id].start;
+    int offset = 1;
+    if (beats == 0)
+      return 0.0;
+    for (int n = 0; n < readout_index(id); n++)
+      offset += readout_info[readout_order[n]].beats;
+    for (int k = 0; k < beats; k++) begin
+      if (after) begin
+        total += sample_power(file_beats[offset + k][31:0]);
+        total += sample_power(file_beats[offset + k][63:32]);
+      end else begin
+        total += sample_power(window_model[(start + 2 * k) & 16'hFFFF]);
+        total += sample_power(window_model[(start + 2 * k + 1) & 16'hFFFF]);
+      end
+    end
+    return total / real'(2 * beats);
+  endfunction
+
+  task automatic check_case_registers(string what);
+    settle();
+    expect_register(STATUS, file_registers[1][7:0], {what, ", STATUS"});
+    expect_register(DROP_COUNT, file_registers[2][7:0], {what, ", DROP_COUNT"});
+    expect_register(FORMAT_COUNT, file_registers[3][7:0], {what, ", FORMAT_COUNT"});
+    expect_register(LOST_COUNT, file_registers[4][7:0], {what, ", LOST_COUNT"});
+    expect_register(OVERRUN_COUNT, file_registers[5][7:0], {what, ", OVERRUN_COUNT"});
+    expect_register(EXPIRED_COUNT, file_registers[6][7:0], {what, ", EXPIRED_COUNT"});
+  endtask
+
+  // case runner shared by the vector tests
+  task automatic run_vector_case(string name, int gap);
+    load_case(name);
+    intake_from_file = 1'b1;
+    power_up();
+    resync();
+    start_intake(gap, 3);
+    fork
+      run_case_entries();
+    join_none
+    while (!case_done)
+      @(core_tick);
+    wait_symbols_sent();
+    wait_beats_drained();
+    foreach (readout_info[id])
+      if (readout_info[id].model)
+        readout_order.push_back(id);
+    readout_order.sort();
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    longint start_cycle;
+    longint end_cycle;
+    real per_burst;
+    int readouts = 0;
+    int beats = 0;
+    longint busy = 0;
+    run_vector_case("workload", 20);
+    if (case_measure_start < 0 || case_measure_end < 0 || !record_accept_cycle.exists(case_measure_start) ||
+        readout_info[case_measure_end].delivered == 0) begin
+      fail("workload: the measured records were not seen");
+      return;
+    end
+    start_cycle = record_accept_cycle[case_measure_start];
+    end_cycle = readout_info[case_measure_end].first_cycle;
+    per_burst = real'(end_cycle - start_cycle) / real'(case_bursts);
+    $display("workload: %0d bursts from cycle %0d (first burst queued) to cycle %0d (first beat behind the last burst)",
+             case_bursts, start_cycle, end_cycle);
+    $display("FIGURE cycles_per_burst %0d", int'($ceil(per_burst)));
+    check(case_bursts >= 16, "workload: at least 16 bursts");
+    check(per_burst <= 1100.0, $sformatf("workload: %0.1f cycles per burst against the limit of 1,100", per_burst));
+    foreach (readout_info[id]) begin
+      if (!readout_info[id].model || readout_info[id].beats == 0)
+        continue;
+      readouts++;
+      beats += readout_info[id].beats;
+      busy += readout_info[id].last_cycle - readout_info[id].first_cycle + 1;
+    end
+    $display("workload: %0d read-outs, %0d beats, %0.3f beats per cycle while a read-out runs, %0.3f overall",
+             readouts, beats, real'(beats) / real'(busy), real'(beats) / real'(end_cycle - start_cycle));
+    $display("FIGURE readout_beats_per_kcycle %0d", int'(1000.0 * real'(beats) / real'(busy)));
+    $display("FIGURE power_from_ns %0d", int'(record_accept_time[case_measure_start]));
+    $display("FIGURE power_to_ns %0d", int'($realtime));
+    check_case_registers("workload");
+  endtask
+
+  task automatic test_dsp();
+    real before_total = 0.0;
+    real after_total = 0.0;
+    run_vector_case("dsp", 10);
+    foreach (case_power_readouts[n]) begin
+      int id = case_power_readouts[n];
+      real power_before = readout_power(id, 1'b0);
+      real power_after = readout_power(id, 1'b1);
+      $display("dsp: read-out %0d over chips %0d to %0d, power %0.1f before and %0.2f after, %0.1f dB", id,
+               readout_info[id].start, readout_info[id].start + 2 * readout_info[id].beats - 1, power_before,
+               power_after, 10.0 * $log10(power_before / (power_after > 0.0 ? power_after : 1.0e-3)));
+      before_total += power_before;
+      after_total += power_after;
+    end
+    check(case_power_readouts.size() > 0, "dsp: some read-outs carry a power figure");
+    if (after_total > 0.0)
+      $display("FIGURE residual_reduction_centibel %0d", int'(100.0 * $log10(before_total / after_total)));
+    check_case_registers("dsp");
+  endtask
+
+  task automatic test_ring();
+    logic [7:0] value;
+    realtime when;
+    int id;
+    int offered;
+    int hops[$] = '{1, 2, 5, 31, 32, 62, 63};
+    int reserved[$] = '{8'h0B, 8'h0C, 8'h0F, 8'h10, 8'h3F, 8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFE, 8'hFF};
+    logic [7:0] ctrl_values[$] = '{8'h00, 8'h01, 8'h02, 8'hFC, 8'hFF, 8'h03};
+
+    power_up();
+    resync();
+    settle();
+    expect_register(ID, BLOCK_ID, "ID after power-up");
+    expect_register(CTRL, CTRL_RESET, "CTRL after power-up");
+    expect_counters(CORE_RESET | LOST, 0, 0, 1, 0, 0, "after power-up and one resync word");
+    expect_register(QUEUE_LEVEL, 8'h00, "QUEUE_LEVEL after power-up");
+    expect_register(WRITE_COUNT_LO, 8'h00, "WRITE_COUNT_LO before intake");
+    expect_register(WRITE_COUNT_HI, 8'h00, "WRITE_COUNT_HI before intake");
+
+    // reserved and read-only addresses
+    foreach (reserved[n])
+      expect_register(8'(reserved[n]), 8'h00, "reserved address");
+    ring_write(8'h0B, 8'hA5);
+    ring_write(8'hFF, 8'h5A);
+    ring_write(8'h40, 8'hFF);
+    expect_register(8'h0B, 8'h00, "reserved address after a write");
+    expect_register(8'hFF, 8'h00, "reserved address after a write");
+    ring_write(ID, 8'h00);
+    expect_register(ID, BLOCK_ID, "ID after a write");
+    ring_write(QUEUE_LEVEL, 8'h11);
+    ring_write(WRITE_COUNT_LO, 8'h22);
+    ring_write(WRITE_COUNT_HI, 8'h33);
+    settle();
+    expect_register(QUEUE_LEVEL, 8'h00, "QUEUE_LEVEL after a write");
+    expect_register(WRITE_COUNT_LO, 8'h00, "WRITE_COUNT_LO after a write");
+    expect_register(WRITE_COUNT_HI, 8'h00, "WRITE_COUNT_HI after a write");
+    expect_register(CTRL, CTRL_RESET, "CTRL after writes elsewhere");
+    expect_register(STATUS, CORE_RESET | LOST, "STATUS after writes elsewhere");
+
+    // CTRL holds its two bits
+    foreach (ctrl_values[n]) begin
+      ring_write(CTRL, ctrl_values[n]);
+      expect_register(CTRL, ctrl_values[n] & 8'h03, $sformatf("CTRL after writing 0x%02h", ctrl_values[n]));
+    end
+
+    // frames for other stops leave with one hop less and are not executed
+    foreach (hops[n]) begin
+      ring_acquire();
+      ring_frame({2'd0, 6'(hops[n])}, CTRL, 8'h00);
+      ring_frame({2'd1, 6'(hops[n])}, ID, 8'h77);
+      ring_frame({2'd0, 6'(hops[n])}, STATUS, 8'hFF);
+      ring_push(1'b0, 8'h0);
+      ring_drain();
+      ring_release();
+    end
+    expect_register(CTRL, CTRL_RESET, "CTRL after frames for other stops");
+    expect_register(STATUS, CORE_RESET | LOST, "STATUS after frames for other stops");
+
+    // responses and reserved frames pass unchanged
+    ring_acquire();
+    ring_frame(8'h80, CTRL, 8'h00);
+    ring_frame(8'h85, STATUS, 8'hFF);
+    ring_frame(8'hBF, 8'h33, 8'h44);
+    ring_frame(8'hC0, CTRL, 8'h00);
+    ring_frame(8'hC0, STATUS, 8'hFF);
+    ring_frame(8'hFF, CTRL, 8'h00);
+    ring_push(1'b0, 8'h0);
+    ring_drain();
+    ring_release();
+    expect_register(CTRL, CTRL_RESET, "CTRL after responses and reserved frames");
+    expect_register(STATUS, CORE_RESET | LOST, "STATUS after responses and reserved frames");
+
+    // cut frames pass and are not executed
+    ring_acquire();
+    ring_push(1'b1, 8'h00);
+    ring_push(1'b1, CTRL);
+    ring_push(1'b0, 8'h0);
+    ring_push(1'b1, 8'h00);
+    ring_push(1'b0, 8'h0);
+    ring_push(1'b1, 8'h05);
+    ring_push(1'b1, CTRL);
+    ring_push(1'b0, 8'h0);
+    ring_push(1'b1, 8'h40);
+    ring_push(1'b1, ID);
+    ring_push(1'b0, 8'h0);
+    ring_push(1'b1, 8'h00);
+    ring_push(1'b1, STATUS);
+    ring_push(1'b0, 8'h0);
+    ring_drain();
+    ring_release();
+    expect_register(CTRL, CTRL_RESET, "CTRL after cut write frames");
+    expect_register(STATUS, CORE_RESET | LOST, "STATUS after a cut write frame");
+
+    // a complete frame followed by one or two bytes of another
+    ring_acquire();
+    ring_frame(8'h00, CTRL, 8'h02);
+    ring_push(1'b1, 8'h00);
+    ring_push(1'b0, 8'h0);
+    ring_frame(8'h00, CTRL, 8'h01);
+    ring_push(1'b1, 8'h00);
+    ring_push(1'b1, CTRL);
+    ring_push(1'b0, 8'h0);
+    ring_drain();
+    ring_release();
+    expect_register(CTRL, 8'h01, "CTRL after a frame followed by a cut frame");
+
+    // back-to-back frames, with a write read back at once
+    ring_acquire();
+    ring_frame(8'h00, CTRL, 8'h02);
+    ring_frame(8'h40, CTRL, 8'h00);
+    ring_frame(8'h03, CTRL, 8'h00);
+    ring_frame(8'h00, CTRL, 8'h03);
+    ring_frame(8'h40, CTRL, 8'h00);
+    ring_frame(8'h40, ID, 8'h00);
+    ring_push(1'b0, 8'h0);
+    ring_drain();
+    ring_release();
+    check_equal(ring_captures.size(), 3, "responses to back-to-back reads");
+    if (ring_captures.size() == 3) begin
+      check_equal(ring_captures[0].data, 8'h02, "CTRL read right behind its write");
+      check_equal(ring_captures[1].data, 8'h03, "CTRL read right behind its second write");
+      check_equal(ring_captures[2].data, BLOCK_ID, "ID read in a run of frames");
+    end
+    ring_captures.delete();
+
+    // W1C, with CORE_RESET cleared at once
+    ring_write(STATUS, CORE_RESET);
+    expect_register(STATUS, LOST, "STATUS at once after clearing CORE_RESET");
+    ring_write(STATUS, 8'h00);
+    settle();
+    expect_register(STATUS, LOST, "STATUS after writing zero");
+    ring_write(STATUS, LOST);
+    ring_cycles(13);
+    settle();
+    expect_register(STATUS, 8'h00, "STATUS after clearing LOST");
+    ring_write(LOST_COUNT, 8'h77);
+    ring_cycles(13);
+    settle();
+    expect_register(LOST_COUNT, 8'h00, "LOST_COUNT after a write of 0x77");
+
+    // the write count, live and at rest
+    start_intake(10, 2);
+    wait_chips(40);
+    for (int n = 0; n < 24; n++) begin
+      int low;
+      int high;
+      ring_read_at(WRITE_COUNT_LO, value, when);
+      low = sent_by(when - 25.0 * RING_PERIOD - 8.0 * clock_period);
+      high = sent_by(when);
+      check(((int'(value) - low) & 8'hFF) <= ((high - low) & 8'hFF),
+            $sformatf("WRITE_COUNT_LO 0x%02h outside the chips written, %0d to %0d", value, low, high));
+      ring_cycles(random_range(0, 7));
+    end
+    wait_chips(300);
+    pause_intake();
+    settle();
+    expect_register(WRITE_COUNT_LO, 8'(intake_chip), "WRITE_COUNT_LO at rest");
+    expect_register(WRITE_COUNT_HI, 8'(intake_chip >> 8), "WRITE_COUNT_HI at rest");
+    intake_on = 1'b1;
+    wait_chips(520);
+    pause_intake();
+    settle();
+    expect_register(WRITE_COUNT_LO, 8'(intake_chip), "WRITE_COUNT_LO at rest past 256 chips");
+    expect_register(WRITE_COUNT_HI, 8'(intake_chip >> 8), "WRITE_COUNT_HI at rest past 256 chips");
+    intake_on = 1'b1;
+
+    // a RUN clear reaches the core within 12 ring cycles
+    begin
+      logic [31:0] words[$];
+      realtime byte2;
+      int start = intake_chip - 64;
+      ring_write_nowait(CTRL, 8'h02);
+      byte2 = last_byte2_time;
+      while ($realtime < byte2 + 12.0 * RING_PERIOD)
+        @(core_tick);
+      words.push_back(readout_word(start, 8));
+      id = push_record(words);
+      wait_accepted(id);
+      check($realtime - byte2 < 12.0 * RING_PERIOD + 8.0 * clock_period, "bench fault: the record came late");
+      settle();
+      expect_register(QUEUE_LEVEL, 8'h01, "QUEUE_LEVEL with RUN clear");
+      count_offers(2000, offered);
+      check_equal(offered, 0, "cycles with res_valid while RUN is clear");
+      void'(expect_readout(id, start, 8));
+      ring_write(CTRL, 8'h03);
+      wait_readout(id);
+      check_readout(id, 8, 0, "read-out released by RUN");
+      settle();
+      expect_register(QUEUE_LEVEL, 8'h00, "QUEUE_LEVEL after RUN is set");
+    end
+
+    // queue level with several records waiting
+    set_ctrl(8'h02);
+    for (int n = 0; n < 5; n++)
+      id = send_readout(intake_chip - 200 + 16 * n, 4);
+    wait_symbols_sent();
+    settle();
+    expect_register(QUEUE_LEVEL, 8'h05, "QUEUE_LEVEL with five records waiting");
+    set_ctrl(8'h03);
+    wait_readout(id);
+    settle();
+    expect_register(QUEUE_LEVEL, 8'h00, "QUEUE_LEVEL after the five read-outs");
+
+    // a clear reaches the core within 12 ring cycles, and a snapshot is at most 24 ring cycles old
+    begin
+      logic [31:0] words[$];
+      realtime event_time;
+      words.push_back(32'h8000_0000);
+      id = push_record(words);
+      wait_accepted(id);
+      settle();
+      expect_register(FORMAT_COUNT, 8'h01, "FORMAT_COUNT after one reserved record");
+      ring_write(FORMAT_COUNT, 8'h00);
+      ring_write_nowait(STATUS, FORMAT);
+      event_time = last_byte2_time;
+      while ($realtime < event_time + 12.0 * RING_PERIOD)
+        @(core_tick);
+      id = push_record(words);
+      wait_accepted(id);
+      event_time = record_accept_time[id];
+      for (int n = 0; n < 12; n++) begin
+        ring_read_at(FORMAT_COUNT, value, when);
+        if (when > event_time + 24.0 * RING_PERIOD + 32.0 * clock_period)
+          check_equal(value, 8'h01, "FORMAT_COUNT read 24 ring cycles after the event");
+        else
+          check(value == 8'h00 || value == 8'h01, $sformatf("FORMAT_COUNT 0x%02h within the snapshot age", value));
+      end
+      expect_register(STATUS, FORMAT, "STATUS with an event after the clear had arrived");
+    end
+    pause_intake();
+    ring_cycles(20);
+    $display("ring: %0d ring bytes compared", ring_bytes_checked);
+  endtask
+
+  task automatic format_case(logic [31:0] words[$], string what, ref int formats);
+    int id;
+    void'(push_words(words, 1'b1));
+    formats++;
+    id = send_readout(intake_chip - 100, 3);
+    wait_readout(id);
+    check_readout(id, 3, 0, {"read-out after ", what});
+  endtask
+
+  task automatic test_records();
+    int formats = 0;
+    int id;
+    int first;
+    int offered;
+    int held;
+    int beats_before;
+    logic [31:0] words[$];
+    logic [7:0] count;
+
+    power_up();
+    resync();
+    res_ready_percent = 80;
+    start_intake(10, 4);
+    wait_chips(1200);
+
+    // format errors, each followed by a good read-out
+    words = '{32'h8000_0100};
+    format_case(words, "a one-word record of type 2", formats);
+    words = '{32'hC000_0100, 32'h0, 32'h1, 32'h2, 32'h3, 32'h4};
+    format_case(words, "a six-word record of type 3", formats);
+    words = '{32'h8000_0000, 32'h0, 32'h1, 32'h2, 32'h3, 32'h4, 32'h5, 32'h6, 32'h7};
+    format_case(words, "a nine-word record of type 2", formats);
+    words = '{32'h0000_0010};
+    format_case(words, "a one-word burst", formats);
+    words = '{32'h0000_0010, 32'h0001_1234, 32'h0, 32'h0, 32'h0};
+    format_case(words, "a five-word burst", formats);
+    words = '{readout_word(intake_chip - 50, 2), 32'h0};
+    format_case(words, "a two-word read-out", formats);
+    words = '{readout_word(intake_chip - 50, 2), 32'h0, 32'h1, 32'h2, 32'h3, 32'h4};
+    format_case(words, "a six-word read-out", formats);
+    words = '{32'h0000_0010, 32'h0001_1234, 32'h0, 32'h1, 32'h2, 32'h3, 32'h4};
+    format_case(words, "a seven-word burst", formats);
+    words = '{32'h0000_0010, 32'h0001_1234, 32'h0, 32'h1, 32'h2, 32'h3, 32'h4, 32'h5, 32'h6, 32'h7, 32'h8, 32'h9};
+    format_case(words, "a twelve-word burst", formats);
+    words = '{readout_word(intake_chip - 50, 2), 32'h0, 32'h1, 32'h2, 32'h3, 32'h4, 32'h5, 32'h6};
+    format_case(words, "an eight-word read-out", formats);
+    settle();
+    expect_counters(CORE_RESET | LOST | FORMAT, 0, formats, 1, 0, 0, "after the format errors");
+
+    // reserved bits are ignored
+    set_ctrl(8'h01);
+    words = '{{2'd1, 3'd7, 11'd4, 16'(intake_chip - 40)}};
+    id = push_record(words);
+    void'(expect_readout(id, intake_chip - 40, 4));
+    burst_words(words, intake_chip - 1100, 16'hACE1, -300, 2);
+    words[0][29:27] = 3'd5;
+    words[1][31:30] = 2'd3;
+    void'(push_record(words));
+    fence();
+    check_readout(id, 4, 0, "read-out with reserved bits set");
+    settle();
+    expect_counters(CORE_RESET | LOST | FORMAT, 0, formats, 1, 0, 0, "after records with reserved bits set");
+    set_ctrl(8'h03);
+
+    // queue full: forty records wait with RUN clear, and the next record, offered back to back, is held
+    set_ctrl(8'h02);
+    first = record_count + 1;
+    beats_before = beats_total;
+    for (int n = 0; n < QUEUE_RECORDS; n++)
+      id = send_readout(intake_chip - 300 + 6 * n, 3);
+    held = send_readout(intake_chip - 60, 5);
+    while (!record_accept_cycle.exists(id)) begin
+      @(core_tick);
+      if (!record_accept_cycle.exists(id))
+        check(sym_ready == 1'b1, $sformatf("sym_ready high with %0d records queued", records_accepted - first + 2));
+    end
+    check(sym_ready == 1'b0, "sym_ready low in the cycle after the fortieth record is queued");
+    core_cycles(300);
+    check(!record_accept_cycle.exists(held), $sformatf("the record after a full queue is held while RUN is clear%s",
+          record_accept_cycle.exists(held) ? $sformatf(", taken at cycle %0d", record_accept_cycle[held]) : ""));
+    settle();
+    expect_register(QUEUE_LEVEL, 8'd40, "QUEUE_LEVEL with the queue full");
+    check_equal(beats_total, beats_before, "beats while RUN is clear");
+    set_ctrl(8'h03);
+    wait_readout(held);
+    for (int n = first; n <= held; n++)
+      check_readout(n, n == held ? 5 : 3, 0, $sformatf("read-out %0d of the full queue", n - first));
+    settle();
+    expect_register(QUEUE_LEVEL, 8'd0, "QUEUE_LEVEL after the queue drained");
+
+    // empty queue: nothing is offered and only the intake writes the window
+    count_offers(3000, offered);
+    check_equal(offered, 0, "cycles with res_valid while the queue is empty");
+    id = send_readout(intake_chip - 700, 320);
+    wait_readout(id);
+    check_readout(id, 320, 0, "read-out after the queue stood empty");
+
+    // zero beats and one beat
+    void'(send_readout(intake_chip - 20, 0));
+    id = send_readout(intake_chip - 20, 1);
+    wait_readout(id);
+    check_readout(id, 1, 0, "one-beat read-out behind a zero-beat read-out");
+
+    // W1C and counter clears
+    settle();
+    expect_register(STATUS, CORE_RESET | LOST | FORMAT, "STATUS before the clears");
+    ring_write(STATUS, FORMAT);
+    ring_cycles(13);
+    settle();
+    expect_register(STATUS, CORE_RESET | LOST, "STATUS after clearing FORMAT");
+    ring_write(STATUS, CORE_RESET);
+    expect_register(STATUS, LOST, "STATUS at once after clearing CORE_RESET");
+    ring_write(STATUS, DROP | OVERRUN | EXPIRED);
+    ring_cycles(13);
+    settle();
+    expect_register(STATUS, LOST, "STATUS after clearing bits that were clear");
+    ring_write(FORMAT_COUNT, 8'h3C);
+    ring_write(LOST_COUNT, 8'hFF);
+    ring_cycles(13);
+    settle();
+    expect_counters(LOST, 0, 0, 0, 0, 0, "after clearing the counters");
+
+    // counters saturate
+    for (int n = 0; n < 300; n++) begin
+      words = '{32'hC000_0000 | 32'(n)};
+      void'(push_words(words, 1'b1));
+    end
+    wait_symbols_sent();
+    id = send_readout(intake_chip + 100, 300);
+    wait_readout(id);
+    check_readout(id, 0, 300, "read-out of chips not yet written");
+    settle();
+    expect_counters(LOST | FORMAT | OVERRUN, 0, 255, 0, 255, 0, "after 300 format errors and 300 zero beats");
+
+    // a clear during a run of events leaves the bit set
+    clear_all();
+    settle();
+    expect_register(STATUS, 8'h00, "STATUS after clearing everything");
+    for (int n = 0; n < 400; n++) begin
+      words = '{32'h8000_0000 | 32'(n)};
+      void'(push_words(words, 1'b1));
+    end
+    core_cycles(150);
+    ring_write(STATUS, FORMAT);
+    ring_write(FORMAT_COUNT, 8'h00);
+    wait_symbols_sent();
+    settle();
+    expect_register(STATUS, FORMAT, "STATUS after a clear during a run of format errors");
+    ring_read(FORMAT_COUNT, count);
+    check(count > 0 && count < 255, $sformatf("FORMAT_COUNT 0x%02h counts only the errors after its clear", count));
+    ring_write(STATUS, FORMAT);
+    ring_cycles(13);
+    settle();
+    expect_register(STATUS, 8'h00, "STATUS after a clear with no event");
+
+    // DROP_COUNT saturates, and the beat count uses all of its 11 bits
+    clear_all();
+    for (int n = 0; n < 260; n++)
+      void'(send_burst(intake_chip + 50, n, 0, n % 4));
+    id = send_readout(intake_chip + 10, 2047);
+    wait_readout(id);
+    check_readout(id, 0, 2047, "read-out of 2,047 beats of chips not yet written");
+    settle();
+    expect_counters(DROP | OVERRUN, 255, 0, 0, 255, 0, "after 260 dropped bursts and 2,047 zero beats");
+    clear_all();
+
+    // an in_sync away from count zero realigns the count and restarts the stored count
+    wait_chips(1500);
+    intake_sync_pending = 1'b1;
+    wait_chips(300);
+    pause_intake();
+    settle();
+    expect_register(WRITE_COUNT_LO, 8'(intake_chip), "WRITE_COUNT_LO after a realignment");
+    expect_register(WRITE_COUNT_HI, 8'(intake_chip >> 8), "WRITE_COUNT_HI after a realignment");
+    id = send_readout(0, 150);
+    wait_readout(id);
+    check_readout(id, 150, 0, "read-out from the realigned chip 0");
+    id = send_readout(-20, 40);
+    wait_readout(id);
+    check_readout(id, 0, 40, "read-out reaching back past the realignment");
+    settle();
+    expect_counters(OVERRUN, 0, 0, 0, 40, 0, "after the realignment");
+  endtask
+
+  task automatic boundary_readout(int age, int length, bit accept, string what);
+    int id = send_readout(intake_chip - age, length / 2);
+    wait_readout(id);
+    check_readout(id, accept ? length / 2 : 0, accept ? 0 : length / 2, what);
+  endtask
+
+  task automatic test_age();
+    int id;
+
+    load_case("age");
+    intake_from_file = 1'b1;
+    power_up();
+    resync();
+    start_intake(10, 2);
+
+    // the age rule at its edges, with the write count at rest
+    wait_chips(1500);
+    pause_intake();
+    boundary_readout(16, 16, 1'b1, "read-out ending at the last chip written");
+    boundary_readout(15, 16, 1'b0, "read-out reaching one chip past the write count");
+    boundary_readout(intake_chip, 16, 1'b1, "read-out starting at the aligned chip");
+    boundary_readout(intake_chip + 1, 16, 1'b0, "read-out starting before the aligned chip");
+    boundary_readout(-5, 16, 1'b0, "read-out of chips not yet written");
+    set_ctrl(8'h01);
+    void'(send_burst(intake_chip - 1024, 16'h1D2B, 120, 1));
+    void'(send_burst(intake_chip - 1023, 16'h0F0F, -120, 3));
+    void'(send_burst(0, 16'h5555, 0, 0));
+    fence();
+    set_ctrl(8'h03);
+    void'(send_burst(-1, 16'h5556, 0, 0));
+    id = send_readout(0, 700);
+    wait_readout(id);
+    check_readout(id, 700, 0, "chips under bursts that were dropped or did not subtract");
+    settle();
+    expect_counters(CORE_RESET | LOST | DROP | OVERRUN, 2, 0, 1, 24, 0, "after the early edges");
+    clear_all();
+
+    intake_on = 1'b1;
+    wait_chips(4300);
+    pause_intake();
+    boundary_readout(AGE_LIMIT, 16, 1'b1, "read-out aged 3,968 chips");
+    boundary_readout(AGE_LIMIT + 1, 16, 1'b0, "read-out aged 3,969 chips");
+    boundary_readout(4050, 16, 1'b0, "read-out aged 4,050 chips");
+    boundary_readout(3900, 3800, 1'b1, "read-out of 1,900 beats");
+    set_ctrl(8'h01);
+    void'(send_burst(intake_chip - AGE_LIMIT, 16'h2222, 700, 2));
+    fence();
+    set_ctrl(8'h03);
+    void'(send_burst(intake_chip - AGE_LIMIT - 12, 16'h3333, -700, 1));
+    id = send_readout(intake_chip - AGE_LIMIT + 8, 480);
+    wait_readout(id);
+    check_readout(id, 480, 0, "chips of a burst dropped at 3,980 chips");
+    settle();
+    expect_counters(DROP | OVERRUN, 1, 0, 0, 16, 0, "after the edges with the stored count saturated");
+    clear_all();
+
+    // forty queued records with a burst aged 5,200 chips, then a read-out behind 39 bursts
+    intake_on = 1'b1;
+    fork
+      run_case_entries();
+    join_none
+    while (records_accepted < 1 || !case_done || sym_queue.size() > 0)
+      @(core_tick);
+    wait_beats_drained();
+    check_case_registers("forty queued records");
+    clear_all();
+
+    // a read-out of an overwritten range
+    id = send_readout(intake_chip - 4500, 64);
+    wait_readout(id);
+    check_readout(id, 0, 64, "read-out of overwritten chips");
+    settle();
+    expect_counters(OVERRUN, 0, 0, 0, 64, 0, "after the read-out of overwritten chips");
+    pause_intake();
+  endtask
+
+  task automatic test_expiry();
+    int stalled;
+    int burst;
+    int id;
+    int lead = 64;
+    int held_start;
+    int zero_beats;
+
+    power_up();
+    resync();
+    start_intake(10, 2);
+    wait_chips(4010);
+
+    // a read-out stalled for 26,000 cycles holds a subtraction pass over its chips
+    res_ready_percent = 0;
+    held_start = intake_chip - 3925;
+    stalled = send_readout(held_start, 560);
+    burst = send_burst(held_start + lead, 16'h6A5C, 250, 2);
+    wait_accepted(burst);
+    core_cycles(200);
+    check(res_valid == 1'b1, "the first beat of the stalled read-out is offered");
+    core_cycles(25800);
+    check_equal(readout_info[stalled].delivered, 0, "beats delivered while res_ready is low");
+    res_ready_percent = 100;
+    wait_readout(stalled);
+    zero_beats = readout_info[stalled].zero_beats;
+    $display("expiry: the stalled read-out gave %0d beats with data and %0d as zero", readout_info[stalled].data_beats,
+             zero_beats);
+    check(readout_info[stalled].data_beats >= 1, "the beat offered before the stall carries data");
+    check(zero_beats >= 500, "beats read after the stall are zero");
+    fence();
+    id = send_readout(held_start + lead + WINDOW_CHIPS, 512);
+    wait_readout(id);
+    check_readout(id, 512, 0, "chips that took the places of the held burst's chips");
+    settle();
+    expect_counters(CORE_RESET | LOST | OVERRUN | EXPIRED, 0, 0, 1, zero_beats, 1024, "after the held pass");
+
+    // after a core reset, a burst that reaches back before the first in_sync is dropped
+    core_reset_pulse();
+    resync();
+    start_intake(10, 5);
+    wait_chips(1300);
+    pause_intake();
+    set_ctrl(8'h01);
+    void'(send_burst(0, 16'h7777, -50, 0));
+    fence();
+    set_ctrl(8'h03);
+    void'(send_burst(-200, 16'h7778, 50, 3));
+    id = send_readout(0, 600);
+    wait_readout(id);
+    check_readout(id, 600, 0, "chips after the sync under a dropped burst");
+    settle();
+    expect_counters(CORE_RESET | LOST | DROP, 1, 0, 1, 0, 0, "after a burst reaching back past the sync");
+  endtask
+
+  task automatic expect_after_core_reset(string what);
+    settle();
+    expect_counters(CORE_RESET | LOST, 0, 0, 1, 0, 0, what);
+    expect_register(QUEUE_LEVEL, 8'h00, {what, ", QUEUE_LEVEL"});
+  endtask
+
+  // a read-out runs and the intake is live when rst_n falls with word `position` of a burst waiting
+  task automatic core_reset_at_word(int position);
+    logic [31:0] words[$];
+    int id;
+    int target;
+    int kept_words;
+    intake_on = 1'b1;
+    wait_chips(intake_chip + random_range(30, 60));
+    void'(send_readout(intake_chip - 600, 300));
+    wait_symbols_sent();
+    core_cycles(random_range(5, 40));
+    burst_words(words, intake_chip - 1500 > 0 ? intake_chip - 1500 : 0, 16'h1357, 33, position % 4);
+    id = push_words(words, 1'b1);
+    target = words_accepted + position;
+    sym_gap_percent = 30;
+    while (words_accepted < target)
+      @(core_tick);
+    sym_gap_percent = 0;
+
+    // no transfer is taken during the reset
+    core_reset_begin(1'b1);
+    kept_words = sym_queue.size();
+    core_cycles(8);
+    intake_on = 1'b0;
+    if (position % 2 == 1) begin
+      sym_queue.delete();
+      sym_presenting = 1'b0;
+      words = '{32'hDEAD_0000 | 32'(position)};
+      id = push_words(words, 1'b1);
+      kept_words = 1;
+    end
+    core_cycles(9);
+    check_equal(sym_queue.size(), kept_words, "symbol words taken during rst_n");
+    core_reset_end();
+
+    // first accesses in the first cycle after rst_n has been seen on two edges
+    @(core_tick);
+    intake_sync_pending = 1'b1;
+    intake_force = 1'b1;
+    intake_on = 1'b1;
+    @(core_tick);
+    check(sym_ready == 1'b1, "sym_ready high in the first cycle after rst_n was seen on two edges");
+    check_equal(intake_chip, 1, "bench fault: the sync word was not offered in the first cycle");
+    @(core_tick);
+    check_equal(sym_queue.size(), kept_words - 1, "symbol word offered in the first cycle after rst_n is taken");
+    wait_symbols_sent();
+    wait_chips(40);
+    id = send_readout(0, 16);
+    wait_readout(id);
+    check_readout(id, 16, 0, $sformatf("chips from the sync word of the first cycle after rst_n at word %0d",
+                                       position));
+    expect_after_core_reset($sformatf("after rst_n at word %0d", position));
+    clear_all();
+  endtask
+
+  // intake words in the synchronizer cycles are ignored
+  task automatic core_reset_ignores_intake();
+    intake_on = 1'b0;
+    core_cycles(12);
+    core_reset_begin();
+    core_cycles(7);
+    intake_force = 1'b1;
+    core_cycles(10);
+    core_reset_end();
+    intake_force = 1'b1;
+    begin
+      int ignored = intake_ignored;
+      core_cycles(2);
+      check_equal(intake_ignored, ignored + 1, "bench fault: no intake word on the second synchronizer edge");
+    end
+    resync();
+    settle();
+    expect_register(WRITE_COUNT_LO, 8'h00, "WRITE_COUNT_LO after words offered during rst_n");
+    expect_register(WRITE_COUNT_HI, 8'h00, "WRITE_COUNT_HI after words offered during rst_n");
+    start_intake(10, 0);
+    wait_chips(30);
+    clear_all();
+  endtask
+
+  task automatic ring_reset_in_traffic();
+    logic [31:0] words[$];
+    int background;
+    int offered;
+    words = '{32'h8000_0000};
+    for (int n = 0; n < 3; n++)
+      void'(push_words(words, 1'b1));
+    set_ctrl(8'h02);
+    background = send_readout(intake_chip - 400, 200);
+    settle();
+    expect_register(QUEUE_LEVEL, 8'h01, "QUEUE_LEVEL before the ring reset");
+    fork
+      begin
+        ring_acquire();
+        for (int n = 0; n < 10; n++)
+          ring_frame(8'h00, CTRL, 8'h00);
+        ring_release();
+      end
+    join_none
+    ring_cycles(random_range(3, 12));
+    ring_reset_begin();
+    for (int n = 0; n < 3; n++)
+      ring_frame(8'h00, CTRL, 8'h00);
+    fork
+      count_offers(int'(8.0 * RING_PERIOD / clock_period), offered);
+    join_none
+    ring_cycles(8);
+    ring_reset_end();
+    check_equal(offered, 0, "cycles with res_valid during ring_rst_n with RUN clear in the core");
+    ring_cycles(1);
+    ring_acquire();
+    ring_frame(8'h40, FORMAT_COUNT, 8'h00);
+    ring_push(1'b0, 8'h0);
+    ring_drain();
+    ring_release();
+    check_equal(ring_captures.size(), 1, "response to a frame in the first cycle after ring_rst_n");
+    if (ring_captures.size() > 0)
+      check_equal(ring_captures.pop_front().data, 8'h03, "FORMAT_COUNT read in the first cycle after ring_rst_n");
+    expect_register(CTRL, CTRL_RESET, "CTRL after ring_rst_n");
+    expect_register(STATUS, FORMAT, "STATUS after ring_rst_n");
+    wait_readout(background);
+    check_readout(background, 200, 0, "read-out released by the reload after ring_rst_n");
+    clear_all();
+  endtask
+
+  task automatic both_resets_in_traffic();
+    logic [31:0] words[$];
+    int id;
+    void'(send_readout(intake_chip - 500, 250));
+    words = '{32'h8000_0000};
+    void'(push_words(words, 1'b1));
+    core_cycles(random_range(20, 200));
+    both_reset_pulse();
+    settle();
+    expect_register(CTRL, CTRL_RESET, "CTRL after both resets");
+    expect_counters(CORE_RESET, 0, 0, 0, 0, 0, "after both resets, before the resync word");
+    resync();
+    start_intake(10, 1);
+    wait_chips(100);
+    id = send_readout(10, 40);
+    wait_readout(id);
+    check_readout(id, 40, 0, "read-out after both resets");
+    clear_all();
+  endtask
+
+  // each reset in each ring cycle of a CTRL write on its way to the core
+  task automatic reset_in_ctrl_transfer(int kind, int offset);
+    int background;
+    int id;
+    int offered;
+    string where = $sformatf("%s at ring cycle %0d of a CTRL transfer", kind == 0 ? "rst_n" : kind == 1 ?
+                             "ring_rst_n" : "both resets", offset);
+    wait_chips(400);
+    set_ctrl(kind == 0 ? 8'h02 : 8'h00);
+    background = send_readout(intake_chip - 300, 20);
+    wait_symbols_sent();
+    if (kind != 1)
+      intake_on = 1'b0;
+    core_cycles(30);
+    ring_write_nowait(CTRL, kind == 0 ? 8'h00 : 8'h02);
+    while (ring_cycle < last_byte2_ring_cycle + offset)
+      @(ring_tick);
+    if (kind == 0) begin
+      core_reset_begin();
+      core_cycles(17);
+      core_reset_end();
+      core_cycles(2);
+      ring_cycles(40);
+      resync();
+      start_intake(10, 0);
+      wait_chips(20);
+      id = send_readout(4, 5);
+      count_offers(300, offered);
+      check_equal(offered, 0, {"cycles with res_valid, CTRL 0x00 reloaded after ", where});
+      expect_register(CTRL, 8'h00, {"CTRL read back after ", where});
+      ring_write(CTRL, 8'h03);
+      wait_readout(id);
+      check_readout(id, 5, 0, {"read-out after the reload, ", where});
+      expect_register(STATUS, CORE_RESET | LOST, {"STATUS after ", where});
+    end else if (kind == 1) begin
+      ring_reset_begin();
+      fork
+        count_offers(int'(8.0 * RING_PERIOD / clock_period), offered);
+      join_none
+      ring_cycles(8);
+      ring_reset_end();
+      check_equal(offered, 0, {"cycles with res_valid during ", where});
+      wait_readout(background);
+      check_readout(background, 20, 0, {"read-out released by the reset values after ", where});
+      expect_register(CTRL, CTRL_RESET, {"CTRL after ", where});
+    end else begin
+      ring_reset_begin();
+      core_reset_begin();
+      fork
+        begin
+          core_cycles(33);
+          core_reset_end();
+        end
+      join_none
+      ring_cycles(8);
+      ring_reset_end();
+      core_cycles(36);
+      resync();
+      start_intake(10, 0);
+      wait_chips(20);
+      id = send_readout(4, 5);
+      wait_readout(id);
+      check_readout(id, 5, 0, {"read-out after ", where});
+      expect_register(CTRL, CTRL_RESET, {"CTRL after ", where});
+      expect_register(STATUS, CORE_RESET | LOST, {"STATUS after ", where});
+    end
+    clear_all();
+  endtask
+
+  // each reset in each ring cycle while a snapshot carries a new count
+  task automatic reset_in_snapshot(int kind, int offset);
+    logic [31:0] words[$];
+    logic [7:0] value;
+    realtime when;
+    realtime event_time;
+    int id;
+    string where = $sformatf("%s %0d ring cycles after a count", kind == 0 ? "rst_n" : kind == 1 ? "ring_rst_n" :
+                             "both resets", offset);
+    words = '{32'h8000_0000};
+    for (int n = 0; n < 4; n++)
+      void'(push_words(words, 1'b1));
+    wait_symbols_sent();
+    settle();
+    expect_register(FORMAT_COUNT, 8'h04, {"FORMAT_COUNT before ", where});
+    if (kind != 1)
+      intake_on = 1'b0;
+    id = push_words(words, 1'b1);
+    wait_accepted(id);
+    event_time = record_accept_time[id];
+    ring_cycles(offset);
+    if (kind == 0) begin
+      core_reset_begin();
+      fork
+        begin
+          core_cycles(17);
+          core_reset_end();
+        end
+      join_none
+      for (int n = 0; n < 4; n++) begin
+        ring_read_at(FORMAT_COUNT, value, when);
+        check(value == 8'h04 || value == 8'h05 || value == 8'h00,
+              $sformatf("FORMAT_COUNT 0x%02h read across %s", value, where));
+      end
+      resync();
+      start_intake(10, 0);
+      settle();
+      expect_register(FORMAT_COUNT, 8'h00, {"FORMAT_COUNT after ", where});
+      expect_register(STATUS, CORE_RESET | LOST, {"STATUS after ", where});
+    end else if (kind == 1) begin
+      ring_reset_begin();
+      ring_cycles(8);
+      ring_reset_end();
+      ring_cycles(1);
+      ring_read_at(FORMAT_COUNT, value, when);
+      if (when > event_time + 24.0 * RING_PERIOD + 32.0 * clock_period)
+        check_equal(value, 8'h05, {"FORMAT_COUNT read in the first cycle after ", where});
+      else
+        check(value == 8'h04 || value == 8'h05,
+              $sformatf("FORMAT_COUNT 0x%02h read in the first cycle after %s", value, where));
+      settle();
+      expect_register(FORMAT_COUNT, 8'h05, {"FORMAT_COUNT after ", where});
+    end else begin
+      both_reset_pulse();
+      resync();
+      start_intake(10, 0);
+      settle();
+      expect_counters(CORE_RESET | LOST, 0, 0, 1, 0, 0, {"after ", where});
+    end
+    clear_all();
+  endtask
+
+  task automatic test_resets();
+    random_state ^= seed * 32'h9E37_79B9;
+    res_ready_percent = 90;
+    power_up();
+    resync();
+    settle();
+    expect_counters(CORE_RESET | LOST, 0, 0, 1, 0, 0, "after power-up");
+    clear_all();
+    start_intake(10, 3);
+    wait_chips(700);
+
+    for (int position = 0; position < 6; position++)
+      core_reset_at_word(position);
+    core_reset_ignores_intake();
+    wait_chips(700);
+    ring_reset_in_traffic();
+    both_resets_in_traffic();
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset <= 13; offset++)
+        reset_in_ctrl_transfer(kind, offset);
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset <= 26; offset += kind == 1 ? 1 : 3)
+        reset_in_snapshot(kind, offset);
+
+    // a CORE_RESET clear while rst_n is low does not stick
+    intake_on = 1'b0;
+    core_cycles(12);
+    core_reset_begin();
+    ring_write(STATUS, CORE_RESET);
+    core_cycles(17);
+    core_reset_end();
+    resync();
+    settle();
+    expect_register(STATUS, CORE_RESET | LOST, "STATUS after a CORE_RESET clear during rst_n");
+  endtask
+
+  // sequencer
+
+  initial begin
+    realtime limit;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state ^= seed * 32'h85EB_CA6B;
+    if (random_state == 0)
+      random_state = 32'h1;
+    #(1.0);
+    case (test_name)
+      "workload": limit = 110000.0 * clock_period;
+      "records": limit = 60000.0 * clock_period;
+      "age": limit = 200000.0 * clock_period;
+      "expiry": limit = 150000.0 * clock_period;
+      "resets": limit = 320000.0 * clock_period;
+      "ring": limit = 40000.0 * clock_period;
+      "dsp": limit = 80000.0 * clock_period;
+      default: finish_run({"unknown test ", test_name});
+    endcase
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clock_period);
+    fork
+      begin
+        #(limit);
+        finish_run($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit));
+      end
+    join_none
+    case (test_name)
+      "workload": test_workload();
+      "records": test_records();
+      "age": test_age();
+      "expiry": test_expiry();
+      "resets": test_resets();
+      "ring": test_ring();
+      "dsp": test_dsp();
+      default: ;
+    endcase
+    core_cycles(20);
+    check(beat_queue.size() == 0, $sformatf("%0d beats still outstanding at the end", beat_queue.size()));
+    $display("%0d beats, %0d zero, %0d core resets, %0d ring resets, %0d intake words ignored", beats_total,
+             zero_beats_total, core_resets, ring_resets, intake_ignored);
+    finish_run();
+  end
+
+endmodule
