@@ -189,7 +189,8 @@ module sic_sched
   assign begin_estimation = (state == IDLE) && head_burst && head_ok;
   assign drop_burst = (state == IDLE) && head_burst && !head_ok;
   assign begin_subtraction = (state == FIT) && (fit_seen || fit_done) && !slot_full;
-  assign take_readout = cfg_run && rec_valid && head_settled && rec_type && !slot_full;
+  // one read-out at a time: the next stays queued, and RUN can still stop it, until the running one has ended
+  assign take_readout = cfg_run && rec_valid && head_settled && rec_type && !slot_full && !ro_busy && readout_starting == 2'b00;
 
   assign last_pair = (pair_count == PAIR_BITS'(PASS_CYCLES - 1));
   assign hold = hazard || (subtracting && order_hold);

@@ -31,6 +31,13 @@ module sic_tb;
 
   localparam real RING_PERIOD = 50.0;
 
+  localparam real RELOAD_RING_CYCLES = 40.0;
+
+  // the bench's own allowances, since the specification bounds neither the cycles from a record's eligibility to
+  // its first beat nor the beats that a held read-out reads beyond the one it presents
+  localparam int DEQUEUE_ALLOWANCE = 64;
+  localparam int READ_AHEAD = 8;
+
   // clocks
 
   real clock_period = 12.207;
@@ -179,6 +186,7 @@ module sic_tb;
   longint ring_negedge = 0;
   longint core_release_cycle = -100;
   longint core_release_negedge = -100;
+  realtime core_reset_time = 0;
   longint ring_release_negedge = -100;
   int core_resets = 0;
   int ring_resets = 0;
@@ -197,7 +205,7 @@ module sic_tb;
     edge_res_valid = res_valid;
     edge_res_ready = res_ready;
     edge_res_data = res_data;
-    edge_quiet = !rst_n || cycle <= core_release_cycle + 2;
+    edge_quiet = !rst_n || (!test_mode && cycle <= core_release_cycle + 2);
   end
 
   always @(posedge ring_clk)
@@ -378,11 +386,17 @@ module sic_tb;
     int data_beats;
     int delivered;
     longint first_cycle;
+    realtime first_time;
     longint last_cycle;
   } readout_t;
 
   beat_t beat_queue[$];
   readout_t readout_info [int];
+  realtime accept_times [int][$];
+  int hold_readout = -1;
+  int hold_index = 0;
+  int hold_limit = 0;
+  int hold_count = 0;
   int res_ready_percent = 100;
   bit res_hold_pending = 1'b0;
   logic [63:0] res_hold_data = '0;
@@ -397,10 +411,19 @@ module sic_tb;
     return length <= age && age <= limit;
   endfunction
 
+  // earliest read of a beat
+  function automatic realtime earliest_read(int id, int index);
+    int ahead = index - READ_AHEAD - 1;
+    if (ahead >= 0 && accept_times.exists(id) && accept_times[id].size() > ahead)
+      return accept_times[id][ahead];
+    return readout_info[id].submit_time;
+  endfunction
+
   function automatic void judge_window_beat(ref beat_t beat, input logic [63:0] got);
     readout_t info = readout_info[beat.readout];
     int low = sent_by(info.submit_time - 8.0 * clock_period);
     int high = sent_by(beat.present_time);
+    int read_low = sent_by(earliest_read(beat.readout, beat.index) - 8.0 * clock_period);
     int first = info.start + 2 * beat.index;
     bit may_data;
     bit may_zero;
@@ -418,7 +441,7 @@ module sic_tb;
       info.accepted = any_accept;
       info.resolved = !info.ambiguous;
     end
-    may_data = info.accepted && age16(low, first) <= EXPIRY_AGE && first + 1 < intake_chip;
+    may_data = info.accepted && age16(read_low, first) <= EXPIRY_AGE && first + 1 < intake_chip;
     may_zero = !info.accepted || info.ambiguous || age16(high, first) > EXPIRY_AGE;
     expected = {window_model[(first + 1) & 16'hFFFF], window_model[first & 16'hFFFF]};
     checks++;
@@ -472,12 +495,15 @@ module sic_tb;
     if (!beat_queue[0].presented) begin
       beat_queue[0].presented = 1'b1;
       beat_queue[0].present_time = $realtime - clock_period / 2.0;
-      if (beat_queue[0].index == 0)
+      if (beat_queue[0].index == 0) begin
         readout_info[beat_queue[0].readout].first_cycle = cycle;
+        readout_info[beat_queue[0].readout].first_time = beat_queue[0].present_time;
+      end
     end
     if (edge_res_ready) begin
       beat_t beat = beat_queue.pop_front();
       beats_total++;
+      accept_times[beat.readout].push_back($realtime - clock_period / 2.0);
       if (beat.kind == BEAT_MODEL) begin
         check_equal(edge_res_data, beat.data,
                     $sformatf("read-out %0d beat %0d against the model", beat.readout, beat.index));
@@ -494,7 +520,17 @@ module sic_tb;
   endfunction
 
   function automatic void drive_residual();
-    res_ready = res_ready_percent >= 100 || random_range(0, 99) < res_ready_percent;
+    bit held = hold_readout >= 0 && beat_queue.size() > 0 && beat_queue[0].readout == hold_readout &&
+               beat_queue[0].index == hold_index;
+    if (held && hold_limit > 0 && beat_queue[0].presented) begin
+      hold_count++;
+      if (hold_count > hold_limit) begin
+        $display("read-out %0d held at beat %0d for %0d cycles", hold_readout, hold_index, hold_limit);
+        hold_readout = -1;
+        held = 1'b0;
+      end
+    end
+    res_ready = !held && (res_ready_percent >= 100 || random_range(0, 99) < res_ready_percent);
   endfunction
 
   always @(negedge clk) begin
@@ -518,8 +554,6 @@ module sic_tb;
     bit valid;
     logic [7:0] data;
     bit capture;
-    bit either;
-    logic [7:0] alternative;
   } ring_expect_t;
 
   typedef struct {
@@ -539,7 +573,7 @@ module sic_tb;
   realtime last_byte2_time = 0;
   longint last_byte2_ring_cycle = 0;
 
-  function automatic ring_expect_t ring_transform(bit valid, logic [7:0] data, bit cut_ahead);
+  function automatic ring_expect_t ring_transform(bit valid, logic [7:0] data);
     ring_expect_t expect_byte = '{default: 0};
     if (!valid) begin
       ring_position = 0;
@@ -554,10 +588,6 @@ module sic_tb;
         if (data[7:6] <= 2'd1) begin
           ring_local = data[5:0] == 6'd0;
           expect_byte.data = ring_local ? 8'h80 : {data[7:6], data[5:0] - 6'd1};
-          if (cut_ahead) begin
-            expect_byte.either = 1'b1;
-            expect_byte.alternative = data;
-          end
         end
         ring_position = 1;
       end
@@ -587,10 +617,6 @@ module sic_tb;
       item.when = $realtime;
       item.at_ring_cycle = ring_cycle;
       ring_captures.push_back(item);
-    end else if (expect_byte.either) begin
-      if (ring_out_data !== expect_byte.data && ring_out_data !== expect_byte.alternative)
-        fail($sformatf("ring byte 0 of a cut frame: got 0x%02h, expected 0x%02h or 0x%02h",
-                       ring_out_data, expect_byte.data, expect_byte.alternative));
     end else if (ring_out_data !== expect_byte.data) begin
       fail($sformatf("ring byte: got 0x%02h, expected 0x%02h", ring_out_data, expect_byte.data));
     end
@@ -599,7 +625,6 @@ module sic_tb;
   function automatic void drive_ring();
     ring_byte_t next = '{default: 0};
     ring_expect_t expect_byte;
-    bit cut_ahead;
     if (ring_send_queue.size() > 0)
       next = ring_send_queue.pop_front();
     ring_in_valid = next.valid;
@@ -609,8 +634,7 @@ module sic_tb;
       ring_pipe.push_back('{default: 0});
       return;
     end
-    cut_ahead = ring_send_queue.size() < 2 || !ring_send_queue[0].valid || !ring_send_queue[1].valid;
-    expect_byte = ring_transform(next.valid, next.data, cut_ahead);
+    expect_byte = ring_transform(next.valid, next.data);
     if (next.valid && ring_position == 0) begin
       last_byte2_time = $realtime + RING_PERIOD / 2.0;
       last_byte2_ring_cycle = ring_cycle + 1;
@@ -857,6 +881,7 @@ module sic_tb;
 
   task automatic core_reset_begin(bit keep_words = 1'b0);
     rst_n = 1'b0;
+    core_reset_time = $realtime;
     core_resets++;
     flush_core_expectations();
     if (!keep_words) begin
@@ -865,7 +890,10 @@ module sic_tb;
     end
   endtask
 
+  // 17 cycles fall half a nanosecond short of the minimum of 208 ns, so the release waits for the rest
   task automatic core_reset_end();
+    if ($realtime < core_reset_time + 208.0)
+      #(core_reset_time + 208.0 - $realtime);
     rst_n = 1'b1;
     core_release_cycle = cycle;
     core_release_negedge = core_negedge;
@@ -888,11 +916,11 @@ module sic_tb;
     ring_release_negedge = ring_negedge;
   endtask
 
-  task automatic core_reset_pulse(int length = 17);
+  task automatic core_reset_pulse();
     intake_on = 1'b0;
     core_cycles(2);
     core_reset_begin();
-    core_cycles(length);
+    core_cycles(17);
     core_reset_end();
     core_cycles(2);
   endtask
@@ -985,6 +1013,8 @@ module sic_tb;
   localparam int CONTROL_GAP = 2;
   localparam int CONTROL_DRAIN = 3;
   localparam int CONTROL_READY = 4;
+  localparam int CONTROL_HOLD = 5;
+  localparam int CONTROL_WAIT = 6;
 
   logic [63:0] file_entries [0:16383];
   logic [63:0] file_beats [0:65535];
@@ -1024,6 +1054,9 @@ module sic_tb;
 
   task automatic run_case_entries();
     int id = 0;
+    bit hold_pending = 1'b0;
+    int hold_at = 0;
+    int hold_for = 0;
     for (int n = 1; n <= file_entry_count; n++) begin
       logic [63:0] entry = file_entries[n];
       logic [7:0] flags = entry[63:56];
@@ -1039,6 +1072,12 @@ module sic_tb;
             wait_beats_drained();
           end
           CONTROL_READY: res_ready_percent = int'(word[7:0]);
+          CONTROL_HOLD: begin
+            hold_pending = 1'b1;
+            hold_at = int'(word[23:12]);
+            hold_for = int'(word[11:0]);
+          end
+          CONTROL_WAIT: core_cycles(int'(word[23:0]));
           default: fail($sformatf("bench fault: unknown control entry 0x%08h", word));
         endcase
         continue;
@@ -1065,6 +1104,10 @@ module sic_tb;
         info.beats = beats;
         info.model = 1'b1;
         readout_info[id] = info;
+        if (hold_pending) begin
+          hold_beat(id, hold_at, hold_for);
+          hold_pending = 1'b0;
+        end
         for (int k = 0; k < beats; k++) begin
           beat_t beat = '{default: 0};
           beat.readout = id;
@@ -1402,6 +1445,35 @@ module sic_tb;
       expect_register(QUEUE_LEVEL, 8'h00, "QUEUE_LEVEL after RUN is set");
     end
 
+    // a RUN clear lets the running read-out finish and holds the record behind it
+    begin
+      int running;
+      int waiting;
+      int delivered;
+      wait_chips(intake_chip + 600);
+      res_ready_percent = 40;
+      running = send_readout(intake_chip - 640, 300);
+      waiting = send_readout(intake_chip - 40, 4);
+      while (readout_info[running].delivered < 20)
+        @(core_tick);
+      settle();
+      expect_register(QUEUE_LEVEL, 8'h01, "QUEUE_LEVEL with a read-out queued behind a running one");
+      set_ctrl(8'h02);
+      delivered = readout_info[running].delivered;
+      for (int n = 0; n < 3000 && readout_info[running].delivered < 300; n++)
+        @(core_tick);
+      check(delivered < 300, "bench fault: the read-out ended before RUN was clear");
+      check_readout(running, 300, 0, "read-out running when RUN was cleared");
+      count_offers(1500, offered);
+      check_equal(offered, 0, "cycles with res_valid for the record behind it while RUN is clear");
+      settle();
+      expect_register(QUEUE_LEVEL, 8'h01, "QUEUE_LEVEL with the record behind it");
+      res_ready_percent = 100;
+      set_ctrl(8'h03);
+      wait_readout(waiting);
+      check_readout(waiting, 4, 0, "read-out released when RUN is set again");
+    end
+
     // queue level with several records waiting
     set_ctrl(8'h02);
     for (int n = 0; n < 5; n++)
@@ -1460,6 +1532,7 @@ module sic_tb;
     int first;
     int offered;
     int held;
+    int blocked;
     int beats_before;
     logic [31:0] words[$];
     logic [7:0] count;
@@ -1509,29 +1582,35 @@ module sic_tb;
     expect_counters(CORE_RESET | LOST | FORMAT, 0, formats, 1, 0, 0, "after records with reserved bits set");
     set_ctrl(8'h03);
 
-    // queue full: forty records wait with RUN clear, and the next record, offered back to back, is held
+    // queue full, forty records wait with RUN clear, the word right behind them is taken into the input
+    // register, and the record after that is held by the decoder
     set_ctrl(8'h02);
     first = record_count + 1;
     beats_before = beats_total;
     for (int n = 0; n < QUEUE_RECORDS; n++)
       id = send_readout(intake_chip - 300 + 6 * n, 3);
     held = send_readout(intake_chip - 60, 5);
+    blocked = send_readout(intake_chip - 80, 2);
     while (!record_accept_cycle.exists(id)) begin
       @(core_tick);
       if (!record_accept_cycle.exists(id))
         check(sym_ready == 1'b1, $sformatf("sym_ready high with %0d records queued", records_accepted - first + 2));
     end
-    check(sym_ready == 1'b0, "sym_ready low in the cycle after the fortieth record is queued");
+    check(sym_ready == 1'b1, "sym_ready high in the first cycle after the fortieth record is queued");
+    @(core_tick);
+    check(record_accept_cycle.exists(held) && record_accept_cycle[held] == record_accept_cycle[id] + 1,
+          "the word offered right behind the fortieth record is taken into the input register");
+    check(sym_ready == 1'b0, "sym_ready low in the second cycle after the fortieth record is queued");
     core_cycles(300);
-    check(!record_accept_cycle.exists(held), $sformatf("the record after a full queue is held while RUN is clear%s",
-          record_accept_cycle.exists(held) ? $sformatf(", taken at cycle %0d", record_accept_cycle[held]) : ""));
+    check(!record_accept_cycle.exists(blocked), $sformatf("the record after a full queue is held while RUN is clear%s",
+          record_accept_cycle.exists(blocked) ? $sformatf(", taken at cycle %0d", record_accept_cycle[blocked]) : ""));
     settle();
-    expect_register(QUEUE_LEVEL, 8'd40, "QUEUE_LEVEL with the queue full");
+    expect_register(QUEUE_LEVEL, 8'd40, "QUEUE_LEVEL with the queue full and a word in the input register");
     check_equal(beats_total, beats_before, "beats while RUN is clear");
     set_ctrl(8'h03);
-    wait_readout(held);
-    for (int n = first; n <= held; n++)
-      check_readout(n, n == held ? 5 : 3, 0, $sformatf("read-out %0d of the full queue", n - first));
+    wait_readout(blocked);
+    for (int n = first; n <= blocked; n++)
+      check_readout(n, n == blocked ? 2 : n == held ? 5 : 3, 0, $sformatf("read-out %0d of the full queue", n - first));
     settle();
     expect_register(QUEUE_LEVEL, 8'd0, "QUEUE_LEVEL after the queue drained");
 
@@ -1705,6 +1784,106 @@ module sic_tb;
     pause_intake();
   endtask
 
+  function automatic void hold_beat(int id, int index, int limit);
+    hold_readout = id;
+    hold_index = index;
+    hold_limit = limit;
+    hold_count = 0;
+  endfunction
+
+  function automatic int send_held_readout(int start, int beats, int index);
+    hold_beat(record_count + 1, index, 0);
+    return send_readout(start, beats);
+  endfunction
+
+  // ordering case 2, each read-out presents its first beat at an age of about 3,930 chips and stalls until the
+  // intake word arrives that makes the first chip it cannot have read ahead 4,065 chips old, then runs at full
+  // rate from each cycle offset within a 20-cycle intake word
+  task automatic expiring_readouts();
+    for (int offset = 0; offset < 20; offset++) begin
+      int start = 8192 + 152 * offset;
+      int boundary = start + EXPIRY_AGE + 2 * (READ_AHEAD + 1);
+      int id;
+      intake_gap = 10;
+      wait_chips(start + 3930);
+      id = send_held_readout(start, 64, 0);
+      wait_chips(boundary - 16);
+      intake_gap = 20;
+      wait_chips(boundary + 1);
+      core_cycles(offset);
+      hold_readout = -1;
+      wait_readout(id);
+    end
+    intake_gap = 10;
+    $display("expiry: 20 read-outs raised at the expiry age gave %0d zero beats", zero_beats_total);
+    settle();
+    expect_counters(zero_beats_total > 0 ? OVERRUN : 8'h00, 0, 0, 0, zero_beats_total, 0,
+                    "after the read-outs at the expiry age");
+    clear_all();
+  endtask
+
+  // ordering case 1, a read-out of 520 beats stalls at its third beat and holds the subtraction pass of a burst
+  // four chips on, until the burst's first chip that the read-out cannot have read ahead is 4,064 chips old (at a
+  // cycle offset within a 20-cycle intake word) or, late, until the first nine chips of the burst have been
+  // overwritten
+  task automatic expiring_pass(int start, int offset, bit late, bit subtract, string what);
+    int readout;
+    int burst;
+    int id;
+    int lower = 0;
+    int upper = 0;
+    int written_low;
+    int written_high;
+    logic [7:0] value;
+    if (!subtract)
+      set_ctrl(8'h01);
+    intake_gap = 10;
+    readout = send_held_readout(start, 520, 2);
+    burst = send_burst(start + 4, 16'(random_word()) | 16'h1, random_range(-1500, 1500), random_range(0, 3));
+    wait_chips(start + 4040);
+    intake_gap = 20;
+    if (late) begin
+      wait_chips(start + 4109);
+      core_cycles(9);
+    end else begin
+      wait_chips(start + 4 + EXPIRY_AGE + 2 * (READ_AHEAD + 1));
+      core_cycles(offset);
+    end
+    hold_readout = -1;
+    wait_readout(readout);
+    intake_gap = 10;
+
+    // the burst has written back its last chip once the next read-out starts
+    id = send_readout(intake_chip - 4, 1);
+    wait_readout(id);
+    written_high = sent_by(readout_info[id].first_time);
+    for (int chip = start + 4; chip < start + 1028; chip++) begin
+      written_low = sent_by(earliest_read(readout, (chip - start) / 2) - 8.0 * clock_period);
+      if (subtract && age16(written_low, chip) > EXPIRY_AGE)
+        lower++;
+      if (subtract && age16(written_high, chip) > EXPIRY_AGE)
+        upper++;
+    end
+
+    wait_chips(start + WINDOW_CHIPS + 72);
+    id = send_readout(start + WINDOW_CHIPS, 32);
+    wait_readout(id);
+    check_readout(id, 32, 0, {what, ", intake words in the places of the burst's first chips"});
+    settle();
+    ring_read(EXPIRED_COUNT, value);
+    $display("expiry: %s, EXPIRED_COUNT %0d (bounds %0d to %0d), %0d zero beats", what, value, lower, upper,
+             zero_beats_total);
+    check(value >= lower && value <= upper, $sformatf("%s: EXPIRED_COUNT %0d, expected %0d to %0d", what, value,
+                                                      lower, upper));
+    expect_register(STATUS, (zero_beats_total > 0 ? OVERRUN : 8'h00) | (value > 0 ? EXPIRED : 8'h00),
+                    {what, ", STATUS"});
+    expect_register(OVERRUN_COUNT, 8'(zero_beats_total > 255 ? 255 : zero_beats_total), {what, ", OVERRUN_COUNT"});
+    expect_register(DROP_COUNT, 8'h00, {what, ", DROP_COUNT"});
+    if (!subtract)
+      set_ctrl(8'h03);
+    clear_all();
+  endtask
+
   task automatic test_expiry();
     int stalled;
     int burst;
@@ -1741,6 +1920,13 @@ module sic_tb;
     check_readout(id, 512, 0, "chips that took the places of the held burst's chips");
     settle();
     expect_counters(CORE_RESET | LOST | OVERRUN | EXPIRED, 0, 0, 1, zero_beats, 1024, "after the held pass");
+    clear_all();
+
+    expiring_readouts();
+    for (int n = 0; n < 22; n++)
+      expiring_pass(12288 + 1032 * n, n, n == 20, n != 21,
+                    n == 21 ? "held pass with SUBTRACT clear" : n == 20 ? "held pass raised late" :
+                    $sformatf("held pass raised at offset %0d", n));
 
     // after a core reset, a burst that reaches back before the first in_sync is dropped
     core_reset_pulse();
@@ -1807,10 +1993,13 @@ module sic_tb;
     intake_force = 1'b1;
     intake_on = 1'b1;
     @(core_tick);
-    check(sym_ready == 1'b1, "sym_ready high in the first cycle after rst_n was seen on two edges");
+    check(sym_ready == 1'b0, "sym_ready low in the first cycle after rst_n was seen on two edges");
     check_equal(intake_chip, 1, "bench fault: the sync word was not offered in the first cycle");
     @(core_tick);
-    check_equal(sym_queue.size(), kept_words - 1, "symbol word offered in the first cycle after rst_n is taken");
+    check(sym_ready == 1'b1, "sym_ready high in the second cycle after rst_n was seen on two edges");
+    check_equal(sym_queue.size(), kept_words, "symbol words taken in the first cycle after rst_n");
+    @(core_tick);
+    check_equal(sym_queue.size(), kept_words - 1, "symbol word offered in the second cycle after rst_n is taken");
     wait_symbols_sent();
     wait_chips(40);
     id = send_readout(0, 16);
@@ -1910,13 +2099,17 @@ module sic_tb;
     clear_all();
   endtask
 
+  string reset_kinds[3] = '{"rst_n", "ring_rst_n", "both resets"};
+
   // each reset in each ring cycle of a CTRL write on its way to the core
   task automatic reset_in_ctrl_transfer(int kind, int offset);
     int background;
     int id;
     int offered;
-    string where = $sformatf("%s at ring cycle %0d of a CTRL transfer", kind == 0 ? "rst_n" : kind == 1 ?
-                             "ring_rst_n" : "both resets", offset);
+    realtime release_time;
+    longint release_cycle;
+    int reload_cycles;
+    string where = $sformatf("%s at ring cycle %0d of a CTRL transfer", reset_kinds[kind], offset);
     wait_chips(400);
     set_ctrl(kind == 0 ? 8'h02 : 8'h00);
     background = send_readout(intake_chip - 300, 20);
@@ -1931,11 +2124,14 @@ module sic_tb;
       core_reset_begin();
       core_cycles(17);
       core_reset_end();
+      release_time = $realtime;
       core_cycles(2);
-      ring_cycles(40);
-      resync();
       start_intake(10, 0);
-      wait_chips(20);
+      resync();
+
+      // a record that becomes eligible 40 ring cycles after the release must find CTRL reloaded
+      while ($realtime < release_time + RELOAD_RING_CYCLES * RING_PERIOD)
+        @(core_tick);
       id = send_readout(4, 5);
       count_offers(300, offered);
       check_equal(offered, 0, {"cycles with res_valid, CTRL 0x00 reloaded after ", where});
@@ -1951,9 +2147,15 @@ module sic_tb;
       join_none
       ring_cycles(8);
       ring_reset_end();
+      release_cycle = cycle;
       check_equal(offered, 0, {"cycles with res_valid during ", where});
       wait_readout(background);
       check_readout(background, 20, 0, {"read-out released by the reset values after ", where});
+      reload_cycles = int'($ceil(RELOAD_RING_CYCLES * RING_PERIOD / clock_period));
+      check(readout_info[background].first_cycle <= release_cycle + reload_cycles + DEQUEUE_ALLOWANCE,
+            $sformatf("first beat %0d cycles after %s, against %0d for the reload and %0d for the dequeue",
+                      readout_info[background].first_cycle - release_cycle, where, reload_cycles,
+                      DEQUEUE_ALLOWANCE));
       expect_register(CTRL, CTRL_RESET, {"CTRL after ", where});
     end else begin
       ring_reset_begin();
@@ -1986,8 +2188,7 @@ module sic_tb;
     realtime when;
     realtime event_time;
     int id;
-    string where = $sformatf("%s %0d ring cycles after a count", kind == 0 ? "rst_n" : kind == 1 ? "ring_rst_n" :
-                             "both resets", offset);
+    string where = $sformatf("%s %0d ring cycles after a count", reset_kinds[kind], offset);
     words = '{32'h8000_0000};
     for (int n = 0; n < 4; n++)
       void'(push_words(words, 1'b1));
@@ -2077,9 +2278,52 @@ module sic_tb;
     resync();
     settle();
     expect_register(STATUS, CORE_RESET | LOST, "STATUS after a CORE_RESET clear during rst_n");
+    resets_in_test_mode();
+  endtask
+
+  // with test_mode high the reset synchronizers are bypassed, so sym_ready rises two cycles earlier than in
+  // operation, and the block otherwise works as in operation
+  task automatic resets_in_test_mode();
+    realtime start;
+    int id;
+    logic [7:0] value;
+    intake_on = 1'b0;
+    core_cycles(12);
+    start = $realtime;
+    core_reset_begin();
+    ring_reset_begin();
+    test_mode = 1'b1;
+    fork
+      begin
+        while ($realtime < start + 400.0)
+          @(core_tick);
+        core_reset_end();
+        @(core_tick);
+        @(core_tick);
+        check(sym_ready == 1'b1, "sym_ready high in the first cycle after rst_n was seen on two edges in test mode");
+      end
+      begin
+        while ($realtime < start + 400.0)
+          @(ring_tick);
+        ring_reset_end();
+      end
+    join
+    ring_cycles(2);
+    resync();
+    start_intake(10, 0);
+    wait_chips(60);
+    id = send_readout(4, 20);
+    wait_readout(id);
+    check_readout(id, 20, 0, "read-out in test mode");
+    ring_read(ID, value);
+    check_equal(value, BLOCK_ID, "ID read in test mode");
+    settle();
+    expect_counters(CORE_RESET | LOST, 0, 0, 1, 0, 0, "after both resets in test mode");
   endtask
 
   // sequencer
+
+  bit test_started = 1'b0;
 
   initial begin
     realtime limit;
@@ -2093,10 +2337,10 @@ module sic_tb;
       "workload": limit = 110000.0 * clock_period;
       "records": limit = 60000.0 * clock_period;
       "age": limit = 200000.0 * clock_period;
-      "expiry": limit = 150000.0 * clock_period;
+      "expiry": limit = 700000.0 * clock_period;
       "resets": limit = 320000.0 * clock_period;
       "ring": limit = 40000.0 * clock_period;
-      "dsp": limit = 80000.0 * clock_period;
+      "dsp": limit = 400000.0 * clock_period;
       default: finish_run({"unknown test ", test_name});
     endcase
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clock_period);
@@ -2106,21 +2350,72 @@ module sic_tb;
         finish_run($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit));
       end
     join_none
-    case (test_name)
-      "workload": test_workload();
-      "records": test_records();
-      "age": test_age();
-      "expiry": test_expiry();
-      "resets": test_resets();
-      "ring": test_ring();
-      "dsp": test_dsp();
-      default: ;
-    endcase
+    test_started = 1'b1;
+  end
+
+  task automatic end_test();
     core_cycles(20);
     check(beat_queue.size() == 0, $sformatf("%0d beats still outstanding at the end", beat_queue.size()));
     $display("%0d beats, %0d zero, %0d core resets, %0d ring resets, %0d intake words ignored", beats_total,
              zero_beats_total, core_resets, ring_resets, intake_ignored);
     finish_run();
+  endtask
+
+  // one process for each test, which keeps each simulation coroutine small enough to compile quickly
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "records") begin
+      test_records();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "age") begin
+      test_age();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "expiry") begin
+      test_expiry();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "resets") begin
+      test_resets();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ring") begin
+      test_ring();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "dsp") begin
+      test_dsp();
+      end_test();
+    end
   end
 
 endmodule

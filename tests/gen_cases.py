@@ -25,11 +25,15 @@ CONTROL_CTRL = 1
 CONTROL_GAP = 2
 CONTROL_DRAIN = 3
 CONTROL_READY = 4
+CONTROL_HOLD = 5
+CONTROL_WAIT = 6
 
-# pessimistic service times in core cycles, used only to prove that no outcome depends on timing
+# bounds in core cycles, used only to prove that no outcome depends on timing
+PASS_READS = 1024  # two passes of 512 reads at four lanes
 BURST_CYCLES = 1150
+WRITE_CYCLES = 8
 DEQUEUE_CYCLES = 40
-CTRL_CYCLES = 60
+CTRL_CYCLES = 100
 MARGIN_CHIPS = 24
 
 
@@ -47,8 +51,8 @@ class Case:
         self.fed = 0
         self.beats = []
 
-    def record(self, release, words, flags=0):
-        self.schedule.append(("record", release, list(words), flags))
+    def record(self, release, words, flags=0, margin=True):
+        self.schedule.append(("record", release, list(words), flags, margin))
 
     def control(self, release, kind, value):
         self.schedule.append(("control", release, kind, value))
@@ -62,112 +66,149 @@ class Case:
         self.window.status = 0
         self.window.counters = dict.fromkeys(self.window.counters, 0)
 
-    def solve(self, start_chip=0):
-        """Apply the records in queue order with the write count bounded at each dequeue."""
+    def arrivals(self, start_chip):
+        """Cycle at which each chip count is reached, with the gap entries applied at their release."""
         gap = self.gap
-        chip_cycle = {}
-        cycle = 0
         gaps = sorted((entry[1], entry[3]) for entry in self.schedule
                       if entry[0] == "control" and entry[2] == CONTROL_GAP)
+        chip_cycle = {}
+        cycle = 0
         for chip in range(start_chip, len(self.words) + 1):
             while gaps and gaps[0][0] <= chip:
                 gap = gaps.pop(0)[1]
             chip_cycle[chip] = cycle
             cycle += gap
-        cycles = sorted(chip_cycle.items())
+        return chip_cycle
 
-        def chips_by(when):
-            low, high = 0, len(cycles) - 1
+    def solve(self, start_chip=0):
+        """Apply the records in queue order, with the write count bounded at each dequeue."""
+        chip_cycle = self.arrivals(start_chip)
+        counts = sorted(chip_cycle.items())
+
+        def count_at(when):
+            low, high = 0, len(counts) - 1
             while low < high:
                 middle = (low + high + 1) // 2
-                if cycles[middle][1] <= when:
+                if counts[middle][1] <= when:
                     low = middle
                 else:
                     high = middle - 1
-            return cycles[low][0]
+            return counts[low][0]
 
         self.feed(start_chip)
-        running = True
-        run_from = 0
-        free_at = 0
-        readout_end = 0
-        dequeues = []
+        state = {"previous": (0, 0), "burst_lo": None, "free_hi": 0, "readout_end": (0, 0),
+                 "dequeues_hi": []}
+        now_lo = now_hi = 0
+        port_lo = port_hi = 0
+        hold = 0
+        running = bool(self.window.ctrl & 1)
+        waiting = []
         for index, entry in enumerate(self.schedule):
+            release = entry[1]
+            now_lo = max(now_lo, chip_cycle[release])
+            now_hi = max(now_hi, chip_cycle[release])
             if entry[0] == "control":
-                _, release, kind, value = entry
+                _, _, kind, value = entry
                 if kind == CONTROL_CTRL:
-                    start = chip_cycle[release] + CTRL_CYCLES
-                    if value & 1 and not running:
-                        run_from = start
-                    running = bool(value & 1)
+                    if running and not value & 1 and state["previous"][1] > now_lo:
+                        raise ValueError(f"{self.name}: a record may still be queued when RUN clears at chip "
+                                         f"{release}")
+                    now_hi += CTRL_CYCLES
                     self.window.ctrl = value & 3
+                    if value & 1 and not running:
+                        for item in waiting:
+                            self.dequeue(item, state, count_at, now_lo, now_hi)
+                        waiting = []
+                    running = bool(value & 1)
                 elif kind == CONTROL_DRAIN:
-                    free_at = max(free_at, readout_end)
+                    now_lo = max(now_lo, port_lo, state["readout_end"][0])
+                    now_hi = max(now_hi, port_hi, state["readout_end"][1])
+                elif kind == CONTROL_HOLD:
+                    hold = value & 0xFFF
+                elif kind == CONTROL_WAIT:
+                    now_lo += value
+                    now_hi += value
                 continue
-            _, release, words, flags = entry
-            accept = chip_cycle[release] + 10 * len(words) + 20
-            if len(dequeues) >= model.QUEUE_RECORDS:
-                accept = max(accept, dequeues[-model.QUEUE_RECORDS] + 20)
-            if running:
-                earliest = chip_cycle[release]
-                waiting = run_from
-            else:
-                resume = next(e[1] for e in self.schedule[index:]
-                              if e[0] == "control" and e[2] == CONTROL_CTRL and e[3] & 1)
-                earliest = chip_cycle[resume]
-                waiting = chip_cycle[resume] + CTRL_CYCLES
-            latest = max(accept, free_at, waiting) + DEQUEUE_CYCLES
+            _, _, words, flags, margin = entry
+            port_lo = max(now_lo, port_lo) + len(words)
+            port_hi = max(now_hi, port_hi) + 10 * len(words) + 20
+            if len(state["dequeues_hi"]) >= model.QUEUE_RECORDS:
+                port_hi = max(port_hi, state["dequeues_hi"][-model.QUEUE_RECORDS] + 20)
             kind = words[0] >> 30
+            later_bursts = any(e[0] == "record" and e[2][0] >> 30 == model.BURST for e in self.schedule[index + 1:])
+            item = {"words": words, "margin": margin, "accept": (port_lo, port_hi), "later_bursts": later_bursts,
+                    "hold": hold if kind == model.READOUT else 0}
             if kind == model.READOUT:
-                latest = max(latest, readout_end)
-            dequeues.append(latest)
-            low = max(release, chips_by(earliest)) - 1
-            high = chips_by(latest)
-            start = words[0] & 0xFFFF
-            if kind == model.BURST:
-                length = model.BURST_CHIPS
-                busy = BURST_CYCLES
-                free_at = latest + busy
-                done = chips_by(latest + busy)
+                hold = 0
+            if running:
+                self.dequeue(item, state, count_at, 0, 0)
+            elif len(waiting) >= model.QUEUE_RECORDS:
+                raise ValueError(f"{self.name}: more records wait for RUN than the queue holds")
             else:
-                beats = (words[0] >> 16) & 0x7FF
-                length = 2 * beats
-                later_bursts = any(e[0] == "record" and e[2][0] >> 30 == model.BURST
-                                   for e in self.schedule[index + 1:])
-                busy = 100 + beats * (self.beat_cycles if later_bursts else 4)
-                if later_bursts and self.beat_cycles < 20:
-                    busy += BURST_CYCLES
-                readout_end = latest + busy
-                free_at = latest + DEQUEUE_CYCLES
-                done = chips_by(readout_end)
-            accepted_low = self.window.accepts(start, length, low)
-            accepted_high = self.window.accepts(start, length, high)
-            if accepted_low != accepted_high:
-                raise ValueError(f"{self.name}: record at chip {start} meets the age rule only part of the time "
-                                 f"(write count {low} to {high})")
-            if accepted_low:
-                ages = (model.Window.age(self.window, start, low), model.Window.age(self.window, start, done))
-                if ages[0] < length + MARGIN_CHIPS and kind == model.BURST:
-                    raise ValueError(f"{self.name}: burst at chip {start} is {ages[0]} chips old at the earliest")
-                if ages[1] > model.EXPIRY_AGE - MARGIN_CHIPS:
-                    raise ValueError(f"{self.name}: record at chip {start} may expire, {ages[1]} chips old at the end")
-            self.feed(low)
-            self.window.send(words)
-            if len(self.window.queue) != 1:
-                raise ValueError(f"{self.name}: record at chip {start} was not queued by the model")
-            result = self.window.apply(self.window.queue.popleft(), write_count=low)
-            if result.kind == "readout":
-                self.beats.extend(result.beats)
+                waiting.append(item)
+        if waiting:
+            raise ValueError(f"{self.name}: records are left waiting for RUN")
+
+    def dequeue(self, item, state, count_at, run_lo, run_hi):
+        """Bound the dequeue of one record, check that its outcome is fixed, and apply it to the model."""
+        words = item["words"]
+        kind = words[0] >> 30
+        start = words[0] & 0xFFFF
+        earliest = max(item["accept"][0], state["previous"][0], run_lo)
+        latest = max(item["accept"][1], state["previous"][1], run_hi, state["free_hi"]) + DEQUEUE_CYCLES
+        if state["burst_lo"] is not None:
+            earliest = max(earliest, state["burst_lo"] + PASS_READS + (5 if kind == model.READOUT else 0))
+        if kind == model.READOUT:
+            earliest = max(earliest, state["readout_end"][0])
+            latest = max(latest, state["readout_end"][1] + DEQUEUE_CYCLES)
+        state["previous"] = (earliest, latest)
+        state["dequeues_hi"].append(latest)
+        low = count_at(earliest - WRITE_CYCLES)
+        high = count_at(latest)
+
+        if kind == model.BURST:
+            length = model.BURST_CHIPS
+            done = count_at(latest + BURST_CYCLES)
+        else:
+            beats = (words[0] >> 16) & 0x7FF
+            length = 2 * beats
+            busy = 100 + beats * (self.beat_cycles if item["later_bursts"] else 4) + item["hold"]
+            if item["later_bursts"] and self.beat_cycles < 20:
+                busy += BURST_CYCLES
+            state["readout_end"] = (earliest + beats, latest + busy)
+            state["free_hi"] = max(state["free_hi"], latest + DEQUEUE_CYCLES)
+            done = count_at(latest + busy)
+        accepted_low = self.window.accepts(start, length, low)
+        accepted_high = self.window.accepts(start, length, high)
+        if accepted_low != accepted_high:
+            raise ValueError(f"{self.name}: record at chip {start} meets the age rule only part of the time "
+                             f"(write count {low} to {high})")
+        if accepted_low:
+            ages = (model.Window.age(self.window, start, low), model.Window.age(self.window, start, done))
+            if item["margin"] and ages[0] < length + MARGIN_CHIPS and kind == model.BURST:
+                raise ValueError(f"{self.name}: burst at chip {start} is {ages[0]} chips old at the earliest")
+            if ages[1] > model.EXPIRY_AGE - MARGIN_CHIPS:
+                raise ValueError(f"{self.name}: record at chip {start} may expire, {ages[1]} chips old at the end")
+            if kind == model.BURST:
+                state["burst_lo"] = earliest
+                state["free_hi"] = latest + BURST_CYCLES
+        self.feed(low)
+        self.window.send(words)
+        if len(self.window.queue) != 1:
+            raise ValueError(f"{self.name}: record at chip {start} was not queued by the model")
+        result = self.window.apply(self.window.queue.popleft(), write_count=low)
+        if result.kind == "readout":
+            self.beats.extend(result.beats)
 
     def write(self, folder):
         folder.mkdir(parents=True, exist_ok=True)
         entries = []
-        for index, entry in enumerate(self.schedule):
+        for entry in self.schedule:
             if entry[0] == "control":
                 _, release, kind, value = entry
                 entries.append(ENTRY_CONTROL << 56 | release << 32 | kind << 24 | value)
                 continue
-            _, release, words, flags = entry
+            _, release, words, flags, _ = entry
             for n, word in enumerate(words):
                 bits = flags if n == len(words) - 1 else flags & ENTRY_MEASURE_START
                 bits |= ENTRY_FIRST if n == 0 else 0
@@ -213,13 +254,123 @@ def workload_case():
     return case
 
 
+def ordering_bursts(rng):
+    """Scene bursts of the ordering counterexamples and of the fit corners."""
+    starts = {"case 3": [5000], "case 4": [6544], "case 5": [8088, 9104], "case 5, second run": [10176, 11198],
+              "case 6": [12764], "case 10": [14880], "RUN clear": [15944],
+              "case 8": [first + (32 + 50 * k if k else 0) for first in (17208, 18496) for k in range(6)]}
+    bursts = {name: [random_burst(rng, start, 0.15 if name == "case 8" else 0.3) for start in chips]
+              for name, chips in starts.items()}
+    quiet = [random_burst(rng, start, 0.0) for start in (20008, 21064)]
+    for burst in quiet:
+        burst.symbols = [rng.randrange(4) for _ in range(model.SYMBOLS)]
+    loud = [model.Burst(start=start, code_seed=rng.randrange(1, 65536), timing_phase=2, amplitude=4.0,
+                        carrier_phase=phase) for start, phase in ((22120, 0.5), (23176, 0.25))]
+    bursts["fit corners"] = quiet + loud
+    return bursts
+
+
+def quiet_windows(words, rng):
+    """Clear the chips under the first fit corner, and leave single steps of one in every seventh under the
+    second."""
+    for chip in range(20008, 20008 + model.BURST_CHIPS):
+        words[chip] = 0
+    for chip in range(21064, 21064 + model.BURST_CHIPS):
+        words[chip] = 0
+        if chip % 7 == 0:
+            words[chip] = model.pack_word([(rng.choice((-1, 1)), 0), (0, rng.choice((-1, 1)))])
+
+
+def ordering_schedule(case, bursts, rng):
+    """Records and controls of the ordering counterexamples, in queue order."""
+    # case 3, a dropped burst between a burst and the read-out of its last chips
+    b1 = bursts["case 3"][0]
+    aged = random_burst(rng, 6056 - 4000, 0.0)
+    aged.symbols = [rng.randrange(4) for _ in range(model.SYMBOLS)]
+    case.record(6056, b1.record())
+    case.record(6056, aged.record())
+    case.record(6056, model.readout_record(6016, 4))
+
+    # case 4, a read-out of a burst's last chips right behind it
+    b1 = bursts["case 4"][0]
+    case.record(7600, b1.record())
+    case.record(7600, model.readout_record(7564, 2))
+
+    # case 5, a burst whose first chips are the last chips of the burst ahead, overlapping by 8 and by 2 chips
+    for name in ("case 5", "case 5, second run"):
+        b1, b2 = bursts[name]
+        release = b2.start + model.BURST_CHIPS + 32
+        case.record(release, b1.record())
+        case.record(release, b2.record())
+        case.record(release, model.readout_record(b1.start, (b2.start + model.BURST_CHIPS - b1.start) // 2))
+
+    # case 6, a stalled read-out holds the subtraction pass of a burst over its later chips
+    b2 = bursts["case 6"][0]
+    release = b2.start + model.BURST_CHIPS + 32
+    case.control(release, CONTROL_HOLD, 101 << 12 | 4000)
+    case.record(release, model.readout_record(b2.start - 500, 512))
+    case.record(release, b2.record())
+    case.record(release, model.readout_record(b2.start, 512))
+
+    # case 9, a second read-out behind one whose last beat waits 50 cycles
+    start = 13832
+    release = start + 1000 + 4 + 32
+    case.control(release, CONTROL_HOLD, 1 << 12 | 50)
+    case.record(release, model.readout_record(start, 2))
+    case.record(release, model.readout_record(start + 1000, 2))
+
+    # case 10, a read-out and a burst over the same chips, queued together
+    b2 = bursts["case 10"][0]
+    release = b2.start + model.BURST_CHIPS + 32
+    case.record(release, model.readout_record(b2.start, 512))
+    case.record(release, b2.record())
+    case.record(release, model.readout_record(b2.start, 512))
+
+    # a burst completes when RUN is cleared while it runs, and the read-out behind it waits for RUN
+    burst = bursts["RUN clear"][0]
+    release = burst.start + model.BURST_CHIPS + 32
+    case.record(release, burst.record())
+    case.control(release + 12, CONTROL_CTRL, 0x02)
+    case.record(release + 14, model.readout_record(burst.start, 512))
+    case.control(release + 200, CONTROL_CTRL, 0x03)
+
+    # case 8, each burst of a chain is queued during the subtraction pass ahead of it, when its last chip is
+    # the newest intake word, with sym_last swept over 10 cycles around that word's arrival
+    chain = bursts["case 8"]
+    case.control(17200, CONTROL_GAP, 20)
+    for first in (0, 6):
+        links = chain[first:first + 6]
+        case.record(links[0].start + model.BURST_CHIPS + 32, links[0].record())
+        for k, link in enumerate(links[1:]):
+            release = link.start + model.BURST_CHIPS - 1
+            case.control(release, CONTROL_WAIT, 9 + k + (5 if first else 0))
+            case.record(release, link.record(), margin=False)
+        end = links[-1].start + model.BURST_CHIPS
+        case.record(end, model.readout_record(links[0].start, (end - links[0].start) // 2))
+
+    # fit corners, a window of zeros (no phase step, no shift), a sparse window of single steps, and two bursts
+    # at four times full scale whose gain saturates at 511 in I and in Q
+    case.control(20000, CONTROL_GAP, 10)
+    for burst in bursts["fit corners"]:
+        release = burst.start + model.BURST_CHIPS + 32
+        case.record(release, burst.record())
+        case.record(release, model.readout_record(burst.start, model.BURST_CHIPS // 2))
+
+
 def dsp_case():
-    """Bursts across the coarse-frequency range and all four timing phases, then one with SUBTRACT clear."""
+    """Bursts across the coarse-frequency range and all four timing phases, one with SUBTRACT clear, then the
+    ordering counterexamples."""
     rng = random.Random(21)
     coarse = [-2048, -1500, -700, -100, 350, 900, 1600, 2047]
     bursts = [random_burst(rng, 200 + 256 * j + j % 2, 0.35 - 0.03 * j, coarse[j], j % 4) for j in range(8)]
     held = random_burst(rng, 200 + 256 * 8, 0.3, -900, 1)
-    scene = model.make_scene(22, bursts + [held], noise=1.5, chips=4400)
+    ordering = ordering_bursts(rng)
+    placed = [burst for group in ordering.values() for burst in group]
+    scene = model.make_scene(22, bursts + [held] + placed, noise=1.5, chips=24300)
+    quiet_windows(scene.words, rng)
+    filled = iter(scene.bursts[9:])
+    ordering = {name: [next(filled) for _ in group] for name, group in ordering.items()}
+
     # each read-out here overlaps the next burst, whose held subtraction pass leaves it the read path
     case = Case("dsp", scene.words, 10, beat_cycles=2)
     for burst in scene.bursts[:8]:
@@ -236,6 +387,7 @@ def dsp_case():
     first = scene.bursts[2].start
     last = scene.bursts[7].start + model.BURST_CHIPS
     case.record(release, model.readout_record(first, (last - first) // 2), ENTRY_POWER)
+    ordering_schedule(case, ordering, rng)
     case.solve()
     return case
 

@@ -1,0 +1,273 @@
+Verification
+============
+
+The top-level testbench (``tb/sic_tb.sv``) drives ``sic_top`` at its ports and judges every output against
+:doc:`interface`, :doc:`datapath` and :doc:`ordering`. It was written from those chapters without the RTL, and it
+neither overrides a parameter nor looks inside the design, so it runs at the default of four lanes. ``clk`` runs at
+12.207 ns and ``ring_clk`` at 50 ns, 7.3 ns out of phase. Inputs change at falling edges and outputs are sampled at
+rising edges.
+
+A run is chosen with ``+test=NAME`` and, for the reset run, ``+seed=N``. Every check that fails prints its core and
+ring cycle with the observed and expected values. A run ends with the number of checks made and failed and a last
+line of ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a run that stalls. The runs are listed in
+``design.json`` and are run by the sign-off command (``make bench``).
+
+Expected values
+---------------
+
+Each intake word is a hash of its chip count and of the alignment it belongs to, unless a vector case supplies it.
+The bench records the arrival time of every chip, so the write count at any time is known to lie between the chips
+that arrived 8 cycles earlier and the chips that have arrived. Every decision that the ports cannot show to the cycle
+(a dequeue, a bank read, an expiry check) is judged against the write counts that its timing allows, and either
+outcome is accepted only inside that range.
+
+A read-out of chips that no burst has touched is judged against the bench's own copy of the window. A beat must
+carry the stored words, or zero where the age rule at dequeue or the expiry check at the read allows it. Its earliest
+read is taken as the acceptance of the beat nine places before it, which allows a held read-out to read eight beats
+beyond the one it presents.
+
+Results that depend on a burst come from the reference model (``model/sic_model.py``) through vector cases in
+``tests/cases``, which ``python3 tests/gen_cases.py`` writes. A case has four files:
+
+==========================  ================================================================================
+file                        content
+==========================  ================================================================================
+``NAME_intake.hex``         intake words from chip 0, which is sent with ``in_sync``
+``NAME_records.hex``        record words and controls in queue order, each with the chip count at which it is
+                            released and flags for the first and last word, the measured records and the
+                            power figure
+``NAME_beats.hex``          every expected beat of every read-out, in order
+``NAME_registers.hex``      ``STATUS`` and the five counters at the end
+==========================  ================================================================================
+
+The controls set ``CTRL``, change the intake spacing, wait until all beats have drained, set the share of cycles
+with ``res_ready`` high, hold ``res_ready`` low at a given beat of the next read-out for a given number of cycles,
+or wait a number of cycles. The generator applies the records in queue order and bounds each dequeue in time from
+below and above. It fails when the age rule or an expiry could go either way within those bounds, so the vectors
+hold for any timing that the bounds cover.
+
+=================================================  ======================  =========================================
+bound                                              value                   source
+=================================================  ======================  =========================================
+a burst's dequeue after an accepted burst          1,024 cycles or more    two passes of 512 reads at four lanes
+a read-out's dequeue after an accepted burst       1,029 cycles or more    the last write-back at offset 5
+intake word written                                8 cycles at most        the specification
+record words taken                                 10 cycles a word and    the bench's allowance
+                                                   20 more
+dequeue after a record's last word                 40 cycles at most       the bench's allowance
+burst from dequeue to its last write-back          1,150 cycles at most    the bench's allowance
+a ``CTRL`` entry until the core holds the value    100 cycles at most      the 12 ``ring_clk`` cycles of the
+                                                                           specification and the ring frame
+=================================================  ======================  =========================================
+
+Registers are read over the ring with read frames. Where a register must show an event, the read is made after the
+event's 32 ``clk`` cycles and the snapshot's 24 ``ring_clk`` cycles have passed. Where the specification bounds a
+time and the ports show only a later effect, the bench adds an allowance of its own. A record that becomes eligible
+when the reload after a ring reset is due must show its first beat within a further 64 ``clk`` cycles.
+
+Runs
+----
+
+CPU times are for one run on one core of an idle machine. The runs take about 7.5 s together, and up to half as
+much again on a loaded machine.
+
+==========================  ==========  ==========  ===============================================================
+run                         CPU (s)     checks      subject
+==========================  ==========  ==========  ===============================================================
+``+test=workload``          0.4         18,101      sustained workload, throughput and the power window
+``+test=records``           0.2         10,956      record format, queue full, counters and ``STATUS``
+``+test=age``               0.6         29,981      the age rule at its edges and forty queued records
+``+test=expiry``            2.5         385,607     expiry of held passes and read-outs, ordering cases 1 and 2
+``+test=resets +seed=1``    1.0         46,237      each reset alone, together, in traffic and in test mode
+``+test=resets +seed=2``    1.0         46,301      as seed 1 with other offsets, gaps and ``res_ready`` patterns
+``+test=ring``              0.2         5,970       ring frames, registers, crossings and ``CTRL``
+``+test=dsp``               1.4         84,268      datapath against the model, ordering cases 3 to 10
+==========================  ==========  ==========  ===============================================================
+
+workload
+~~~~~~~~
+
+Thirty-two bursts start 40 chips apart, with the intake at full rate (a word every 20 cycles). A read-out behind
+every eighth burst covers the chips since the last one, so that every chip is read once, and ``res_ready`` is high in
+95% of cycles. Every beat is compared with the model, and ``STATUS`` and the counters are checked at the end. The run
+prints ``FIGURE cycles_per_burst``, the cycles from the acceptance of the first burst to the first beat behind the
+last burst, divided by the number of bursts, and fails above 1,100. It also prints the read-out rate while a read-out
+runs and, as ``power_from_ns`` and ``power_to_ns``, the window whose activity gives the power figure.
+
+records
+~~~~~~~
+
+Ten malformed records (reserved types, and bursts and read-outs of the wrong length, up to twelve words) are each
+followed by a good read-out, and ``FORMAT_COUNT`` counts them. Reserved bits of burst and read-out words are set and
+ignored. Forty read-outs wait with ``RUN`` clear while the next records are offered back to back. ``sym_ready``
+stays high until the fortieth is queued and through the next cycle, the word offered in that cycle is taken into the
+input register, ``sym_ready`` is low in the cycle after, the record behind it is held for 300 cycles, and
+``QUEUE_LEVEL`` reads 40. All 42 read-outs then deliver in order. An empty queue offers nothing for 3,000 cycles.
+Read-outs of zero beats and of one beat follow each other. Each ``STATUS`` bit is cleared by writing one, every
+counter is cleared by any write, and the counters saturate at 255 (300 format errors, 300 zero beats, 260 dropped
+bursts and a read-out of 2,047 beats of unwritten chips). A clear during a run of events leaves the bit set. An
+``in_sync`` away from count zero realigns the count, and a read-out reaching back past it delivers zeros.
+
+age
+~~~
+
+With the write count at rest and the stored count below 4,096, read-outs of 16 chips are accepted when they end at
+the last chip written or start at the aligned chip, and rejected one chip beyond either edge. Bursts aged exactly
+1,024 and 1,023 chips, and a burst reaching back before the alignment, are accepted or dropped, and the chips under
+a dropped burst read back unchanged. With the stored count saturated, read-outs aged 3,968, 3,969 and 4,050 chips,
+a read-out of 1,900 beats, and bursts aged 3,968 and 3,980 chips are tested. The vector case ``age`` queues forty
+records with ``RUN`` clear, 38 bursts, a burst aged 5,200 chips and a read-out behind them all, and only the aged
+burst is dropped. A read-out of overwritten chips delivers zeros.
+
+expiry
+~~~~~~
+
+A read-out held for 26,000 cycles holds the subtraction pass of a burst over its chips until every chip has expired.
+The beats read after the hold are zero, ``EXPIRED_COUNT`` saturates, and the intake words that replaced the burst's
+chips read back unchanged. Ordering cases 2 and 1 follow (see below), with 20 and 22 instances. Each instance of
+case 1 checks ``EXPIRED_COUNT`` against the chips that must have expired at their read and those that may have, and
+prints it. The last instance runs with ``SUBTRACT`` clear, where nothing may count as expired. A core reset then
+shows that a burst reaching back before the first ``in_sync`` is dropped.
+
+resets
+~~~~~~
+
+``rst_n`` is held for 208 ns, ``ring_rst_n`` for 400 ns, and both together for 400 ns. A core reset falls with a
+read-out running, the intake live, and each of the six words of a burst record taken. No symbol word is taken while
+``rst_n`` is low. The word with ``in_sync`` is offered in the first cycle after ``rst_n`` has been seen high on two
+edges and is stored as chip 0, ``sym_ready`` is low in that cycle and high in the next, and the symbol word waiting
+is taken then. Intake words in the synchronizer cycles are ignored. A ring reset and both resets fall in traffic.
+Each reset falls in each of 14 ``ring_clk`` cycles of a ``CTRL`` write on its way to the core. After a core reset
+the register file's ``CTRL`` must be reloaded when a record becomes eligible 40 ``ring_clk`` cycles after the
+release, and after a ring reset the reset values must release a held read-out within the reload time and the
+allowance above. A ring reset also falls in each of 27 ``ring_clk`` cycles after a status event, and a core reset
+and both resets in every third, and the counters read across it are checked. A ``CORE_RESET`` clear during
+``rst_n`` does not stick. Last, both resets are applied with ``test_mode`` high, where ``sym_ready`` must already be
+high in the first cycle after ``rst_n`` has been seen high on two edges, and a read-out and a register read work.
+The two seeds change the offsets, the gaps and the ``res_ready`` pattern.
+
+ring
+~~~~
+
+Every byte on the ring output is compared two ``ring_clk`` cycles after its input. The run reads ``ID`` and the
+reset values, reserved and read-only addresses before and after writes, and every ``CTRL`` bit. Frames with seven
+hop counts from 1 to 63 leave with one hop less and are not executed, responses and reserved frames pass unchanged,
+and cut frames leave as the hop rules change them without being executed. Back-to-back frames read a write at once.
+``CORE_RESET`` is cleared at once and the core's bits within 12 ``ring_clk`` cycles. The write count is read live
+within the snapshot's age and at rest. A ``RUN`` clear stops a record queued 12 ``ring_clk`` cycles after the frame,
+and a ``RUN`` clear during a read-out of 300 beats lets it finish while the read-out queued behind it waits. Five
+waiting records show in ``QUEUE_LEVEL``. A clear reaches the core within 12 ``ring_clk`` cycles, and an event after
+it shows once the snapshot's age has passed.
+
+dsp
+~~~
+
+The vector case ``dsp`` runs eight bursts across the coarse frequency range from -2,048 to 2,047 and every timing
+phase, with the intake at a word every 10 cycles and each read-out overlapping the next burst. One burst runs with
+``SUBTRACT`` clear and leaves its chips unchanged. The run prints the residual power of each read-out before and
+after cancellation and ``FIGURE residual_reduction_centibel`` over them. Then come ordering cases 3 to 10, a burst
+during which ``RUN`` is cleared and which must complete, and four fit corners: a window of zeros (no phase step and
+no shift), a sparse window of single steps, and two bursts at four times full scale whose gain saturates at 511 in
+I and in Q. Every beat is compared with the model.
+
+Ordering counterexamples
+------------------------
+
+The cases are those of :doc:`ordering`. Their records sit a multiple of 8 chips from the chip numbers given there,
+so every bank and age relation is kept.
+
+====  =======  ==========================================================================================
+case  run      how it is run
+====  =======  ==========================================================================================
+1     expiry   R1 at chip 12,288 plus 1,032 for each instance. ``res_ready`` falls at beat 2 and rises at
+               each of 20 cycle offsets after the intake word that brings the burst's first chip that R1
+               cannot have read ahead to 4,064 chips, and once after the write count passes R1 plus 4,108.
+               The words that replaced the burst's first chips read back unchanged.
+2     expiry   Read-outs of 64 beats from chip 8,192 plus 152 for each instance, held from the first beat
+               until the first chip not read ahead reaches 4,065 chips, then raised at each of 20 offsets.
+               Each beat is data or zero as its read allows.
+3     dsp      B1 at 5,000, a burst aged 4,000 chips, R3 at 6,016 with 4 beats, queued together.
+4     dsp      B1 at 6,544, R2 of 2 beats over B1's last 4 chips right behind it.
+5     dsp      B1 at 8,088 with B2 overlapping it by 8 chips, and B1 at 10,176 with B2 overlapping by 2
+               chips, each followed by a read-out of both.
+6     dsp      R1 of 512 beats at 12,264, held at beat 101 for 4,000 cycles, B2 at R1 plus 500, and a
+               read-out of B2's chips.
+7     dsp      Intake at 10 cycles a word during every subtraction pass of the first part. With a pass
+               writing two banks a cycle, eight consecutive words meet all eight bank phases.
+8     dsp      Two chains of six bursts. Each burst after the first is queued during the subtraction pass
+               ahead of it when its last chip is the newest intake word, with ``sym_last`` swept over 10
+               cycles around that word's arrival, and a read-out covers each chain.
+9     dsp      R1 of 2 beats at 13,832 with its last beat held for 50 cycles, R2 of 2 beats behind it.
+10    dsp      R1 of 512 beats and B2 over the same chips queued together, and a read-out after.
+11    dsp      Covered by case 5.
+12    dsp      Covered by case 3.
+13    dsp      Covered by cases 7 and 10.
+====  =======  ==========================================================================================
+
+Only the results show the order. The cycle at which a hold is released is not visible at the ports, so case 5's
+spacing of 9 cycles and case 6's hold at chip 5,500 are judged by the data alone.
+
+Figures
+-------
+
+=====================================  =========  ==================================================================
+figure                                 run        meaning
+=====================================  =========  ==================================================================
+``cycles_per_burst``                   workload   cycles for each of 32 queued bursts, 1,093 at four lanes
+``readout_beats_per_kcycle``           workload   beats per 1,000 cycles while a read-out runs
+``power_from_ns``, ``power_to_ns``     workload   window of sustained traffic for the power figure
+``residual_reduction_centibel``        dsp        residual power before over after, in centibels, 49
+=====================================  =========  ==================================================================
+
+The expiry run prints, for each instance of case 1, ``EXPIRED_COUNT`` with its bounds and the zero beats of the
+held read-out. The dsp run prints the power of each read-out and each hold of ``res_ready`` with its beat and
+length.
+
+Coverage and mutants
+--------------------
+
+The runs together reach 99.1% of the RTL's lines (1,170 of 1,181) and 99.0% of its branches (475 of 480), with no
+exclusion. The intake's second skid entry is never loaded, since a word waits at most one cycle for its bank and
+words are at least 10 cycles apart. One branch of the estimator's early lanes and the replica's zero for a missing
+sample are not reached by any run.
+
+The bench catches 21 of 30 mutants drawn over all modules and 17 of 20 in control logic. Every survivor was
+simulated in every run and in random traffic of bursts, read-outs, resets and ``CTRL`` changes, and none changed a
+port in any cycle:
+
+========================================================  =============================================================
+survivor                                                  why no test catches it
+========================================================  =============================================================
+intake skid, second entry (two mutants)                   never loaded at the specification's intake spacing
+estimator, shift limits of 11 places and more (two)       a segment sum stays below 2^22 (128 samples of at most
+                                                          128 x 127 x 2), so those limits always hold
+lane clock gate held enabled                              saves power only
+lost resets of a bank port's owner flag, of the end of    no effect at the ports after any reset in any run
+the read-out range and of the update acknowledge
+synchronizer (three)
+scheduler terms of beat issue and of the hazard compare   no effect at the ports in any run, held reads of case 5
+(two)                                                     included
+lane 0 skip count                                         no effect at the ports in any run
+``CLAMP`` snapshot load inverted                          the revision B1 flag, which is 0 in revision A0
+========================================================  =============================================================
+
+Known failure
+-------------
+
+The ring run fails. A read-out queued behind a running read-out leaves the queue at once (``QUEUE_LEVEL`` reads 0
+with the first still running), and it runs after a ``RUN`` clear that reached the core before the first read-out
+ended. :doc:`ordering` allows one read-out at a time, dequeued only after the last beat of the previous one has been
+accepted, and :doc:`interface` has ``RUN`` stop every later dequeue. Until the RTL follows, the coverage and mutant
+figures above are taken with that check left out.
+
+Not tested
+----------
+
+* Six lanes, since the bench does not override parameters.
+* Scan shift and capture, which are left to the scan shift simulation, and revision B1.
+* The cycle of a dequeue, a bank read or a hazard release, which the ports do not show. A word's write within 8
+  cycles is seen only through the age rule and the data.
+* Intake closer than 10 cycles or at an average rate other than the runs', reset pulses shorter than the
+  specification's minimum, and clock periods other than the stated ones.
+* The latency from a record's eligibility to its first beat, beyond the allowances above.
+* That ``res_ready`` reaches only the enable of the residual output register.
