@@ -8,7 +8,7 @@ include flow/scan.mk
 include flow/back.mk
 include model/murphi/model.mk
 
-.PHONY: all tools bench function model-test xcheck early ci signoff handoff clean
+.PHONY: all tools bench function model-test xcheck early ci ci-place ci-early ci-check-floorplan signoff clean
 
 all: gds views
 
@@ -28,12 +28,19 @@ model-test:
 	python3 -m pytest -q model/test_model.py
 
 xcheck:
-	bash tests/xcheck/run
+	bash tests/xcheck/run.sh
 
 early: place
 	signoff run signoff/sic.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/3_place.odb --out build/signoff/early
 
-ci: model-test xcheck function early check-floorplan
+ci: model-test xcheck function ci-place ci-early ci-check-floorplan
+
+# the flow through placement, as CI runs it
+ci-place: place
+
+ci-early: early
+
+ci-check-floorplan: check-floorplan
 
 signoff: all check_clocks check-scan check-spares xcheck
 	signoff run signoff/sic.toml -j $(SIGNOFF_JOBS) --out build/signoff/sic

@@ -30,3 +30,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# clock, reset and static test inputs in func: the board drives them as it drives the data ports
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_clk"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10

@@ -1,0 +1,84 @@
+BUILD_DIR ?= build/sic
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+BACK_LOGS := $(BUILD_DIR)/logs
+BACK_STAMPS := $(BUILD_DIR)/stamps
+BACK_SDC := $(wildcard constraints/*.sdc)
+BACK_COMMON := flow/common.tcl flow/settings.tcl flow/settings_back.tcl flow/back_common.tcl flow/report.tcl \
+    flow/checks.tcl $(BACK_SDC)
+SRAM_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_ANTENNA_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD_DIR)/lef/$(master).lef)
+SIGNOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# a stamp holds the digest of a stage's scripts and is rewritten only when that changes
+define back_stamp
+$(BACK_STAMPS)/$(1).stamp: back_force
+	@mkdir -p $$(@D)
+	@cat $(2) | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call back_stamp,cts,flow/cts.tcl $(BACK_COMMON)))
+$(eval $(call back_stamp,route,flow/route.tcl $(BACK_COMMON)))
+$(eval $(call back_stamp,finish,flow/finish.tcl $(BACK_COMMON)))
+$(eval $(call back_stamp,gds,flow/gds.py))
+$(eval $(call back_stamp,views,flow/views.tcl $(BACK_COMMON)))
+$(eval $(call back_stamp,check_clocks,scripts/check_clocks.tcl $(BACK_COMMON)))
+
+# every input pin of the SRAMs' run-time LEF copies carries a gate area, so that antenna checks see those nets
+$(BUILD_DIR)/lef/%.lef: $(SRAM_LEF_DIR)/%.lef flow/back.mk
+	@mkdir -p $(@D)
+	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@.new
+	@test "$$(grep -c ANTENNAGATEAREA $@.new)" -eq "$$(grep -c 'DIRECTION INPUT' $<)"
+	@mv $@.new $@
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_scan.odb $(BACK_STAMPS)/cts.stamp
+	@mkdir -p $(BACK_LOGS)
+	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -exit -no_init flow/cts.tcl > $(BACK_LOGS)/4_cts.log 2>&1 || \
+	    (tail -20 $(BACK_LOGS)/4_cts.log; exit 1)
+	@grep '^runtime' $(BACK_LOGS)/4_cts.log | tail -1
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(SRAM_ANTENNA_LEFS) $(BACK_STAMPS)/route.stamp
+	@mkdir -p $(BACK_LOGS)
+	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -exit -no_init flow/route.tcl > $(BACK_LOGS)/5_route.log 2>&1 || \
+	    (tail -20 $(BACK_LOGS)/5_route.log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
+	@grep '^runtime' $(BACK_LOGS)/5_route.log | tail -1
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/5_route.odb $(BACK_STAMPS)/finish.stamp
+	@mkdir -p $(BACK_LOGS)
+	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -exit -no_init flow/finish.tcl > $(BACK_LOGS)/6_finish.log 2>&1 || \
+	    (tail -20 $(BACK_LOGS)/6_finish.log; exit 1)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BACK_STAMPS)/gds.stamp
+	@mkdir -p $(BACK_LOGS)
+	$(KLAYOUT) -b -r flow/gds.py -rd def_file=$(BUILD_DIR)/final.def -rd out_file=$@ \
+	    -rd work_dir=$(BUILD_DIR)/klayout -rd top=sic_top \
+	    -rd lefs="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	        $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	        $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef \
+	        $(foreach master,$(SRAM_MASTERS),$(SRAM_LEF_DIR)/$(master).lef)" \
+	    -rd gds_files="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	        $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds)" \
+	    -rd kit_lyt=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyt \
+	    -rd kit_map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map > $(BACK_LOGS)/7_gds.log 2>&1 || \
+	    (tail -20 $(BACK_LOGS)/7_gds.log; exit 1)
+
+$(BUILD_DIR)/views/sic_top.lef $(foreach corner,$(SIGNOFF_CORNERS),$(BUILD_DIR)/spef/$(corner).spef) &: \
+    $(BUILD_DIR)/final.odb $(BACK_STAMPS)/views.stamp
+	@mkdir -p $(BACK_LOGS)
+	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -exit -no_init flow/views.tcl > $(BACK_LOGS)/8_views.log 2>&1 || \
+	    (tail -20 $(BACK_LOGS)/8_views.log; exit 1)
+
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+finish: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+views: $(BUILD_DIR)/views/sic_top.lef
+sram_lefs: $(SRAM_ANTENNA_LEFS)
+
+# tree skew, insertion delay and clock-path slew on the extracted final layout, every mode and corner
+check_clocks: $(BUILD_DIR)/views/sic_top.lef $(BACK_STAMPS)/check_clocks.stamp
+	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -exit -no_init scripts/check_clocks.tcl
+
+.PHONY: cts route finish gds views sram_lefs check_clocks back_force

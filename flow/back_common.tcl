@@ -1,0 +1,135 @@
+set stage_start [clock seconds]
+set step_start $stage_start
+proc step_done {step} {
+    global stage_start step_start
+    set now [clock seconds]
+    puts [format "runtime %-24s %5d s (stage %5d s)" $step [expr {$now - $step_start}] [expr {$now - $stage_start}]]
+    set step_start $now
+}
+
+# timing by corner, setup and hold at both
+proc corner_report {stage} {
+    global report_dir
+    set handle [open $report_dir/$stage.corners w]
+    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+        set line [format "%-14s setup wns %7.3f tns %9.3f  hold wns %7.3f tns %9.3f" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+        puts $line
+        puts $handle $line
+    }
+    close $handle
+}
+
+# new cells in or at the edge of a channel stay there as members of its nearest fence
+proc instance_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+proc join_fences_by_location {known} {
+    global fence_reach
+    set block [ord::get_db_block]
+    set reach [expr {round($fence_reach * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        if {$group eq ""} continue
+        foreach box [$region getBoundaries] {
+            lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $known [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        set distance $reach
+        foreach fence $boxes {
+            lassign $fence group x0 y0 x1 y1
+            set away [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+            if {$away <= $distance} {
+                set nearest $group
+                set distance $away
+            }
+        }
+        if {$nearest ne ""} {
+            $nearest addInst $inst
+            incr joined
+        }
+    }
+    puts "joined $joined new cells to the fences they stand in"
+}
+
+# the tree builder puts some buffers at the centre of their sinks, and the resizer some next to macro pins, which
+# can be over a macro or in the band under the banks: those go to the nearest free edge of the obstacle, a
+# channel or the strip, before they join a fence
+proc blocked {x y obstacles} {
+    foreach obstacle $obstacles {
+        lassign $obstacle x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+proc pull_off_obstacles {known} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $known [$inst getName]]} continue
+        set box [$inst getBBox]
+        set width [$box getDX]
+        set height [$box getDY]
+        set x [expr {[$box xMin] + $width / 2}]
+        set y [expr {[$box yMin] + $height / 2}]
+        if {![blocked $x $y $obstacles]} continue
+        set best ""
+        foreach obstacle $obstacles {
+            lassign $obstacle x0 y0 x1 y1
+            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+            foreach point [list [list [expr {$x0 - $width}] $y] [list [expr {$x1 + $width}] $y] \
+                [list $x [expr {$y0 - $height}]] [list $x [expr {$y1 + $height}]]] {
+                lassign $point new_x new_y
+                if {$new_x < [$core xMin] || $new_x > [$core xMax] || $new_y < [$core yMin] ||
+                    $new_y > [$core yMax] || [blocked $new_x $new_y $obstacles]} continue
+                set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $new_x $new_y]
+                }
+            }
+        }
+        if {$best ne ""} {
+            lassign $best distance new_x new_y
+            $inst setLocation [expr {$new_x - $width / 2}] [expr {$new_y - $height / 2}]
+            incr moved
+        }
+    }
+    puts "moved $moved new cells off the macros and blockages"
+}
+
+# legalize new cells: off the macros and blockages, into the fences beside them, then the detailed placer
+proc settle {known} {
+    pull_off_obstacles $known
+    join_fences_by_location $known
+    detailed_placement
+}

@@ -1,0 +1,536 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings_back.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/report.tcl
+source $flow_dir/back_common.tcl
+
+read_stage $cts_input
+set_flow_options
+read_sdc_strict $sdc_file
+set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+step_done load
+
+# floorplan geometry from the macro row: channel centres, the strip and the hub over the symbol buffer
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set macro_spans {}
+set bank_top 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    if {[[$inst getMaster] getName] eq $buffer_master} {
+        set hub [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] $core_y1]
+    } else {
+        set bank_top [expr {max($bank_top, [$box yMax] / double($dbu))}]
+    }
+}
+if {![info exists hub] || $bank_top == 0.0} {
+    stage_error "no symbol buffer or no banks in the database"
+}
+set macro_spans [lsort -real -index 0 $macro_spans]
+set channel_centres {}
+set west_edge $core_x0
+foreach span $macro_spans {
+    lappend channel_centres [expr {($west_edge + [lindex $span 0]) / 2}]
+    set west_edge [lindex $span 1]
+}
+lappend channel_centres [expr {($west_edge + $core_x1) / 2}]
+set strip_y [expr {($bank_top + $core_y1) / 2}]
+puts [format "strip from %.1f um, hub %s, %d channels" $bank_top $hub [llength $channel_centres]]
+
+# a sink belongs to the hub above the symbol buffer, or else to the column of its nearest channel, which takes
+# the channel itself, the band at its foot and the strip above it
+proc branch_of {x y} {
+    global hub channel_centres
+    lassign $hub hub_x0 hub_y0 hub_x1
+    if {$x >= $hub_x0 && $x <= $hub_x1 && $y >= $hub_y0} {
+        return hub
+    }
+    set best 0
+    for {set index 1} {$index < [llength $channel_centres]} {incr index} {
+        if {abs($x - [lindex $channel_centres $index]) < abs($x - [lindex $channel_centres $best])} {
+            set best $index
+        }
+    }
+    return channel$best
+}
+
+proc iterm_xy {iterm} {
+    global dbu
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc new_buffer {master_name name x y} {
+    global block dbu
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    set x [expr {round(($x - [$master getWidth] / 2.0 / $dbu) * $dbu)}]
+    set y [expr {round(($y - [$master getHeight] / 2.0 / $dbu) * $dbu)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc new_clock_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc buffer_pins {inst} {
+    if {[set gate [$inst findITerm GCLK]] ne "NULL"} {
+        return [list [$inst findITerm CLK] $gate]
+    }
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    return [list $input $output]
+}
+
+# trunk: a net reaches its taps when they all lie within the trunk reach of its driver; further taps are split
+# at their median into two groups, each behind a trunk buffer on the strip towards its centre, at most the reach
+# away, so that a long run becomes a chain of repeaters
+set trunk_count 0
+proc build_trunk {clock net x y taps} {
+    global trunk_reach clock_trunk_buffer strip_y trunk_count
+    set far 0.0
+    foreach tap $taps {
+        lassign $tap inst tap_x tap_y
+        set far [expr {max($far, abs($tap_x - $x) + abs($tap_y - $y))}]
+    }
+    if {$far <= $trunk_reach} {
+        foreach tap $taps {
+            [lindex [buffer_pins [lindex $tap 0]] 0] connect $net
+        }
+        return
+    }
+    set sorted [lsort -real -index 1 $taps]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    set groups [list [lrange $sorted 0 [expr {$half - 1}]]]
+    if {[llength $sorted] > 1} {
+        lappend groups [lrange $sorted $half end]
+    }
+    foreach group $groups {
+        set sum 0.0
+        foreach tap $group {
+            set sum [expr {$sum + [lindex $tap 1]}]
+        }
+        set step [expr {$sum / [llength $group] - $x}]
+        set reach [expr {max(0.0, $trunk_reach - abs($strip_y - $y))}]
+        set group_x [expr {$x + max(-$reach, min($reach, $step))}]
+        set name ${clock}_trunk_[incr trunk_count]
+        set buffer [new_buffer $clock_trunk_buffer $name $group_x $strip_y]
+        lassign [buffer_pins $buffer] input output
+        $input connect $net
+        set group_net [new_clock_net $name]
+        $output connect $group_net
+        build_trunk $clock $group_net $group_x $strip_y $group
+    }
+}
+
+# leaves under a clock pin: through buffers and clock gates (an instance with a GCLK pin) to register clock pins
+# and macro pins
+proc leaves_of {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set gate [$inst findITerm GCLK]
+        if {[[$inst getMaster] isBlock] || ($gate eq "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK")} {
+            lappend leaves $iterm
+            continue
+        }
+        if {$gate ne "NULL"} {
+            set next [$gate getNet]
+        } else {
+            set next [[lindex [buffer_pins $inst] 1] getNet]
+        }
+        if {$next ne "NULL"} {
+            lappend leaves {*}[leaves_of $next]
+        }
+    }
+    return $leaves
+}
+
+# taps and trunks for each clock from its port, and the clock gates beside the taps
+set taps {}
+set leaf_nets {}
+foreach clock {clk ring_clk} {
+    set port [$block findBTerm $clock]
+    set port_net [$port getNet]
+    set branches {}
+    set gates {}
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$master isBlock] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            stage_error "$clock reaches [$inst getName]/[[$iterm getMTerm] getName], which is no clock pin"
+        }
+        lassign [iterm_xy $iterm] x y
+        set branch [branch_of $x $y]
+        set gate [$inst findITerm GCLK]
+        if {$gate ne "NULL" && [$gate getNet] ne "NULL"} {
+            lappend leaf_nets [$gate getNet]
+            dict lappend gates $branch $iterm
+        } else {
+            dict lappend branches $branch [list $iterm $x $y]
+        }
+    }
+    dict for {branch iterms} $gates {
+        if {![dict exists $branches $branch]} {
+            foreach iterm $iterms {
+                dict lappend branches $branch [list $iterm {*}[iterm_xy $iterm]]
+            }
+            dict unset gates $branch
+        }
+    }
+    set clock_taps {}
+    dict for {branch sinks} $branches {
+        if {[string match channel* $branch]} {
+            set tap_x [lindex $channel_centres [string range $branch 7 end]]
+            set tap_y [expr {$bank_top + $tap_offset}]
+        } else {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach sink $sinks {
+                set sum_x [expr {$sum_x + [lindex $sink 1]}]
+                set sum_y [expr {$sum_y + [lindex $sink 2]}]
+            }
+            set tap_x [expr {$sum_x / [llength $sinks]}]
+            set tap_y [expr {$sum_y / [llength $sinks]}]
+        }
+        set name ${clock}_tap_$branch
+        set tap [new_buffer $clock_tap_buffer $name $tap_x $tap_y]
+        set tap_net [new_clock_net $name]
+        [lindex [buffer_pins $tap] 1] connect $tap_net
+        foreach sink $sinks {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $tap_net
+        }
+        lappend clock_taps [list $tap $tap_x $tap_y]
+        lappend leaf_nets $tap_net
+        dict set taps $name [list $clock $tap]
+        puts [format "%-22s %5d sinks at (%7.1f, %6.1f)" $name [llength $sinks] $tap_x $tap_y]
+    }
+    set root_x [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2.0 / $dbu}]
+    set root_y [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2.0 / $dbu}]
+    set root_x [expr {min(max($root_x, $core_x0 + 5), $core_x1 - 5)}]
+    set root_y [expr {min(max($root_y, $bank_top + 5), $core_y1 - 5)}]
+    set root [new_buffer $clock_root_buffer ${clock}_root $root_x $root_y]
+    lassign [buffer_pins $root] input output
+    $input connect $port_net
+    set root_net [new_clock_net ${clock}_root]
+    $output connect $root_net
+    build_trunk $clock $root_net $root_x $root_y $clock_taps
+
+    # a clock gate hangs beside the tap of its branch, so that its own subtree can be balanced against the tap
+    dict for {branch iterms} $gates {
+        set tap_input [lindex [buffer_pins [lindex [dict get $taps ${clock}_tap_$branch] 1]] 0]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect [$tap_input getNet]
+            dict set taps [[$iterm getInst] getName] [list $clock [$iterm getInst]]
+        }
+    }
+}
+puts "trunk buffers $trunk_count, taps and clock gates [dict size $taps], nets for the tree builder [llength $leaf_nets]"
+detailed_placement
+
+# the tree builder moves the drivers of the nets that it is given, so trunk and taps are fixed where they stand
+foreach inst [$block getInsts] {
+    if {[string match *_root [$inst getName]] || [string match *_trunk_* [$inst getName]] ||
+        [string match *_tap_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+step_done trunks
+
+# trees below the taps and behind the clock gates
+set before_tree [instance_names]
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
+set names [lmap net $leaf_nets {$net getName}]
+clock_tree_synthesis -clk_nets [join $names] -buf_list $clock_buffers -root_buf $clock_tap_buffer \
+    -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+    -distance_between_buffers $tree_buffer_distance -apply_ndr none -repair_clock_nets
+step_done tree
+
+settle $before_tree
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+step_done legalize
+
+# clock buffers whose output is slower than the limit at the slow corner are sized up until it is met or the
+# largest size is reached
+proc sta_pin {inst pin} {
+    return [get_pins -quiet "[string map {\\ {}} [$inst getName]]/$pin"]
+}
+proc upsize_clock_buffers {} {
+    global clock_buffers clock_root_buffer clock_trunk_buffer clock_tap_buffer clock_delay_buffer clock_slew_limit
+    set sizes [lsort -unique [concat $clock_buffers $clock_root_buffer $clock_trunk_buffer $clock_tap_buffer]]
+    set sizes [lsort -command {apply {{a b} {expr {[regsub {.*_} $a {}] - [regsub {.*_} $b {}]}}}} $sizes]
+    set upsized 0
+    set slow {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        set index [lsearch -exact $sizes $master]
+        if {$index < 0 || $master eq $clock_delay_buffer} continue
+        set output [lindex [buffer_pins $inst] 1]
+        set pin [sta_pin $inst [[$output getMTerm] getName]]
+        if {$pin eq "" || [get_property $pin slew_max] <= $clock_slew_limit} continue
+        if {$index == [llength $sizes] - 1} {
+            lappend slow [$inst getName]
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+        incr upsized
+    }
+    return [list $upsized $slow]
+}
+for {set round 1} {$round <= 3} {incr round} {
+    lassign [upsize_clock_buffers] upsized slow
+    puts "round $round: $upsized clock buffers sized up, [llength $slow] at the largest size still over the limit"
+    if {!$upsized} break
+}
+if {[llength $slow]} {
+    puts "clock buffers over $clock_slew_limit ns at the largest size: $slow"
+}
+detailed_placement
+estimate_parasitics -placement
+step_done upsize
+
+# latency at the slow corner, midway between early and late, of one clock pin, or the mean over the register
+# leaves of a tap
+set register_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    dict set register_pins [sta::sta_to_db_pin $pin] $pin
+}
+proc pin_latency {clock iterm} {
+    global register_pins
+    if {![dict exists $register_pins $iterm]} {
+        return ""
+    }
+    set vertex [lindex [[dict get $register_pins $iterm] vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+        set edge rise
+    }
+    set arrivals [::clock_arrival::at_vertex $vertex $edge]
+    if {![dict exists $arrivals $clock ss_100C_1v60]} {
+        return ""
+    }
+    return [expr {[dict get $arrivals $clock ss_100C_1v60] * 1e9}]
+}
+proc tap_latencies {clock tap} {
+    set latencies {}
+    foreach iterm [leaves_of [[lindex [buffer_pins $tap] 1] getNet]] {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set latency [pin_latency $clock $iterm]
+        if {$latency ne ""} {
+            lappend latencies $latency
+        }
+    }
+    return $latencies
+}
+proc tap_latency {clock tap} {
+    set latencies [tap_latencies $clock $tap]
+    return [expr {[llength $latencies] ? [tcl::mathop::+ {*}$latencies] / [llength $latencies] : 0.0}]
+}
+
+# a balance point is a tap, a clock gate or a tree buffer, measured over the registers below it, or a set of
+# clock pins on one net, measured over themselves; early points get delay buffers ahead of them, as many as
+# their gap to the target holds, with the delay of one buffer learnt from each point's previous round
+proc point_table {points} {
+    global register_pins
+    sta::worst_slack_cmd max
+    set table {}
+    foreach point $points {
+        lassign $point name clock iterms
+        set first [lindex $iterms 0]
+        if {[dict exists $register_pins $first]} {
+            set latencies {}
+            foreach iterm $iterms {
+                set latency [pin_latency $clock $iterm]
+                if {$latency ne ""} {
+                    lappend latencies $latency
+                }
+            }
+            set latency [expr {[llength $latencies] ? [tcl::mathop::+ {*}$latencies] / [llength $latencies] : 0.0}]
+        } else {
+            set latency [tap_latency $clock [$first getInst]]
+        }
+        dict set table $name [list $clock $iterms $latency]
+    }
+    return $table
+}
+proc delay_ahead {iterms count name} {
+    global clock_delay_buffer delays
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [iterm_xy $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
+    for {set index 0} {$index < $count} {incr index} {
+        set net [[lindex $iterms 0] getNet]
+        set buffer_name ${name}_delay_[incr delays]
+        set buffer [new_buffer $clock_delay_buffer $buffer_name $x $y]
+        lassign [buffer_pins $buffer] buffer_input buffer_output
+        $buffer_input connect $net
+        set delayed [new_clock_net $buffer_name]
+        $buffer_output connect $delayed
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $delayed
+        }
+    }
+}
+proc balance {points targets} {
+    global balance_rounds balance_tolerance clock_delay_unit
+    set units {}
+    set previous {}
+    for {set round 1} {$round <= $balance_rounds} {incr round} {
+        set known [instance_names]
+        set inserted 0
+        dict for {name entry} [point_table $points] {
+            lassign $entry clock iterms latency
+            if {[dict exists $previous $name]} {
+                lassign [dict get $previous $name] before count
+                dict set units $name [expr {max(0.02, ($latency - $before) / $count)}]
+            }
+            set unit [expr {[dict exists $units $name] ? [dict get $units $name] : $clock_delay_unit}]
+            set gap [expr {[dict get $targets $clock] - $latency}]
+            set count [expr {$gap > max($balance_tolerance, 0.5 * $unit) ? max(1, round($gap / $unit)) : 0}]
+            puts [format "round %d %-34s %.3f ns, %6.3f ns early, %2d delay buffers of %.3f ns" $round $name \
+                $latency $gap $count $unit]
+            dict unset previous $name
+            if {$latency == 0.0 || $count == 0} continue
+            dict set previous $name [list $latency $count]
+            delay_ahead $iterms $count [string map {\\ {} [ _ ] _ / _} $name]
+            incr inserted
+        }
+        if {!$inserted} break
+        settle $known
+        estimate_parasitics -placement
+    }
+}
+
+# taps and gates to the latest of their clock, then macro clock pins to the same target, then the registers
+# under each tree buffer: a buffer that drives only registers is delayed as a whole, and registers that hang
+# beside other buffers on a net are delayed on a net of their own
+set delays 0
+set points {}
+dict for {name entry} $taps {
+    lassign $entry clock tap
+    lappend points [list $name $clock [list [lindex [buffer_pins $tap] 0]]]
+}
+set targets {}
+dict for {name entry} [point_table $points] {
+    lassign $entry clock iterms latency
+    if {![dict exists $targets $clock] || $latency > [dict get $targets $clock]} {
+        dict set targets $clock $latency
+    }
+}
+balance $points $targets
+set macro_points {}
+set register_groups {}
+dict for {name entry} $taps {
+    lassign $entry clock tap
+    foreach iterm [leaves_of [[lindex [buffer_pins $tap] 1] getNet]] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_points [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $clock [list $iterm]]
+        } elseif {[dict exists $register_pins $iterm]} {
+            dict lappend register_groups [list $clock [[[$iterm getNet] getFirstOutput] getInst]] $iterm
+        }
+    }
+}
+balance $macro_points $targets
+set leaf_points {}
+dict for {key iterms} $register_groups {
+    lassign $key clock driver
+    set sinks 0
+    foreach sink [[[lindex [buffer_pins $driver] 1] getNet] getITerms] {
+        if {[$sink isInputSignal]} {
+            incr sinks
+        }
+    }
+    if {$sinks == [llength $iterms]} {
+        lappend leaf_points [list [$driver getName] $clock [list [lindex [buffer_pins $driver] 0]]]
+    } else {
+        lappend leaf_points [list [$driver getName]_registers $clock $iterms]
+    }
+}
+balance $leaf_points $targets
+puts "delay buffers $delays"
+step_done balance
+
+# tree report before repair: each tap and gate with the spread of its registers, and each macro pin
+sta::worst_slack_cmd max
+set handle [open $report_dir/4_cts_taps.txt w]
+dict for {name entry} $taps {
+    lassign $entry clock tap
+    set latencies [tap_latencies $clock $tap]
+    if {![llength $latencies]} continue
+    puts $handle [format "%-34s %-8s %5d registers %.3f ns mean, %.3f to %.3f ns" $name $clock [llength $latencies] \
+        [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] [tcl::mathfunc::min {*}$latencies] \
+        [tcl::mathfunc::max {*}$latencies]]
+}
+dict for {name entry} [point_table $macro_points] {
+    lassign $entry clock iterms latency
+    puts $handle [format "%-34s %-8s macro pin     %.3f ns" $name $clock $latency]
+}
+close $handle
+report_clock_skew > $report_dir/4_cts_skew.txt
+report_clock_latency > $report_dir/4_cts_latency.txt
+step_done tree_report
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc_strict $sdc_file
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
+estimate_parasitics -placement
+check_constraints
+
+# repair setup at the slow corner and hold at the fast corner, both loaded, after an electrical repair to a
+# tighter slew than the SDC's, without which the long reset and enable nets take over a nanosecond a stage
+set before_repair [instance_names]
+set_max_transition $repair_slew_limit [current_design]
+repair_design
+step_done repair_design
+repair_timing -setup -setup_margin $setup_margin
+step_done repair_setup
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_max_buffer_percent
+step_done repair_hold
+settle $before_repair
+check_placement -verbose
+estimate_parasitics -placement
+step_done legalize_repair
+
+# timing by corner
+corner_report 4_cts
+report_stage 4_cts
+report_clock_skew >> $report_dir/4_cts_skew.txt
+
+write_db $build_dir/4_cts.odb
+step_done write

@@ -1,0 +1,214 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings_back.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/report.tcl
+source $flow_dir/back_common.tcl
+
+read_stage $route_input
+set_flow_options
+set ::clock_tree_built 1
+read_sdc_strict $sdc_file
+set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+set block [ord::get_db_block]
+step_done load
+
+# the SRAM views carry no antenna data, so their input pins take the gate areas of the run-time LEF copies
+foreach master_name $sram_masters {
+    set lef $build_dir/lef/$master_name.lef
+    if {![file exists $lef]} {
+        stage_error "no run-time LEF $lef"
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    set handle [open $lef]
+    set pin ""
+    set applied 0
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area] && $pin ne ""} {
+            set mterm [$master findMTerm $pin]
+            if {$mterm eq "NULL"} {
+                stage_error "$lef names pin $pin, which $master_name lacks"
+            }
+            if {![$mterm hasDefaultAntennaModel]} {
+                [$mterm createDefaultAntennaModel] addGateAreaEntry $area
+            }
+            incr applied
+        }
+    }
+    close $handle
+    if {!$applied} {
+        stage_error "$lef gives no antenna gate area"
+    }
+    puts "$master_name: antenna gate area on $applied pins"
+}
+
+# global route
+foreach {layer adjustment} $route_layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+proc global_route_step {} {
+    global report_dir global_route_args
+    global_route -allow_congestion -verbose -congestion_report_file $report_dir/5_route_congestion.rpt \
+        {*}$global_route_args
+}
+proc route_globally {args} {
+    global report_dir global_route_args
+    set global_route_args $args
+    tee -file $report_dir/5_route_grt.log global_route_step
+    set handle [open $report_dir/5_route_grt.log]
+    set log [read $handle]
+    close $handle
+    set overflow 0
+    foreach line [split $log "\n"] {
+        if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+            set overflow $total
+        }
+    }
+    return $overflow
+}
+set overflow [route_globally]
+puts "global route overflow $overflow"
+step_done global_route
+
+# repair at global-route parasitics; moved cells are routed again
+estimate_parasitics -global_routing
+corner_report 5_route_grt_before_repair
+set known [instance_names]
+set_max_transition $repair_slew_limit [current_design]
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_max_buffer_percent
+global_route -start_incremental
+settle $known
+set overflow [route_globally -end_incremental]
+puts "global route overflow after repair $overflow"
+estimate_parasitics -global_routing
+corner_report 5_route_grt
+step_done repair
+
+# antennas with a ratio margin: jumpers first, then diodes a round at a time. The repair puts its diodes beside
+# the pins, which for the banks' ports lie in the channels or the band under the banks, where its own
+# legalization fails, so each round's diodes are moved out of the band and into the fences and legalized here.
+proc repair_antennas_in_fences {overflow} {
+    global antenna_diode antenna_iterations antenna_ratio_margin
+    repair_antennas $antenna_diode -jumper_only -iterations 1 -ratio_margin $antenna_ratio_margin
+    for {set round 1} {$round <= $antenna_iterations} {incr round} {
+        set violations [check_antennas]
+        puts "antenna round $round: $violations violations"
+        if {$violations == 0} break
+        set known [instance_names]
+        if {[catch {repair_antennas $antenna_diode -diode_only -iterations 1 -ratio_margin $antenna_ratio_margin} \
+            message]} {
+            puts "antenna repair left its diodes unplaced: $message"
+        }
+        global_route -start_incremental
+        settle $known
+        set overflow [route_globally -end_incremental]
+    }
+    return $overflow
+}
+set overflow [repair_antennas_in_fences $overflow]
+puts "global route overflow after antenna repair $overflow"
+check_placement -verbose
+check_antennas -report_file $report_dir/5_route_antenna_grt.rpt
+step_done antennas
+
+# detailed routing starts only on a clean global route with timing nearly met
+set setup_wns [worst_slack -max -corner ss_100C_1v60]
+set handle [open $report_dir/5_route_gate.txt w]
+puts $handle [format "overflow %d (limit %d), setup wns %.3f ns (gate %.3f ns)" $overflow $route_overflow_limit \
+    $setup_wns $route_setup_gate]
+close $handle
+if {$overflow > $route_overflow_limit || $setup_wns < $route_setup_gate} {
+    write_db $build_dir/5_route_grt.odb
+    stage_error [format "global route overflow %d, setup wns %.3f ns: detailed routing not started" $overflow \
+        $setup_wns]
+}
+write_db $build_dir/5_route_grt.odb
+
+# detailed route under a watcher, which ends a run whose violation count has stopped falling
+set route_log $report_dir/5_route_drt.log
+set watcher $build_dir/route_watcher.tcl
+set handle [open $watcher w]
+puts $handle {
+    lassign $argv log process patience stop_file
+    set best ""
+    set best_iteration 0
+    while {![catch {exec kill -0 $process}]} {
+        after 10000
+        if {![file exists $log]} continue
+        set handle [open $log]
+        set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
+        close $handle
+        set iteration 0
+        foreach {match count} $counts {
+            if {$best eq "" || $count < $best} {
+                set best $count
+                set best_iteration $iteration
+            }
+            incr iteration
+        }
+        if {$best ne "" && $best > 0 && $iteration - 1 - $best_iteration >= $patience} {
+            set handle [open $stop_file w]
+            puts $handle "stopped after iteration [expr {$iteration - 1}]: the best count, $best at iteration\
+                $best_iteration, has not fallen for $patience iterations"
+            close $handle
+            exec kill $process
+            exit 1
+        }
+    }
+}
+close $handle
+set stop_file $report_dir/5_route_stopped.txt
+file delete -force $stop_file $route_log
+exec tclsh $watcher $route_log [pid] $route_patience $stop_file &
+
+proc route_detailed {} {
+    global report_dir route_end_iteration max_routing_layer
+    detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter $route_end_iteration \
+        -bottom_routing_layer met1 -top_routing_layer $max_routing_layer -verbose 1
+}
+tee -file $route_log route_detailed
+step_done detailed_route
+
+# violations by iteration
+proc iteration_table {log table} {
+    set handle [open $log]
+    set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
+    close $handle
+    set handle [open $table w]
+    set iteration 0
+    foreach {match count} $counts {
+        puts $handle [format "iteration %2d violations %d" $iteration $count]
+        incr iteration
+    }
+    close $handle
+    return [expr {[llength $counts] ? [lindex $counts end] : -1}]
+}
+set violations [iteration_table $route_log $report_dir/5_route_iterations.txt]
+puts "detailed route violations $violations"
+
+# antennas the router left: repair, then route again
+for {set round 1} {$round <= 2} {incr round} {
+    set antennas [check_antennas -report_file $report_dir/5_route_antenna.rpt]
+    puts "antenna check round $round: $antennas"
+    if {$antennas == 0} break
+    repair_antennas_in_fences 0
+    check_placement -verbose
+    tee -file $route_log route_detailed
+    set violations [iteration_table $route_log $report_dir/5_route_iterations_$round.txt]
+    puts "detailed route violations $violations after antenna round $round"
+}
+step_done antenna_repair
+
+if {$violations != 0} {
+    write_db $build_dir/5_route_failed.odb
+    stage_error "detailed route ends with $violations violations"
+}
+
+estimate_parasitics -global_routing
+corner_report 5_route
+report_stage 5_route
+write_db $build_dir/5_route.odb
+step_done write

@@ -1,0 +1,71 @@
+# design
+set design_top sic_top
+set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/sic"}]
+set threads 8
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/sic_func.sdc"}]
+
+# kit
+set pdk $::env(PDK_ROOT)/sky130A/libs.ref
+set cell_dir $pdk/sky130_fd_sc_hd
+set sram_dir $pdk/sky130_sram_macros
+set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lefs [list $cell_dir/lef/sky130_fd_sc_hd.lef $cell_dir/lef/sky130_ef_sc_hd.lef]
+set bank_master sky130_sram_2kbyte_1rw1r_32x512_8
+set buffer_master sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_masters [list $bank_master $buffer_master]
+set sram_lefs {}
+set sram_libs {}
+foreach master $sram_masters {
+    lappend sram_lefs $sram_dir/lef/$master.lef
+    # run-time copy without the 0.04 ns limit on address and mask pins
+    lappend sram_libs $build_dir/lib/${master}_TT_1p8V_25C.lib
+}
+set slow_lib $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+# delay cells are kept for hold repair, which frees them
+set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+
+# synthesis
+set kept_modules {sic_bankport*}
+set clock_period_ps 12207
+set abc_driver sky130_fd_sc_hd__buf_2
+set abc_load_ff 10
+set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
+set pass_buffer {sky130_fd_sc_hd__buf_4 A X}
+# scan flip-flops come from the map file
+set synth_dont_use [concat $dont_use {sky130_fd_sc_hd__*df*_* sky130_fd_sc_hd__dl*_* sky130_fd_sc_hd__sdlclkp_*}]
+
+# floorplan
+set site unithd
+set core_margin 5.52
+set band_height 20.0
+set channel_width 45.0
+set strip_height 150.0
+set gcell_pitch 6.9
+set gcell_offset 0.8
+set macro_order {0 2 4 6 buffer 1 3 5 7}
+set bank_orient R270
+set buffer_orient R0
+set macro_halo 1.38
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set pin_hor_layer met3
+set pin_ver_layer met2
+set power_net VPWR
+set ground_net VGND
+
+# placement
+set place_density 0.68
+set port_buffer sky130_fd_sc_hd__buf_4
+set place_overflow 0.05
+set legalize_displacement {1000 300}
+set max_routing_layer met4
+set signal_wire_layer met2
+set clock_wire_layer met3
+
+# global route
+# before the clock tree the clock nets are single nets of thousands of pins, which the tree replaces
+set skip_fanout 500
+set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}

@@ -1,0 +1,61 @@
+# clock tree
+set cts_input [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "3_scan"}]
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
+# longest reach of one trunk net from its driver, in um
+set trunk_reach 500.0
+# taps sit this far into the strip above a channel mouth, in um
+set tap_offset 8.0
+# a new cell this close to a fence, in um, joins it
+set fence_reach 10.0
+set cluster_size 30
+set cluster_diameter 80
+# repeater spacing on the tree builder's long branches, in um
+set tree_buffer_distance 200
+set balance_tolerance 0.060
+# first guess of one delay buffer at the slow corner, in ns
+set clock_delay_unit 0.150
+set balance_rounds 6
+# slew on every tree pin at the slow corner, which keeps register clock pins under the signoff bar of 150 ps at
+# the typical corner
+set clock_slew_limit 0.250
+
+# timing repair after the tree
+# data slew for the electrical repair, in ns
+set repair_slew_limit 0.750
+set setup_margin 0.050
+set hold_margin 0.100
+set repair_max_buffer_percent 10
+
+# clock tree check at every corner: skew within 5% of the period and insertion delay within a third of it
+set clock_skew_limit {clk 0.610 ring_clk 2.500}
+set clock_latency_limit {clk 4.069 ring_clk 16.667}
+
+# routing
+set route_input 4_cts
+set route_layer_adjustment $layer_adjustment
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_ratio_margin 30
+set route_end_iteration 64
+# detailed route is stopped once its violation count has not improved for this many iterations
+set route_patience 12
+# global route must be clean and setup within this of met before detailed routing starts
+set route_overflow_limit 0
+set route_setup_gate -0.300
+
+# finish
+# decap cells after routing can break spacing to the wires, so only plain fill is placed
+set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# hand-off views
+set typical_lib $cell_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+set view_corners [list \
+    ss_100C_1v60 [list $slow_lib max] \
+    tt_025C_1v80 [list $typical_lib nom] \
+    ff_n40C_1v95 [list $fast_lib min]]
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set view_modes {func shift capture}
