@@ -44,7 +44,7 @@ B4    serious   Read-out had no cycles in the 1,100-cycle budget.  Read-out has 
 R1    serious   A difference of exactly -128 does not raise A0's   The negative flag is ``d <= -128``, which leaves    model clamp tests
                 saturation flag, so the B1 tie edit leaves it      A0's output unchanged and gives -127 in B1.
                 unclamped and unrecorded.
-R2    serious   A subtraction pass held by a stalled read-out      Every subtraction read checks its chips, and an     bench ``age``
+R2    serious   A subtraction pass held by a stalled read-out      Every subtraction read checks its chips, and an     bench ``expiry``
                 writes an old replica over chips that intake has   expired chip is not written back and is counted.
                 since written.
 R3    serious   After a core reset at chip 60,000 a burst from     The stored count limits the age rule to chips       bench ``age``, model age tests
@@ -53,6 +53,7 @@ R3    serious   After a core reset at chip 60,000 a burst from     The stored co
 R4    serious   With read-out on the pass read bus, a read-out     Read-out has its own read word a half (32 more      bench ``workload``
                 over the next burst's chips holds its subtraction  wires, 142 of about 220 tracks).
                 and the average rises to about 1,123 cycles.
-R5    serious   The hub holds about 12,000 cells at 60% while      Open: see :doc:`floorplan` for the region budget    placement density and global
-                most of the 37,000 are assigned to it.             measured at placement.                              route overflow
+R5    serious   The hub holds about 12,000 cells at 60% while      Open. The first global route overflowed on every    placement density and global
+                most of the 37,000 are assigned to it.             layer (run groute-1), and the next fixes are in     route overflow
+                                                                   the placement run record.
 ====  ========  =================================================  ==================================================  ================================
