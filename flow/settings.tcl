@@ -59,7 +59,7 @@ set ground_net VGND
 # placement
 set place_density 0.68
 set port_buffer sky130_fd_sc_hd__buf_4
-set place_overflow 0.05
+set place_overflow 0.1
 set legalize_displacement {1000 300}
 set max_routing_layer met4
 set signal_wire_layer met2
