@@ -51,6 +51,21 @@ With the floorplan and placement settings of commit ``efdec7d``, place-2 reached
 keep-out, setup WNS -3.644 ns and TNS -657.5 ns, and hold +0.007 ns. The floorplan check and the early sign-off run
 (lock, placement taps, sdc, constrained, exceptions) pass on it.
 
+place-3
+-------
+
+place-2's settings diverged on the netlist after the scheduler fix:
+
+::
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length
+   (Inf or NaN).
+
+Global placement now stops at an overflow of 0.1 in place of 0.05. It ends at iteration 447, and the legalizer moves
+1,562 cells off macros and fences. Setup WNS is -3.425 ns with TNS -32.1 ns, hold +0.101 ns, and utilization 44.70%
+(strip 61.3%, hub 65.4%). The TNS fell twentyfold, so few endpoints remain, but the worst paths are still the
+datapath's.
+
 Next fixes
 ----------
 

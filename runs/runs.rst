@@ -15,6 +15,7 @@ groute-1    2a944b2     global rt.                                       976,898
 scan-1      2a944b2     scan, spares -6.661                  +0.006                               48.0% util.
 synth-2     efdec7d     synthesis                                                                 500,316
 place-2     efdec7d     placement    -3.644      -657.5      +0.007                               533,528
+place-3     086dac2     placement    -3.425      -32.1       +0.101                               529,623
 ==========  ==========  ===========  ==========  ==========  ==========  ===============  =====  ===========
 
 No run has reached clock tree synthesis on the real design or detailed routing, so there are no DRC counts yet.

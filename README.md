@@ -8,23 +8,23 @@ the metal-only revision B1 (symmetric clamp and a clamp status bit) is built on 
 
 ![placed layout](runs/sic_place.png)
 
-The picture is the placed design (run `place-2`): the eight banks and the symbol buffer stand above the 20 um band
+The picture is the placed design (run `place-3`): the eight banks and the symbol buffer stand above the 20 um band
 at the south edge, the bank port logic sits in the channels between them, and the strip along the north edge and the
 hub above the symbol buffer hold the rest.
 
 **State: not signed off.** The design is placed but not routed. The figures below come from commit `efdec7d` and
-the runs named in [runs/runs.rst](runs/runs.rst).
+the runs named in [runs/runs.rst](runs/runs.rst); placement figures are from run `place-3` at commit `086dac2`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | WNS -3.64 ns, TNS -657 ns at placement | place-2 | open |
-| hold at ff_n40C_1v95 | 50 ps uncertainty | WNS +0.007 ns at placement | place-2 | open until routed |
+| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | WNS -3.43 ns, TNS -32.1 ns at placement | place-3 | open |
+| hold at ff_n40C_1v95 | 50 ps uncertainty | WNS +0.101 ns at placement | place-3 | open until routed |
 | cycles per burst | at most 1,100 (4,400/LANES) | 1,093 | bench `test=workload` | met |
 | lanes | 4, or 3 to 6 by area | 4: first synthesis gave 79,272 cells at LANES 4 and 99,939 at LANES 6 | synth-l4, synth-l6 | met |
 | cell count | about 37,000 | 69,138 (65,903 logic cells), 500,316 um2 | synth-2 | see pending `planned_cells` |
 | outline | about 5:1 | core 4,262.4 x 856.8 um, 4.97:1 | floorplan | met |
-| starting utilization | 45% | 45.02% at placement | place-2 | met |
-| signals on met1 to met4 | met5 for the top's grid | no signal above met4 | place-2, floorplan check | met so far |
+| starting utilization | 45% | 44.70% at placement | place-3 | met |
+| signals on met1 to met4 | met5 for the top's grid | no signal above met4 | place-3, floorplan check | met so far |
 | global route | no overflow in the strip | 976,898 overflow, 215% usage | groute-1 | open |
 | spares | 3% of cell area, 150 um | 4.04%, every point within 150 um | scan-1 (copy of place-1) | met on a copy |
 | scan | full scan, 7 + 1 chains | 7,289 flops on 8 chains, shift simulation passes | scan-1 | met on a copy |
@@ -51,7 +51,7 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 
 ## Open items
 
-Every miss stands in [signoff/pending](signoff/pending). Setup timing at placement misses by 3.64 ns in the
+Every miss stands in [signoff/pending](signoff/pending). Setup timing at placement misses by 3.43 ns in the
 estimator's accumulators, the lanes' phase accumulators and multiplier products, and global routing overflows far
 beyond the strip's capacity, so the design is not yet routed and no layout check has run. The records in `runs/`
 give the causes and the next fixes. Revision B1 is not built.
