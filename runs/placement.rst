@@ -63,14 +63,16 @@ place-2's settings diverged on the netlist after the scheduler fix:
 
 Global placement now stops at an overflow of 0.1 in place of 0.05. It ends at iteration 447, and the legalizer moves
 1,562 cells off macros and fences. Setup WNS is -3.425 ns with TNS -32.1 ns, hold +0.101 ns, and utilization 44.70%
-(strip 61.3%, hub 65.4%). The TNS fell twentyfold, so few endpoints remain, but the worst paths are still the
-datapath's.
+(strip 61.3%, hub 65.4%). The TNS fell twentyfold. The remaining worst paths run from the banks' ``dout1`` to
+the read capture registers, because the capture registers are fenced in the channel on the far side of the bank
+from the port-1 data pins. Fencing each port cell on the side of its nearest macro pin is the next floorplan fix.
 
 Next fixes
 ----------
 
 Not yet made, in order of effect:
 
+* Fence each bank-port cell in the channel half nearest its macro pins (the read captures beside ``dout1``).
 * Pipeline the estimator's accumulation, CORDIC and divider steps and the lanes' phase accumulators and product
   sums for about 6 adder levels a stage (the fit has one cycle of margin, so a fit stage costs a fit cycle, which
   the 28 cycles of turnaround can absorb).

@@ -51,7 +51,7 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 
 ## Open items
 
-Every miss stands in [signoff/pending](signoff/pending). Setup timing at placement misses by 3.43 ns in the
-estimator's accumulators, the lanes' phase accumulators and multiplier products, and global routing overflows far
+Every miss stands in [signoff/pending](signoff/pending). Setup timing at placement misses by 3.43 ns on the banks' read
+data to their capture registers, which are fenced on the far side of each bank, and global routing overflows far
 beyond the strip's capacity, so the design is not yet routed and no layout check has run. The records in `runs/`
 give the causes and the next fixes. Revision B1 is not built.
