@@ -34,7 +34,7 @@ module             count     function
 ``sic_replica``    1         code generator and polyphase filter, ``LANES`` samples a cycle
 ``sic_lane``       LANES     rotator, shared complex multiplier, energy terms, subtract and clamp
 ``sic_estim``      1         sixteen segment accumulators, energy, phase and frequency fit, gain
-``sic_bankport``   8         address, write data and read capture registers at each bank
+``sic_bankport``   8         address, write data and read capture registers at each bank, bank select
 ``sic_spine``      1         pipelined read select and write distribution, read-out bus, intake bus
 ``sic_readout``    1         residual stream with backpressure
 ``sic_ring``       1         ring stages, register file, crossings to and from the core
@@ -69,7 +69,7 @@ cycle  read-modify-write step                                      place
 =====  ==========================================================  ==============
 0      read address and enable at the bank's port 1                bank channel
 1      read data captured after the falling-edge output            bank channel
-2      spine stage, bank select, to the lanes                      north strip
+2      bank select along each half, spine stage to the lanes       north strip
 3      subtract and clamp                                          hub
 4      spine stage back to the bank                                north strip
 5      write data and address at the bank's port 0                 bank channel
@@ -80,6 +80,11 @@ spine stage in each direction. The scheduler keeps the chips read by the subtrac
 and holds any read of a chip in that window, so the next burst's estimation pass can start right behind the
 subtraction pass. Write-back has priority on port 0, and an intake word waits in its skid for a free cycle of its
 bank.
+
+The bank select of cycle 2 is made at the bank ports. Each port ORs its captured word, gated by its pass or read-out
+select, into the word that arrives from the port beyond it, from B0 to B6 in the west half and from B7 to B1 in the
+east half, so that each half of the strip carries one pass word and one read-out word to the hub instead of the words
+of all four banks. Only one bank of a half is selected for each word in a cycle, so the OR is the select.
 
 Read-out has its own read word in each half of the spine, and uses port 1 of any bank that no pass reads in that
 cycle. Each pass cycle reads two of the eight banks, so a read-out beat, which needs one even and one odd bank, finds

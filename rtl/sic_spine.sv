@@ -8,9 +8,8 @@ module sic_spine
   input  logic                              clk,
   input  logic                              rst_n,
 
-  input  logic [BANKS-1:0][31:0]            bank_read_word,
-  input  logic [BANKS-1:0][SLOTS-1:0]       bank_read_pass,
-  input  logic [BANKS-1:0]                  bank_read_ro,
+  input  logic [1:0][SLOTS-1:0][31:0]       pass_word,
+  input  logic [1:0][31:0]                  ro_word,
   input  logic                              window_valid,
   input  logic                              window_parity,
   input  logic                              ro_return_valid,
@@ -34,20 +33,10 @@ module sic_spine
   output logic [1:0][15:0]                  intake_bus_data
 );
 
-  // read select, cycle 2
-  logic [1:0][SLOTS-1:0][31:0] pass_word;
-  logic [1:0][31:0]            ro_word;
-  logic [LANES*16-1:0]         window_next;
+  // read select, cycle 2, after the bank select at the ports
+  logic [LANES*16-1:0] window_next;
 
   always_comb begin
-    pass_word = '0;
-    ro_word = '0;
-    for (int k = 0; k < BANKS; k++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        pass_word[k % 2][s] = pass_word[k % 2][s] | (bank_read_word[k] & {32{bank_read_pass[k][s]}});
-      end
-      ro_word[k % 2] = ro_word[k % 2] | (bank_read_word[k] & {32{bank_read_ro[k]}});
-    end
     for (int j = 0; j < CHIPS; j++) begin
       window_next[32*j +: 32] = pass_word[window_parity ^ j[0]][j / 2];
     end

@@ -304,9 +304,10 @@ module sic_top
   );
 
   // window banks and spine
-  logic [BANKS-1:0][31:0]      bank_read_word;
-  logic [BANKS-1:0][SLOTS-1:0] bank_read_pass;
-  logic [BANKS-1:0]            bank_read_ro;
+  logic [BANKS-1:0][SLOTS-1:0][31:0] pass_chain;
+  logic [BANKS-1:0][31:0]            ro_chain;
+  logic [1:0][SLOTS-1:0][31:0]       pass_word;
+  logic [1:0][31:0]                  ro_word;
   logic [1:0][SLOTS-1:0][31:0] write_data;
   logic [1:0]                  intake_bus_valid;
   logic [1:0][1:0]             intake_bus_bank;
@@ -318,9 +319,8 @@ module sic_top
   sic_spine #(.LANES(LANES)) u_spine (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .bank_read_word     (bank_read_word),
-    .bank_read_pass     (bank_read_pass),
-    .bank_read_ro       (bank_read_ro),
+    .pass_word          (pass_word),
+    .ro_word            (ro_word),
     .window_valid       (window_valid),
     .window_parity      (window_parity),
     .ro_return_valid    (ro_return_valid),
@@ -341,7 +341,13 @@ module sic_top
     .intake_bus_data    (intake_bus_data)
   );
 
-  // Even banks sit in the west half and odd banks in the east half, each on its own half of the spine.
+  // Even banks sit in the west half and odd banks in the east half, each on its own half of the spine. The bank
+  // select runs from the outer end of each half to the hub: B0 to B6 in the west, B7 to B1 in the east.
+  assign pass_word[0] = pass_chain[BANKS - 2];
+  assign pass_word[1] = pass_chain[1];
+  assign ro_word[0] = ro_chain[BANKS - 2];
+  assign ro_word[1] = ro_chain[1];
+
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     logic        csb0;
     logic        web0;
@@ -352,6 +358,19 @@ module sic_top
     logic        csb1;
     logic [8:0]  addr1;
     logic [31:0] dout1;
+    logic [SLOTS-1:0][31:0] pass_chain_in;
+    logic [31:0]            ro_chain_in;
+
+    if (k == 0 || k == BANKS - 1) begin : g_chain_end
+      assign pass_chain_in = '0;
+      assign ro_chain_in = '0;
+    end else if (k % 2 == 0) begin : g_chain_west
+      assign pass_chain_in = pass_chain[k - 2];
+      assign ro_chain_in = ro_chain[k - 2];
+    end else begin : g_chain_east
+      assign pass_chain_in = pass_chain[k + 2];
+      assign ro_chain_in = ro_chain[k + 2];
+    end
 
     sic_bankport #(.SLOTS(SLOTS), .INDEX(k / 2)) u_port (
       .clk             (clk),
@@ -362,9 +381,10 @@ module sic_top
       .ro_read_valid   (ro_read_valid[k % 2]),
       .ro_read_bank    (ro_read_bank[k % 2]),
       .ro_read_address (ro_read_address[k % 2]),
-      .read_word       (bank_read_word[k]),
-      .read_pass       (bank_read_pass[k]),
-      .read_ro         (bank_read_ro[k]),
+      .pass_chain_in   (pass_chain_in),
+      .ro_chain_in     (ro_chain_in),
+      .pass_chain_out  (pass_chain[k]),
+      .ro_chain_out    (ro_chain[k]),
       .write_valid     (write_valid[k % 2]),
       .write_bank      (write_bank[k % 2]),
       .write_address   (write_address[k % 2]),

@@ -276,9 +276,10 @@ module tb_core;
   logic overrun_event;
 
   // spine and banks
-  logic [BANKS-1:0][31:0]       bank_read_word;
-  logic [BANKS-1:0][SLOTS-1:0]  bank_read_pass;
-  logic [BANKS-1:0]             bank_read_ro;
+  logic [BANKS-1:0][SLOTS-1:0][31:0] pass_chain;
+  logic [BANKS-1:0][31:0]            ro_chain;
+  logic [1:0][SLOTS-1:0][31:0]       pass_word;
+  logic [1:0][31:0]                  ro_word;
   logic [LANES*16-1:0]          lane_window;
   logic                         lane_window_valid;
   logic [LANES*16-1:0]          lane_result;
@@ -291,9 +292,8 @@ module tb_core;
   sic_spine #(.LANES(LANES)) u_spine (
     .clk                (clk),
     .rst_n              (rst_n),
-    .bank_read_word     (bank_read_word),
-    .bank_read_pass     (bank_read_pass),
-    .bank_read_ro       (bank_read_ro),
+    .pass_word          (pass_word),
+    .ro_word            (ro_word),
     .window_valid       (window_valid),
     .window_parity      (window_parity),
     .ro_return_valid    (ro_return_valid),
@@ -314,7 +314,14 @@ module tb_core;
     .intake_bus_data    (intake_bus_data)
   );
 
+  assign pass_word[0] = pass_chain[BANKS - 2];
+  assign pass_word[1] = pass_chain[1];
+  assign ro_word[0] = ro_chain[BANKS - 2];
+  assign ro_word[1] = ro_chain[1];
+
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
+    logic [SLOTS-1:0][31:0] pass_chain_in;
+    logic [31:0]            ro_chain_in;
     logic        csb0;
     logic        web0;
     logic [3:0]  wmask0;
@@ -325,6 +332,17 @@ module tb_core;
     logic [8:0]  addr1;
     logic [31:0] dout1;
 
+    if (k == 0 || k == BANKS - 1) begin : g_chain_end
+      assign pass_chain_in = '0;
+      assign ro_chain_in = '0;
+    end else if (k % 2 == 0) begin : g_chain_west
+      assign pass_chain_in = pass_chain[k - 2];
+      assign ro_chain_in = ro_chain[k - 2];
+    end else begin : g_chain_east
+      assign pass_chain_in = pass_chain[k + 2];
+      assign ro_chain_in = ro_chain[k + 2];
+    end
+
     sic_bankport #(.SLOTS(SLOTS), .INDEX(k / 2)) u_port (
       .clk             (clk),
       .rst_n           (rst_n),
@@ -334,9 +352,10 @@ module tb_core;
       .ro_read_valid   (ro_read_valid[k % 2]),
       .ro_read_bank    (ro_read_bank[k % 2]),
       .ro_read_address (ro_read_address[k % 2]),
-      .read_word       (bank_read_word[k]),
-      .read_pass       (bank_read_pass[k]),
-      .read_ro         (bank_read_ro[k]),
+      .pass_chain_in   (pass_chain_in),
+      .ro_chain_in     (ro_chain_in),
+      .pass_chain_out  (pass_chain[k]),
+      .ro_chain_out    (ro_chain[k]),
       .write_valid     (write_valid[k % 2]),
       .write_bank      (write_bank[k % 2]),
       .write_address   (write_address[k % 2]),
