@@ -2242,6 +2242,37 @@ module sic_tb;
     clear_all();
   endtask
 
+  // the vector case restart is replayed from chip 0 after each core reset, and each reset cuts short the passes
+  // of a burst over the same chips, so that state left behind by a cut pass would show in the next residual
+  task automatic bursts_after_cut_passes();
+    int cuts[16] = '{4, 180, 360, 512, 522, 532, 542, 556, 570, 760, 950, 1082, 1090, 1098, 1106, 1114};
+    int start;
+    int id;
+    load_case("restart");
+    start = int'(file_entries[1][15:0]);
+    intake_from_file = 1'b1;
+    for (int n = seed % 2; ; n += 2) begin
+      core_reset_pulse();
+      resync();
+      start_intake(20, 0);
+      file_beat_next = 1;
+      run_case_entries();
+      wait_symbols_sent();
+      wait_beats_drained();
+      if (n >= $size(cuts))
+        break;
+
+      // a burst over the same chips, cut by the next reset
+      id = send_burst(start, 16'(random_word()) | 16'h1, random_range(-2048, 2047), random_range(0, 3));
+      wait_accepted(id);
+      core_cycles(cuts[n] + random_range(0, 7));
+    end
+    settle();
+    expect_counters(CORE_RESET | LOST, 0, 0, 1, 0, 0, "after the bursts behind cut passes");
+    clear_all();
+    intake_from_file = 1'b0;
+  endtask
+
   task automatic test_resets();
     random_state ^= seed * 32'h9E37_79B9;
     res_ready_percent = 90;
@@ -2278,6 +2309,7 @@ module sic_tb;
     resync();
     settle();
     expect_register(STATUS, CORE_RESET | LOST, "STATUS after a CORE_RESET clear during rst_n");
+    bursts_after_cut_passes();
     resets_in_test_mode();
   endtask
 
@@ -2338,7 +2370,7 @@ module sic_tb;
       "records": limit = 60000.0 * clock_period;
       "age": limit = 200000.0 * clock_period;
       "expiry": limit = 700000.0 * clock_period;
-      "resets": limit = 320000.0 * clock_period;
+      "resets": limit = 600000.0 * clock_period;
       "ring": limit = 40000.0 * clock_period;
       "dsp": limit = 400000.0 * clock_period;
       default: finish_run({"unknown test ", test_name});

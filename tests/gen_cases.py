@@ -422,12 +422,28 @@ def age_case():
     return case
 
 
+RESTART_START = 16
+
+
+def restart_case():
+    """One burst and a read-out of its chips, which the bench replays after each core reset from chip 0."""
+    rng = random.Random(41)
+    burst = random_burst(rng, RESTART_START, 0.4)
+    scene = model.make_scene(42, [burst], noise=1.5, chips=RESTART_START + model.BURST_CHIPS + 200)
+    case = Case("restart", scene.words, 20)
+    release = RESTART_START + model.BURST_CHIPS + 32
+    case.record(release, scene.bursts[0].record())
+    case.record(release, model.readout_record(RESTART_START, model.BURST_CHIPS // 2))
+    case.solve()
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
-    parser.add_argument("cases", nargs="*", default=["workload", "dsp", "age"])
+    parser.add_argument("cases", nargs="*", default=["workload", "dsp", "age", "restart"])
     arguments = parser.parse_args()
-    makers = {"workload": workload_case, "dsp": dsp_case, "age": age_case}
+    makers = {"workload": workload_case, "dsp": dsp_case, "age": age_case, "restart": restart_case}
     for name in arguments.cases:
         makers[name]().write(Path(arguments.out))
     return 0
