@@ -15,6 +15,7 @@
     "rtl/sic_lane.sv",
     "rtl/sic_estim.sv",
     "rtl/sic_bankport.sv",
+    "rtl/sic_bankselect.sv",
     "rtl/sic_spine.sv",
     "rtl/sic_sched.sv",
     "rtl/sic_top.sv"

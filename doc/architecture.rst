@@ -25,25 +25,26 @@ Port 0 writes records as they arrive from the decoder and port 1 prefetches the 
 Units
 -----
 
-=================  ========  =======================================================================================
-module             count     function
-=================  ========  =======================================================================================
-``sic_sched``      1         dequeue and age rule, pass sequencing, hazard window, read-out order, bank arbitration
-``sic_intake``     1         intake register, chip count, alignment to ``in_sync``, skid for port-0 conflicts
-``sic_symq``       1         symbol port, framing, buffer write and read, record parsing
-``sic_replica``    1         code generator and polyphase filter, ``LANES`` samples a cycle
-``sic_lane``       LANES     rotator, shared complex multiplier, energy terms, subtract and clamp
-``sic_estim``      1         sixteen segment accumulators, energy, phase and frequency fit, gain
-``sic_bankport``   8         address, write data and read capture registers at each bank, bank select
-``sic_spine``      1         pipelined read select and write distribution, read-out bus, intake bus
-``sic_readout``    1         residual stream with backpressure
-``sic_ring``       1         ring stages, register file, crossings to and from the core
-``sic_clkgate``              wrapper of ``sky130_fd_sc_hd__sdlclkp``
-``sic_sync``                 two-flop synchronizer
-``sic_rstsync``              reset synchronizer with test bypass
-``sic_sram512``    8         window bank wrapper
-``sic_sram256``    1         symbol buffer wrapper
-=================  ========  =======================================================================================
+==================  ========  =======================================================================================
+module              count     function
+==================  ========  =======================================================================================
+``sic_sched``       1         dequeue and age rule, pass sequencing, hazard window, read-out order, bank arbitration
+``sic_intake``      1         intake register, chip count, alignment to ``in_sync``, skid for port-0 conflicts
+``sic_symq``        1         symbol port, framing, buffer write and read, record parsing
+``sic_replica``     1         code generator and polyphase filter, ``LANES`` samples a cycle
+``sic_lane``        LANES     rotator, shared complex multiplier, energy terms, subtract and clamp
+``sic_estim``       1         sixteen segment accumulators, energy, phase and frequency fit, gain
+``sic_bankport``    8         address, write data and read capture registers at each bank
+``sic_bankselect``  8         bank select of each half, chained towards the hub
+``sic_spine``       1         pipelined read select and write distribution, read-out bus, intake bus
+``sic_readout``     1         residual stream with backpressure
+``sic_ring``        1         ring stages, register file, crossings to and from the core
+``sic_clkgate``               wrapper of ``sky130_fd_sc_hd__sdlclkp``
+``sic_sync``                  two-flop synchronizer
+``sic_rstsync``               reset synchronizer with test bypass
+``sic_sram512``     8         window bank wrapper
+``sic_sram256``     1         symbol buffer wrapper
+==================  ========  =======================================================================================
 
 ``LANES`` is 4. The RTL also supports 6, because each pair of lanes takes one chip word. An odd count would update
 half a word in one cycle and the other half in the next, which is a read-modify-write hazard inside one pass, so odd
@@ -81,8 +82,8 @@ and holds any read of a chip in that window, so the next burst's estimation pass
 subtraction pass. Write-back has priority on port 0, and an intake word waits in its skid for a free cycle of its
 bank.
 
-The bank select of cycle 2 is made at the bank ports. Each port ORs its captured word, gated by its pass or read-out
-select, into the word that arrives from the port beyond it, from B0 to B6 in the west half and from B7 to B1 in the
+The bank select of cycle 2 is made beside each bank, in the strip above its channels (``sic_bankselect``). It ORs
+the bank's captured word, gated by its pass or read-out select, into the word that arrives from the bank beyond it, from B0 to B6 in the west half and from B7 to B1 in the
 east half, so that each half of the strip carries one pass word and one read-out word to the hub instead of the words
 of all four banks. Only one bank of a half is selected for each word in a cycle, so the OR is the select.
 

@@ -31,7 +31,7 @@ sample intake ``in_*``              north       4.9 ns input         7.3 ns less
 residual ``res_*``                  north       5.5 ns each way      6.7 ns less uncertainty
 symbols ``sym_*``                   south       6.1 ns each way      6.1 ns less uncertainty
 ring ``ring_in*``, ``ring_out*``    west, east  20 ns on ring_clk    30 ns less 1.5 ns uncertainty
-every port in ``shift``, ``capture``            10 ns                30 ns less 1.2 ns uncertainty
+every port in test modes             all         10 ns                30 ns less 1.2 ns uncertainty
 ==================================  ==========  ===================  ==============================================
 
 ``res_ready`` enables the residual output register directly, because the beat on ``res_data`` must change in the

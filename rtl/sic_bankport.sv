@@ -12,10 +12,9 @@ module sic_bankport #(
   input  logic [1:0]                  ro_read_bank,
   input  logic [8:0]                  ro_read_address,
 
-  input  logic [SLOTS-1:0][31:0]      pass_chain_in,
-  input  logic [31:0]                 ro_chain_in,
-  output logic [SLOTS-1:0][31:0]      pass_chain_out,
-  output logic [31:0]                 ro_chain_out,
+  output logic [31:0]                 read_word,
+  output logic [SLOTS-1:0]            read_pass,
+  output logic                        read_ro,
 
   input  logic [SLOTS-1:0]            write_valid,
   input  logic [SLOTS-1:0][1:0]       write_bank,
@@ -76,9 +75,6 @@ module sic_bankport #(
   // read capture, cycle 1
   logic [SLOTS-1:0] captured_pass;
   logic             captured_ro;
-  logic [SLOTS-1:0] read_pass;
-  logic             read_ro;
-  logic [31:0]      read_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,16 +94,6 @@ module sic_bankport #(
     if (captured_pass != '0 || captured_ro) begin
       read_word <= dout1;
     end
-  end
-
-  // bank select, cycle 2
-  // The words of one half are merged bank by bank along the strip towards the hub, so that one pass word and one
-  // read-out word per half cross the strip in place of every bank's own word.
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      pass_chain_out[s] = pass_chain_in[s] | (read_word & {32{read_pass[s]}});
-    end
-    ro_chain_out = ro_chain_in | (read_word & {32{read_ro}});
   end
 
   // intake word, first half held until the second arrives

@@ -360,6 +360,9 @@ module sic_top
     logic [31:0] dout1;
     logic [SLOTS-1:0][31:0] pass_chain_in;
     logic [31:0]            ro_chain_in;
+    logic [31:0]            read_word;
+    logic [SLOTS-1:0]       read_pass;
+    logic                   read_ro;
 
     if (k == 0 || k == BANKS - 1) begin : g_chain_end
       assign pass_chain_in = '0;
@@ -381,10 +384,9 @@ module sic_top
       .ro_read_valid   (ro_read_valid[k % 2]),
       .ro_read_bank    (ro_read_bank[k % 2]),
       .ro_read_address (ro_read_address[k % 2]),
-      .pass_chain_in   (pass_chain_in),
-      .ro_chain_in     (ro_chain_in),
-      .pass_chain_out  (pass_chain[k]),
-      .ro_chain_out    (ro_chain[k]),
+      .read_word       (read_word),
+      .read_pass       (read_pass),
+      .read_ro         (read_ro),
       .write_valid     (write_valid[k % 2]),
       .write_bank      (write_bank[k % 2]),
       .write_address   (write_address[k % 2]),
@@ -414,6 +416,17 @@ module sic_top
       .csb1   (csb1),
       .addr1  (addr1),
       .dout1  (dout1)
+    );
+
+    // bank select in the strip above the bank's channels, so that only this bank's word leaves them
+    sic_bankselect #(.SLOTS(SLOTS)) u_select (
+      .read_word      (read_word),
+      .read_pass      (read_pass),
+      .read_ro        (read_ro),
+      .pass_chain_in  (pass_chain_in),
+      .ro_chain_in    (ro_chain_in),
+      .pass_chain_out (pass_chain[k]),
+      .ro_chain_out   (ro_chain[k])
     );
   end
 
