@@ -19,40 +19,54 @@ figure                                value
 bank as placed                        416.54 x 683.10 um
 symbol buffer as placed               479.78 x 397.50 um
 macro row width                       8 x 416.54 + 479.78 = 3,812 um
-channels                              ten of about 45 um, 450 um
-core width                            3,812 + 450 = 4,262 um
-core height                           20 (band) + 683.1 (bank) + 150 (strip) = 853 um, 856.8 on the row grid
-core                                  4,262.4 x 856.8 um, 3.65 mm2, 4.97:1
+channels                              ten of 65 um, 650 um
+hub columns                           two of 200 um, beside the symbol buffer
+core width                            3,812 + 650 + 400 = 4,862.2 um
+core height                           width / 5 = 973.8 um on the row grid
+core                                  4,862.2 x 973.8 um, 4.73 mm2, 4.99:1
 macro area                            2.467 mm2
-free area                             1.185 mm2 (rows, less macro footprints and halos)
-hub height above the symbol buffer    about 439 um
+free area                             2.27 mm2 (core less macro footprints)
+strip height                          about 268 um
+hub above the symbol buffer           1,090 x 551 um
 ====================================  ==========================================
 
 Utilization is standard-cell area, taps and spares included and fill excluded, over the core area less the macro
-footprints. At 45% the free area holds about 533,000 um2 of cells.
+footprints. The requirements ask for a starting utilization of 45%, which this floorplan does not meet: it starts
+at 25.9% (run place-4 in ``runs/runs.rst``), and the miss is listed in ``signoff/pending``.
+
+The macros block met1 to met4, so every east-west wire runs in the strip on met1 and met3. With the plan's
+150 um strip, the cells of the hub units filled the strip at 72% and about 800 nets crossed each north-south cut
+near the hub against about 600 usable east-west tracks. Global route overflowed on every layer (groute-1 and
+groute-3). A taller strip alone gives no 2D area for the estimator and the lanes, whose own nets then cross every
+cut that runs through them. The hub is therefore widened by a column of 200 um on each side of the symbol buffer,
+and the height follows from the 5:1 aspect ratio, which leaves a strip of about 268 um. The channels are 65 um
+wide, since the port logic of two banks sends 110 to 130 nets up each channel on met2 and met4, which a 45 um
+channel could not hold (run place-4b).
 
 Regions
 -------
 
 Each channel is split into the halves that face its two neighbours. A half holds only the port logic of the bank
-beside it (``g_bank[k].u_port``), in an exclusive fence, with spares and taps. The strip runs along the north edge
-over the whole length and carries the spine. The hub above the symbol buffer holds the lanes, replica, estimator,
-scheduler, symbol queue and ring register file, and the placer spreads what does not fit into the strip on either
-side of it. ``scripts/check_floorplan.tcl`` holds the placed database to these limits:
+beside it (``g_bank[k].u_port``), in an exclusive fence, with spares and taps. Beside a hub column, a bank keeps a
+channel's width of 65 um and the rest of the column belongs to the hub. The hub is the area above the symbol
+buffer between its two neighbouring banks, and the hub columns below it. It holds the lanes, the estimator, the
+scheduler, the spine and the symbol queue. The strip runs along the north edge over the whole length, carries the
+spine and the bank select, and holds the replica and intake to the west of the hub and the read-out and ring
+register file to the east. The symbol pins sit on the south edge under the west hub column.
 
-================  ====================  ==============================
-region            limit                 place-2
-================  ====================  ==============================
-whole core        45% +/- 3             45.02%
-strip             at most 75%           61.7%
-hub               at most 75%           65.6%
-channel half      at most 40%           2.2% to 33.9%
-macro keep-outs   no cell               none
-================  ====================  ==============================
+Global placement starts every unit in its own zone of these regions (``unit_zones`` in ``flow/settings.tcl``).
+Without the zones, the placer split each lane into two parts about 1.5 mm apart and took the scheduler to the
+west end of the strip. ``scripts/check_floorplan.tcl`` holds the placed database to these limits:
 
-The second review of the plan showed that the hub holds about 12,000 cells at 60% while most of the design is
-assigned to it. At place-2 the hub and the strip together hold about 494,000 um2 of cells, and the first global
-route overflowed on every layer (:doc:`design_review`, row R5, and the placement run record). This stays open.
+================  ====================
+region            limit
+================  ====================
+whole core        26% +/- 3
+strip             at most 75%
+hub               at most 75%
+channel half      at most 40%
+macro keep-outs   no cell
+================  ====================
 
 Pins
 ----

@@ -21,13 +21,30 @@ proc corner_report {stage} {
     close $handle
 }
 
-# new cells in or at the edge of a channel stay there as members of its nearest fence
+# new cells in or at the edge of a channel stay there as members of its nearest fence when they serve it
 proc instance_names {} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
         dict set names [$inst getName] 1
     }
     return $names
+}
+# a clock buffer, or a cell with a neighbour in the fence; a repair buffer on a net that only passes through a
+# channel belongs to no bank and is pushed out of it
+proc serves_fence {inst group} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+        foreach other [$net getITerms] {
+            if {[[$other getInst] getGroup] eq $group} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 proc join_fences_by_location {known} {
     global fence_reach
@@ -57,7 +74,7 @@ proc join_fences_by_location {known} {
                 set distance $away
             }
         }
-        if {$nearest ne ""} {
+        if {$nearest ne "" && [serves_fence $inst $nearest]} {
             $nearest addInst $inst
             incr joined
         }
@@ -65,9 +82,9 @@ proc join_fences_by_location {known} {
     puts "joined $joined new cells to the fences they stand in"
 }
 
-# the tree builder puts some buffers at the centre of their sinks, and the resizer some next to macro pins, which
-# can be over a macro or in the band under the banks: those go to the nearest free edge of the obstacle, a
-# channel or the strip, before they join a fence
+# the tree builder puts some buffers at the centre of their sinks, and the resizer some next to macro pins or
+# ports, which can be over a macro, in the band under the banks or outside the core: those go into the core and
+# to the nearest free edge of the obstacle, a channel or the strip, before they join a fence
 proc blocked {x y obstacles} {
     foreach obstacle $obstacles {
         lassign $obstacle x0 y0 x1 y1
@@ -97,11 +114,23 @@ proc pull_off_obstacles {known} {
     set moved 0
     foreach inst [$block getInsts] {
         if {[dict exists $known [$inst getName]]} continue
+        # the antenna repair fixes its diodes, which are moved all the same
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+        }
         set box [$inst getBBox]
         set width [$box getDX]
         set height [$box getDY]
         set x [expr {[$box xMin] + $width / 2}]
         set y [expr {[$box yMin] + $height / 2}]
+        set inside_x [expr {min(max($x, [$core xMin] + $width), [$core xMax] - $width)}]
+        set inside_y [expr {min(max($y, [$core yMin] + $height), [$core yMax] - $height)}]
+        if {$inside_x != $x || $inside_y != $y} {
+            set x $inside_x
+            set y $inside_y
+            $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+            incr moved
+        }
         if {![blocked $x $y $obstacles]} continue
         set best ""
         foreach obstacle $obstacles {
@@ -124,12 +153,53 @@ proc pull_off_obstacles {known} {
             incr moved
         }
     }
-    puts "moved $moved new cells off the macros and blockages"
+    puts "moved $moved new cells into the core and off the macros and blockages"
 }
 
-# legalize new cells: off the macros and blockages, into the fences beside them, then the detailed placer
+# legalize new cells: off the macros and blockages, into the fences beside them, then the detailed placer, again
+# with a longer reach when its default one fails. A cell that the placer cannot place in its fence at all, new or
+# pushed aside by new ones, leaves the fence and is tried again.
+proc legalize_far {} {
+    global settle_displacement
+    set ::legalize_failed [catch {detailed_placement -max_displacement $settle_displacement} ::legalize_message]
+}
 proc settle {known} {
+    global settle_displacement antenna_diode
     pull_off_obstacles $known
     join_fences_by_location $known
-    detailed_placement
+    if {![catch {detailed_placement} message]} {
+        return
+    }
+    puts "legalization within the default reach failed ($message), again within $settle_displacement um"
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 20} {incr attempt} {
+        tee -quiet -variable log legalize_far
+        if {!$::legalize_failed} {
+            return
+        }
+        set message $::legalize_message
+        set names [concat [regexp -all -inline -line {cannot place instance (\S+)\.$} $log] \
+            [regexp -all -inline -line {DPL-0035\]\s+(\S+)$} $log]]
+        set ungrouped 0
+        foreach {match name} $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} continue
+            if {[$inst getGroup] ne "NULL"} {
+                puts "$name ([[$inst getMaster] getName]) finds no place in fence [[$inst getGroup] getName] and\
+                    leaves it"
+                [$inst getGroup] removeInst $inst
+                incr ungrouped
+            } elseif {![dict exists $known $name] && [[$inst getMaster] getName] eq $antenna_diode} {
+                # a diode with no place is dropped, and its net is left to the next antenna round
+                puts "$name finds no place and is removed"
+                odb::dbInst_destroy $inst
+                incr ungrouped
+            }
+        }
+        if {!$ungrouped} {
+            puts $log
+            stage_error "legalization failed: $message"
+        }
+    }
+    stage_error "legalization failed: $message"
 }

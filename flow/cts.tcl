@@ -7,12 +7,12 @@ source $flow_dir/back_common.tcl
 read_stage $cts_input
 set_flow_options
 read_sdc_strict $sdc_file
-set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+# no conb_1 padding, which crashes legalization here (see flow/place.tcl)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 step_done load
 
-# floorplan geometry from the macro row: channel centres, the strip and the hub over the symbol buffer
+# floorplan geometry from the macro row: channel centres, the strip and the hub
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
@@ -34,6 +34,19 @@ if {![info exists hub] || $bank_top == 0.0} {
     stage_error "no symbol buffer or no banks in the database"
 }
 set macro_spans [lsort -real -index 0 $macro_spans]
+# the hub reaches over the hub columns to the banks on either side of the symbol buffer
+lassign $hub hub_x0 hub_y0 hub_x1 hub_y1
+set buffer_x0 $hub_x0
+set buffer_x1 $hub_x1
+foreach span $macro_spans {
+    lassign $span x0 x1
+    if {$x1 <= $buffer_x0} {
+        set hub_x0 $x1
+    } elseif {$x0 >= $buffer_x1 && $hub_x1 == $buffer_x1} {
+        set hub_x1 $x0
+    }
+}
+set hub [list $hub_x0 $hub_y0 $hub_x1 $hub_y1]
 set channel_centres {}
 set west_edge $core_x0
 foreach span $macro_spans {
@@ -278,43 +291,100 @@ estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 step_done legalize
 
-# clock buffers whose output is slower than the limit at the slow corner are sized up until it is met or the
-# largest size is reached
+# clock buffers whose sinks see a slew over the limit at the slow corner are sized up, and one at the largest
+# size gets a twin beside it on the same input that takes the half of its sinks on one side
 proc sta_pin {inst pin} {
     return [get_pins -quiet "[string map {\\ {}} [$inst getName]]/$pin"]
 }
+set splits 0
+proc split_clock_buffer {inst} {
+    global splits
+    lassign [buffer_pins $inst] input output
+    set sinks {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [list $iterm {*}[iterm_xy $iterm]]
+        }
+    }
+    if {[llength $sinks] < 2} {
+        return 0
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $moved {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set name [$inst getName]_split_[incr splits]
+    set twin [new_buffer [[$inst getMaster] getName] [string map {\\ {}} $name] [expr {$sum_x / [llength $moved]}] \
+        [expr {$sum_y / [llength $moved]}]]
+    lassign [buffer_pins $twin] twin_input twin_output
+    $twin_input connect [$input getNet]
+    set net [new_clock_net [$twin getName]]
+    $twin_output connect $net
+    foreach sink $moved {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return 1
+}
 proc upsize_clock_buffers {} {
-    global clock_buffers clock_root_buffer clock_trunk_buffer clock_tap_buffer clock_delay_buffer clock_slew_limit
-    set sizes [lsort -unique [concat $clock_buffers $clock_root_buffer $clock_trunk_buffer $clock_tap_buffer]]
+    global clock_buffers clock_root_buffer clock_trunk_buffer clock_tap_buffer clock_delay_buffers clock_slew_limit
+    set sizes [lsort -unique [concat $clock_buffers $clock_root_buffer $clock_trunk_buffer $clock_tap_buffer \
+        [dict values $clock_delay_buffers]]]
     set sizes [lsort -command {apply {{a b} {expr {[regsub {.*_} $a {}] - [regsub {.*_} $b {}]}}}} $sizes]
     set upsized 0
+    set split 0
     set slow {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
         set index [lsearch -exact $sizes $master]
-        if {$index < 0 || $master eq $clock_delay_buffer} continue
+        if {$index < 0} continue
         set output [lindex [buffer_pins $inst] 1]
-        set pin [sta_pin $inst [[$output getMTerm] getName]]
-        if {$pin eq "" || [get_property $pin slew_max] <= $clock_slew_limit} continue
-        if {$index == [llength $sizes] - 1} {
-            lappend slow [$inst getName]
-            continue
+        if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+        set slew 0.0
+        foreach sink [[$output getNet] getITerms] {
+            if {![$sink isInputSignal]} continue
+            set pin [sta_pin [$sink getInst] [[$sink getMTerm] getName]]
+            if {$pin ne ""} {
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
         }
-        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
-        incr upsized
+        if {$slew <= $clock_slew_limit} continue
+        if {$index < [llength $sizes] - 1} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+            incr upsized
+        } elseif {[split_clock_buffer $inst]} {
+            incr split
+        } else {
+            lappend slow [$inst getName]
+        }
     }
-    return [list $upsized $slow]
+    return [list $upsized $split $slow]
 }
-for {set round 1} {$round <= 3} {incr round} {
-    lassign [upsize_clock_buffers] upsized slow
-    puts "round $round: $upsized clock buffers sized up, [llength $slow] at the largest size still over the limit"
-    if {!$upsized} break
+proc repair_clock_slew {} {
+    global clock_slew_limit
+    set known [instance_names]
+    for {set round 1} {$round <= 4} {incr round} {
+        lassign [upsize_clock_buffers] upsized split slow
+        puts "round $round: $upsized clock buffers sized up, $split split, [llength $slow] still over the limit"
+        if {!$upsized && !$split} break
+        estimate_parasitics -placement
+    }
+    if {[llength $slow]} {
+        puts "clock buffers over $clock_slew_limit ns: $slow"
+    }
+    settle $known
+    estimate_parasitics -placement
 }
-if {[llength $slow]} {
-    puts "clock buffers over $clock_slew_limit ns at the largest size: $slow"
-}
-detailed_placement
-estimate_parasitics -placement
+repair_clock_slew
 step_done upsize
 
 # latency at the slow corner, midway between early and late, of one clock pin, or the mean over the register
@@ -356,8 +426,8 @@ proc tap_latency {clock tap} {
 }
 
 # a balance point is a tap, a clock gate or a tree buffer, measured over the registers below it, or a set of
-# clock pins on one net, measured over themselves; early points get delay buffers ahead of them, as many as
-# their gap to the target holds, with the delay of one buffer learnt from each point's previous round
+# clock pins on one net, measured over themselves; an early point gets one delay buffer ahead of it, which
+# measures the buffer's delay there, and then as many as its remaining gap to the target holds
 proc point_table {points} {
     global register_pins
     sta::worst_slack_cmd max
@@ -382,7 +452,11 @@ proc point_table {points} {
     return $table
 }
 proc delay_ahead {iterms count name} {
-    global clock_delay_buffer delays
+    global clock_delay_buffers delays
+    # a buffer that drives a set of registers is sized to their number, or its delay overshoots
+    foreach {fanout master} $clock_delay_buffers {
+        if {$fanout eq "any" || [llength $iterms] <= $fanout} break
+    }
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm $iterms {
@@ -395,7 +469,7 @@ proc delay_ahead {iterms count name} {
     for {set index 0} {$index < $count} {incr index} {
         set net [[lindex $iterms 0] getNet]
         set buffer_name ${name}_delay_[incr delays]
-        set buffer [new_buffer $clock_delay_buffer $buffer_name $x $y]
+        set buffer [new_buffer $master $buffer_name $x $y]
         lassign [buffer_pins $buffer] buffer_input buffer_output
         $buffer_input connect $net
         set delayed [new_clock_net $buffer_name]
@@ -422,6 +496,9 @@ proc balance {points targets} {
             set unit [expr {[dict exists $units $name] ? [dict get $units $name] : $clock_delay_unit}]
             set gap [expr {[dict get $targets $clock] - $latency}]
             set count [expr {$gap > max($balance_tolerance, 0.5 * $unit) ? max(1, round($gap / $unit)) : 0}]
+            if {![dict exists $units $name]} {
+                set count [expr {min($count, 1)}]
+            }
             puts [format "round %d %-34s %.3f ns, %6.3f ns early, %2d delay buffers of %.3f ns" $round $name \
                 $latency $gap $count $unit]
             dict unset previous $name
@@ -437,8 +514,8 @@ proc balance {points targets} {
 }
 
 # taps and gates to the latest of their clock, then macro clock pins to the same target, then the registers
-# under each tree buffer: a buffer that drives only registers is delayed as a whole, and registers that hang
-# beside other buffers on a net are delayed on a net of their own
+# under each tree buffer: a buffer that drives no other clock buffer is delayed as a whole, and registers that
+# hang beside other buffers on a net are delayed on a net of their own; the slew repair then runs again
 set delays 0
 set points {}
 dict for {name entry} $taps {
@@ -469,19 +546,22 @@ balance $macro_points $targets
 set leaf_points {}
 dict for {key iterms} $register_groups {
     lassign $key clock driver
-    set sinks 0
+    set buffers 0
     foreach sink [[[lindex [buffer_pins $driver] 1] getNet] getITerms] {
-        if {[$sink isInputSignal]} {
-            incr sinks
+        set output [lindex [buffer_pins [$sink getInst]] 1]
+        if {[$sink isInputSignal] && $output ne "" && [$output getNet] ne "NULL" &&
+            [[$output getNet] getSigType] eq "CLOCK"} {
+            incr buffers
         }
     }
-    if {$sinks == [llength $iterms]} {
+    if {!$buffers} {
         lappend leaf_points [list [$driver getName] $clock [list [lindex [buffer_pins $driver] 0]]]
     } else {
         lappend leaf_points [list [$driver getName]_registers $clock $iterms]
     }
 }
 balance $leaf_points $targets
+repair_clock_slew
 puts "delay buffers $delays"
 step_done balance
 

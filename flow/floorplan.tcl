@@ -59,7 +59,9 @@ dict for {entry inst} $macros {
 }
 set core_x0 $core_margin
 set core_y0 [expr {2 * $row_height}]
-set core_width [snap [expr {$row_width + ([llength $macro_order] + 1) * $channel_width}] $site_width]
+# the symbol buffer stands between two hub columns, which widen its channels
+set core_width [snap [expr {$row_width + ([llength $macro_order] + 1) * $channel_width + 2 * $hub_column}] \
+    $site_width]
 
 # macro tops stand 0.8 um above a global-route cell edge (6.9 um), which routed where other offsets overflowed
 proc gcell_top {bottom_min height} {
@@ -68,18 +70,28 @@ proc gcell_top {bottom_min height} {
     return [expr {$n * $gcell_pitch + $gcell_offset}]
 }
 set bank_top [gcell_top [expr {$core_y0 + $band_height}] $row_height_macros]
-set core_height [snap [expr {$bank_top + $strip_height - $core_y0}] $row_height]
+# the height follows from the outline's aspect ratio, and the strip takes what the macro row leaves
+set core_height [snap [expr {$core_width / $aspect_ratio}] $row_height]
+if {$core_y0 + $core_height - $bank_top < $strip_height} {
+    stage_error [format "strip of %.1f um under the %.1f um minimum" [expr {$core_y0 + $core_height - $bank_top}] \
+        $strip_height]
+}
 set die_width [expr {$core_width + 2 * $core_x0}]
 set die_height [expr {$core_height + 2 * $core_y0}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]] -site $site
 make_tracks
 
-# macro row: equal channels, tops on the route grid
-set spare_width [expr {$core_width - $row_width}]
+# macro row: equal channels, a hub column on each side of the symbol buffer, tops on the route grid
+set spare_width [expr {$core_width - $row_width - 2 * $hub_column}]
 set channel [expr {$spare_width / ([llength $macro_order] + 1)}]
 set x [expr {$core_x0 + $channel}]
+set previous_entry edge
 dict for {entry inst} $macros {
+    if {$entry eq "buffer" || $previous_entry eq "buffer"} {
+        set x [expr {$x + $hub_column}]
+    }
+    set previous_entry $entry
     lassign [dict get $macro_size $entry] width height orient
     set left [snap [expr {$x - $site_width / 2}] $site_width]
     set top [gcell_top [expr {$core_y0 + $band_height}] $height]
@@ -118,7 +130,10 @@ set_io_pin_constraint -region [edge_range top [expr {$centre - 50}] [expr {$cent
 set_io_pin_constraint -region [edge_range top [expr {$centre - 6}] [expr {$centre + 6}]] -pin_names [port_names clk rst_n]
 set_io_pin_constraint -region [edge_range top [expr {$centre + 6}] [expr {$centre + 50}]] -pin_names [port_names scan_out*]
 set_io_pin_constraint -region [edge_range top [expr {$centre + 50}] $hub_x1] -pin_names [port_names res_*]
-set_io_pin_constraint -region [edge_range bottom $hub_x0 $hub_x1] -pin_names [port_names sym_*]
+# the symbol pins sit under the west hub column, whose rows reach the south edge, rather than under the buffer,
+# which their wires would otherwise cross
+set_io_pin_constraint -region [edge_range bottom [expr {$hub_x0 - $hub_column + $channel}] [expr {$hub_x0 - 10}]] \
+    -pin_names [port_names sym_*]
 set_io_pin_constraint -region [edge_range left $strip_y0 $strip_y1] -pin_names [port_names ring_in_* ring_clk ring_rst_n]
 set_io_pin_constraint -region [edge_range right $strip_y0 $strip_y1] -pin_names [port_names ring_out_*]
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -corner_avoidance 10
@@ -162,8 +177,8 @@ foreach row [$block getRows] {
 }
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# bank ports fenced into their channels: a bank owns the half of each channel that it faces, or the whole
-# channel beside the symbol buffer or a core edge
+# bank ports fenced into their channels: a bank owns the half of each channel that it faces, the whole channel at
+# a core edge, or a channel's width beside a hub column
 set columns {}
 set previous_edge [to_dbu $core_x0]
 set previous_entry edge
@@ -178,6 +193,7 @@ set fence_y0 [to_dbu $core_y0]
 set fence_y1 [to_dbu $bank_top]
 set halo [to_dbu $macro_halo]
 set site_dbu [to_dbu $site_width]
+set channel_sites [expr {round($channel / $site_width)}]
 set fences {}
 foreach column $columns {
     lassign $column west east x0 x1
@@ -190,19 +206,26 @@ foreach column $columns {
         set middle [expr {$site_dbu * round(($x0 + $x1) / 2.0 / $site_dbu)}]
         dict lappend fences $west [list $x0 $fence_y0 $middle $fence_y1]
         dict lappend fences $east [list $middle $fence_y0 $x1 $fence_y1]
+    } elseif {$west eq "buffer"} {
+        # beside a hub column the bank keeps a channel's width, on the site grid, and the column is free for the
+        # hub's logic
+        dict lappend fences $east [list [expr {$x1 - $channel_sites * $site_dbu}] $fence_y0 $x1 $fence_y1]
+    } elseif {$east eq "buffer"} {
+        dict lappend fences $west [list $x0 $fence_y0 [expr {$x0 + $channel_sites * $site_dbu}] $fence_y1]
     } elseif {[llength $banks] == 1} {
         dict lappend fences [lindex $banks 0] [list $x0 $fence_y0 $x1 $fence_y1]
     }
 }
 # The placer takes a fence as one box, so each channel part is a fence of its own, and a port cell goes to the part
-# next to the macro pins that it drives or reads. Cells with no macro pin follow the majority of their neighbours.
+# next to the macro pins that it drives or reads. A cell with no macro pin goes with its nearest macro pin, counted
+# in cells, and among equally near ones with the cells that drive it, so that a read capture stays with the read data.
 proc channel_of_cells {cells macro boxes} {
     set side {}
     foreach inst $cells {
         set votes [lrepeat [llength $boxes] 0]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL"} continue
+            if {$net eq "NULL" || [llength [$net getITerms]] > 40} continue
             foreach other [$net getITerms] {
                 if {[$other getInst] ne $macro} continue
                 set pin [$other getBBox]
@@ -225,27 +248,44 @@ proc channel_of_cells {cells macro boxes} {
             dict set side $inst [lsearch $votes $most]
         }
     }
-    set members [dict create {*}[concat {*}[lmap inst $cells {list $inst 1}]]]
-    for {set pass 0} {$pass < 20 && [dict size $side] < [llength $cells]} {incr pass} {
+    set member [dict create]
+    foreach inst $cells {
+        dict set member $inst 1
+    }
+    for {set pass 0} {$pass < 40 && [dict size $side] < [llength $cells]} {incr pass} {
+        set found {}
         foreach inst $cells {
             if {[dict exists $side $inst]} continue
-            set votes [lrepeat [llength $boxes] 0]
+            set from_drivers [lrepeat [llength $boxes] 0]
+            set from_others [lrepeat [llength $boxes] 0]
+            set waiting 0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                # clock, reset and scan enable reach every cell and tell nothing about place
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
                 foreach other [$net getITerms] {
                     set neighbour [$other getInst]
+                    if {$neighbour eq $inst} continue
+                    set driver [expr {[$iterm isInputSignal] && [$other isOutputSignal]}]
                     if {[dict exists $side $neighbour]} {
                         set index [dict get $side $neighbour]
-                        lset votes $index [expr {[lindex $votes $index] + 1}]
+                        if {$driver} {
+                            lset from_drivers $index [expr {[lindex $from_drivers $index] + 1}]
+                        } else {
+                            lset from_others $index [expr {[lindex $from_others $index] + 1}]
+                        }
+                    } elseif {$driver && [dict exists $member $neighbour]} {
+                        set waiting 1
                     }
                 }
             }
-            set most [tcl::mathfunc::max {*}$votes]
-            if {$most > 0} {
-                dict set side $inst [lsearch $votes $most]
+            if {[tcl::mathfunc::max {*}$from_drivers] > 0} {
+                dict set found $inst [lsearch $from_drivers [tcl::mathfunc::max {*}$from_drivers]]
+            } elseif {(!$waiting || $pass >= 20) && [tcl::mathfunc::max {*}$from_others] > 0} {
+                dict set found $inst [lsearch $from_others [tcl::mathfunc::max {*}$from_others]]
             }
         }
+        set side [dict merge $side $found]
     }
     foreach inst $cells {
         if {![dict exists $side $inst]} {

@@ -37,10 +37,11 @@ endef
 
 SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/scan_flops.v flow/abc.script $(BUILD_DIR)/lib/*.lib
 FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON) $(SDC_FILES)
-PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/place.tcl $(FLOW_COMMON) $(SDC_FILES)
+GPLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/gplace.tcl $(FLOW_COMMON) $(SDC_FILES)
+PLACE_INPUTS = $(BUILD_DIR)/3_gplace.odb flow/place.tcl $(FLOW_COMMON) $(SDC_FILES)
 GROUTE_INPUTS = $(BUILD_DIR)/3_place.odb flow/groute.tcl $(FLOW_COMMON) $(SDC_FILES)
 
-.PHONY: libs synth floorplan place groute picture check-floorplan check-sdc clean-flow
+.PHONY: libs synth floorplan gplace place groute picture check-floorplan check-sdc clean-flow
 
 # run-time copy of the SRAM views without their 0.04 ns address and mask slew limit; it is cheap and its content
 # is hashed by the stages that read it
@@ -58,7 +59,10 @@ floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(BUILD_DIR)/2_floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
 	@cat $(BUILD_DIR)/reports/floorplan.txt
 
-place: floorplan
+gplace: floorplan
+	$(call stage,gplace,$(GPLACE_INPUTS),$(BUILD_DIR)/3_gplace.odb,$(OPENROAD) flow/gplace.tcl)
+
+place: gplace
 	$(call stage,place,$(PLACE_INPUTS),$(BUILD_DIR)/3_place.odb,$(OPENROAD) flow/place.tcl)
 	@cat $(BUILD_DIR)/reports/place.txt
 
@@ -82,5 +86,5 @@ picture: place
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/lib $(BUILD_DIR)/abc.constr \
-		$(BUILD_DIR)/synth.v $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/4_groute.odb \
+		$(BUILD_DIR)/synth.v $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_gplace.odb $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/4_groute.odb \
 		$(BUILD_DIR)/4_groute.guides

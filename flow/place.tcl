@@ -1,16 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/report.tcl
 
-read_stage 2_floorplan
+read_stage 3_gplace
 set_flow_options
 read_sdc_strict $sdc_file
 check_constraints
-
-# global placement, timing driven at the real clocks
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set fences [detach_fences]
-global_placement -timing_driven -density $place_density -overflow $place_overflow
-restore_fences $fences
 
 # a buffer at every port; the placer's port buffering skips inputs under case analysis, so the test controls
 # get theirs by name
@@ -24,10 +18,19 @@ repair_tie_fanout -separation 2 [lindex $tie_cell 0]/[lindex $tie_cell 2]
 repair_tie_fanout -separation 2 [lindex $tie_cell 0]/[lindex $tie_cell 1]
 estimate_parasitics -placement
 repair_design
+
+# scan_en and test_mode are constants in func, which repair skips, so their buffer trees are built with the case
+# analysis lifted for one more repair round
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 join_new_cells_to_fences
 lift_stranded_cells
 
 # cells that global placement leaves over a macro have a long way to a row
+# conb_1 takes no placement padding here: with padding set, legalization crashed in its fence pass (signal 11 in
+# the padding check), and a second, padded pass without the fences failed to place the channels' cells. A tie that
+# abuts o21ai_0 or and3_1 can break npc.2, which the layout's DRC then shows.
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 global_connect

@@ -28,9 +28,10 @@ proc join_new_cells_to_fences {} {
 # floorplan regions as {name {x0 y0 x1 y1} ...} in database units: fences, the strip, the hub over the symbol
 # buffer and the band under it
 proc floorplan_regions {} {
-    global bank_master buffer_master
+    global bank_master buffer_master channel_width
     set block [ord::get_db_block]
     set core [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
     set regions {}
     foreach region [$block getRegions] {
         foreach box [$region getBoundaries] {
@@ -38,21 +39,37 @@ proc floorplan_regions {} {
         }
     }
     set bank_top [$core yMin]
+    set banks {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         set box [$inst getBBox]
         if {$master eq $bank_master} {
             set bank_top [expr {max($bank_top, [$box yMax])}]
+            lappend banks [list [$box xMin] [$box xMax]]
         } elseif {$master eq $buffer_master} {
-            set hub [list [$box xMin] [$box yMax] [$box xMax] [$core yMax]]
-            set band [list [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
+            set buffer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    lassign $hub hub_x0 hub_y0 hub_x1
+    lassign $buffer buffer_x0 buffer_y0 buffer_x1 buffer_y1
+    # the hub spans the symbol buffer's neighbours: above the buffer, and the columns beside it less the banks'
+    # channel fences
+    set hub_x0 [$core xMin]
+    set hub_x1 [$core xMax]
+    foreach bank $banks {
+        lassign $bank x0 x1
+        if {$x1 <= $buffer_x0} {
+            set hub_x0 [expr {max($hub_x0, $x1)}]
+        } elseif {$x0 >= $buffer_x1} {
+            set hub_x1 [expr {min($hub_x1, $x0)}]
+        }
+    }
+    set fence [expr {round($channel_width * $dbu)}]
+    dict set regions hub [list [list $hub_x0 $buffer_y1 $hub_x1 [$core yMax]] \
+        [list [expr {$hub_x0 + $fence}] $buffer_y0 $buffer_x0 $buffer_y1] \
+        [list $buffer_x1 $buffer_y0 [expr {$hub_x1 - $fence}] $buffer_y1]]
     dict set regions strip [list [list [$core xMin] $bank_top $hub_x0 [$core yMax]] \
         [list $hub_x1 $bank_top [$core xMax] [$core yMax]]]
-    dict set regions hub [list $hub]
-    dict set regions buffer_band [list $band]
+    dict set regions buffer_band [list [list $buffer_x0 [$core yMin] $buffer_x1 $buffer_y0]]
     return $regions
 }
 
@@ -198,6 +215,8 @@ proc lift_stranded_cells {} {
         }
     }
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    # the keep-out between a fence and its macro has no rows either, so each blocked span is widened by it
+    set margin [expr {5 * [$block getDbUnitsPerMicron]}]
     set lifted 0
     foreach inst [$block getInsts] {
         if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
@@ -208,7 +227,7 @@ proc lift_stranded_cells {} {
         foreach area $blocked {
             lassign $area x0 x1 top name
             if {$name ne "" && $name eq $own} continue
-            if {$centre >= $x0 && $centre < $x1 && $y < $top} {
+            if {$centre >= $x0 - $margin && $centre < $x1 + $margin && $y < $top} {
                 $inst setLocation $x [expr {$top + $row_height}]
                 incr lifted
                 break
@@ -225,6 +244,12 @@ proc route_report {congestion guides} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set regions [floorplan_regions]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            dict lappend regions macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     set overflow_by [dict create]
     set total 0
     if {[file exists $congestion]} {
@@ -250,7 +275,7 @@ proc route_report {congestion guides} {
         close $handle
     }
     set lines [list "overflow total $total"]
-    foreach where {strip hub channels buffer_band other} {
+    foreach where {strip hub channels buffer_band macros other} {
         lappend lines [format "  %-12s %d" $where [expr {[dict exists $overflow_by $where] ? [dict get $overflow_by $where] : 0}]]
     }
 

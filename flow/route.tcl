@@ -8,7 +8,7 @@ read_stage $route_input
 set_flow_options
 set ::clock_tree_built 1
 read_sdc_strict $sdc_file
-set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+# no conb_1 padding, which crashes legalization here (see flow/place.tcl)
 set block [ord::get_db_block]
 step_done load
 
@@ -87,19 +87,17 @@ estimate_parasitics -global_routing
 corner_report 5_route_grt
 step_done repair
 
-# antennas with a ratio margin: jumpers first, then diodes a round at a time. The repair puts its diodes beside
-# the pins, which for the banks' ports lie in the channels or the band under the banks, where its own
-# legalization fails, so each round's diodes are moved out of the band and into the fences and legalized here.
+# antennas with a ratio margin, a round at a time. The repair puts its diodes beside the pins, which for the
+# banks' ports lie in the channels or the band under the banks, where its own legalization fails, so each
+# round's diodes are moved out of the band and into the fences and legalized here, and routed again.
 proc repair_antennas_in_fences {overflow} {
     global antenna_diode antenna_iterations antenna_ratio_margin
-    repair_antennas $antenna_diode -jumper_only -iterations 1 -ratio_margin $antenna_ratio_margin
     for {set round 1} {$round <= $antenna_iterations} {incr round} {
         set violations [check_antennas]
         puts "antenna round $round: $violations violations"
         if {$violations == 0} break
         set known [instance_names]
-        if {[catch {repair_antennas $antenna_diode -diode_only -iterations 1 -ratio_margin $antenna_ratio_margin} \
-            message]} {
+        if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin} message]} {
             puts "antenna repair left its diodes unplaced: $message"
         }
         global_route -start_incremental

@@ -312,7 +312,7 @@ global_connect
 
 # wires from the stitching get their buffers, then legal places. A new buffer is kept in the fence that it
 # stands in, or joins by its neighbours, and starts wholly inside that fence's box: the legalizer cannot take a
-# cell out of a channel, and it crashes (with padding set) on a group cell that starts across a fence edge.
+# cell out of a channel.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
@@ -394,8 +394,24 @@ foreach inst [$block getInsts] {
         [expr {min(max([$box yMin], [$boundary yMin]), [$boundary yMax] - $height)}]
 }
 puts "joined $joined new cells to the fences that hold them"
-set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
-detailed_placement
+# no conb_1 padding, which crashes legalization here (see flow/place.tcl)
+lift_stranded_cells
+# a fence member that finds no place in its fence leaves the fence for a second pass
+if {[catch {tee -quiet -variable legalize_log {detailed_placement}} message]} {
+    set left 0
+    foreach {match name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)$} $legalize_log] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getGroup] ne "NULL"} {
+            puts "$name leaves fence [[$inst getGroup] getName]"
+            [$inst getGroup] removeInst $inst
+            incr left
+        }
+    }
+    if {!$left} {
+        stage_error "legalization failed: $message"
+    }
+    detailed_placement
+}
 check_placement -verbose
 
 # trace each chain back from its scan_out and compare with the plan; every SCE must reach scan_en

@@ -28,7 +28,7 @@ set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_s
     sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 
 # synthesis
-set kept_modules {sic_bankport*}
+set kept_modules {sic_bankport* sic_bankselect* sic_lane* sic_estim* sic_sched* sic_symq* sic_replica* sic_readout* sic_ring* sic_spine* sic_intake*}
 set clock_period_ps 12207
 set abc_driver sky130_fd_sc_hd__buf_2
 set abc_load_ff 10
@@ -41,7 +41,12 @@ set synth_dont_use [concat $dont_use {sky130_fd_sc_hd__*df*_* sky130_fd_sc_hd__d
 set site unithd
 set core_margin 5.52
 set band_height 20.0
-set channel_width 45.0
+# wide enough for the vertical nets of two banks' port logic, about 120, on met2 and met4
+set channel_width 65.0
+# width of each hub column beside the symbol buffer, in um
+set hub_column 200.0
+set aspect_ratio 5.0
+# least strip height that the outline must leave, in um
 set strip_height 150.0
 set gcell_pitch 6.9
 set gcell_offset 0.8
@@ -57,7 +62,26 @@ set power_net VPWR
 set ground_net VGND
 
 # placement
-set place_density 0.68
+set place_density 0.60
+# starting zones for global placement: region, box of the region, and the stretch of its width
+set unit_zones {
+    g_lane\\\[0\\\].*        {hub 1 0.00 1.00}
+    g_lane\\\[2\\\].*        {hub 2 0.00 1.00}
+    g_lane\\\[1\\\].*        {hub 0 0.00 0.22}
+    g_lane\\\[3\\\].*        {hub 0 0.78 1.00}
+    u_spine.*              {hub 0 0.40 0.60}
+    u_symq.*               {hub 0 0.30 0.70}
+    u_estim.*              {hub 0 0.22 0.78}
+    u_intake.*             {strip 0 0.95 1.00}
+    u_replica.*            {strip 0 0.85 0.95}
+    u_sched.*              {hub 0 0.35 0.65}
+    u_readout.*            {strip 1 0.00 0.12}
+    u_ring.*               {strip 1 0.12 0.20}
+    g_bank\\\[*\\\].u_port.* {bank}
+    g_bank\\\[*\\\].u_select.* {bank}
+}
+# the timing-driven passes, at these overflows in percent
+set timing_reweight_overflow {30 15}
 set port_buffer sky130_fd_sc_hd__buf_4
 set place_overflow 0.1
 set legalize_displacement {1000 300}

@@ -1,16 +1,23 @@
+# legalization of new cells
+# a new cell this close to a fence joins it, which takes in the halo between a fence and its macro, in um
+set fence_reach 3.0
+# reach of a second legalization, in um, when the default one fails
+set settle_displacement {1000 700}
+
 # clock tree
 set cts_input [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "3_scan"}]
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
+# delay buffers by the number of pins that they drive
+set clock_delay_buffers {
+    2 sky130_fd_sc_hd__clkbuf_2 6 sky130_fd_sc_hd__clkbuf_4 12 sky130_fd_sc_hd__clkbuf_8 any sky130_fd_sc_hd__clkbuf_16
+}
 # longest reach of one trunk net from its driver, in um
 set trunk_reach 500.0
 # taps sit this far into the strip above a channel mouth, in um
 set tap_offset 8.0
-# a new cell this close to a fence, in um, joins it
-set fence_reach 10.0
 set cluster_size 30
 set cluster_diameter 80
 # repeater spacing on the tree builder's long branches, in um
@@ -18,10 +25,10 @@ set tree_buffer_distance 200
 set balance_tolerance 0.060
 # first guess of one delay buffer at the slow corner, in ns
 set clock_delay_unit 0.150
-set balance_rounds 6
-# slew on every tree pin at the slow corner, which keeps register clock pins under the signoff bar of 150 ps at
-# the typical corner
-set clock_slew_limit 0.250
+set balance_rounds 8
+# slew at every pin of the tree at the slow corner; the slow corner's clock slews run about 1.5 times the
+# typical's, so this keeps register clock pins under the signoff bar of 150 ps at the typical corner
+set clock_slew_limit 0.220
 
 # timing repair after the tree
 # data slew for the electrical repair, in ns

@@ -411,7 +411,7 @@ foreach object $untouchable {
     $object setDoNotTouch 1
 }
 
-set_placement_padding -masters $spare_tie -left 1 -right 1
+# no conb_1 padding, which crashes legalization here (see flow/place.tcl)
 detailed_placement
 check_placement -verbose
 

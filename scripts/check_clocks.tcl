@@ -139,6 +139,7 @@ foreach clock [all_clocks] {
     # latency at each register, midway between early and late, as the port budgets take it
     set latencies {}
     set macro_latencies {}
+    set leaf_slew 0.0
     foreach iterm [tree_pins [$port getNet]] {
         set inst [$iterm getInst]
         set master [$inst getMaster]
@@ -154,6 +155,7 @@ foreach clock [all_clocks] {
         set arrivals [::clock_arrival::at_vertex $vertex $edge]
         if {![dict exists $arrivals $name $corner]} continue
         set latency [expr {[dict get $arrivals $name $corner] * 1e9}]
+        set leaf_slew [expr {max($leaf_slew, [get_property $pin slew_max])}]
         if {[$master isBlock]} {
             lappend macro_latencies $latency
         } else {
@@ -168,8 +170,8 @@ foreach clock [all_clocks] {
     set high [tcl::mathfunc::max {*}$latencies]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     set skew [expr {$high - $low}]
-    note [format "%-8s %-13s %-9s registers %5d latency %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" $mode \
-        $corner $name [llength $latencies] $low $high $mean $skew]
+    note [format "%-8s %-13s %-9s registers %5d latency %.3f to %.3f ns, mean %.3f ns, skew %.3f ns, leaf slew %.3f ns" \
+        $mode $corner $name [llength $latencies] $low $high $mean $skew $leaf_slew]
     if {[llength $macro_latencies]} {
         set macro_low [tcl::mathfunc::min {*}$macro_latencies]
         set macro_high [tcl::mathfunc::max {*}$macro_latencies]

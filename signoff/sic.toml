@@ -49,3 +49,10 @@ name = "*rst_n"
 modes = ["func"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
+
+# The SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit can drive; these pins are held to
+# the constraints' own maximum transition instead.
+[[timing.macro_pin]]
+name = ["g_bank*.u_sram.u_macro/addr0*", "g_bank*.u_sram.u_macro/addr1*", "g_bank*.u_sram.u_macro/wmask0*",
+        "u_symq.u_buffer.u_macro/addr0*", "u_symq.u_buffer.u_macro/addr1*", "u_symq.u_buffer.u_macro/wmask0*"]
+reason = "the macro view's 0.04 ns limit on addr0, addr1 and wmask0 is below any driver's output slew"
