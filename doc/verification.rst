@@ -78,8 +78,8 @@ run                         CPU (s)     checks      subject
 ``+test=records``           0.2         10,956      record format, queue full, counters and ``STATUS``
 ``+test=age``               0.6         29,981      the age rule at its edges and forty queued records
 ``+test=expiry``            2.5         385,607     expiry of held passes and read-outs, ordering cases 1 and 2
-``+test=resets +seed=1``    1.0         46,237      each reset alone, together, in traffic and in test mode
-``+test=resets +seed=2``    1.0         46,301      as seed 1 with other offsets, gaps and ``res_ready`` patterns
+``+test=resets +seed=1``    3.0         103,727     each reset alone, together, in traffic and in test mode
+``+test=resets +seed=2``    3.0         103,690     as seed 1 with other offsets, gaps and ``res_ready`` patterns
 ``+test=ring``              0.2         5,970       ring frames, registers, crossings and ``CTRL``
 ``+test=dsp``               1.4         84,268      datapath against the model, ordering cases 3 to 10
 ==========================  ==========  ==========  ===============================================================
@@ -144,7 +144,10 @@ allowance above. A ring reset also falls in each of 27 ``ring_clk`` cycles after
 and both resets in every third, and the counters read across it are checked. A ``CORE_RESET`` clear during
 ``rst_n`` does not stick. Last, both resets are applied with ``test_mode`` high, where ``sym_ready`` must already be
 high in the first cycle after ``rst_n`` has been seen high on two edges, and a read-out and a register read work.
-The two seeds change the offsets, the gaps and the ``res_ready`` pattern.
+Then a core reset cuts the passes of one burst over chips 16 to 1,039 at 16 points from 4 to 1,114 cycles after
+it is accepted (the seeds take alternate points, with a jitter of up to 7 cycles). After each reset the intake is
+aligned again at a word every 20 cycles and the same burst is sent again, and its 512 residual beats are checked
+against the model (case ``restart``). The two seeds change the offsets, the gaps and the ``res_ready`` pattern.
 
 ring
 ~~~~
@@ -231,7 +234,7 @@ exclusion. The intake's second skid entry is never loaded, since a word waits at
 words are at least 10 cycles apart. One branch of the estimator's early lanes and the replica's zero for a missing
 sample are not reached by any run.
 
-The bench catches 21 of 30 mutants drawn over all modules and 17 of 20 in control logic. Every survivor was
+The bench catches 22 of 30 mutants drawn over all modules and 17 of 20 in control logic. Every survivor was
 simulated in every run and in random traffic of bursts, read-outs, resets and ``CTRL`` changes, and none changed a
 port in any cycle:
 
@@ -239,8 +242,8 @@ port in any cycle:
 survivor                                                  why no test catches it
 ========================================================  =============================================================
 intake skid, second entry (two mutants)                   never loaded at the specification's intake spacing
-estimator, shift limits of 11 places and more (two)       a segment sum stays below 2^22 (128 samples of at most
-                                                          128 x 127 x 2), so those limits always hold
+estimator, shift limits of 11 places and more (two)       the largest reachable segment sum is 1,958,976, below the
+                                                          2^21 that a shift of 11 needs
 lane clock gate held enabled                              saves power only
 lost resets of a bank port's owner flag, of the end of    no effect at the ports after any reset in any run
 the read-out range and of the update acknowledge
@@ -251,14 +254,12 @@ lane 0 skip count                                         no effect at the ports
 ``CLAMP`` snapshot load inverted                          the revision B1 flag, which is 0 in revision A0
 ========================================================  =============================================================
 
-Known failure
--------------
+Faults found
+------------
 
-The ring run fails. A read-out queued behind a running read-out leaves the queue at once (``QUEUE_LEVEL`` reads 0
-with the first still running), and it runs after a ``RUN`` clear that reached the core before the first read-out
-ended. :doc:`ordering` allows one read-out at a time, dequeued only after the last beat of the previous one has been
-accepted, and :doc:`interface` has ``RUN`` stop every later dequeue. Until the RTL follows, the coverage and mutant
-figures above are taken with that check left out.
+The ring run found that a read-out queued behind a running read-out left the queue at once (``QUEUE_LEVEL`` read 0
+with the first still running) and ran after a ``RUN`` clear. The scheduler now fills its read-out slot only when no
+read-out runs, as :doc:`ordering` requires, and every run passes.
 
 Not tested
 ----------
@@ -267,6 +268,9 @@ Not tested
 * Scan shift and capture, which are left to the scan shift simulation, and revision B1.
 * The cycle of a dequeue, a bank read or a hazard release, which the ports do not show. A word's write within 8
   cycles is seen only through the age rule and the data.
+* The dsp, age, expiry and resets runs send intake words every 10 cycles over long stretches, so their average rate
+  is above the specification's one word every 20 cycles. The workload and the replayed bursts of the resets run
+  keep to 20.
 * Intake closer than 10 cycles or at an average rate other than the runs', reset pulses shorter than the
   specification's minimum, and clock periods other than the stated ones.
 * The latency from a record's eligibility to its first beat, beyond the allowances above.

@@ -77,3 +77,35 @@ place-4b  -3.214        +0.081        48,900       1,479        1,700        43,
 Setup is at placement, before any timing repair; its worst paths run from the scheduler to the far banks'
 port-1 address registers. The next run widens every channel to 65 um (hub columns of 200 um, so the outline stays
 5:1) and puts the symbol pins under the west hub column.
+
+place-4 and groute-4
+--------------------
+
+place-4 is the committed flow at ce21967 (core 4,862.2 x 973.8 um). Its global route still overflows, again mostly
+over the banks::
+
+    met1            368818        291559           79.05%            29 /  2 / 53672
+    met2            380128        277735           73.06%             5 / 20 / 41109
+    met3            406647        202792           49.87%            13 /  3 / 10601
+    met4            261139         75946           29.08%             2 /  9 / 1564
+    [INFO GRT-0018] Total wirelength: 7652155 um
+
+========  ============  ============  ===========  ===========  ===========  ===========  =============
+run       setup (ns)    hold (ns)     overflow     strip        channels     over macros  utilization
+========  ============  ============  ===========  ===========  ===========  ===========  =============
+place-4   -3.034        +0.051        45,520       1,490        1,951        40,145       25.88%
+========  ============  ============  ===========  ===========  ===========  ===========  =============
+
+The guides of one such net (``g_bank[2].u_port.dout1[0]``, from a pin on the east face of B2 to a buffer 140 um
+above it in the same channel) step east across B4 on met1 and met2, climb to the top of the strip and come back,
+about 1.2 mm for a 160 um net. The channel's vertical tracks are taken, so the router crossed the macro. The wider
+channels took the channel overflow from 1,700 to 1,951 and the overflow over the banks only from 43,606 to 40,145,
+so channel width is not the whole cause. Still unchecked are the met4 straps and their via stacks, which cross
+every channel and take met2 and met3 tracks beside each strap, and where the port registers sit along the
+channels. A trial global route of place-4 with smaller layer adjustments (met1 0.3, met2 0.2) overflowed more,
+73,899 edges, and is not used.
+
+The clock-tree stage was tried on a copy of place-4b after spares (95 clusters, 4.55% of the cell area) and scan
+(seven chains of 1,028 or 1,029 flops on ``clk`` and 148 on ``ring_clk``). It stopped in legalization: the port
+cells of ``bank6_east``, the fence beside the west hub column, found no place (DPL-0017) once the tree's buffers for
+that channel had been placed. This is not diagnosed yet.
