@@ -54,9 +54,15 @@ scheduler, the spine and the symbol queue. The strip runs along the north edge o
 spine and the bank select, and holds the replica and intake to the west of the hub and the read-out and ring
 register file to the east. The symbol pins sit on the south edge under the west hub column.
 
-Global placement starts every unit in its own zone of these regions (``unit_zones`` in ``flow/settings.tcl``).
-Without the zones, the placer split each lane into two parts about 1.5 mm apart and took the scheduler to the
-west end of the strip. ``scripts/check_floorplan.tcl`` holds the placed database to these limits:
+Each bank's select (``g_bank[k].u_select``) has a fence of its own, 40.8 um tall, along the foot of the strip over
+its bank. The read word climbs the channels to it, and the chain from one bank's select to the next runs along the
+strip. In the channels, the placer had drawn the chain straight through the macros, since its wirelength model does
+not see them, and the router then crossed them too.
+
+Global placement starts every unit in its own zone of these regions (``unit_zones`` in ``flow/settings.tcl``), and
+a fenced cell anywhere in its fence, and it keeps the fences. Without the zones, the placer split each lane into two
+parts about 1.5 mm apart and took the scheduler to the west end of the strip. Without the fences, legalization
+packed the port cells into the top of each channel (run place-5 in ``runs/hub.rst``). ``scripts/check_floorplan.tcl`` holds the placed database to these limits:
 
 ================  ====================
 region            limit
@@ -65,6 +71,7 @@ whole core        26% +/- 3
 strip             at most 75%
 hub               at most 75%
 channel half      at most 40%
+bank select       at most 75%
 macro keep-outs   no cell
 ================  ====================
 

@@ -29,14 +29,30 @@ proc instance_names {} {
     }
     return $names
 }
-# a clock buffer, or a cell with a neighbour in the fence; a repair buffer on a net that only passes through a
-# channel belongs to no bank and is pushed out of it
+# A cell serves a fence when a signal neighbour is in it, or, for a clock buffer, when at least half of the pins
+# that it drives are. A hub clock buffer that the tree builder dropped at a channel mouth therefore stays out:
+# with such buffers in bank6_east, beside the west hub column, the placer's fence pass failed (DPL-0017, run
+# cts-1 in runs/hub.rst). A repair buffer on a net that only passes through a channel belongs to no bank and is
+# pushed out of it, unless it stands deeper in the channel than the fence's reach from its top.
 proc serves_fence {inst group} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
         if {[$net getSigType] eq "CLOCK"} {
-            return 1
+            if {![$iterm isOutputSignal]} continue
+            set in 0
+            set all 0
+            foreach other [$net getITerms] {
+                if {$other eq $iterm} continue
+                incr all
+                if {[[$other getInst] getGroup] eq $group} {
+                    incr in
+                }
+            }
+            if {$all > 0 && 2 * $in >= $all} {
+                return 1
+            }
+            continue
         }
         foreach other [$net getITerms] {
             if {[[$other getInst] getGroup] eq $group} {
@@ -47,9 +63,11 @@ proc serves_fence {inst group} {
     return 0
 }
 proc join_fences_by_location {known} {
-    global fence_reach
+    global fence_reach fence_exit
     set block [ord::get_db_block]
-    set reach [expr {round($fence_reach * [$block getDbUnitsPerMicron])}]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($fence_reach * $dbu)}]
+    set exit_reach [expr {round($fence_exit * $dbu)}]
     set boxes {}
     foreach region [$block getRegions] {
         set group [lindex [$region getGroups] 0]
@@ -59,6 +77,7 @@ proc join_fences_by_location {known} {
         }
     }
     set joined 0
+    set kept 0
     foreach inst [$block getInsts] {
         if {[dict exists $known [$inst getName]] || [$inst getGroup] ne "NULL"} continue
         set box [$inst getBBox]
@@ -66,20 +85,27 @@ proc join_fences_by_location {known} {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set nearest ""
         set distance $reach
+        set depth 0
         foreach fence $boxes {
             lassign $fence group x0 y0 x1 y1
             set away [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
             if {$away <= $distance} {
                 set nearest $group
                 set distance $away
+                set depth [expr {$away == 0 ? $y1 - $y : 0}]
             }
         }
-        if {$nearest ne "" && [serves_fence $inst $nearest]} {
+        if {$nearest eq ""} continue
+        if {[serves_fence $inst $nearest]} {
             $nearest addInst $inst
             incr joined
+        } elseif {$depth > $exit_reach} {
+            # too deep in a channel to leave it within the placer's reach
+            $nearest addInst $inst
+            incr kept
         }
     }
-    puts "joined $joined new cells to the fences they stand in"
+    puts "joined $joined new cells to the fences they stand in, and $kept more that stand too deep to leave"
 }
 
 # the tree builder puts some buffers at the centre of their sinks, and the resizer some next to macro pins or
@@ -198,6 +224,9 @@ proc settle {known} {
         }
         if {!$ungrouped} {
             puts $log
+            # the database as it failed, for diagnosis
+            global build_dir
+            write_db $build_dir/legalize_failed.odb
             stage_error "legalization failed: $message"
         }
     }

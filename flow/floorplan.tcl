@@ -326,6 +326,31 @@ dict for {bank boxes} $fences {
     }
 }
 
+# each bank's select stands in a fence of its own along the strip's foot above the bank, so that its chain to the
+# next bank runs in the strip rather than across the macros, and the read word comes up the channels to it; in the
+# channels, the placer had drawn the chain straight through the macros (run place-5 in runs/hub.rst)
+dict for {entry inst} $macros {
+    if {$entry eq "buffer"} continue
+    set box [$inst getBBox]
+    set name "select$entry"
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [$box xMin] [to_dbu [expr {$bank_top + $row_height}]] [$box xMax] \
+        [to_dbu [expr {$bank_top + $row_height + $select_height}]]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach cell [$block getInsts] {
+        if {[string first "g_bank\[$entry\].u_select." [string map {\\ ""} [$cell getName]]] == 0} {
+            $group addInst $cell
+            incr members
+        }
+    }
+    if {!$members} {
+        stage_error "bank $entry has no select cells"
+    }
+    puts "fence $name: $members cells"
+}
+
 source $flow_dir/pdn.tcl
 global_connect
 

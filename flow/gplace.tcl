@@ -9,10 +9,12 @@ check_constraints
 # Each unit starts in its own zone, so that global placement keeps it together and puts the lanes and the
 # estimator in the hub beside the spine's ends; left to itself, the placer split each lane across the strip and took
 # the scheduler to the west end. A zone is a stretch, by fractions of the width, of one box of a floorplan region.
-# A bank's port cells start at the mouth of its channels, since the channels are blocked until legalization.
+# A fenced cell (a bank's port and select cells) starts anywhere inside its fence, and the placer keeps it there:
+# with the fences lifted during global placement and the port cells started at the channel mouths, legalization
+# packed them into the top of each channel, whose nets then overflowed across the macros (run place-5, in
+# runs/hub.rst).
 set block [ord::get_db_block]
 set regions [floorplan_regions]
-set strip_y0 [lindex [dict get $regions strip] 0 1]
 set zones {}
 foreach {pattern zone} $unit_zones {
     lassign $zone region index from to
@@ -24,7 +26,6 @@ foreach {pattern zone} $unit_zones {
     set width [expr {$x1 - $x0}]
     lappend zones $pattern [list [expr {round($x0 + $from * $width)}] $y0 [expr {round($x0 + $to * $width)}] $y1]
 }
-set fences [detach_fences]
 expr {srand(1)}
 set seeded 0
 foreach inst [$block getInsts] {
@@ -33,11 +34,12 @@ foreach inst [$block getInsts] {
     foreach {pattern box} $zones {
         if {![string match $pattern $name]} continue
         if {$box eq {}} {
-            regexp {^g_bank\[(\d+)\]} $name -> index
-            set macro_box [[$block findInst "g_bank\\\[$index\\\].u_sram.u_macro"] getBBox]
-            set reach [expr {round($channel_width * [$block getDbUnitsPerMicron])}]
-            set box [list [expr {[$macro_box xMin] - $reach}] $strip_y0 [expr {[$macro_box xMax] + $reach}] \
-                [expr {$strip_y0 + $reach}]]
+            set group [$inst getGroup]
+            if {$group eq "NULL"} {
+                stage_error "[$inst getName] has a fence zone but no fence"
+            }
+            set fbox [lindex [[$group getRegion] getBoundaries] 0]
+            set box [list [$fbox xMin] [$fbox yMin] [$fbox xMax] [$fbox yMax]]
         }
         lassign $box x0 y0 x1 y1
         $inst setLocation [expr {$x0 + int(rand() * ($x1 - $x0))}] [expr {$y0 + int(rand() * ($y1 - $y0))}]
@@ -51,6 +53,5 @@ puts "seeded $seeded cells in [expr {[llength $zones] / 2}] zones"
 # global placement, timing driven at the real clocks once the seeded cells have spread
 global_placement -skip_initial_place -timing_driven -timing_driven_net_reweight_overflow $timing_reweight_overflow \
     -density $place_density -overflow $place_overflow
-restore_fences $fences
 
 write_db $build_dir/3_gplace.odb

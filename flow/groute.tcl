@@ -10,7 +10,7 @@ check_constraints
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -verbose -congestion_iterations 20 -skip_large_fanout_nets $skip_fanout \
+global_route -allow_congestion -verbose -congestion_iterations 60 -skip_large_fanout_nets $skip_fanout \
     -congestion_report_file $report_dir/groute_congestion.rpt
 write_guides $build_dir/4_groute.guides
 write_db $build_dir/4_groute.odb

@@ -24,6 +24,9 @@ repair_design
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+# setup repair at the slow corner, before legalization
+estimate_parasitics -placement
+repair_timing -setup -verbose
 join_new_cells_to_fences
 lift_stranded_cells
 

@@ -54,6 +54,9 @@ set macro_order {0 2 4 6 buffer 1 3 5 7}
 set bank_orient R270
 set buffer_orient R0
 set macro_halo 1.38
+# height of each bank select's fence along the strip's foot above its bank, in um: the two chains of a half run
+# through it, and at 16.32 um their nets spilled over the tops of the banks (run place-6)
+set select_height 40.8
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set pin_hor_layer met3
@@ -92,4 +95,6 @@ set clock_wire_layer met3
 # global route
 # before the clock tree the clock nets are single nets of thousands of pins, which the tree replaces
 set skip_fanout 500
-set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# capacity kept back for pin access and detailed routing; with 0.45 on met1 and 0.35 on met2 the channels' met2 was
+# full while met4 was a quarter used (groute-5c and groute-6d in runs/hub.rst)
+set layer_adjustment {met1 0.35 met2 0.15 met3 0.1 met4 0.1}

@@ -109,3 +109,99 @@ The clock-tree stage was tried on a copy of place-4b after spares (95 clusters, 
 (seven chains of 1,028 or 1,029 flops on ``clk`` and 148 on ``ring_clk``). It stopped in legalization: the port
 cells of ``bank6_east``, the fence beside the west hub column, found no place (DPL-0017) once the tree's buffers for
 that channel had been placed. This is not diagnosed yet.
+
+place-5 to place-6b: fences in global placement and select fences
+-----------------------------------------------------------------
+
+The congestion report and the guides of groute-4 were read net by net, with each net's pins sorted into the strip,
+the band, a channel, the hub or a macro face. Of the nets whose guides crossed the interior of a macro, 1,086 had
+every pin in one channel, with the pins packed into the top 100 um of the channel: global placement ran with the
+fences lifted and the channels blocked, the port cells started at the channel mouths, and legalization then pushed
+them into the nearest rows of their fences, at the top. Another 506 nets ran from a channel to the strip or the
+hub, and the bank select cells stood in the hub column, about 1.7 mm from the read words that they take.
+
+place-5 keeps the fences through global placement. The placer honours them (one Nesterov pass a fence), the port
+cells start anywhere in their fence, and the bank select cells join their bank's fences. place.tcl now runs setup
+repair after the electrical repair. Placed setup went from -3.034 ns to +1.549 ns (repair found no violation), and
+the overflow fell from 45,520 to 28,995 edges, 26,917 of them over the macros. The nets over the macros then fell
+into three kinds:
+
+==========================================================  ======  ======================
+kind                                                        nets    macro gcells crossed
+==========================================================  ======  ======================
+bank select: read words and the chain between banks         398     20,678
+every pin in one channel                                    424     19,259
+pins in several channels (addresses and data to the banks)  195     10,824
+==========================================================  ======  ======================
+
+The placer draws a chain net from one bank's select to the next straight through the macro between them, since
+its wirelength model does not see the macros; the router then has no path but the strip. place-6 gives each bank's
+select a fence of its own along the foot of the strip above the bank (``select_height``, 16.32 um), so that the
+chain runs along the strip and only the read words climb the channels. The overflow fell to 4,893 (strip 386, hub
+254, channels 239, over the macros 3,864), and placed setup rose to +2.075 ns.
+
+The remaining overflow over the macros lay in the top 100 um of the banks, on met1 and met2, where the nets along
+the 16 um select fences spilled below the strip's foot. groute-6a is place-6 with the met2 adjustment lowered from
+0.35 to 0.2 (2,474 edges); place-6b adds select fences of 40.8 um, which spread the chain over more tracks (1,545
+edges).
+
+On the placement of place-6b, 60 congestion iterations in place of 20 gave 569 edges (groute-6c), and adjustments
+of 0.35 on met1 and 0.15 on met2 gave 638 with 20 iterations (groute-6d); met4 was 17% used in both. The committed
+flow takes both. What remains lies over the top of the symbol buffer and on its west side, where the symbol queue's
+write data runs from the hub down to the buffer's port-0 pins on its south face, and at the mouth of the channel
+between B5 and B7. Lower placement densities spread the hub and made both worse: 879 edges at 0.50 (place-6c) and
+1,695 at 0.45 (place-6d), with placed setup -0.454 ns at 0.45.
+
+Trials that were not taken:
+
+* place-5j fenced lanes 0 and 2 into the hub columns: placed setup +0.398 ns and 33,004 edges, worse on both.
+* groute-5a lowered the met2 and met4 adjustments only inside the channels with region adjustments: the router's
+  met4 resource became 7.6 million and the overflow rose to 38,451.
+* groute-5b used the CUGR router (``-use_cugr``), which stopped on signal 11 after 16 s.
+* groute-5c (met2 0.2 on place-5) gave 24,796 edges.
+* place-7x widened the channels to 90 um with the select fences: global placement diverged (GPL-0307) after
+  1,207 s.
+
+==========  ============  ============  ===========  ===========  ===========  ===========  =============
+run         setup (ns)    hold (ns)     overflow     strip        channels     over macros  utilization
+==========  ============  ============  ===========  ===========  ===========  ===========  =============
+place-5     +1.549        +0.050        28,995       350          1,000        26,917       25.62%
+place-5j    +0.398        +0.050        33,004       700          858          29,054       25.63%
+groute-5c   +1.549        +0.050        24,796       338          929          22,740       25.62%
+place-6     +2.075        +0.092        4,893        386          239          3,864        25.64%
+groute-6a   +2.075        +0.092        2,474        314          79           1,846        25.64%
+place-6b    +1.397        +0.050        1,545        102          28           1,058        25.64%
+groute-6c   +1.397        +0.050        569          81           14           299          25.64%
+groute-6d   +1.397        +0.050        638          54           18           434          25.64%
+place-6c    +1.529        +0.050        879          36           0            690          25.67%
+place-6d    -0.454        +0.049        1,695        48           1            1,462        25.73%
+==========  ============  ============  ===========  ===========  ===========  ===========  =============
+
+Setup and hold are at placement. Each trial ran from the same synthesis in a build folder of its own, with 8 threads
+(place-5, place-7x), 7 (place-6c, place-6d), 6 (place-5j, place-6b), 5 (place-6, groute-6a) or 4 (the other global
+routes and cts-1).
+
+cts-1: the clock trees on place-6
+---------------------------------
+
+Spares, scan and the clock-tree stage ran on the database of place-6. The first try stopped in legalization as
+before (DPL-0017 in ``bank6_east``): each of 20 rounds took one more port cell out of that fence and the next failed
+on another. The database just before that legalization showed eight clock buffers of the hub's tap, five of them
+clkbuf_16, in the fence's top rows beside the west hub column; the stage had joined them to the fence because any
+clock buffer counted as serving it. With those buffers out of the fence, the same legalization placed every fence
+cell. A clock buffer now joins a fence only when it drives at least half of its pins there, and a new cell that
+serves no fence but stands more than 100 um below the fence's top joins it all the same, since the nearest free rows
+are in the strip (``fence_exit``). The second try ran through; six cells still left ``bank6_east``. After the trees,
+the repair and legalization:
+
+::
+
+   ss_100C_1v60   setup wns  -0.399 tns    -0.783  hold wns   0.299 tns     0.000
+   ff_n40C_1v95   setup wns   0.913 tns     0.000  hold wns   0.027 tns     0.000
+
+The two setup misses are the output budgets of ``scan_out[0]`` and ``scan_out[6]`` (-0.37 and -0.38 ns). The chain
+of ``scan_out[0]`` ends on a spare flip-flop in the channel at the west edge, about 2.2 mm from its pin at the north
+centre. The port's budget leaves 1.84 ns after the mean clock arrival (12.207 ns less 10 ns outside and 0.37 ns of
+uncertainty), and the flip-flop's clock-to-output takes 1.21 ns and the wire to the pin 1.00 ns; the stitching does
+not yet end a chain near its pin. Every register path meets setup. The hold margin asked
+for was 0.1 ns, and 0.027 ns was left at ff.

@@ -21,11 +21,23 @@ place-4a    3df2ab1+    global rt.   -4.295      -45.5       +0.103      50,937 
 place-4b    bcf264a+    global rt.   -3.214      -36.2       +0.081      48,900                       583,881
 synth-4     ce21967     synthesis                                                                     547,859
 place-4     ce21967     global rt.   -3.034      -22.2       +0.051      45,520                       586,862
+place-5     5142262+    global rt.   +1.549      0.0         +0.050      28,995                       580,860
+place-5j    5142262+    global rt.   +0.398      0.0         +0.050      33,004                       581,085
+place-6     5142262+    global rt.   +2.075      0.0         +0.092      4,893                        581,430
+groute-6a   5142262+    global rt.   +2.075      0.0         +0.092      2,474                        581,430
+place-6b    5142262+    global rt.   +1.397      0.0         +0.050      1,545                        581,316
+groute-6c   5142262+    global rt.   +1.397      0.0         +0.050      569                          581,316
+groute-6d   5142262+    global rt.   +1.397      0.0         +0.050      638                          581,316
+place-6c    5142262+    global rt.   +1.529      0.0         +0.050      879                          582,172
+place-6d    5142262+    global rt.   -0.454      -1.0        +0.049      1,695                        583,515
+cts-1       5142262+    clock tree   -0.399      -0.8        +0.027
 ==========  ==========  ===========  ==========  ==========  ==========  ===============  =====  ===========
 
 A ``+`` after a commit marks a run made from that commit with the flow edits that the next commit holds; its record
-(:doc:`hub`) gives them. Setup and hold of the global-route rows are at placement, before timing repair. No run has
-reached clock tree synthesis on the real design or detailed routing, so there are no DRC counts yet.
+(:doc:`hub`) gives them. The runs from place-5 on were trials on their own build folders with 4 to 8 threads, as
+their record gives, so the committed flow, at 8 threads, does not repeat their figures exactly. Setup and hold of the global-route rows are at placement; up to place-4 that was before timing repair, and from
+place-5 on after it. cts-1 gives setup at ss_100C_1v60 and hold at ff_n40C_1v95 after the clock trees and their
+repair. No run has reached detailed routing, so there are no DRC counts yet.
 
 .. toctree::
 

@@ -8,7 +8,7 @@ set utilization_tolerance 3.0
 set aspect_range {4.5 5.5}
 set pin_clearance 1.0
 # densities at placement, before the clock tree and spares
-set density_limit {channel 40 strip 75 hub 75 buffer_band 75}
+set density_limit {channel 40 select 75 strip 75 hub 75 buffer_band 75}
 
 read_db $database
 set block [ord::get_db_block]
@@ -186,7 +186,7 @@ foreach inst $cells {
     }
 }
 figure "cells in macro keep-outs" [llength $intruders] [expr {![llength $intruders]}] [lrange $intruders 0 3]
-figure "foreign cells in channels" [llength $strangers] [expr {![llength $strangers]}] [lrange $strangers 0 3]
+figure "foreign cells in fences" [llength $strangers] [expr {![llength $strangers]}] [lrange $strangers 0 3]
 
 # region densities
 set bank_top 0
@@ -233,7 +233,7 @@ dict for {name boxes} $areas {
             }
         }
     }
-    set kind [expr {[string match bank* $name] ? "channel" : $name}]
+    set kind [expr {[string match bank* $name] ? "channel" : [string match select* $name] ? "select" : $name}]
     set limit [dict get $density_limit $kind]
     set density [expr {100 * $used / $area}]
     figure "density $name" [format "%.1f %% (at most %d)" $density $limit] [expr {$density <= $limit}]

@@ -7,11 +7,15 @@ synth = "build/sic/synth.v"
 odb = "build/sic/final.odb"
 gds = "build/sic/final.gds"
 
+# the run-time LEF copies that the route stage reads: the kit's LEFs with a gate area on every input pin, which
+# they lack, so that the antenna check sees the nets into the SRAMs (flow/back.mk)
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/sic/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/sic/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[mode]]
 name = "func"
