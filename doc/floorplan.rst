@@ -32,7 +32,7 @@ hub above the symbol buffer           1,090 x 551 um
 
 Utilization is standard-cell area, taps and spares included and fill excluded, over the core area less the macro
 footprints. The requirements ask for a starting utilization of 45%, which this floorplan does not meet: it starts
-at 25.9% (run place-4 in ``runs/runs.rst``), and the miss is listed in ``signoff/pending``.
+at 25.6% (run place-7 in ``runs/runs.rst``), and the miss is listed in ``signoff/pending``.
 
 The macros block met1 to met4, so every east-west wire runs in the strip on met1 and met3. With the plan's
 150 um strip, the cells of the hub units filled the strip at 72% and about 800 nets crossed each north-south cut
@@ -59,6 +59,14 @@ its bank. The read word climbs the channels to it, and the chain from one bank's
 strip. In the channels, the placer had drawn the chain straight through the macros, since its wirelength model does
 not see them, and the router then crossed them too.
 
+The symbol queue's write registers (``pin_data``, ``write_data``, ``write_address`` and ``write_select``) have a
+fence in the band under the symbol buffer, which reaches west under the west hub column to the symbol pins. The
+buffer's port-0 pins are on its south face, and from the hub the write data ran round the buffer and crowded its top
+(run place-7).
+
+A soft placement blockage 13.8 um tall along the buffer's north face keeps the hub's cells back from the wires that
+round the buffer's top and reach its port-1 pins (run place-7b).
+
 Global placement starts every unit in its own zone of these regions (``unit_zones`` in ``flow/settings.tcl``), and
 a fenced cell anywhere in its fence, and it keeps the fences. Without the zones, the placer split each lane into two
 parts about 1.5 mm apart and took the scheduler to the west end of the strip. Without the fences, legalization
@@ -72,6 +80,7 @@ strip             at most 75%
 hub               at most 75%
 channel half      at most 40%
 bank select       at most 75%
+symbol writes     at most 75%
 macro keep-outs   no cell
 ================  ====================
 

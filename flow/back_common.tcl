@@ -210,10 +210,18 @@ proc settle {known} {
         foreach {match name} $names {
             set inst [$block findInst $name]
             if {$inst eq "NULL"} continue
-            if {[$inst getGroup] ne "NULL"} {
-                puts "$name ([[$inst getMaster] getName]) finds no place in fence [[$inst getGroup] getName] and\
-                    leaves it"
-                [$inst getGroup] removeInst $inst
+            set group [$inst getGroup]
+            if {$group ne "NULL"} {
+                # The placer's pass for a fence can fail with room to spare: in bank6_east, beside the west hub
+                # column, each of 20 rounds took one more cell out and the next failed on another (runs cts-1 and
+                # cts-3), and making the fence inclusive did not help. The fence's members leave it all at once;
+                # they already stand in it, and the placer moves them little.
+                set members [$group getInsts]
+                puts "$name ([[$inst getMaster] getName]) finds no place in fence [$group getName], whose\
+                    [llength $members] cells leave it"
+                foreach member $members {
+                    $group removeInst $member
+                }
                 incr ungrouped
             } elseif {![dict exists $known $name] && [[$inst getMaster] getName] eq $antenna_diode} {
                 # a diode with no place is dropped, and its net is left to the next antenna round
@@ -230,5 +238,7 @@ proc settle {known} {
             stage_error "legalization failed: $message"
         }
     }
+    global build_dir
+    write_db $build_dir/legalize_failed.odb
     stage_error "legalization failed: $message"
 }

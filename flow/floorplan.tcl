@@ -351,6 +351,41 @@ dict for {entry inst} $macros {
     puts "fence $name: $members cells"
 }
 
+# The symbol queue's write registers stand in the band under the symbol buffer, beside its port-0 pins on the
+# buffer's south face, and reach west to the symbol pins under the west hub column. Placed in the hub, their data
+# ran round the buffer and crowded its top and west side (run place-6b in runs/hub.rst).
+set buffer_box [[dict get $macros buffer] getBBox]
+set band_x0 ""
+foreach region [$block getRegions] {
+    if {[$region getName] eq "bank6_east"} {
+        set band_x0 [expr {[[lindex [$region getBoundaries] 0] xMax] + $site_dbu}]
+    }
+}
+if {$band_x0 eq ""} {
+    stage_error "no fence beside the west hub column"
+}
+set region [odb::dbRegion_create $block symq_write]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $band_x0 [to_dbu $core_y0] [$buffer_box xMax] [expr {[$buffer_box yMin] - $halo}]
+set group [odb::dbGroup_create $region symq_write]
+set members 0
+foreach cell [$block getInsts] {
+    if {[regexp {^u_symq\.(pin_data|write_data|write_address|write_select)} [string map {\\ ""} [$cell getName]]]} {
+        $group addInst $cell
+        incr members
+    }
+}
+if {!$members} {
+    stage_error "no symbol queue write registers found"
+}
+puts "fence symq_write: $members cells"
+
+# a soft blockage along the symbol buffer's north face keeps the hub's cells two route cells back from it, for the
+# wires round the buffer's top and into its port-1 pins (run place-7b in runs/hub.rst)
+set blockage [odb::dbBlockage_create $block [expr {[$buffer_box xMin] - $halo}] [$buffer_box yMax] \
+    [expr {[$buffer_box xMax] + $halo}] [expr {[$buffer_box yMax] + [to_dbu 13.8]}]]
+$blockage setSoft
+
 source $flow_dir/pdn.tcl
 global_connect
 

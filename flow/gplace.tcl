@@ -33,13 +33,12 @@ foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     foreach {pattern box} $zones {
         if {![string match $pattern $name]} continue
-        if {$box eq {}} {
-            set group [$inst getGroup]
-            if {$group eq "NULL"} {
-                stage_error "[$inst getName] has a fence zone but no fence"
-            }
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
             set fbox [lindex [[$group getRegion] getBoundaries] 0]
             set box [list [$fbox xMin] [$fbox yMin] [$fbox xMax] [$fbox yMax]]
+        } elseif {$box eq {}} {
+            stage_error "[$inst getName] has a fence zone but no fence"
         }
         lassign $box x0 y0 x1 y1
         $inst setLocation [expr {$x0 + int(rand() * ($x1 - $x0))}] [expr {$y0 + int(rand() * ($y1 - $y0))}]

@@ -159,7 +159,7 @@ Trials that were not taken:
   met4 resource became 7.6 million and the overflow rose to 38,451.
 * groute-5b used the CUGR router (``-use_cugr``), which stopped on signal 11 after 16 s.
 * groute-5c (met2 0.2 on place-5) gave 24,796 edges.
-* place-7x widened the channels to 90 um with the select fences: global placement diverged (GPL-0307) after
+* place-6w widened the channels to 90 um with the select fences: global placement diverged (GPL-0307) after
   1,207 s.
 
 ==========  ============  ============  ===========  ===========  ===========  ===========  =============
@@ -178,7 +178,7 @@ place-6d    -0.454        +0.049        1,695        48           1            1
 ==========  ============  ============  ===========  ===========  ===========  ===========  =============
 
 Setup and hold are at placement. Each trial ran from the same synthesis in a build folder of its own, with 8 threads
-(place-5, place-7x), 7 (place-6c, place-6d), 6 (place-5j, place-6b), 5 (place-6, groute-6a) or 4 (the other global
+(place-5, place-6w), 7 (place-6c, place-6d), 6 (place-5j, place-6b), 5 (place-6, groute-6a) or 4 (the other global
 routes and cts-1).
 
 cts-1: the clock trees on place-6
@@ -205,3 +205,56 @@ centre. The port's budget leaves 1.84 ns after the mean clock arrival (12.207 ns
 uncertainty), and the flip-flop's clock-to-output takes 1.21 ns and the wire to the pin 1.00 ns; the stitching does
 not yet end a chain near its pin. Every register path meets setup. The hold margin asked
 for was 0.1 ns, and 0.027 ns was left at ff.
+
+groute-6e and place-7: the symbol queue's write registers
+---------------------------------------------------------
+
+groute-6e is the flow of 7247f5f (met1 0.35, met2 0.15, 60 iterations) on the placement of place-6b: 344 edges
+(strip 46, hub 108, channels 4, over the macros 186), with setup -0.438 ns at global route. Of the nets named in the
+report, most ran over the top of the symbol buffer and round its corners, and ``u_symq.write_data``,
+``u_symq.pin_data`` and the buffer's ``dout1`` were among them. The queue's write registers stood in the hub above
+the buffer, while the buffer's port-0 pins are on its south face and the symbol pins under the west hub column, so
+the write data ran down the west column and back along the band under the buffer.
+
+place-7 fences the 73 write registers (``pin_data``, ``write_data``, ``write_address``, ``write_select``) into the
+band under the symbol buffer, reaching west under the west hub column to the symbol pins (``symq_write``). The
+overflow fell to 115 edges, and placed setup is +1.638 ns:
+
+::
+
+   met1            445203        190578           42.81%             1 /  1 / 10
+   met2            499246        199750           40.01%             0 /  2 / 88
+   met3            406647        162326           39.92%             1 /  0 /  3
+   met4            261139         41007           15.70%             0 /  2 / 14
+
+==========  ============  ============  ===========  ===========  ===========  ===========  =============
+run         setup (ns)    hold (ns)     overflow     strip        channels     over macros  utilization
+==========  ============  ============  ===========  ===========  ===========  ===========  =============
+groute-6e   +1.397        +0.050        344          46           4            186          25.64%
+place-7     +1.638        +0.050        115          41           8            8            25.63%
+place-7b    +1.451        +0.050        100          65           0            12           25.65%
+==========  ============  ============  ===========  ===========  ===========  ===========  =============
+
+The hub holds the other 54 edges, most of them over the top of the symbol buffer, and the rest lie at the channel
+mouths next to the hub columns (B6 and B1) and between B5 and B7, all on met2 and met4 but 13. place-7b adds a soft
+placement blockage two route cells (13.8 um) tall along the buffer's north face, which keeps the hub's cells back
+from the wires that round the buffer's top and reach its port-1 pins. The hub's share fell from 54 to 12 edges and
+the total to 100 (strip 65, band under the buffer 8, over the macros 12, channels 0); setup at global route is
+-0.123 ns against -0.543 ns. The strip's 65 edges are not yet read. place-7 ran with 6 threads, place-7b and
+groute-6e with 8.
+
+cts-2 is the clock-tree stage on the database of place-6b after spares (95 clusters, 4.57% of the cell area) and
+scan (seven chains of 1,028 or 1,029 flip-flops on ``clk``, 148 on ``ring_clk``), with 4 threads::
+
+   ss_100C_1v60   setup wns  -0.272 tns    -0.272  hold wns   0.255 tns     0.000
+   ff_n40C_1v95   setup wns   0.962 tns     0.000  hold wns   0.065 tns     0.000
+
+The setup miss is the output budget of ``scan_out[0]`` again, whose chain still ends on the spare flip-flop at the
+west edge.
+
+cts-3 is the clock-tree stage on the database of place-7, with 4 threads. It stopped in legalization in
+``bank6_east`` once more (DPL-0017), now on a repair buffer and then on the fence's own cells in the middle of the
+channel, though the fence holds under 7% of its area. Making the fence inclusive did not help; emptying its group
+did, on the database just before that legalization. The stage now takes every member out of a fence whose cells
+find no place, at the first failure, rather than one cell a round (``settle`` in ``flow/back_common.tcl``), and so
+legalized that database in one round. The stage has not yet been run again through to its end with this change.

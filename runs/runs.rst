@@ -31,6 +31,11 @@ groute-6d   5142262+    global rt.   +1.397      0.0         +0.050      638    
 place-6c    5142262+    global rt.   +1.529      0.0         +0.050      879                          582,172
 place-6d    5142262+    global rt.   -0.454      -1.0        +0.049      1,695                        583,515
 cts-1       5142262+    clock tree   -0.399      -0.8        +0.027
+groute-6e   7247f5f     global rt.   +1.397      0.0         +0.050      344                          581,316
+cts-2       7247f5f     clock tree   -0.272      -0.3        +0.065
+place-7     7247f5f+    global rt.   +1.638      0.0         +0.050      115                          581,219
+place-7b    7247f5f+    global rt.   +1.451      0.0         +0.050      100                          581,582
+cts-3       7247f5f+    clock tree   stopped in legalization (DPL-0017)
 ==========  ==========  ===========  ==========  ==========  ==========  ===============  =====  ===========
 
 A ``+`` after a commit marks a run made from that commit with the flow edits that the next commit holds; its record

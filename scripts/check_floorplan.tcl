@@ -8,7 +8,7 @@ set utilization_tolerance 3.0
 set aspect_range {4.5 5.5}
 set pin_clearance 1.0
 # densities at placement, before the clock tree and spares
-set density_limit {channel 40 select 75 strip 75 hub 75 buffer_band 75}
+set density_limit {channel 40 select 75 symq_write 75 strip 75 hub 75 buffer_band 75}
 
 read_db $database
 set block [ord::get_db_block]
