@@ -17,7 +17,7 @@ carries the spine and the smaller units.
 **State: not signed off.** The design is placed and globally routed, and its clock trees were built on an earlier
 placement (cts-2), but global route still overflows on 100 gcell edges, so it has no detailed routing and no layout
 checks, and the whole `signoff run` has not been made. The figures below come from the runs named in
-[runs/runs.rst](runs/runs.rst): place-7b was made with the flow of commit `FLOWCOMMIT` and cts-2 with that of
+[runs/runs.rst](runs/runs.rst): place-7b was made with the flow of commit `4b7a20b` and cts-2 with that of
 `7247f5f`; each run's thread count is in its record.
 
 | target | specification | measured | run | state |
