@@ -257,4 +257,17 @@ cts-3 is the clock-tree stage on the database of place-7, with 4 threads. It sto
 channel, though the fence holds under 7% of its area. Making the fence inclusive did not help; emptying its group
 did, on the database just before that legalization. The stage now takes every member out of a fence whose cells
 find no place, at the first failure, rather than one cell a round (``settle`` in ``flow/back_common.tcl``), and so
-legalized that database in one round. The stage has not yet been run again through to its end with this change.
+legalized that database in one round.
+
+cts-3b is the stage of commit 4b7a20b on the same scanned database (4 threads). Legalization released
+``bank6_east`` (173 cells) at the first failure and the stage ran to its end in 302 s::
+
+   [ERROR DPL-0017] cannot place instance load_slew5103.
+   load_slew5103 (sky130_fd_sc_hd__buf_12) finds no place in fence bank6_east, whose 173 cells leave it
+   ss_100C_1v60   setup wns  -0.441 tns    -0.441  hold wns   0.259 tns     0.000
+   ff_n40C_1v95   setup wns   0.900 tns     0.000  hold wns   0.066 tns     0.000
+
+The one setup miss is again the output budget of ``scan_out[0]``, whose chain ends on the spare flip-flop at the west
+edge. Spares were 95 clusters (4.57% of the cell area), and scan seven chains of 1,028 or 1,029 flip-flops on
+``clk`` and 148 on ``ring_clk``. The cells of ``bank6_east`` now belong to no fence, so later stages may place other
+cells among them.

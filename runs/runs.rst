@@ -36,6 +36,7 @@ cts-2       7247f5f     clock tree   -0.272      -0.3        +0.065
 place-7     7247f5f+    global rt.   +1.638      0.0         +0.050      115                          581,219
 place-7b    7247f5f+    global rt.   +1.451      0.0         +0.050      100                          581,582
 cts-3       7247f5f+    clock tree   stopped in legalization (DPL-0017)
+cts-3b      4b7a20b     clock tree   -0.441      -0.4        +0.066
 ==========  ==========  ===========  ==========  ==========  ==========  ===============  =====  ===========
 
 A ``+`` after a commit marks a run made from that commit with the flow edits that the next commit holds; its record
