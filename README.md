@@ -14,10 +14,11 @@ foot above it. The lanes, the estimator and the scheduler fill the hub above the
 beside it, the symbol queue's write registers sit in the band under the buffer, and the strip along the north edge
 carries the spine and the smaller units.
 
-**State: not signed off.** The design is placed and globally routed, and its clock trees were built on the
-placement of place-7 (cts-3b), but global route still overflows on 100 gcell edges, so it has no detailed routing and no layout
-checks, and the whole `signoff run` has not been made. The figures below come from the runs named in
-[runs/runs.rst](runs/runs.rst): place-7b and cts-3b were made with the flow of commit `4b7a20b`; each run's thread count is in its record.
+**State: not signed off.** The design is placed and globally routed, and its clock trees were built on the placement
+of place-7 (cts-3b), but global route still overflows on 100 gcell edges, so it has no detailed routing and no
+layout checks, and the whole `signoff run` has not been made. The figures below come from the runs named in
+[runs/runs.rst](runs/runs.rst): place-7b and cts-3b were made with the flow of commit `4b7a20b`; each run's thread
+count is in its record.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -56,9 +57,9 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 ## Open items
 
 Every miss stands in [signoff/pending](signoff/pending). Global route still overflows on 100 edges, most of them in
-the strip, so no detailed routing, extraction or layout check has run and the whole `signoff run` has not been
-made. The clock-tree stage stopped in legalization on the place-7 database (cts-3) and
-ran through once `settle` released the failing fence (cts-3b); `bank6_east` then belongs to no fence. After the
-clock trees, setup misses only on the output budget of `scan_out[0]`, whose chain ends on a spare flip-flop at the
-west edge; scan stitching does not yet end a chain near its pin. The starting utilization is 25.6% against 45%, because the plan's strip could not
-route the hub's logic ([runs/hub.rst](runs/hub.rst)). RTL freeze has not been declared. Revision B1 is not built.
+the strip, so no detailed routing, extraction or layout check has run and the whole `signoff run` has not been made.
+The clock-tree stage stopped in legalization on the place-7 database (cts-3) and ran through once `settle` released
+the failing fence (cts-3b); `bank6_east` then belongs to no fence. After the clock trees, setup misses only on the
+output budget of `scan_out[0]`, whose chain ends on a spare flip-flop at the west edge; scan stitching does not yet
+end a chain near its pin. The starting utilization is 25.6% against 45%, because the plan's strip could not route
+the hub's logic ([runs/hub.rst](runs/hub.rst)). RTL freeze has not been declared. Revision B1 is not built.
