@@ -35,7 +35,7 @@ groute-6e   7247f5f     global rt.   +1.397      0.0         +0.050      344    
 cts-2       7247f5f     clock tree   -0.272      -0.3        +0.065
 place-7     7247f5f+    global rt.   +1.638      0.0         +0.050      115                          581,219
 place-7b    7247f5f+    global rt.   +1.451      0.0         +0.050      100                          581,582
-cts-3       7247f5f+    clock tree   stopped in legalization (DPL-0017)
+cts-3       7247f5f+    clock tree   stopped
 cts-3b      4b7a20b     clock tree   -0.441      -0.4        +0.066
 ==========  ==========  ===========  ==========  ==========  ==========  ===============  =====  ===========
 
@@ -43,7 +43,8 @@ A ``+`` after a commit marks a run made from that commit with the flow edits tha
 (:doc:`hub`) gives them. The runs from place-5 on were trials on their own build folders with 4 to 8 threads, as
 their record gives, so the committed flow, at 8 threads, does not repeat their figures exactly. Setup and hold of the global-route rows are at placement; up to place-4 that was before timing repair, and from
 place-5 on after it. cts-1 gives setup at ss_100C_1v60 and hold at ff_n40C_1v95 after the clock trees and their
-repair. No run has reached detailed routing, so there are no DRC counts yet.
+repair; cts-3 stopped in legalization (DPL-0017). No run has reached detailed routing, so there are no DRC
+counts yet.
 
 .. toctree::
 
