@@ -41,7 +41,8 @@ cts-3b      4b7a20b     clock tree   -0.441      -0.4        +0.066
 
 A ``+`` after a commit marks a run made from that commit with the flow edits that the next commit holds; its record
 (:doc:`hub`) gives them. The runs from place-5 on were trials on their own build folders with 4 to 8 threads, as
-their record gives, so the committed flow, at 8 threads, does not repeat their figures exactly. Setup and hold of the global-route rows are at placement; up to place-4 that was before timing repair, and from
+their record gives, so the committed flow, at 8 threads, repeats only those made with 8 threads: the placement
+stage of CI on ee18460 gave place-7b's figures exactly (setup +1.451 ns, hold +0.050 ns, 25.65%). Setup and hold of the global-route rows are at placement; up to place-4 that was before timing repair, and from
 place-5 on after it. cts-1 gives setup at ss_100C_1v60 and hold at ff_n40C_1v95 after the clock trees and their
 repair; cts-3 stopped in legalization (DPL-0017). No run has reached detailed routing, so there are no DRC
 counts yet.
