@@ -134,4 +134,8 @@ and the modes are in :doc:`clocking`, and the reset behaviour is in :doc:`interf
 
 Lanes, replica, estimator and read-out have their own clock gates, whose test enable is ``scan_en``. Every
 flip-flop is a scan flip-flop. Seven chains serve the core domain and one the ring domain, and no chain ends on a
-synchronizer's first stage.
+synchronizer's first stage. Each chain is a run of flops along a tour of the layout, west to east, and ends at the
+end of its run nearer the scan ports. A run that ends more than 300 um from its ``scan_out`` takes one more flop,
+next to the ports, as its last, so that every ``scan_out`` is driven from beside it within its 10 ns budget. The
+central run gives up those flops and is cut that much longer to make up for them, so the chains stay within one
+flop of each other in length.

@@ -22,10 +22,11 @@ proc corner_report {stage} {
 }
 
 # new cells in or at the edge of a channel stay there as members of its nearest fence when they serve it
+# every instance's name, with its master, so that settle can tell a resized cell from an unchanged one
 proc instance_names {} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set names [$inst getName] 1
+        dict set names [$inst getName] [[$inst getMaster] getName]
     }
     return $names
 }
@@ -189,10 +190,37 @@ proc legalize_far {} {
     global settle_displacement
     set ::legalize_failed [catch {detailed_placement -max_displacement $settle_displacement} ::legalize_message]
 }
+# The placer moves every cell that it likes, not only those that overlap: after the clock tree it emptied the
+# middle of each channel fence, moving 2,234 cells that stood legally by up to 359 um, most to the fence's top (run
+# cts-4 in runs/hub.rst), which crowded the channel mouths. Cells that were there before and keep their size are
+# therefore locked while the new and resized ones are legalized round them; only if that fails does every cell
+# take part.
+proc legalize_new_only {known} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $known $name] &&
+            [dict get $known $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+        puts "legalization round the [llength $locked] unchanged cells failed ($message); every cell takes part"
+    }
+    return [expr {!$failed}]
+}
 proc settle {known} {
     global settle_displacement antenna_diode
     pull_off_obstacles $known
     join_fences_by_location $known
+    if {[legalize_new_only $known]} {
+        return
+    }
     if {![catch {detailed_placement} message]} {
         return
     }

@@ -94,9 +94,11 @@ proc new_buffer {master_name name x y} {
     return $inst
 }
 
+# a net takes its driver's name with _net added: a netlist keeps instances and nets in one name space, and the
+# crossings check's reader stopped on clk_root as both (run cts-4)
 proc new_clock_net {name} {
     global block
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     return $net
 }

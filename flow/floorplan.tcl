@@ -326,6 +326,9 @@ dict for {bank boxes} $fences {
     }
 }
 
+# the select fences start above the route cells of the banks' north faces, which place.tcl keeps free of cells
+set select_y0 [expr {[pin_row_clear $block [to_dbu $bank_top]] / double($dbu)}]
+
 # each bank's select stands in a fence of its own along the strip's foot above the bank, so that its chain to the
 # next bank runs in the strip rather than across the macros, and the read word comes up the channels to it; in the
 # channels, the placer had drawn the chain straight through the macros (run place-5 in runs/hub.rst)
@@ -335,8 +338,7 @@ dict for {entry inst} $macros {
     set name "select$entry"
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [$box xMin] [to_dbu [expr {$bank_top + $row_height}]] [$box xMax] \
-        [to_dbu [expr {$bank_top + $row_height + $select_height}]]
+    odb::dbBox_create $region [$box xMin] [to_dbu $select_y0] [$box xMax] [to_dbu [expr {$select_y0 + $select_height}]]
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach cell [$block getInsts] {

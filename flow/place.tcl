@@ -28,6 +28,24 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_timing -setup -verbose
 join_new_cells_to_fences
+block_pin_rows
+# the taps in the rows kept empty serve no cell there, and would stand in the hard blockages
+set removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_cell} continue
+    set box [$inst getBBox]
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        if {[$blockage isSoft]} continue
+        set area [$blockage getBBox]
+        if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] &&
+            [$box yMax] > [$area yMin]} {
+            odb::dbInst_destroy $inst
+            incr removed
+            break
+        }
+    }
+}
+puts "$removed taps removed from the blocked rows"
 lift_stranded_cells
 
 # cells that global placement leaves over a macro have a long way to a row

@@ -199,22 +199,56 @@ proc layout_dump {file} {
 # Global placement can leave cells that tie two fences of one bank on top of the macro between them, with the
 # fences and the band around them, too far from a free row for the legalizer. Such a cell is lifted to the row
 # above the macro before legalization.
+# The global router counts a macro that reaches into a route cell as blocking that cell's vertical edges, so the
+# route cells that hold a macro's north face and its pins have no way up there: the pins' wires leave along that
+# cell row, sideways past the macro. pin_row_clear gives the first standard-cell row wholly above the route cell
+# row that holds a face at face (dbu), and block_pin_rows keeps the rows between empty under a hard blockage, so
+# that the cell row's tracks serve the pins alone (run place-8 in runs/hub.rst: before it, the select fences'
+# bottom row and the strip's cells there overflowed about 60 such edges over the banks). The blockages are made
+# before legalization and not in the floorplan, as the global placer counts every hard blockage inside every fence
+# and diverged with them (GPL-0305).
+proc pin_row_clear {block face} {
+    global gcell_pitch
+    set pitch [expr {round($gcell_pitch * [$block getDbUnitsPerMicron])}]
+    set edge [expr {(($face + $pitch - 1) / $pitch) * $pitch}]
+    set core_y0 [[$block getCoreArea] yMin]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    return [expr {$core_y0 + (($edge - $core_y0 + $row_height - 1) / $row_height) * $row_height}]
+}
+proc block_pin_rows {} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    set made 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMax] [expr {[$box xMax] + $halo}] \
+            [pin_row_clear $block [$box yMax]]
+        incr made
+    }
+    puts "$made macro north faces keep their route cell row free of cells"
+}
+
 proc lift_stranded_cells {} {
     set block [ord::get_db_block]
     set blocked {}
-    set row_height 0
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    # a cell over a macro goes to the first row clear of the macro's pin route cells, one in a foreign fence to the
+    # row above the fence
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
-            lappend blocked [list [$box xMin] [$box xMax] [$box yMax]]
+            set clear [pin_row_clear $block [$box yMax]]
+            lappend blocked [list [$box xMin] [$box xMax] $clear "" $clear]
         }
     }
     foreach region [$block getRegions] {
         foreach box [$region getBoundaries] {
-            lappend blocked [list [$box xMin] [$box xMax] [$box yMax] [$region getName]]
+            lappend blocked [list [$box xMin] [$box xMax] [$box yMax] [$region getName] \
+                [expr {[$box yMax] + $row_height}]]
         }
     }
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     # the keep-out between a fence and its macro has no rows either, so each blocked span is widened by it
     set margin [expr {5 * [$block getDbUnitsPerMicron]}]
     set lifted 0
@@ -225,10 +259,10 @@ proc lift_stranded_cells {} {
         lassign [$inst getLocation] x y
         set centre [expr {$x + [[$inst getMaster] getWidth] / 2}]
         foreach area $blocked {
-            lassign $area x0 x1 top name
+            lassign $area x0 x1 top name target
             if {$name ne "" && $name eq $own} continue
             if {$centre >= $x0 - $margin && $centre < $x1 + $margin && $y < $top} {
-                $inst setLocation $x [expr {$top + $row_height}]
+                $inst setLocation $x $target
                 incr lifted
                 break
             }

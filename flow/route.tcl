@@ -48,9 +48,9 @@ foreach {layer adjustment} $route_layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 proc global_route_step {} {
-    global report_dir global_route_args
-    global_route -allow_congestion -verbose -congestion_report_file $report_dir/5_route_congestion.rpt \
-        {*}$global_route_args
+    global report_dir global_route_args route_congestion_iterations
+    global_route -allow_congestion -verbose -congestion_iterations $route_congestion_iterations \
+        -congestion_report_file $report_dir/5_route_congestion.rpt {*}$global_route_args
 }
 proc route_globally {args} {
     global report_dir global_route_args

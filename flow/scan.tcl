@@ -185,12 +185,12 @@ proc tour {entries} {
     return [lmap item $sorted {lindex $item 3}]
 }
 
-# a chain runs from the end of its run nearer the scan ports; falling-edge flops lead, so that no rising-edge
-# flop feeds one, and a synchronizer's first stage never drives scan_out
+# a chain ends at the end of its run nearer the scan ports, where its scan_out is; falling-edge flops lead, so that
+# no rising-edge flop feeds one, and a synchronizer's first stage never drives scan_out
 proc chain_order {entries port_x port_y} {
     lassign [lindex $entries 0] x0 y0
     lassign [lindex $entries end] x1 y1
-    if {abs($x1 - $port_x) + abs($y1 - $port_y) < abs($x0 - $port_x) + abs($y0 - $port_y)} {
+    if {abs($x0 - $port_x) + abs($y0 - $port_y) < abs($x1 - $port_x) + abs($y1 - $port_y)} {
         set entries [lreverse $entries]
     }
     set order [concat [lsearch -all -inline -exact -index 3 $entries 1] [lsearch -all -inline -exact -index 3 $entries 0]]
@@ -217,24 +217,140 @@ proc port_location {name} {
     return [list [microns $x] [microns $y]]
 }
 
-# chains: each domain's flops cut into runs of equal length along the tour
+# chains: each domain's flops cut into runs of equal length along the tour. A chain starts at the far end of its
+# run and ends at the end nearer the scan ports. Where the start lies farther than scan_end_reach from its scan_in,
+# or the end from its scan_out, the chain starts, or ends, on one more flop beside the scan ports, taken from the
+# run that passes them; that run's cut is widened by as many flops, so the lengths stay equal. Every scan port then
+# meets its chain beside it, within its budget (run cts-3b: chain 0 ended 2.2 mm from scan_out[0] and missed by
+# 0.44 ns; run cts-4, with ends only: chain 0 started 2.3 mm from scan_in[0] and missed by 0.36 ns).
+proc distance {entry x y} {
+    return [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+}
+proc run_sizes {total count} {
+    set sizes {}
+    set start 0
+    for {set run 0} {$run < $count} {incr run} {
+        set end [expr {($run + 1) * $total / $count}]
+        lappend sizes [expr {$end - $start}]
+        set start $end
+    }
+    return $sizes
+}
+proc cut_runs {entries sizes} {
+    set runs {}
+    set start 0
+    foreach size $sizes {
+        lappend runs [lrange $entries $start [expr {$start + $size - 1}]]
+        incr start $size
+    }
+    return $runs
+}
+# a run's start and end, in the order that chain_order gives it
+proc run_ends {entries port_x port_y} {
+    set first [lindex $entries 0]
+    set last [lindex $entries end]
+    if {[distance $first $port_x $port_y] < [distance $last $port_x $port_y]} {
+        return [list $last $first]
+    }
+    return [list $first $last]
+}
 set chains {}
+set chain_heads {}
+set chain_tails {}
 foreach root [list $scan_core_clock $scan_ring_clock] numbers [list $scan_core_chains $scan_ring_chains] {
     set flops_in_tour [tour [dict get $domains $root]]
     set total [llength $flops_in_tour]
-    set start 0
-    foreach chain $numbers run [lsearch -all $numbers *] {
-        set end [expr {($run + 1) * $total / [llength $numbers]}]
-        if {$end <= $start} {
-            stage_error "chain $chain on $root would be empty"
+    set count [llength $numbers]
+    set sizes [run_sizes $total $count]
+    if {[lindex [lsort -integer $sizes] 0] < 3} {
+        stage_error "$root has $total flops for $count chains"
+    }
+    # the scan ports' centre, and the run that passes nearest it
+    set port_x 0.0
+    set port_y 0.0
+    foreach chain $numbers {
+        foreach name [list scan_in\[$chain\] scan_out\[$chain\]] {
+            lassign [port_location $name] x y
+            set port_x [expr {$port_x + $x / (2.0 * $count)}]
+            set port_y [expr {$port_y + $y / (2.0 * $count)}]
         }
+    }
+    set nearest 0
+    foreach entry $flops_in_tour index [lsearch -all $flops_in_tour *] {
+        if {[distance $entry $port_x $port_y] < [distance [lindex $flops_in_tour $nearest] $port_x $port_y]} {
+            set nearest $index
+        }
+    }
+    set donor 0
+    set start 0
+    foreach size $sizes run [lsearch -all $sizes *] {
+        if {$nearest >= $start && $nearest < $start + $size} {
+            set donor $run
+        }
+        incr start $size
+    }
+    # ends out of reach of their ports: a list of {run head|tail}
+    set needs {}
+    foreach chain $numbers run [lsearch -all $numbers *] entries [cut_runs $flops_in_tour $sizes] {
         lassign [port_location scan_in\[$chain\]] x0 y0
         lassign [port_location scan_out\[$chain\]] x1 y1
-        dict set chains $chain [chain_order [lrange $flops_in_tour $start [expr {$end - 1}]] \
-            [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-        set start $end
+        lassign [run_ends $entries [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] first last
+        if {[distance $last $x1 $y1] > $scan_end_reach} {
+            lappend needs [list $run tail]
+        }
+        if {[distance $first $x0 $y0] > $scan_end_reach} {
+            lappend needs [list $run head]
+        }
+    }
+    foreach need $needs {
+        set run [lindex $need 0]
+        lset sizes $run [expr {[lindex $sizes $run] - 1}]
+    }
+    lset sizes $donor [expr {[lindex $sizes $donor] + [llength $needs]}]
+    set runs [cut_runs $flops_in_tour $sizes]
+    # the donor's rising-edge flops nearest the ports, never a synchronizer's first stage, serve those ends; no
+    # chain here holds a falling-edge flop, which would have to lead
+    set candidates {}
+    foreach entry [lindex $runs $donor] {
+        if {[lindex $entry 3] == 0 && ![is_sync_first [lindex $entry 2]]} {
+            lappend candidates [list [distance $entry $port_x $port_y] $entry]
+        }
+    }
+    set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {[llength $needs] - 1}]]
+    if {[llength $candidates] < [llength $needs]} {
+        stage_error "the run beside the scan ports has too few flops for [llength $needs] chain ends"
+    }
+    set taken [lmap candidate $candidates {lindex $candidate 1}]
+    set kept {}
+    foreach entry [lindex $runs $donor] {
+        if {$entry ni $taken} {
+            lappend kept $entry
+        }
+    }
+    lset runs $donor $kept
+    foreach chain $numbers run [lsearch -all $numbers *] {
+        lassign [port_location scan_in\[$chain\]] x0 y0
+        lassign [port_location scan_out\[$chain\]] x1 y1
+        set order [chain_order [lindex $runs $run] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        if {[llength [lsearch -all -inline -exact -index 3 $order 1]]} {
+            stage_error "chain $chain holds a falling-edge flop, which a borrowed first flop would feed"
+        }
+        foreach need $needs flop $taken {
+            lassign $need need_run end
+            if {$need_run != $run} continue
+            set name [string map {\\ {}} [[lindex $flop 2] getName]]
+            if {$end eq "tail"} {
+                lappend order $flop
+                dict set chain_tails $chain $name
+            } else {
+                set order [linsert $order 0 $flop]
+                dict set chain_heads $chain $name
+            }
+        }
+        dict set chains $chain $order
     }
 }
+puts "chains started beside the scan ports: [dict size $chain_heads], ended beside them: [dict size $chain_tails]"
 
 # stitch: scan_in to the first SCD, each Q to the next SCD, the last Q through the port's buffer to scan_out
 set port_buffer_master [[ord::get_db] findMaster $scan_out_buffer]

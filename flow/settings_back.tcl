@@ -47,6 +47,8 @@ set clock_latency_limit {clk 4.069 ring_clk 16.667}
 # routing
 set route_input 4_cts
 set route_layer_adjustment $layer_adjustment
+# rip-up rounds of the global router once its first pass leaves overflow, as in flow/groute.tcl
+set route_congestion_iterations 60
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 30

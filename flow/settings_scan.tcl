@@ -28,5 +28,8 @@ set scan_ring_clock ring_clk
 set scan_core_chains {0 1 2 3 4 5 6}
 set scan_ring_chains {7}
 set scan_column_width 50.0
+# a chain whose run starts or ends farther than this from its scan port, in um, starts or ends on a flop beside the
+# scan ports
+set scan_end_reach 300.0
 set scan_out_buffer sky130_fd_sc_hd__buf_2
 set scan_sync_patterns {*sync_stage1*}
