@@ -1,5 +1,5 @@
 BUILD_DIR ?= build/sic
-OPENROAD ?= openroad
+OPENROAD ?= openroad -no_init -exit
 KLAYOUT ?= klayout
 
 BACK_LOGS := $(BUILD_DIR)/logs
@@ -35,19 +35,19 @@ $(BUILD_DIR)/lef/%.lef: $(SRAM_LEF_DIR)/%.lef flow/back.mk
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_scan.odb $(BACK_STAMPS)/cts.stamp
 	@mkdir -p $(BACK_LOGS)
-	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -exit -no_init flow/cts.tcl > $(BACK_LOGS)/4_cts.log 2>&1 || \
+	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) flow/cts.tcl > $(BACK_LOGS)/4_cts.log 2>&1 || \
 	    (tail -20 $(BACK_LOGS)/4_cts.log; exit 1)
 	@grep '^runtime' $(BACK_LOGS)/4_cts.log | tail -1
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(SRAM_ANTENNA_LEFS) $(BACK_STAMPS)/route.stamp
 	@mkdir -p $(BACK_LOGS)
-	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -exit -no_init flow/route.tcl > $(BACK_LOGS)/5_route.log 2>&1 || \
+	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) flow/route.tcl > $(BACK_LOGS)/5_route.log 2>&1 || \
 	    (tail -20 $(BACK_LOGS)/5_route.log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
 	@grep '^runtime' $(BACK_LOGS)/5_route.log | tail -1
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/5_route.odb $(BACK_STAMPS)/finish.stamp
 	@mkdir -p $(BACK_LOGS)
-	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -exit -no_init flow/finish.tcl > $(BACK_LOGS)/6_finish.log 2>&1 || \
+	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) flow/finish.tcl > $(BACK_LOGS)/6_finish.log 2>&1 || \
 	    (tail -20 $(BACK_LOGS)/6_finish.log; exit 1)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BACK_STAMPS)/gds.stamp
@@ -67,7 +67,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BACK_STAMPS)/gds.stamp
 $(BUILD_DIR)/views/sic_top.lef $(foreach corner,$(SIGNOFF_CORNERS),$(BUILD_DIR)/spef/$(corner).spef) &: \
     $(BUILD_DIR)/final.odb $(BACK_STAMPS)/views.stamp
 	@mkdir -p $(BACK_LOGS)
-	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -exit -no_init flow/views.tcl > $(BACK_LOGS)/8_views.log 2>&1 || \
+	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) flow/views.tcl > $(BACK_LOGS)/8_views.log 2>&1 || \
 	    (tail -20 $(BACK_LOGS)/8_views.log; exit 1)
 
 cts: $(BUILD_DIR)/4_cts.odb
@@ -79,6 +79,6 @@ sram_lefs: $(SRAM_ANTENNA_LEFS)
 
 # tree skew, insertion delay and clock-path slew on the extracted final layout, every mode and corner
 check_clocks: $(BUILD_DIR)/views/sic_top.lef $(BACK_STAMPS)/check_clocks.stamp
-	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -exit -no_init scripts/check_clocks.tcl
+	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) scripts/check_clocks.tcl
 
 .PHONY: cts route finish gds views sram_lefs check_clocks back_force

@@ -271,3 +271,57 @@ The one setup miss is again the output budget of ``scan_out[0]``, whose chain en
 edge. Spares were 95 clusters (4.57% of the cell area), and scan seven chains of 1,028 or 1,029 flip-flops on
 ``clk`` and 148 on ``ring_clk``. The cells of ``bank6_east`` now belong to no fence, so later stages may place other
 cells among them.
+
+Macro pin rows (place-8)
+------------------------
+
+Of the 100 edges of place-7b, 60 lay in the two route-cell rows at the banks' north faces, 703.8 to 717.6 um, most
+of them vertical edges of capacity 0 with a usage of 1 to 6. The bank tops stand 0.8 um above a route-cell edge,
+at 711.5 um, and the global router counts a macro that reaches into a route cell as blocking that cell's vertical
+edges: the cells of the row 710.7 to 717.6 um have no way up or down over a bank. The select fences' bottom row
+(715.36 um) stood in that route-cell row, so their wires had to run sideways along it with the banks' own pin
+wires, or dip into the macro row below; the guide of ``_03075_`` in ``select6`` steps down to 703.8 um for two
+cells. The band under the symbol buffer and its north face showed the same at 27.6 and 427.8 um.
+
+place-8 (commit 60c1c5d, 8 threads) keeps the standard-cell rows inside each macro's north-face route cells empty:
+place.tcl puts a hard placement blockage from each macro's top to the first row wholly above that route cell
+(718.08 um over the banks, 435.2 um over the buffer) and removes the 276 taps there, and the select fences start at
+718.08 um. The blockages are made before legalization, not in the floorplan: with them in the floorplan, the global
+placer counted their area inside every fence (``select6`` at -5.8% utilization) and diverged::
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length
+
+Global route then left one edge::
+
+   met1            445133        193665           43.51%             0 /  0 /  0
+   met2            499246        200230           40.11%             0 /  1 /  1
+   met3            406647        170421           41.91%             0 /  0 /  0
+   met4            261139         46980           17.99%             0 /  0 /  0
+
+The one edge is a vertical edge of capacity 0 over the buffer's north face (``u_symq.u_buffer.dout1[11]``). Placed
+setup is +1.206 ns, hold +0.050 ns and utilization 25.63%. Setup at global route is -7.401 ns: in ``bank5_east``
+the net from ``g_bank[5].u_port.n228`` (y 435 um) to ``n230`` (y 707 um), 272 um apart in one channel, is routed
+round ``B7`` and along the band under it, about 1.6 mm, since the channel's vertical tracks are nearly all taken
+(130 nets cross y = 550 um in its nine route-cell columns).
+
+Scan ends and the legalizer after the tree (cts-4, cts-4b)
+----------------------------------------------------------
+
+cts-4 is the scan and clock-tree stages of 60c1c5d's scan.tcl, first form, on place-7b, with 4 threads: each chain
+ended at the end of its run nearer the ports and, where that lay farther than 300 um from its ``scan_out``, on one
+flop beside the ports. The ``scan_out[0]`` miss was gone, but chain 0 now started 2.3 mm from ``scan_in[0]``::
+
+   ss_100C_1v60 setup wns -0.358 ns  (scan_in[0] to spare_6_sdfrtp_0/SCD, 0.95 ns setup time)
+
+cts-4b borrows a flop beside the ports for the far start too. Chains are 1,028 or 1,029 flops; the borrowed
+flops make the longest hops (3,207 um in chain 0). The tree stage's worst setup is -0.027 ns (``scan_in[0]`` to
+``u_intake.pin_data[31]_reg``, whose clock arrives 0.25 ns before the mean) and hold +0.057 ns.
+
+The route stage of cts-4 ran its first global route for 22 minutes and left 8,903 edges, with 48.9% usage against
+37.6% at placement and 7.22 m of wire against 5.34 m. Most edges had capacity 0, in the upper part of the macro
+row: channel nets routed out over the banks. The reason was the legalization after the tree builder. Against the
+scanned database it moved 2,234 cells by more than 20 um (up to 359 um), though only 17 new cells stood in
+``bank3_west``; in that fence the cells between y = 250 and 550 um went to the fence's top or bottom. In the channel
+between B2 and B4, 444 cells stood above y = 550 um, against 61 after placement and 112 after scan. The stage was stopped there,
+and settle now locks every cell that was there before and keeps its size while it legalizes the new and resized
+ones (``legalize_new_only`` in flow/back_common.tcl).

@@ -37,6 +37,9 @@ place-7     7247f5f+    global rt.   +1.638      0.0         +0.050      115    
 place-7b    7247f5f+    global rt.   +1.451      0.0         +0.050      100                          581,582
 cts-3       7247f5f+    clock tree   stopped
 cts-3b      4b7a20b     clock tree   -0.441      -0.4        +0.066
+place-8     60c1c5d     global rt.   +1.206      0.0         +0.050      1                            581,185
+cts-4       4b7a20b+    clock tree   -0.358      -0.496      +0.068
+cts-4b      4b7a20b+    clock tree   -0.027      -0.027      +0.057
 ==========  ==========  ===========  ==========  ==========  ==========  ===============  =====  ===========
 
 A ``+`` after a commit marks a run made from that commit with the flow edits that the next commit holds; its record

@@ -60,3 +60,40 @@ load_ff = 10
 name = ["g_bank*.u_sram.u_macro/addr0*", "g_bank*.u_sram.u_macro/addr1*", "g_bank*.u_sram.u_macro/wmask0*",
         "u_symq.u_buffer.u_macro/addr0*", "u_symq.u_buffer.u_macro/addr1*", "u_symq.u_buffer.u_macro/wmask0*"]
 reason = "the macro view's 0.04 ns limit on addr0, addr1 and wmask0 is below any driver's output slew"
+
+# Clock-domain crossings, all inside sic_ring (doc/clocking.rst, Crossings). The entries follow the check's own
+# listing of the netlist after the clock-tree stage.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.snapshot_ack_reg", "u_ring.snapshot_request_reg", "u_ring.update_ack_reg", "u_ring.update_request_reg",
+        "u_ring.core_alive_reg"]
+reason = "request and acknowledge of the four-phase update and snapshot handshakes, and the core-alive flag, each into a two-stage sic_sync of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.core_write_count_held[*]_reg", "u_ring.core_status_held[*]_reg", "u_ring.core_level_held[*]_reg",
+        "u_ring.core_count_held[*][*]_reg", "u_ring.core_clamp_held_reg"]
+reason = "status snapshot held in the core domain while the snapshot request is pending; the ring loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.update_clear[*]_reg", "u_ring.update_config[*]_reg"]
+reason = "configuration and clear mask held in the ring domain while the update request is pending; the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and released through its domain's two-stage sic_rstsync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rstsync.sync_stage2_reg", "u_ring_rstsync.sync_stage2_reg"]
+modes = ["func"]
+reason = "the handshake registers are reset only while both domains are in reset: each domain's synchronized reset reaches the other domain's handshake reset synchronizer, which releases through two stages"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "in capture, test_mode bypasses the reset synchronizers and the tester holds both reset ports inactive, so they are static"
