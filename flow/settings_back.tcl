@@ -46,7 +46,12 @@ set clock_latency_limit {clk 4.069 ring_clk 16.667}
 
 # routing
 set route_input 4_cts
-set route_layer_adjustment $layer_adjustment
+# The route stage keeps back less than the placement's global route. After the tree the channels' mouths need more
+# vertical tracks than that reserve leaves: with it (met1 0.35, met2 0.15, met3 0.1, met4 0.1) the stage's first
+# global route overflowed 715 edges, nearly all in the channels' upper parts and spilling over the banks, while met4
+# was 22% used; with the reserve lowered on met2 and met4 alone, 169 edges, most of them on met3; with this one, none
+# (runs route-1, groute-8a and groute-8b in runs/hub.rst)
+set route_layer_adjustment {met1 0.25 met2 0.05 met3 0.05 met4 0.0}
 # rip-up rounds of the global router once its first pass leaves overflow, as in flow/groute.tcl
 set route_congestion_iterations 60
 set antenna_diode sky130_fd_sc_hd__diode_2

@@ -325,3 +325,37 @@ scanned database it moved 2,234 cells by more than 20 um (up to 359 um), though 
 between B2 and B4, 444 cells stood above y = 550 um, against 61 after placement and 112 after scan. The stage was stopped there,
 and settle now locks every cell that was there before and keeps its size while it legalizes the new and resized
 ones (``legalize_new_only`` in flow/back_common.tcl).
+
+Route stage (route-1, groute-8a, groute-8b)
+-------------------------------------------
+
+route-1 is ``make route`` on place-8 with the flow of 60c1c5d and 8 threads. Spares gave 95 clusters (4.57% of the
+cell area), scan seven chains of 1,028 or 1,029 flops on ``clk`` and 148 on ``ring_clk``, each core chain starting
+and ending beside the scan ports. After the tree, with the unchanged cells locked, 66 cells that stood before moved
+more than 20 um (the clock gates, which the stage hangs beside their taps), and setup was -0.008 ns at ss, hold
++0.072 ns at ff. The route stage's first global route, with the placement's reserve (met1 0.35, met2 0.15, met3
+0.1, met4 0.1), left 715 edges after 19 minutes::
+
+   met1            442889        234859           53.03%             1 /  1 / 157
+   met2            499246        258175           51.71%             1 /  2 / 191
+   met3            406655        184439           45.36%             3 /  1 / 234
+   met4            261149         57904           22.17%             1 /  2 / 133
+
+Over the banks, 304 edges of capacity 0 lay mostly above y = 600 um beside the channels, and 129 lay in the
+channels' upper parts; two thirds of them beside the channel between B5 and B7, whose nets are the port logic's
+own (``g_bank[5].read_word``, ``g_bank[7].u_port``) and the tree's branch into it. After repair and the antenna
+rounds the stage stopped at its gate::
+
+   ERROR: global route overflow 780, setup wns -0.883 ns: detailed routing not started
+
+The same global route on route-1's clock-tree database, with 4 threads: with the reserve on met2 lowered to 0.05
+and on met4 to none (groute-8a), 169 edges, 111 of them on met3; with met1 0.25, met2 0.05, met3 0.05 and met4
+none (groute-8b), no overflow, in 3 minutes::
+
+   met1            519329        227529           43.81%             0 /  0 /  0
+   met2            571029        217426           38.08%             0 /  0 /  0
+   met3            411320        169993           41.33%             0 /  0 /  0
+   met4            308363         53172           17.24%             0 /  0 /  0
+
+The route stage takes groute-8b's reserve (``route_layer_adjustment`` in flow/settings_back.tcl); the placement's
+global route keeps its own.
