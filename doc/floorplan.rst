@@ -67,6 +67,18 @@ buffer's port-0 pins are on its south face, and from the hub the write data ran 
 A soft placement blockage 13.8 um tall along the buffer's north face keeps the hub's cells back from the wires that
 round the buffer's top and reach its port-1 pins (run place-7b).
 
+Each macro's top edge stands 0.8 um above a global-route cell edge (6.9 um), and the global router counts the route
+cell that the macro reaches into as blocked for vertical wires. The wires of the pins on a north face therefore
+leave along that route-cell row, sideways past the macro. The standard-cell rows inside that row are kept empty by a
+hard placement blockage from each macro's top to the first row wholly above it (718.08 um over the banks, 435.2 um
+over the buffer), made in the placement stage before legalization, and the select fences start above it. With the
+select fences' bottom row in that route-cell row, 60 of the 100 overflowed edges of place-7b lay there; place-8
+left one. The global placer is not given these blockages: it counts each one inside every fence, and diverged.
+
+After the clock trees the channels' upper parts carry the tree's branches and the scan chains as well, and the
+route stage's global route keeps back less of each layer than the placement's (met1 25%, met2 and met3 5%, met4
+none, against 35%, 15%, 10% and 10%); with the placement's reserve it overflowed 715 edges there (run route-1).
+
 Global placement starts every unit in its own zone of these regions (``unit_zones`` in ``flow/settings.tcl``), and
 a fenced cell anywhere in its fence, and it keeps the fences. Without the zones, the placer split each lane into two
 parts about 1.5 mm apart and took the scheduler to the west end of the strip. Without the fences, legalization

@@ -21,6 +21,7 @@ $(BACK_STAMPS)/$(1).stamp: back_force
 endef
 $(eval $(call back_stamp,cts,flow/cts.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,route,flow/route.tcl $(BACK_COMMON)))
+$(eval $(call back_stamp,droute,flow/droute.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,finish,flow/finish.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,gds,flow/gds.py))
 $(eval $(call back_stamp,views,flow/views.tcl $(BACK_COMMON)))
@@ -39,11 +40,19 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_scan.odb $(BACK_STAMPS)/cts.stamp
 	    (tail -20 $(BACK_LOGS)/4_cts.log; exit 1)
 	@grep '^runtime' $(BACK_LOGS)/4_cts.log | tail -1
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(SRAM_ANTENNA_LEFS) $(BACK_STAMPS)/route.stamp
+# global route, repair and antennas, up to the gate of detailed routing
+$(BUILD_DIR)/5_route_grt.odb: $(BUILD_DIR)/4_cts.odb $(SRAM_ANTENNA_LEFS) $(BACK_STAMPS)/route.stamp
 	@mkdir -p $(BACK_LOGS)
 	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) flow/route.tcl > $(BACK_LOGS)/5_route.log 2>&1 || \
-	    (tail -20 $(BACK_LOGS)/5_route.log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
+	    (tail -20 $(BACK_LOGS)/5_route.log; exit 1)
 	@grep '^runtime' $(BACK_LOGS)/5_route.log | tail -1
+
+# detailed route; ROUTE_ITERATIONS=N makes a first pass that stops after N rounds and keeps its violations
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route_grt.odb $(BACK_STAMPS)/droute.stamp
+	@mkdir -p $(BACK_LOGS)
+	BUILD_DIR=$(BUILD_DIR) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/droute.tcl > $(BACK_LOGS)/5_droute.log 2>&1 || \
+	    (tail -20 $(BACK_LOGS)/5_droute.log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
+	@grep '^runtime' $(BACK_LOGS)/5_droute.log | tail -1
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/5_route.odb $(BACK_STAMPS)/finish.stamp
 	@mkdir -p $(BACK_LOGS)
@@ -71,6 +80,7 @@ $(BUILD_DIR)/views/sic_top.lef $(foreach corner,$(SIGNOFF_CORNERS),$(BUILD_DIR)/
 	    (tail -20 $(BACK_LOGS)/8_views.log; exit 1)
 
 cts: $(BUILD_DIR)/4_cts.odb
+groute_back: $(BUILD_DIR)/5_route_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
@@ -81,4 +91,4 @@ sram_lefs: $(SRAM_ANTENNA_LEFS)
 check_clocks: $(BUILD_DIR)/views/sic_top.lef $(BACK_STAMPS)/check_clocks.stamp
 	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) scripts/check_clocks.tcl
 
-.PHONY: cts route finish gds views sram_lefs check_clocks back_force
+.PHONY: cts groute_back route finish gds views sram_lefs check_clocks back_force
