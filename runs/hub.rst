@@ -359,3 +359,33 @@ none (groute-8b), no overflow, in 3 minutes::
 
 The route stage takes groute-8b's reserve (``route_layer_adjustment`` in flow/settings_back.tcl); the placement's
 global route keeps its own.
+
+route-2 is the route stage of c88d570 on route-1's clock-tree database, 8 threads. Global route left no overflow
+(172 s), and after repair (783 cells resized, 10 buffers, 56 hold buffers) still none::
+
+   ss_100C_1v60   setup wns   0.023 tns     0.000  hold wns   0.227 tns     0.000
+   ff_n40C_1v95   setup wns   1.243 tns     0.000  hold wns  -0.117 tns    -0.117
+
+Ten of the hold buffers found no place within the default reach and were placed within the longer one. The antenna
+rounds left 1,230, 155, 25, 16 and 5 nets; in route-1 every round had stopped on the spares' dont_touch tie net
+(ODB-0373). The gate passed (overflow 0, setup +0.023 ns). The detailed router's rounds took about 15 minutes each
+with 8 threads and fell slowly::
+
+   round 0   112,033 violations   met1 shorts 59,387, met1 spacing 12,205, met2 shorts 12,969, met3 shorts 9,543
+   round 1    84,734 violations   met1 shorts 55,879, met1 spacing 11,875, met2 shorts 8,270
+
+It was stopped in round 2, since it could not end within the session.
+
+route-3 is the first pass of 8529774's detailed-route stage (``ROUTE_ITERATIONS=1``, 8 threads, 2,224 s) on the
+global route of route-2: the router stopped after rounds 0 and 1, with 84,734 violations as in route-2, and the
+layout went on to the later stages. Its report holds 20,580 markers::
+
+   hub (above the buffer)      13,177     met1 shorts          8,849
+   strip                        4,831     met1 spacing         7,140
+   hub columns and channels     1,790     met3 spacing         1,359
+   over the macros                662     met2 spacing         1,246
+   band under the row             120     met2 shorts            913
+
+Two thirds lie in the hub, which the tree and the repairs have filled to 47.9%, most of them met1 shorts and
+spacing between the pins of its dense cells; 243 nets still break the antenna rules. Setup at ss is +0.018 ns and
+hold at ff +0.080 ns with placement parasitics.

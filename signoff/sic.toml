@@ -54,6 +54,21 @@ modes = ["func"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
+# scan ports in func carry nothing while scan_en is low, and keep the test modes' 10 ns budget, driver and load
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
 # The SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit can drive; these pins are held to
 # the constraints' own maximum transition instead.
 [[timing.macro_pin]]

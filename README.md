@@ -8,34 +8,43 @@ the metal-only revision B1 (symmetric clamp and a clamp status bit) is built on 
 
 ![placed layout](runs/sic_place.png)
 
-The picture is the placed design (run `place-7b`): the eight banks and the symbol buffer stand above the 20 um band
+The picture is the placed design (run `place-8`): the eight banks and the symbol buffer stand above the 20 um band
 at the south edge, with the bank port logic in the channels between them and each bank's select along the strip's
 foot above it. The lanes, the estimator and the scheduler fill the hub above the symbol buffer and the hub columns
 beside it, the symbol queue's write registers sit in the band under the buffer, and the strip along the north edge
 carries the spine and the smaller units.
 
-**State: not signed off.** The design is placed and globally routed, and its clock trees were built on the placement
-of place-7 (cts-3b), but global route still overflows on 100 gcell edges, so it has no detailed routing and no
-layout checks, and the whole `signoff run` has not been made. The figures below come from the runs named in
-[runs/runs.rst](runs/runs.rst): place-7b and cts-3b were made with the flow of commit `4b7a20b`; each run's thread
-count is in its record.
+**State: not signed off.** Revision A0 has been taken through every stage to GDS once and the whole `signoff run`
+has been made on it (run `signoff-1`), but its detailed route is a first pass that stopped after two rounds with
+84,734 router violations, so the layout, timing and power checks of that run judge a layout with shorts. The
+first pass is `make route ROUTE_ITERATIONS=1`; without it the route stage fails until the router ends clean. Global
+route is clean after the clock trees (run `route-2`). The figures come from commit `8529774` (runs place-8,
+route-1 to route-3 and signoff-1, all with 8 threads; the experiments' thread counts are in their records) and are
+kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and [runs/signoff.csv](runs/signoff.csv).
+
+**RTL freeze:** the RTL is frozen at commit `bcf264a`. No run since has called for an RTL change. A later change
+needs a reason from a report, a review or a failing test, named in its commit.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | WNS +1.451 ns at placement; -0.123 ns at global route; -0.441 ns after the clock trees on place-7 (the `scan_out[0]` budget only) | place-7b, cts-3b | open until routed |
-| hold at ff_n40C_1v95 | 50 ps uncertainty | WNS +0.066 ns after the clock trees and hold repair | cts-3b | open until routed |
+| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | +1.206 ns at placement; -0.008 ns after the clock trees; +0.023 ns at the route stage's global route; -6.425 ns on the extracted first-pass layout (504 endpoints, shorted nets) | place-8, route-1, route-2, signoff-1 | missed, pending `sic:slack` |
+| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.072 ns after the clock trees; -0.539 ns on the extracted first-pass layout | route-1, signoff-1 | missed, pending `sic:slack` |
 | cycles per burst | at most 1,100 (4,400/LANES) | 1,093 | bench `test=workload` | met |
 | lanes | 4, or 3 to 6 by area | 4: first synthesis gave 79,272 cells at LANES 4 and 99,939 at LANES 6 | synth-l4, synth-l6 | met |
 | cell count | about 37,000 | 79,129 cells (75,725 logic), 547,859 um2, units kept as modules | synth-4 | see pending `planned_cells` |
-| outline | about 5:1 | core 4,862.2 x 973.8 um, 4.99:1 | place-7b | met |
-| starting utilization | 45% | 25.65% at placement | place-7b | missed, pending `utilization` |
-| signals on met1 to met4 | met5 for the top's grid | no signal above met4 | place-7b, floorplan check | met so far |
-| global route | no overflow | 100 overflowed edges (strip 65, hub 12, channels 0, over the banks 12) | place-7b | open, pending `routing` |
-| spares | 3% of cell area, 150 um | 95 clusters, 4.57% of cell area | cts-3b | met before routing |
-| scan | full scan, 7 + 1 chains | 7,201 flops on 7 chains of `clk`, 148 on `ring_clk` | cts-3b | stitched |
-| bench, coverage | every run passes, 90% lines and branches | 8 runs pass; coverage passes | signoff function | met |
-| mutants | 26 of 30, 14 of 20 | 22 of 30 and 17 of 20 | signoff function | open, listed |
-| IR drop, DRC, LVS, antennas, power | 2% per rail, clean | not run | | open |
+| outline | about 5:1 | core 4,862.2 x 973.8 um, 4.99:1; die 4,873.2 x 984.6 um (4.80 mm2) | place-8 | met |
+| starting utilization | 45% | 25.63% at placement, 28.9% routed | place-8, route-3 | missed, pending `utilization` |
+| signals on met1 to met4 | met5 for the top's grid | no signal above met4 | place-8, floorplan check | met |
+| global route | no overflow | none after the clock trees, repair and antennas (one edge at placement) | route-2, place-8 | met |
+| detailed route, DRC, LVS | clean | 84,734 router violations after two rounds; DRC 16,000 markers, LVS 2,518 shorts | route-3, signoff-1 | missed, pending |
+| antennas | clean | 243 nets | signoff-1 | missed, pending `sic:antenna` |
+| spares | 3% of cell area, 150 um | 95 clusters, 4.57% at insertion; on the routed layout 871 points have no nand2 within 150 um | route-1, check_spares | missed after routing |
+| scan | full scan, 7 + 1 chains | 7 chains of 1,028 or 1,029 flops on `clk`, 148 on `ring_clk`, ends beside the scan ports; shift simulation of the final netlist passes | route-1, check_scan | met |
+| bench, coverage, gatesim, equivalence | every run passes, 90% lines and branches | 8 runs pass; coverage passes; the bench passes on both netlists; final netlist equal to the synthesised one | signoff-1 | met |
+| crossings | every crossing listed | 10 of 10 items | signoff-1 | met |
+| mutants | 26 of 30, 14 of 20 | 22 of 30 and 17 of 20 | signoff-1 | open, pending `sic:mutants` |
+| clock trees | skew 5% of the period, slew 150 ps at tt | skew 3.8 ns at ss and 415 pins over 150 ps on the first-pass layout | signoff-1, check_clocks | missed |
+| IR drop, power | 2% per rail; banks 4 mW, buffer 2 mW | not measured: the sign-off's power run stopped on a clock net name | signoff-1 | open, pending `sic:power`, `sic:ir` |
 
 ## Building
 
@@ -47,19 +56,29 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the flow through placement, early sign-off, floorplan check (about 31 minutes in a clean clone, 24 of them placement, over the 20-minute aim) |
+| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the flow through placement, early sign-off, floorplan check (about 33 minutes in a clean clone, 25 of them placement, over the 20-minute aim) |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make model` | the Murphi models of the window access ordering |
 | `make synth floorplan gplace place groute` | the flow through global route, one stage a script, each redone when its inputs' content changes |
-| `make spares scan cts route finish gds views` | the later stages and the hand-off views (run through the clock trees; routing waits for a clean global route) |
+| `make spares scan cts route finish gds views` | the later stages and the hand-off views; `route` is the route stage's global route (`groute_back`, which stops at its gate) and then detailed routing, which fails on any violation left |
+| `make route ROUTE_ITERATIONS=1` | a first pass: the detailed router stops after rounds 0 and 1 and its violations go on to the later stages (run route-3) |
 | `make signoff` | every stage, then the whole `signoff run` and the project's own checks |
 
 ## Open items
 
-Every miss stands in [signoff/pending](signoff/pending). Global route still overflows on 100 edges, most of them in
-the strip, so no detailed routing, extraction or layout check has run and the whole `signoff run` has not been made.
-The clock-tree stage stopped in legalization on the place-7 database (cts-3) and ran through once `settle` released
-the failing fence (cts-3b); `bank6_east` then belongs to no fence. After the clock trees, setup misses only on the
-output budget of `scan_out[0]`, whose chain ends on a spare flip-flop at the west edge; scan stitching does not yet
-end a chain near its pin. The starting utilization is 25.6% against 45%, because the plan's strip could not route
-the hub's logic ([runs/hub.rst](runs/hub.rst)). RTL freeze has not been declared. Revision B1 is not built.
+Every miss stands in [signoff/pending](signoff/pending), and [runs/hub.rst](runs/hub.rst) gives each run's
+diagnosis.
+
+- Detailed routing does not converge: 112,033 violations after round 0 and 84,734 after round 1, at 15 minutes a
+  round with 8 threads. Two thirds of the markers lie in the hub, filled to 47.9% after the trees and repairs, most
+  of them met1 shorts and spacing. A larger met1 reserve in the route stage's global route (0.5) overflowed 4,617
+  edges (groute-8c), so the hub's density, not the reserve alone, has to give.
+- The sign-off run of the first-pass layout fails antenna, parasitics, electrical, slack, clocks, sdc, routing, DRC
+  and LVS, nearly all through the router's shorts and opens. Its power and IR checks stopped: the tree builder's
+  net names hold escaped brackets (`clkbuf_2_3_0_g_lane\[2\].u_lane.gated_clk_split_13`) that the extracted
+  parasitics do not match.
+- The sdc check asked for [[timing.port]] entries for the scan ports in func; they are now in signoff/sic.toml and
+  not yet rerun.
+- Spare coverage: after the route stage's legalization 871 points have no nand2 within 150 um.
+- The starting utilization is 25.6% against 45%, because the plan's strip could not route the hub's logic.
+- Revision B1 is not built.
