@@ -389,3 +389,43 @@ layout went on to the later stages. Its report holds 20,580 markers::
 Two thirds lie in the hub, which the tree and the repairs have filled to 47.9%, most of them met1 shorts and
 spacing between the pins of its dense cells; 243 nets still break the antenna rules. Setup at ss is +0.018 ns and
 hold at ff +0.080 ns with placement parasitics.
+
+groute-8c is the route stage's global route on route-1's clock-tree database with met1 0.5, met2 0.05, met3 0.05
+and met4 none (4 threads), to see whether a larger met1 reserve would keep the detailed router off the hub's met1:
+it left 4,617 edges after 27 minutes, so the hub's met1 demand has to fall in the placement instead.
+
+First whole sign-off (signoff-1)
+--------------------------------
+
+signoff-1 is ``signoff run signoff/sic.toml`` on route-3's first-pass layout (final.odb and final.gds of 8529774),
+with the project's own checks beside it. What it judged:
+
+==============  =======================================================================================
+result          checks
+==============  =======================================================================================
+pass            lock, design, size, structure, bench, equiv, crossings, coverage, placement, grid,
+                corners, macros, constrained, exceptions, gatesim, goals; the scan shift simulation of the final
+                netlist (scripts/check_scan.py: every chain), the four-state check (tests/xcheck)
+open            mutants (22 of 30, pending)
+fail            rtl (1,353 of 6,702 registers), antenna (243 nets), parasitics (12 clock nets), electrical
+                (6,303 pins over the slew limit at ss), slack, clocks, sdc (the scan ports' func budgets had no
+                [[timing.port]]; with them, ``--only sdc`` passes its 30 items), routing,
+                DRC (15,996 markers), LVS (2,518 shorts); scripts/check_clocks.tcl (skew 3.815 ns at ss),
+                scripts/check_spares.tcl (871 points without a nand2 within 150 um)
+stopped         power and ir: the parasitics did not match ``clkbuf_2_3_0_g_lane\[2\].u_lane.gated_clk_split_13``
+==============  =======================================================================================
+
+Slack on extracted parasitics::
+
+   setup/func/ss_100C_1v60   -6.425 ns  u_spine.intake_bus_bank[1]_reg to g_bank[6].u_port.intake_held_data[13]_reg
+   hold/func/ff_n40C_1v95    -0.539 ns  u_sched.write_address[13]_reg to g_bank[7].u_port.addr0[4]_reg
+   recovery/shift/ss         -9.103 ns  rst_n to u_ring.u_ring_handshake_rstsync.sync_stage2_reg/RESET_B
+
+The worst slews (9.35 ns at ``g_bank[7].u_sram.u_macro/addr0[6]``) and the largest misses lie on nets that the
+first pass leaves shorted or open, and the lanes' gated-clock nets are among the open ones, so these figures list
+what a clean route must still meet rather than measure it. The tree builder gave nets names with escaped brackets,
+which the power check's parasitics did not match; the names are to be made plain in the clock-tree stage.
+
+The run took 40 minutes with 6 jobs; rtl took 33 of them. Its verdict was SIGNOFF FAIL, since the rtl miss and
+the layout checks' misses were not yet in signoff/pending when it started; each now has its row. Its figures are
+in runs/signoff.csv (setup -9.103 ns is the worst of every mode, the shift mode's reset recovery).

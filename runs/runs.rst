@@ -40,6 +40,13 @@ cts-3b      4b7a20b     clock tree   -0.441      -0.4        +0.066
 place-8     60c1c5d     global rt.   +1.206      0.0         +0.050      1                            581,185
 cts-4       4b7a20b+    clock tree   -0.358      -0.496      +0.068
 cts-4b      4b7a20b+    clock tree   -0.027      -0.027      +0.057
+route-1     60c1c5d     route (gr)   -0.008      -0.015      +0.072      715 (gate stop)
+groute-8a   60c1c5d+    route (gr)                                       169
+groute-8b   60c1c5d+    route (gr)                                       0
+groute-8c   c88d570+    route (gr)                                       4,617
+route-2     c88d570     detail rt.   +0.023      0.0         -0.117      0                84,734
+route-3     8529774     first pass   +0.018      0.0         +0.080      0                84,734  655,479
+signoff-1   8529774     sign-off     -6.425      -528.1      -0.539                       15,996
 ==========  ==========  ===========  ==========  ==========  ==========  ===============  =====  ===========
 
 A ``+`` after a commit marks a run made from that commit with the flow edits that the next commit holds; its record
@@ -47,8 +54,11 @@ A ``+`` after a commit marks a run made from that commit with the flow edits tha
 their record gives, so the committed flow, at 8 threads, repeats only those made with 8 threads: the placement
 stage of CI on ee18460 gave place-7b's figures exactly (setup +1.451 ns, hold +0.050 ns, 25.65%). Setup and hold of the global-route rows are at placement; up to place-4 that was before timing repair, and from
 place-5 on after it. cts-1 gives setup at ss_100C_1v60 and hold at ff_n40C_1v95 after the clock trees and their
-repair; cts-3 stopped in legalization (DPL-0017). No run has reached detailed routing, so there are no DRC
-counts yet.
+repair; cts-3 stopped in legalization (DPL-0017). The route rows give setup at ss and hold at ff after the route
+stage's repair, at global-route parasitics (route-1: after the tree, before the stage stopped), and the router's
+violation count after its last round. route-3's figures are at placement parasitics after the first pass, its
+area the routed cell area. signoff-1 is the whole ``signoff run`` of route-3's layout, on extracted parasitics:
+worst setup at ss in func, its total, worst hold at ff, and the DRC deck's markers (runs/signoff.csv).
 
 .. toctree::
 

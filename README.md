@@ -36,11 +36,12 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | starting utilization | 45% | 25.63% at placement, 28.9% routed | place-8, route-3 | missed, pending `utilization` |
 | signals on met1 to met4 | met5 for the top's grid | no signal above met4 | place-8, floorplan check | met |
 | global route | no overflow | none after the clock trees, repair and antennas (one edge at placement) | route-2, place-8 | met |
-| detailed route, DRC, LVS | clean | 84,734 router violations after two rounds; DRC 16,000 markers, LVS 2,518 shorts | route-3, signoff-1 | missed, pending |
+| detailed route, DRC, LVS | clean | 84,734 router violations after two rounds; 15,996 DRC markers, LVS 2,518 shorts | route-3, signoff-1 | missed, pending |
 | antennas | clean | 243 nets | signoff-1 | missed, pending `sic:antenna` |
 | spares | 3% of cell area, 150 um | 95 clusters, 4.57% at insertion; on the routed layout 871 points have no nand2 within 150 um | route-1, check_spares | missed after routing |
 | scan | full scan, 7 + 1 chains | 7 chains of 1,028 or 1,029 flops on `clk`, 148 on `ring_clk`, ends beside the scan ports; shift simulation of the final netlist passes | route-1, check_scan | met |
 | bench, coverage, gatesim, equivalence | every run passes, 90% lines and branches | 8 runs pass; coverage passes; the bench passes on both netlists; final netlist equal to the synthesised one | signoff-1 | met |
+| netlist against the RTL | proved | 1,353 of 6,702 registers differ, with 390 RTL registers unpartnered | signoff-1 | missed, pending `sic:rtl` |
 | crossings | every crossing listed | 10 of 10 items | signoff-1 | met |
 | mutants | 26 of 30, 14 of 20 | 22 of 30 and 17 of 20 | signoff-1 | open, pending `sic:mutants` |
 | clock trees | skew 5% of the period, slew 150 ps at tt | skew 3.8 ns at ss and 415 pins over 150 ps on the first-pass layout | signoff-1, check_clocks | missed |
@@ -73,12 +74,15 @@ diagnosis.
   round with 8 threads. Two thirds of the markers lie in the hub, filled to 47.9% after the trees and repairs, most
   of them met1 shorts and spacing. A larger met1 reserve in the route stage's global route (0.5) overflowed 4,617
   edges (groute-8c), so the hub's density, not the reserve alone, has to give.
-- The sign-off run of the first-pass layout fails antenna, parasitics, electrical, slack, clocks, sdc, routing, DRC
-  and LVS, nearly all through the router's shorts and opens. Its power and IR checks stopped: the tree builder's
+- The sign-off run of the first-pass layout fails antenna, parasitics, electrical, slack, clocks, routing, DRC and
+  LVS, nearly all through the router's shorts and opens. Its power and IR checks stopped: the tree builder's
   net names hold escaped brackets (`clkbuf_2_3_0_g_lane\[2\].u_lane.gated_clk_split_13`) that the extracted
   parasitics do not match.
-- The sdc check asked for [[timing.port]] entries for the scan ports in func; they are now in signoff/sic.toml and
-  not yet rerun.
+- The sdc check asked for [[timing.port]] entries for the scan ports in func; with them in signoff/sic.toml,
+  `signoff run --only sdc` passes its 30 items.
+- The rtl check finds 1,353 registers whose next state differs from the RTL, with 390 RTL registers unpartnered;
+  the final netlist is proved equal to the synthesised one and the bench passes on both. Synthesis does not yet keep
+  flip-flop names for the proof.
 - Spare coverage: after the route stage's legalization 871 points have no nand2 within 150 um.
 - The starting utilization is 25.6% against 45%, because the plan's strip could not route the hub's logic.
 - Revision B1 is not built.
