@@ -55,9 +55,9 @@ R4    serious   With read-out on the pass read bus, a read-out     Read-out has 
                 and the average rises to about 1,123 cycles.
 R5    serious   The hub holds about 12,000 cells at 60% while      Hub columns of 200 um beside the symbol buffer      placement density and global
                 most of the 37,000 are assigned to it.             give the lanes and the estimator 2D area, the bank  route overflow (runs place-4,
-                                                                   select is chained along the strip in fences of its  place-7); still open, 115
-                                                                   own, channels are 65 um, and units start in zones.  edges
-                                                                   Utilization falls to 25.6% (pending).
+                                                                   select is chained along the strip in fences of its  place-8, route-2: none after
+                                                                   own, channels are 65 um, and units start in zones.  the trees); still open: the
+                                                                   Utilization falls to 25.6% (pending).               hub's detailed route (route-3)
 R6    serious   The chained bank select, built in the bank ports,  The select is its own module above each bank.       place-4b
                 was fenced into the channels and added 128 nets
                 to each channel mouth.

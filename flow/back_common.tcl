@@ -270,3 +270,108 @@ proc settle {known} {
     write_db $build_dir/legalize_failed.odb
     stage_error "legalization failed: $message"
 }
+
+# the SRAM views carry no antenna data, so their input pins take the gate areas of the run-time LEF copies
+proc apply_sram_antenna_areas {} {
+    global sram_masters build_dir
+    foreach master_name $sram_masters {
+        set lef $build_dir/lef/$master_name.lef
+        if {![file exists $lef]} {
+            stage_error "no run-time LEF $lef"
+        }
+        set master [[ord::get_db] findMaster $master_name]
+        set handle [open $lef]
+        set pin ""
+        set applied 0
+        while {[gets $handle line] >= 0} {
+            if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+                set pin $name
+            } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area] && $pin ne ""} {
+                set mterm [$master findMTerm $pin]
+                if {$mterm eq "NULL"} {
+                    stage_error "$lef names pin $pin, which $master_name lacks"
+                }
+                if {![$mterm hasDefaultAntennaModel]} {
+                    [$mterm createDefaultAntennaModel] addGateAreaEntry $area
+                }
+                incr applied
+            }
+        }
+        close $handle
+        if {!$applied} {
+            stage_error "$lef gives no antenna gate area"
+        }
+        puts "$master_name: antenna gate area on $applied pins"
+    }
+}
+
+# antennas with a ratio margin, a round at a time. The repair puts its diodes beside the pins, which for the
+# banks' ports lie in the channels or the band under the banks, where its own legalization fails, so each
+# round's diodes are moved out of the band and into the fences and legalized here, and routed again by the
+# calling stage's route_globally.
+proc repair_antennas_in_fences {overflow} {
+    global antenna_diode antenna_iterations antenna_ratio_margin
+    for {set round 1} {$round <= $antenna_iterations} {incr round} {
+        set violations [check_antennas]
+        puts "antenna round $round: $violations violations"
+        if {$violations == 0} break
+        set known [instance_names]
+        # the spares' tie nets are dont_touch, and the repair stopped at the first of them that wanted a diode
+        # (ODB-0373 on spare_8_high, run route-2), so they take their diodes with the mark lifted for the round
+        set kept {}
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net isDoNotTouch]} {
+                $net setDoNotTouch 0
+                lappend kept $net
+            }
+        }
+        if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin} message]} {
+            puts "antenna repair left its diodes unplaced: $message"
+        }
+        foreach net $kept {
+            $net setDoNotTouch 1
+        }
+        global_route -start_incremental
+        settle $known
+        set overflow [route_globally -end_incremental]
+    }
+    return $overflow
+}
+
+# global route with the route stage's rip-up rounds; the log and the congestion report go to the reports as
+# ${route_stem}_grt.log and ${route_stem}_congestion.rpt, and the overflow is returned
+proc global_route_step {} {
+    global report_dir global_route_args route_congestion_iterations route_stem
+    global_route -allow_congestion -verbose -congestion_iterations $route_congestion_iterations \
+        -congestion_report_file $report_dir/${route_stem}_congestion.rpt {*}$global_route_args
+}
+proc route_globally {args} {
+    global report_dir global_route_args route_stem
+    set global_route_args $args
+    tee -file $report_dir/${route_stem}_grt.log global_route_step
+    set handle [open $report_dir/${route_stem}_grt.log]
+    set log [read $handle]
+    close $handle
+    set overflow 0
+    foreach line [split $log "\n"] {
+        if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+            set overflow $total
+        }
+    }
+    return $overflow
+}
+
+# a routing stage's start: the database with the tree built, the SRAMs' antenna gate areas and the route stage's
+# reserve on each layer
+proc open_route_stage {stage} {
+    global sdc_file route_layer_adjustment
+    read_stage $stage
+    set_flow_options
+    set ::clock_tree_built 1
+    read_sdc_strict $sdc_file
+    step_done load
+    apply_sram_antenna_areas
+    foreach {layer adjustment} $route_layer_adjustment {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
