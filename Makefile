@@ -42,8 +42,15 @@ ci-early: early
 
 ci-check-floorplan: check-floorplan
 
-signoff: all check_clocks check-scan check-spares xcheck
-	signoff run signoff/sic.toml -j $(SIGNOFF_JOBS) --out build/signoff/sic
+# every stage to GDS and the views, then each of the project's own checks and the whole sign-off run; all of them
+# run whatever the others give, and the target fails if any of them failed
+signoff: all
+	@failed=""; \
+	for check in check_clocks check-scan check-spares xcheck; do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/sic.toml -j $(SIGNOFF_JOBS) --out build/signoff/sic || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf build/*

@@ -429,3 +429,8 @@ which the power check's parasitics did not match; the names are to be made plain
 The run took 40 minutes with 6 jobs; rtl took 33 of them. Its verdict was SIGNOFF FAIL, since the rtl miss and
 the layout checks' misses were not yet in signoff/pending when it started; each now has its row. Its figures are
 in runs/signoff.csv (setup -9.103 ns is the worst of every mode, the shift mode's reset recovery).
+
+signoff-2 is a second whole ``signoff run`` of the same layout (7e309f9's configuration, with the scan ports'
+[[timing.port]] entries and every miss in signoff/pending), 6 jobs: SIGNOFF OPEN, 18 passed (sdc and record among
+them: the figures lie within 2% of runs/signoff.csv); open: mutants, rtl, routing, antenna, power, ir, drc, lvs,
+parasitics, slack, clocks, electrical.

@@ -15,7 +15,7 @@ beside it, the symbol queue's write registers sit in the band under the buffer, 
 carries the spine and the smaller units.
 
 **State: not signed off.** Revision A0 has been taken through every stage to GDS once and the whole `signoff run`
-has been made on it (run `signoff-1`), but its detailed route is a first pass that stopped after two rounds with
+has been made on it (runs `signoff-1`, and `signoff-2` with every miss listed: SIGNOFF OPEN), but its detailed route is a first pass that stopped after two rounds with
 84,734 router violations, so the layout, timing and power checks of that run judge a layout with shorts. The
 first pass is `make route ROUTE_ITERATIONS=1`; without it the route stage fails until the router ends clean. Global
 route is clean after the clock trees (run `route-2`). The figures come from commit `8529774` (runs place-8,
@@ -57,13 +57,13 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the flow through placement, early sign-off, floorplan check (about 33 minutes in a clean clone, 25 of them placement, over the 20-minute aim) |
+| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the flow through placement, early sign-off, floorplan check (about 35 minutes in a clean clone, 27 of them placement, over the 20-minute aim) |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make model` | the Murphi models of the window access ordering |
 | `make synth floorplan gplace place groute` | the flow through global route, one stage a script, each redone when its inputs' content changes |
 | `make spares scan cts route finish gds views` | the later stages and the hand-off views; `route` is the route stage's global route (`groute_back`, which stops at its gate) and then detailed routing, which fails on any violation left |
 | `make route ROUTE_ITERATIONS=1` | a first pass: the detailed router stops after rounds 0 and 1 and its violations go on to the later stages (run route-3) |
-| `make signoff` | every stage, then the whole `signoff run` and the project's own checks |
+| `make signoff` | every stage, then the project's own checks and the whole `signoff run`, each run whatever the others give; fails if any failed (add `ROUTE_ITERATIONS=1` for the first pass) |
 
 ## Open items
 
