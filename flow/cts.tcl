@@ -323,8 +323,10 @@ proc split_clock_buffer {inst} {
         set sum_x [expr {$sum_x + [lindex $sink 1]}]
         set sum_y [expr {$sum_y + [lindex $sink 2]}]
     }
-    set name [$inst getName]_split_[incr splits]
-    set twin [new_buffer [[$inst getMaster] getName] [string map {\\ {}} $name] [expr {$sum_x / [llength $moved]}] \
+    # a plain name: with its escapes stripped, the brackets of a tree builder's name read as a bus index, and the
+    # sign-off's parasitics then found no such net (signoff-1)
+    set name [string map {\\ {} [ _ ] _} [$inst getName]]_split_[incr splits]
+    set twin [new_buffer [[$inst getMaster] getName] $name [expr {$sum_x / [llength $moved]}] \
         [expr {$sum_y / [llength $moved]}]]
     lassign [buffer_pins $twin] twin_input twin_output
     $twin_input connect [$input getNet]
