@@ -82,7 +82,11 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]] -site $site
 make_tracks
 
-# macro row: equal channels, a hub column on each side of the symbol buffer, tops on the route grid
+# macro row: equal channels, a hub column on each side of the symbol buffer, tops on the route grid, banks on the
+# met4 tracks
+set met4_grid [$block findTrackGrid [$tech findLayer met4]]
+set met4_offset [expr {[lindex [$met4_grid getGridX] 0] / double($dbu)}]
+set met4_pitch [expr {([lindex [$met4_grid getGridX] 1] - [lindex [$met4_grid getGridX] 0]) / double($dbu)}]
 set spare_width [expr {$core_width - $row_width - 2 * $hub_column}]
 set channel [expr {$spare_width / ([llength $macro_order] + 1)}]
 set x [expr {$core_x0 + $channel}]
@@ -93,7 +97,13 @@ dict for {entry inst} $macros {
     }
     set previous_entry $entry
     lassign [dict get $macro_size $entry] width height orient
-    set left [snap [expr {$x - $site_width / 2}] $site_width]
+    set row_left [snap [expr {$x - $site_width / 2}] $site_width]
+    set left $row_left
+    if {$entry ne "buffer"} {
+        set shift [expr {fmod($met4_offset - $bank_track_inset - $left, $met4_pitch)}]
+        set shift [expr {$shift - $met4_pitch * round($shift / $met4_pitch)}]
+        set left [expr {$left + $shift}]
+    }
     set top [gcell_top [expr {$core_y0 + $band_height}] $height]
     set bottom [expr {$top - $height}]
     $inst setOrient $orient
@@ -101,7 +111,7 @@ dict for {entry inst} $macros {
     $inst setPlacementStatus FIRM
     puts [format "macro %-8s %-34s %-5s at (%.2f, %.2f) to (%.2f, %.2f)" $entry [$inst getName] $orient \
         $left $bottom [expr {$left + $width}] $top]
-    set x [expr {$left + $width + $channel}]
+    set x [expr {$row_left + $width + $channel}]
 }
 
 # pins by edge: front end to the north, decoder to the south, ring west to east
@@ -198,9 +208,14 @@ set fences {}
 foreach column $columns {
     lassign $column west east x0 x1
     # a fence that touches the cut rows beside a macro is charged their whole area by the placer, so it stands one
-    # site clear of the keep-out
-    set x0 [expr {$x0 + ($west eq "edge" ? 0 : $halo + $site_dbu)}]
-    set x1 [expr {$x1 - ($east eq "edge" ? 0 : $halo + $site_dbu)}]
+    # site clear of the keep-out, on the site grid, which the banks' faces are not
+    set row_x0 [to_dbu $core_x0]
+    if {$west ne "edge"} {
+        set x0 [expr {$row_x0 + $site_dbu * (($x0 + $halo - $row_x0 + $site_dbu - 1) / $site_dbu + 1)}]
+    }
+    if {$east ne "edge"} {
+        set x1 [expr {$row_x0 + $site_dbu * (($x1 - $halo - $row_x0) / $site_dbu - 1)}]
+    }
     set banks [lmap side [list $west $east] {expr {[string is integer $side] ? $side : [continue]}}]
     if {[llength $banks] == 2} {
         set middle [expr {$site_dbu * round(($x0 + $x1) / 2.0 / $site_dbu)}]

@@ -231,16 +231,18 @@ proc block_pin_rows {} {
 }
 
 proc lift_stranded_cells {} {
+    global macro_halo
     set block [ord::get_db_block]
+    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
     set blocked {}
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    # a cell over a macro goes to the first row clear of the macro's pin route cells, one in a foreign fence to the
-    # row above the fence
+    # a cell over a macro or its keep-out, which has no rows, goes to the first row clear of the macro's pin route
+    # cells, one in a foreign fence to the row above the fence
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
             set clear [pin_row_clear $block [$box yMax]]
-            lappend blocked [list [$box xMin] [$box xMax] $clear "" $clear]
+            lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] $clear "" $clear]
         }
     }
     foreach region [$block getRegions] {
@@ -249,8 +251,10 @@ proc lift_stranded_cells {} {
                 [expr {[$box yMax] + $row_height}]]
         }
     }
-    # the keep-out between a fence and its macro has no rows either, so each blocked span is widened by it
-    set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+    # A fence member inside its own fence stays, and a cell beside a fence is not in it. Before, every span was
+    # widened by 5 um, which lifted 485 cells of the scan stage's 624 (place-8) out of rows that were theirs: the
+    # members along the abutting halves of a channel and beside its macro, and cells of the hub columns and spare
+    # clusters beside a channel, up to 640 um to the channel's top.
     set lifted 0
     foreach inst [$block getInsts] {
         if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
@@ -258,10 +262,11 @@ proc lift_stranded_cells {} {
         set own [expr {$group eq "NULL" ? "" : [$group getName]}]
         lassign [$inst getLocation] x y
         set centre [expr {$x + [[$inst getMaster] getWidth] / 2}]
+        if {$group ne "NULL" && [inside_fence $group $centre $y]} continue
         foreach area $blocked {
             lassign $area x0 x1 top name target
             if {$name ne "" && $name eq $own} continue
-            if {$centre >= $x0 - $margin && $centre < $x1 + $margin && $y < $top} {
+            if {$centre >= $x0 && $centre < $x1 && $y < $top} {
                 $inst setLocation $x $target
                 incr lifted
                 break
@@ -269,6 +274,14 @@ proc lift_stranded_cells {} {
         }
     }
     puts "lifted $lifted cells off macros and fences"
+}
+proc inside_fence {group x y} {
+    foreach box [[$group getRegion] getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Global route: overflow by region from the congestion report, and the east-west ledger of the strip, which counts

@@ -52,6 +52,11 @@ set gcell_pitch 6.9
 set gcell_offset 0.8
 set macro_order {0 2 4 6 buffer 1 3 5 7}
 set bank_orient R270
+# A turned bank's data pins on met4 reach 1.06 um in from its long faces, where its obstructions begin 0.62 um in, and
+# the router can reach them across the face only from a met4 track that lies just inside it. Each bank's west face
+# therefore stands this far west of a met4 track; with the faces where the row put them (0 and 0.46 um), a test
+# block's router left 49 and 42 violations at the two faces, and with this offset 2 and 2 (runs/hub.rst).
+set bank_track_inset 0.13
 set buffer_orient R0
 set macro_halo 1.38
 # height of each bank select's fence along the strip's foot above its bank, in um: the two chains of a half run
