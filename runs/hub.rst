@@ -434,3 +434,122 @@ signoff-2 is a second whole ``signoff run`` of the same layout (7e309f9's config
 [[timing.port]] entries and every miss in signoff/pending), 6 jobs: SIGNOFF OPEN, 18 passed (sdc and record among
 them: the figures lie within 2% of runs/signoff.csv); open: mutants, rtl, routing, antenna, power, ir, drc, lvs,
 parasitics, slack, clocks, electrical.
+
+Detailed routing to convergence (route-4)
+-----------------------------------------
+
+route-4 is 809a814's clock-tree, route and detailed-route stages on place-8, with 8 threads. The trees and the
+route stage repeat route-1 and route-2 exactly (setup -0.008 ns after the trees; +0.023 ns at ss and hold -0.117 ns
+at ff at the gate), and the tree builder's twins now have plain names (``clkbuf_2_3_0_g_lane_2_.u_lane.gated_clk_split_13``).
+The detailed router ran past the first pass's two rounds::
+
+   round    violations   minutes      round    violations   minutes
+   0           112,033        14      7             5,837         5
+   1            84,734        14      8             4,965         7
+   2            80,117        14      9             4,323         8
+   3            32,523        21      10            2,551        13
+   4            16,306        11      11            2,110        18
+   5            11,053         8      12            1,819        26
+   6             7,871         6
+
+From round 3, where the router starts to weigh its markers, the count halves in each round and then falls by 14
+to 40% a round, so the hub, which held two thirds of the first pass's markers, routes: its met1 shorts fell from
+55,879 after round 1 to 605 after round 12. What does not fall is at the banks' long faces, 753 met4 markers after
+round 12 (312 NS metal, 404 spacing, 37 shorts) against 705 after round 6 and 686 after round 9. The last rounds
+slowed to 26 minutes, and the run was stopped during round 13 to free the machine, so it wrote no database.
+
+The one hold miss at the gate, -0.124 ns at ff on global-route parasitics, is clock skew, not a short path: the
+launch from ``u_sched.write_address[13]_reg`` is clocked at 1.41 ns, and the capture in bank 7's port
+(``g_bank[7].u_port.addr0[4]_reg``) at 2.08 ns, since the channel-8 branch drives nets of 0.20 to 0.23 pF at slews
+of 0.19 to 0.27 ns that the tree stage's placement parasitics did not show. Two hold buffers went in and the path,
+which is long for setup, took no more.
+
+The banks' pin faces
+--------------------
+
+A turned bank's data pins are met4 rectangles 1.06 um deep and 0.38 um wide along its long faces, at a pitch of
+at least 0.68 um, and its met4 obstructions begin 0.62 um in. Across the face, met4 runs against its preferred
+direction, so the router reaches a pin from a met4 track inside the face and walks along it, past the neighbouring
+pins, or drops a via beside the obstruction::
+
+   violation type: NS Metal   srcs: net:g_bank\[0\].u_port.addr1\[8\]   (70.38, 94.36) - (70.53, 94.55) on met4
+   violation type: Metal Spacing   srcs: inst:g_bank\[0\].u_sram.u_macro net:g_bank\[0\].u_port.addr1\[0\]
+       (486.30, 113.70) - (486.53, 114.05) on met4
+
+The row stood each bank where the site grid put it, so its west face lay 0 or 0.46 um from a met4 track (pitch
+0.92 um) and its east face 0.24 or 0.70 um. A test block, runs/pin_access/pin_access.tcl, routes one turned bank
+with buffers in a channel beside one face (45 port-0 inputs on the west face, 32 port-1 outputs on the east face)
+for ten rounds:
+
+=========  ==============================  ==========================================
+face       face offset from a met4 track   violations after round 10
+=========  ==============================  ==========================================
+west       0.46 um (banks 0, 4, 1, 5)      37
+west       0 (banks 2, 6, 3, 7)            37
+west       0.33 um                         3
+east       0.24 um (banks 0, 4, 1, 5)      49
+east       0.70 um (banks 2, 6, 3, 7)      48
+east       0.11 um                         0
+=========  ==============================  ==========================================
+
+The bank's width, 416.54 um, sets the east face 0.70 um (modulo the pitch) from the west one, and a west face 0.13
+um west of a track (offset 0.33 um) puts the east face 0.11 um past one: offsets that are good on both faces.
+Other trials on the test block did not help: via-in-pin access on met3 and met4, three access points a pin, pins
+on the met3 tracks alone (49 to 41), met4 obstructions between the pins in the face (75 and 88), and short met4
+stubs with a via to met3 routed ahead, which the router then took for a finished net and left unrouted.
+``bank_track_inset`` in flow/settings.tcl now places each bank's west face 0.13 um west of a met4 track; the banks
+move by 0.46 um at most.
+
+Relief of the hub
+-----------------
+
+The hub held two thirds of the first pass's markers, so three ways of lowering its density were tried at placement
+(4 threads; 3 for groute-9g), before route-4 showed that the router clears it:
+
+==========  =================================================  ==========  ==========  ==========  ==========  ==========
+run         change                                             setup (ns)  hub         strip       overflow    wire (m)
+==========  =================================================  ==========  ==========  ==========  ==========  ==========
+place-8     none                                               +1.206      43.80%      21.86%      1           5.35
+place-9a    global placement pads cells by one site            +0.689      34.83%      28.30%      633         7.02
+place-9b    routability-driven global placement                +0.105      30.21%      31.96%      22,014      10.50
+groute-9g   met1 reserve 0.5 over the hub, on route-4's trees                                      12,802
+==========  =================================================  ==========  ==========  ==========  ==========  ==========
+
+Padding moved the hub's cells into the strip beside it, where the nets across the cut west of the hub rose from 658
+to 918 on met1 (787 tracks) and from 294 to 464 on met3 (393). The routability mode inflated the hub's cells by 77%
+and spread the lanes across the strip. The region adjustment of groute-9g gave met1 a resource of 6,850,694 (the
+layer has 519,329 without it) and left 12,802 edges, the fault that groute-5a met on met4. None was taken.
+
+Stranded cells (place-9c)
+-------------------------
+
+``lift_stranded_cells`` lifts a cell that placement left over a macro or in another unit's fence to a row above
+it. It widened every blocked span by 5 um, so it also lifted cells that stood in rows of their own: the members of a
+channel half along the boundary with the other half or beside their macro, cells in the hub columns beside a
+channel, and spare clusters there. Of the 624 cells that it lifted in scan-1's stage on place-8, 485 were of these,
+and 218 spare cells went up to 640 um to the channels' tops; that is why 871 points of the routed layout had no
+nand2 within 150 um (route-3). The spans now take the macros' keep-out alone, and a member inside its own fence
+stays. On place-8's spare database it lifts none.
+
+place-9c is the placement with that change (4 threads): 352 cells lifted instead of 806, setup +1.206 ns and hold
++0.050 ns as before, utilization 25.63%, no overflowed edge at global route (one in place-8), 5.08 m of wire
+(5.35 m), and 602 nets across the cut west of the hub on met1 (658).
+
+place-10: banks on the met4 tracks
+----------------------------------
+
+place-10 is af19fdb's floorplan and placement (7 threads): every bank moved by 0.46 um at most so that its west
+face stands 0.13 um west of a met4 track, and the fences beside the banks were put on the site grid, which the
+moved faces left. With the fences' edges off the grid, the placer's pass for bank4_east and then bank7_east failed
+with room to spare::
+
+   [ERROR DPL-0017] cannot place instance g_bank\[4\].u_port.read_word\[28\]_reg.
+
+and taking their members out of the fence left 16 cells with no place (DPL-0036), so the edges were snapped
+instead. Placement: setup +1.815 ns at ss, hold +0.050 ns at ff, utilization 25.63%, hub 43.77%, strip 21.91%, 364
+cells lifted; global route at the placement's reserve left 24 edges (hub 9, band under the buffer 6, over the
+macros 3), against none in place-9c.
+
+The scan stage on place-10 lifted 2 cells (638 on place-8), and scripts/check_spares.tcl passes on its database:
+every point within 150 um of all seven spare kinds, 4.56% of cell area. CI's placement of af19fdb, with 8 threads,
+gave place-10's figures exactly.

@@ -15,12 +15,17 @@ beside it, the symbol queue's write registers sit in the band under the buffer, 
 carries the spine and the smaller units.
 
 **State: not signed off.** Revision A0 has been taken through every stage to GDS once and the whole `signoff run`
-has been made on it (runs `signoff-1`, and `signoff-2` with every miss listed: SIGNOFF OPEN), but its detailed route is a first pass that stopped after two rounds with
-84,734 router violations, so the layout, timing and power checks of that run judge a layout with shorts. The
-first pass is `make route ROUTE_ITERATIONS=1`; without it the route stage fails until the router ends clean. Global
-route is clean after the clock trees (run `route-2`). The figures come from commit `8529774` (runs place-8,
-route-1 to route-3 and signoff-1, all with 8 threads; the experiments' thread counts are in their records) and are
-kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and [runs/signoff.csv](runs/signoff.csv).
+has been made on it (runs `signoff-1`, and `signoff-2` with every miss listed: SIGNOFF OPEN), but its detailed route
+is a first pass that stopped after two rounds with 84,734 router violations, so the layout, timing and power checks
+of that run judge a layout with shorts. The first pass is `make route ROUTE_ITERATIONS=1`; without it the route
+stage fails until the router ends clean. A longer route of the same placement (`route-4`) fell to 1,819 violations
+in 13 rounds, and the hub, where the first pass left two thirds of its markers, cleared; what stayed were 753 met4
+markers at the banks' long faces, whose pins lay off the met4 tracks. Commit `af19fdb` stands every bank on a track
+where a test block routes its faces cleanly, and stops the placement from lifting cells, spares among them, out of
+rows of their own; no whole route of that floorplan has run yet. The sign-off figures come from commit `8529774`
+(runs place-8, route-1 to route-3 and signoff-1), route-4's from `809a814` and the placement trials' from
+`af19fdb`, all with 8 threads unless their records say otherwise; they are kept in [runs/runs.rst](runs/runs.rst),
+[runs/hub.rst](runs/hub.rst) and [runs/signoff.csv](runs/signoff.csv).
 
 **RTL freeze:** the RTL is frozen at commit `bcf264a`. No run since has called for an RTL change. A later change
 needs a reason from a report, a review or a failing test, named in its commit.
@@ -35,17 +40,17 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | outline | about 5:1 | core 4,862.2 x 973.8 um, 4.99:1; die 4,873.2 x 984.6 um (4.80 mm2) | place-8 | met |
 | starting utilization | 45% | 25.63% at placement, 28.9% routed | place-8, route-3 | missed, pending `utilization` |
 | signals on met1 to met4 | met5 for the top's grid | no signal above met4 | place-8, floorplan check | met |
-| global route | no overflow | none after the clock trees, repair and antennas (one edge at placement) | route-2, place-8 | met |
-| detailed route, DRC, LVS | clean | 84,734 router violations after two rounds; 15,996 DRC markers, LVS 2,518 shorts | route-3, signoff-1 | missed, pending |
+| global route | no overflow | none after the clock trees, repair and antennas; none at placement in place-9c (one in place-8) | route-2, place-8, place-9c | met |
+| detailed route, DRC, LVS | clean | 84,734 router violations after two rounds (the signed layout); 1,819 after 13 rounds, 753 of them met4 at the banks' faces; 15,996 DRC markers, LVS 2,518 shorts | route-3, route-4, signoff-1 | missed, pending |
 | antennas | clean | 243 nets | signoff-1 | missed, pending `sic:antenna` |
-| spares | 3% of cell area, 150 um | 95 clusters, 4.57% at insertion; on the routed layout 871 points have no nand2 within 150 um | route-1, check_spares | missed after routing |
+| spares | 3% of cell area, 150 um | 95 clusters, 4.57% at insertion; on the routed layout 871 points have no nand2 within 150 um, since the scan stage lifted 218 spare cells out of the channels (no longer in `af19fdb`) | route-1, check_spares, place-9c | missed after routing |
 | scan | full scan, 7 + 1 chains | 7 chains of 1,028 or 1,029 flops on `clk`, 148 on `ring_clk`, ends beside the scan ports; shift simulation of the final netlist passes | route-1, check_scan | met |
 | bench, coverage, gatesim, equivalence | every run passes, 90% lines and branches | 8 runs pass; coverage passes; the bench passes on both netlists; final netlist equal to the synthesised one | signoff-1 | met |
 | netlist against the RTL | proved | 1,353 of 6,702 registers differ, with 390 RTL registers unpartnered | signoff-1 | missed, pending `sic:rtl` |
 | crossings | every crossing listed | 10 of 10 items | signoff-1 | met |
 | mutants | 26 of 30, 14 of 20 | 22 of 30 and 17 of 20 | signoff-1 | open, pending `sic:mutants` |
 | clock trees | skew 5% of the period, slew 150 ps at tt | skew 3.8 ns at ss and 415 pins over 150 ps on the first-pass layout | signoff-1, check_clocks | missed |
-| IR drop, power | 2% per rail; banks 4 mW, buffer 2 mW | not measured: the sign-off's power run stopped on a clock net name | signoff-1 | open, pending `sic:power`, `sic:ir` |
+| IR drop, power | 2% per rail; banks 4 mW, buffer 2 mW | not measured: the sign-off's power run stopped on a tree net whose name had lost its escapes (plain since `809a814`) | signoff-1 | open, pending `sic:power`, `sic:ir` |
 
 ## Building
 
@@ -70,19 +75,21 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 Every miss stands in [signoff/pending](signoff/pending), and [runs/hub.rst](runs/hub.rst) gives each run's
 diagnosis.
 
-- Detailed routing does not converge: 112,033 violations after round 0 and 84,734 after round 1, at 15 minutes a
-  round with 8 threads. Two thirds of the markers lie in the hub, filled to 47.9% after the trees and repairs, most
-  of them met1 shorts and spacing. A larger met1 reserve in the route stage's global route (0.5) overflowed 4,617
-  edges (groute-8c), so the hub's density, not the reserve alone, has to give.
+- Detailed routing does not converge yet. On place-8 the router fell from 112,033 violations after round 0 to
+  1,819 after round 12, but 753 met4 markers at the banks' long faces stayed from round 1 on (route-4). The banks
+  now stand where a test block routes both faces (runs/pin_access/pin_access.tcl: 3 and 0 violations against 37 and
+  49), which a whole route has still to show.
 - The sign-off run of the first-pass layout fails antenna, parasitics, electrical, slack, clocks, routing, DRC and
-  LVS, nearly all through the router's shorts and opens. Its power and IR checks stopped: the tree builder's
-  net names hold escaped brackets (`clkbuf_2_3_0_g_lane\[2\].u_lane.gated_clk_split_13`) that the extracted
-  parasitics do not match.
+  LVS, nearly all through the router's shorts and opens. Its power and IR checks stopped on a tree net whose name
+  had lost its escapes (`clkbuf_2_3_0_g_lane\[2\].u_lane.gated_clk_split_13`); the tree stage names such twins
+  plainly since `809a814`, and no layout with them has reached sign-off.
 - The sdc check asked for [[timing.port]] entries for the scan ports in func; with them in signoff/sic.toml,
   `signoff run --only sdc` passes its 30 items.
-- The rtl check finds 1,353 registers whose next state differs from the RTL, with 390 RTL registers unpartnered;
-  the final netlist is proved equal to the synthesised one and the bench passes on both. Synthesis does not yet keep
-  flip-flop names for the proof.
-- Spare coverage: after the route stage's legalization 871 points have no nand2 within 150 um.
+- The rtl check finds 1,353 registers whose next state differs from the RTL, with 390 RTL registers unpartnered.
+  The groups traced so far are registers that synthesis merges, removes as constant, re-encodes or renames; the
+  proofs made (the bank port by eqy, the read-out for 12 cycles from reset) found no logic difference, and the whole
+  netlist is not proved (signoff/pending). Synthesis does not yet keep every register.
+- Spare coverage: on route-3's layout 871 points have no nand2 within 150 um, because the scan stage lifted spare
+  cells out of the channels; `af19fdb` keeps them, and no routed layout has measured it yet.
 - The starting utilization is 25.6% against 45%, because the plan's strip could not route the hub's logic.
 - Revision B1 is not built.
