@@ -553,3 +553,27 @@ macros 3), against none in place-9c.
 The scan stage on place-10 lifted 2 cells (638 on place-8), and scripts/check_spares.tcl passes on its database:
 every point within 150 um of all seven spare kinds, 4.56% of cell area. CI's placement of af19fdb, with 8 threads,
 gave place-10's figures exactly.
+
+route-5: the first rounds on place-10
+-------------------------------------
+
+route-5 is af19fdb's clock-tree and route stages on place-10, then its detailed-route stage as a first pass of
+three rounds (``ROUTE_ITERATIONS=2``), with 7 threads. After the trees, setup is +0.042 ns at ss and hold +0.100 ns
+at ff (route-1: -0.008 ns and +0.072 ns). The route stage's global route overflowed 64 edges, 62 after repair and 34
+after the antenna rounds (met3 32, met4 2, in the hub above the buffer where the lanes' products cross), so its gate
+stopped the stage (route-2: none); setup was +0.019 ns at ss and hold +0.064 ns at ff, the hold miss of route-4 gone.
+The detailed router was run on that database all the same, to judge the banks' faces:
+
+==========  ===========  ===========  =============================================================
+round       route-4      route-5      met4 at the banks' faces after the round
+==========  ===========  ===========  =============================================================
+0           112,033      105,762      route-4: 308 NS metal; route-5: none
+1           84,734       79,482       route-3 (route-4's first pass): 316 NS metal, 250 spacing, 27 shorts
+2           80,117       74,588       route-5: no NS metal, 296 spacing to the banks' obstructions, 23 shorts
+==========  ===========  ===========  =============================================================
+
+The NS metal markers, which no round of route-4 cleared, are gone. Spacing to the obstructions at the faces stays
+in the early rounds, 220 of it on the east faces; in the test block such markers cleared in the later rounds (44
+after round 2, none after round 6 on the east face), and whether they do here is not known, since the rounds past
+the third were not run. The first pass carried 74,588 violations and 200 antenna nets into its database, which went
+no further.

@@ -22,9 +22,10 @@ stage fails until the router ends clean. A longer route of the same placement (`
 in 13 rounds, and the hub, where the first pass left two thirds of its markers, cleared; what stayed were 753 met4
 markers at the banks' long faces, whose pins lay off the met4 tracks. Commit `af19fdb` stands every bank on a track
 where a test block routes its faces cleanly, and stops the placement from lifting cells, spares among them, out of
-rows of their own; no whole route of that floorplan has run yet. The sign-off figures come from commit `8529774`
-(runs place-8, route-1 to route-3 and signoff-1), route-4's from `809a814` and the placement trials' from
-`af19fdb`, all with 8 threads unless their records say otherwise; they are kept in [runs/runs.rst](runs/runs.rst),
+rows of their own. On that floorplan (`place-10`, `route-5`) the first three router rounds left no NS metal at the
+faces, but the route stage's global route stopped at its gate on 34 edges in the hub, and no long route has run. The sign-off figures come from commit `8529774`
+(runs place-8, route-1 to route-3 and signoff-1), route-4's from `809a814`, place-10's and route-5's from
+`af19fdb` (CI passed on it), all with 8 threads unless their records say otherwise; they are kept in [runs/runs.rst](runs/runs.rst),
 [runs/hub.rst](runs/hub.rst) and [runs/signoff.csv](runs/signoff.csv).
 
 **RTL freeze:** the RTL is frozen at commit `bcf264a`. No run since has called for an RTL change. A later change
@@ -40,7 +41,7 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | outline | about 5:1 | core 4,862.2 x 973.8 um, 4.99:1; die 4,873.2 x 984.6 um (4.80 mm2) | place-8 | met |
 | starting utilization | 45% | 25.63% at placement, 28.9% routed | place-8, route-3 | missed, pending `utilization` |
 | signals on met1 to met4 | met5 for the top's grid | no signal above met4 | place-8, floorplan check | met |
-| global route | no overflow | none after the clock trees, repair and antennas; none at placement in place-9c (one in place-8) | route-2, place-8, place-9c | met |
+| global route | no overflow | none after the clock trees, repair and antennas on place-8; 34 edges in the hub on af19fdb's floorplan, where the route stage stops at its gate | route-2, route-5 | missed on the current floorplan, pending `routing` |
 | detailed route, DRC, LVS | clean | 84,734 router violations after two rounds (the signed layout); 1,819 after 13 rounds, 753 of them met4 at the banks' faces; 15,996 DRC markers, LVS 2,518 shorts | route-3, route-4, signoff-1 | missed, pending |
 | antennas | clean | 243 nets | signoff-1 | missed, pending `sic:antenna` |
 | spares | 3% of cell area, 150 um | 95 clusters, 4.57% at insertion; on the routed layout 871 points have no nand2 within 150 um, since the scan stage lifted 218 spare cells out of the channels (no longer in `af19fdb`) | route-1, check_spares, place-9c | missed after routing |
@@ -78,7 +79,8 @@ diagnosis.
 - Detailed routing does not converge yet. On place-8 the router fell from 112,033 violations after round 0 to
   1,819 after round 12, but 753 met4 markers at the banks' long faces stayed from round 1 on (route-4). The banks
   now stand where a test block routes both faces (runs/pin_access/pin_access.tcl: 3 and 0 violations against 37 and
-  49), which a whole route has still to show.
+  49). On that floorplan the NS metal markers are gone after three rounds, 296 met4 spacing markers to the banks'
+  obstructions remain at that point, and the route stage's global route leaves 34 edges in the hub (route-5).
 - The sign-off run of the first-pass layout fails antenna, parasitics, electrical, slack, clocks, routing, DRC and
   LVS, nearly all through the router's shorts and opens. Its power and IR checks stopped on a tree net whose name
   had lost its escapes (`clkbuf_2_3_0_g_lane\[2\].u_lane.gated_clk_split_13`); the tree stage names such twins
