@@ -8,7 +8,7 @@ the metal-only revision B1 (symmetric clamp and a clamp status bit) is built on 
 
 ![placed layout](runs/sic_place.png)
 
-The picture is the placed design (run `place-8`): the eight banks and the symbol buffer stand above the 20 um band
+The picture is the placed design (run `place-10`, made by `make picture` from its placement dump): the eight banks and the symbol buffer stand above the 20 um band
 at the south edge, with the bank port logic in the channels between them and each bank's select along the strip's
 foot above it. The lanes, the estimator and the scheduler fill the hub above the symbol buffer and the hub columns
 beside it, the symbol queue's write registers sit in the band under the buffer, and the strip along the north edge
