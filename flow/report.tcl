@@ -251,10 +251,8 @@ proc lift_stranded_cells {} {
                 [expr {[$box yMax] + $row_height}]]
         }
     }
-    # A fence member inside its own fence stays, and a cell beside a fence is not in it. Before, every span was
-    # widened by 5 um, which lifted 485 cells of the scan stage's 624 (place-8) out of rows that were theirs: the
-    # members along the abutting halves of a channel and beside its macro, and cells of the hub columns and spare
-    # clusters beside a channel, up to 640 um to the channel's top.
+    # A fence member inside its own fence stays, and a cell beside a fence is not in it. Spans widened by 5 um lifted
+    # cells out of rows of their own, spare clusters among them, up to 640 um (place-9c in runs/hub.rst).
     set lifted 0
     foreach inst [$block getInsts] {
         if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue

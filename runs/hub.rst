@@ -526,7 +526,7 @@ Stranded cells (place-9c)
 ``lift_stranded_cells`` lifts a cell that placement left over a macro or in another unit's fence to a row above
 it. It widened every blocked span by 5 um, so it also lifted cells that stood in rows of their own: the members of a
 channel half along the boundary with the other half or beside their macro, cells in the hub columns beside a
-channel, and spare clusters there. Of the 624 cells that it lifted in scan-1's stage on place-8, 485 were of these,
+channel, and spare clusters there. Of the 624 cells that it lifted from place-8's spare database, 485 were of these,
 and 218 spare cells went up to 640 um to the channels' tops; that is why 871 points of the routed layout had no
 nand2 within 150 um (route-3). The spans now take the macros' keep-out alone, and a member inside its own fence
 stays. On place-8's spare database it lifts none.
