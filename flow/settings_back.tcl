@@ -50,8 +50,10 @@ set route_input 4_cts
 # vertical tracks than that reserve leaves: with it (met1 0.35, met2 0.15, met3 0.1, met4 0.1) the stage's first
 # global route overflowed 715 edges, nearly all in the channels' upper parts and spilling over the banks, while met4
 # was 22% used; with the reserve lowered on met2 and met4 alone, 169 edges, most of them on met3; with this one, none
-# (runs route-1, groute-8a and groute-8b in runs/hub.rst)
-set route_layer_adjustment {met1 0.25 met2 0.05 met3 0.05 met4 0.0}
+# (runs route-1, groute-8a and groute-8b in runs/hub.rst). On the turned banks' floorplan met3 keeps nothing back:
+# with 0.05 the lane products' horizontal nets in the hub overflowed 64 tracks, 34 after antenna repair (route-5),
+# and with none, 0 (groute-10a)
+set route_layer_adjustment {met1 0.25 met2 0.05 met3 0.0 met4 0.0}
 # rip-up rounds of the global router once its first pass leaves overflow, as in flow/groute.tcl
 set route_congestion_iterations 60
 set antenna_diode sky130_fd_sc_hd__diode_2
