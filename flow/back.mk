@@ -22,6 +22,7 @@ endef
 $(eval $(call back_stamp,cts,flow/cts.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,route,flow/route.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,droute,flow/droute.tcl $(BACK_COMMON)))
+$(eval $(call back_stamp,droute_end,flow/droute_end.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,finish,flow/finish.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,gds,flow/gds.py))
 $(eval $(call back_stamp,views,flow/views.tcl $(BACK_COMMON)))
@@ -47,12 +48,25 @@ $(BUILD_DIR)/5_route_grt.odb: $(BUILD_DIR)/4_cts.odb $(SRAM_ANTENNA_LEFS) $(BACK
 	    (tail -20 $(BACK_LOGS)/5_route.log; exit 1)
 	@grep '^runtime' $(BACK_LOGS)/5_route.log | tail -1
 
-# detailed route; ROUTE_ITERATIONS=N makes a first pass that stops after N rounds and keeps its violations
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route_grt.odb $(BACK_STAMPS)/droute.stamp
+# Detailed route in passes, one database each (route_pass_rounds in flow/settings_back.tcl), then its antennas.
+# ROUTE_ITERATIONS=N makes a first pass that stops after N rounds and keeps its violations.
+ROUTE_PASSES := $(shell seq $$(sed -n 's/^set route_pass_rounds {\(.*\)}/\1/p' flow/settings_back.tcl | wc -w))
+define route_pass
+$(BUILD_DIR)/5_droute_$(1).odb: $(if $(filter 1,$(1)),$(BUILD_DIR)/5_route_grt.odb,$(BUILD_DIR)/5_droute_$(shell expr $(1) - 1).odb) \
+    $(BACK_STAMPS)/droute.stamp
 	@mkdir -p $(BACK_LOGS)
-	BUILD_DIR=$(BUILD_DIR) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/droute.tcl > $(BACK_LOGS)/5_droute.log 2>&1 || \
-	    (tail -20 $(BACK_LOGS)/5_droute.log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
-	@grep '^runtime' $(BACK_LOGS)/5_droute.log | tail -1
+	BUILD_DIR=$(BUILD_DIR) ROUTE_PASS=$(1) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/droute.tcl \
+	    > $(BACK_LOGS)/5_droute_$(1).log 2>&1 || \
+	    (tail -20 $(BACK_LOGS)/5_droute_$(1).log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
+	@grep '^pass' $(BACK_LOGS)/5_droute_$(1).log | tail -1
+endef
+$(foreach pass,$(ROUTE_PASSES),$(eval $(call route_pass,$(pass))))
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_droute_$(lastword $(ROUTE_PASSES)).odb $(BACK_STAMPS)/droute_end.stamp
+	@mkdir -p $(BACK_LOGS)
+	BUILD_DIR=$(BUILD_DIR) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/droute_end.tcl > $(BACK_LOGS)/5_droute_end.log 2>&1 || \
+	    (tail -20 $(BACK_LOGS)/5_droute_end.log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
+	@grep '^runtime' $(BACK_LOGS)/5_droute_end.log | tail -1
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/5_route.odb $(BACK_STAMPS)/finish.stamp
 	@mkdir -p $(BACK_LOGS)

@@ -375,3 +375,58 @@ proc open_route_stage {stage} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
 }
+
+# A watcher beside the detailed router ends a run whose violation count has not fallen for route_patience rounds,
+# and says so in reports/5_route_stopped.txt.
+proc watch_detailed_route {log} {
+    global build_dir report_dir route_patience
+    set watcher $build_dir/route_watcher.tcl
+    set handle [open $watcher w]
+    puts $handle {
+        lassign $argv log process patience stop_file
+        set best ""
+        set best_iteration 0
+        while {![catch {exec kill -0 $process}]} {
+            after 10000
+            if {![file exists $log]} continue
+            set handle [open $log]
+            set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
+            close $handle
+            set iteration 0
+            foreach {match count} $counts {
+                if {$best eq "" || $count < $best} {
+                    set best $count
+                    set best_iteration $iteration
+                }
+                incr iteration
+            }
+            if {$best ne "" && $best > 0 && $iteration - 1 - $best_iteration >= $patience} {
+                set handle [open $stop_file w]
+                puts $handle "stopped after iteration [expr {$iteration - 1}]: the best count, $best at iteration\
+                    $best_iteration, has not fallen for $patience iterations"
+                close $handle
+                exec kill $process
+                exit 1
+            }
+        }
+    }
+    close $handle
+    set stop_file $report_dir/5_route_stopped.txt
+    file delete -force $stop_file $log
+    exec tclsh $watcher $log [pid] $route_patience $stop_file &
+}
+
+# violations after each round of a router log, as a table; returns the last count
+proc route_iteration_table {log table} {
+    set handle [open $log]
+    set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
+    close $handle
+    set handle [open $table w]
+    set iteration 0
+    foreach {match count} $counts {
+        puts $handle [format "iteration %2d violations %d" $iteration $count]
+        incr iteration
+    }
+    close $handle
+    return [expr {[llength $counts] ? [lindex $counts end] : -1}]
+}

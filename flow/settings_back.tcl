@@ -60,6 +60,10 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 30
 set route_end_iteration 64
+# Detailed routing runs in passes, each a make stage with its own database, so that a stopped run resumes from its
+# last pass. A later pass keeps the wires, and its router starts its round schedule again: rounds 0 to 2 then touch
+# little (74,631 to 74,614 violations on route-5's first pass), and from round 3 it weighs the markers again.
+set route_pass_rounds {10 16 16 16}
 # detailed route is stopped once its violation count has not improved for this many iterations
 set route_patience 12
 # global route must be clean and setup within this of met before detailed routing starts
