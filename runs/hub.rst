@@ -577,3 +577,41 @@ in the early rounds, 220 of it on the east faces; in the test block such markers
 after round 2, none after round 6 on the east face), and whether they do here is not known, since the rounds past
 the third were not run. The first pass carried 74,588 violations and 200 antenna nets into its database, which went
 no further.
+
+route-6: no met3 reserve, and detailed routing in passes
+--------------------------------------------------------
+
+The route stage of route-5 overflowed on met3 in the hub, above the buffer where the lanes' products cross
+(``flow/settings_back.tcl`` kept 0.05 of met3 back). Its congestion report after the antenna rounds gives two
+horizontal edges, each one track over, among the layer assignment's 34 tracks::
+
+   violation type: Horizontal congestion
+   srcs: net:clk_trunk_10_split_1_net ... net:g_lane\[3\].u_lane.product_q\[10\] ... net:u_symq.u_buffer.dout1\[17\]
+   comment: capacity:13 usage:14 overflow:1
+   bbox = (2504.7000, 600.3000) - (2511.6000, 607.2000) on Layer -
+
+A gcell of 6.9 um holds about ten met3 tracks, so the reserve takes one track from each edge (met3 resource 410,418
+against 458,030 without it), and that is the whole shortfall there. groute-10a ran the route stage with no met3
+reserve on route-5's tree database:
+
+==========================  ==============  ===============
+route stage                 route-5         groute-10a
+==========================  ==============  ===============
+first global route          64              0
+after repair                62              0
+after antenna rounds        34              0
+setup at ss                 +0.019 ns       +0.093 ns
+hold at ff                  +0.064 ns       +0.069 ns
+==========================  ==============  ===============
+
+Before its repair the stage reads hold -0.125 ns at ff (-0.424 ns total), which the hold repair takes to +0.069 ns
+with 119 buffers. The reserve was dropped (854d6df). route-6 is c2df0df from the floorplan on, with 8 threads: its
+trees (setup +0.042 ns, hold +0.100 ns) and route stage give route-5's and groute-10a's figures exactly, and the
+gate passes with no overflow.
+
+Detailed routing is now a chain of passes, each a make stage with a database of its own (``flow/droute.tcl``), and
+the antenna repair a stage after them (``flow/droute_end.tcl``). Pass 1 runs 10 rounds on the route stage's
+database; each later pass restarts the router, 16 rounds at most, on the database of the pass before, and a run
+stopped between passes resumes from its last database. A restarted router keeps the wires: on route-5's first pass
+(74,588 violations) its round 0 routed only what was open and read 74,631, and its round 1 left 74,614, in 494 s
+with 4 threads. From round 3 the router weighs its markers again, as the first pass does.

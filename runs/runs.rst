@@ -54,6 +54,8 @@ groute-9g   809a814+    route (gr)                                       12,802
 place-9c    809a814+    global rt.   +1.206      0.0         +0.050      0                        581,185
 place-10    af19fdb     global rt.   +1.815      0.0         +0.050      24                       581,294
 route-5     af19fdb     first pass   +0.019      0.0         +0.064      34 (gate stop)   74,588
+groute-10a  854d6df+    route gate   +0.093      0.0         +0.069      0
+route-6     c2df0df     route gate   +0.093      0.0         +0.069      0
 ==========  ==========  ===========  ==========  ==========  ==========  ===============  ======  ===========
 
 A ``+`` after a commit marks a run made from that commit with the flow edits that the next commit holds; its record
@@ -68,7 +70,9 @@ area the routed cell area. signoff-1 is the whole ``signoff run`` of route-3's l
 worst setup at ss in func, its total, worst hold at ff, and the DRC deck's markers (runs/signoff.csv). route-4 was
 stopped in round 13 of detailed routing, and its count is that after round 12. place-9a, place-9b and groute-9g
 were trials whose edits no commit holds; their record gives them. route-5 ran with 7 threads; its route stage
-stopped at the gate on 34 edges, and its first pass was run on that database.
+stopped at the gate on an overflow of 34, and its first pass was run on that database. groute-10a is the route
+stage with no met3 reserve (4 threads, on route-5's tree database), and route-6 the committed flow of c2df0df from
+the floorplan on.
 
 .. toctree::
 
