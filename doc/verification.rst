@@ -78,8 +78,8 @@ run                         CPU (s)     checks      subject
 ``+test=records``           0.2         10,956      record format, queue full, counters and ``STATUS``
 ``+test=age``               0.6         29,981      the age rule at its edges and forty queued records
 ``+test=expiry``            2.5         385,607     expiry of held passes and read-outs, ordering cases 1 and 2
-``+test=resets +seed=1``    3.0         103,727     each reset alone, together, in traffic and in test mode
-``+test=resets +seed=2``    3.0         103,690     as seed 1 with other offsets, gaps and ``res_ready`` patterns
+``+test=resets +seed=1``    3.0         104,172     each reset alone, together, in traffic and in test mode
+``+test=resets +seed=2``    3.0         104,070     as seed 1 with other offsets, gaps and ``res_ready`` patterns
 ``+test=ring``              0.2         5,970       ring frames, registers, crossings and ``CTRL``
 ``+test=dsp``               1.4         84,268      datapath against the model, ordering cases 3 to 10
 ==========================  ==========  ==========  ===============================================================
@@ -142,7 +142,12 @@ the register file's ``CTRL`` must be reloaded when a record becomes eligible 40 
 release, and after a ring reset the reset values must release a held read-out within the reload time and the
 allowance above. A ring reset also falls in each of 27 ``ring_clk`` cycles after a status event, and a core reset
 and both resets in every third, and the counters read across it are checked. A ``CORE_RESET`` clear during
-``rst_n`` does not stick. Last, both resets are applied with ``test_mode`` high, where ``sym_ready`` must already be
+``rst_n`` does not stick. Both resets also fall for 400 ns with a read-out running and a symbol word waiting. In the
+first cycle after ``rst_n`` has been seen high on two edges the ``in_sync`` word is offered, ``sym_ready`` must be low
+in that cycle and high in the next, and the waiting word is taken then. A ``CTRL`` read sent in the first
+``ring_clk`` cycle after the release must return the reset value, the sync word must read back as chip 0, and
+``STATUS`` must then show ``CORE_RESET`` and ``LOST`` with ``LOST_COUNT`` at 1. Last, both resets are applied with
+``test_mode`` high, where ``sym_ready`` must already be
 high in the first cycle after ``rst_n`` has been seen high on two edges, and a read-out and a register read work.
 Then a core reset cuts the passes of one burst over chips 16 to 1,039 at 16 points from 4 to 1,114 cycles after
 it is accepted (the seeds take alternate points, with a jitter of up to 7 cycles). After each reset the intake is
@@ -234,7 +239,7 @@ exclusion. The intake's second skid entry is never loaded, since a word waits at
 words are at least 10 cycles apart. One branch of the estimator's early lanes and the replica's zero for a missing
 sample are not reached by any run.
 
-The bench catches 22 of 30 mutants drawn over all modules and 17 of 20 in control logic. Every survivor was
+The bench catches 22 of 30 mutants drawn over all modules and 16 of 20 in control logic. Every survivor was
 simulated in every run and in random traffic of bursts, read-outs, resets and ``CTRL`` changes, and none changed a
 port in any cycle:
 

@@ -2099,6 +2099,72 @@ module sic_tb;
     clear_all();
   endtask
 
+  // both resets fall with a read-out running and SUBTRACT clear, and each domain is used in its first cycle
+  task automatic both_resets_first_cycle();
+    logic [31:0] words[$];
+    realtime start;
+    int id;
+    intake_on = 1'b1;
+    set_ctrl(8'h01);
+    id = send_readout(intake_chip - 600, 300);
+    while (readout_info[id].delivered < 20)
+      @(core_tick);
+    core_cycles(random_range(0, 40));
+
+    // a resync word waits through the resets
+    start = $realtime;
+    core_reset_begin(1'b1);
+    ring_reset_begin();
+    intake_on = 1'b0;
+    sym_queue.delete();
+    sym_presenting = 1'b0;
+    words = '{32'hDEAD_0100};
+    void'(push_words(words, 1'b1));
+    fork
+      begin
+        while ($realtime < start + 400.0)
+          @(core_tick);
+        check_equal(sym_queue.size(), 1, "symbol words taken during both resets");
+        core_reset_end();
+        @(core_tick);
+        intake_sync_pending = 1'b1;
+        intake_force = 1'b1;
+        intake_on = 1'b1;
+        @(core_tick);
+        check(sym_ready == 1'b0, "sym_ready low in the first cycle after both resets");
+        check_equal(intake_chip, 1, "bench fault: the sync word was not offered in the first cycle after both resets");
+        @(core_tick);
+        check(sym_ready == 1'b1, "sym_ready high in the second cycle after both resets");
+        check_equal(sym_queue.size(), 1, "symbol words taken in the first cycle after both resets");
+        @(core_tick);
+        check_equal(sym_queue.size(), 0, "symbol word offered in the second cycle after both resets is taken");
+      end
+      begin
+        while ($realtime < start + 400.0)
+          @(ring_tick);
+        ring_reset_end();
+        ring_cycles(1);
+        ring_acquire();
+        ring_frame(8'h40, CTRL, 8'h00);
+        ring_push(1'b0, 8'h0);
+        ring_drain();
+        ring_release();
+        check_equal(ring_captures.size(), 1, "response to a frame in the first ring cycle after both resets");
+        if (ring_captures.size() > 0)
+          check_equal(ring_captures.pop_front().data, CTRL_RESET,
+                      "CTRL read in the first ring cycle after both resets");
+      end
+    join
+
+    wait_chips(40);
+    id = send_readout(0, 16);
+    wait_readout(id);
+    check_readout(id, 16, 0, "chips from the sync word of the first cycle after both resets");
+    expect_after_core_reset("after both resets with accesses in their first cycles");
+    expect_register(CTRL, CTRL_RESET, "CTRL after both resets with accesses in their first cycles");
+    clear_all();
+  endtask
+
   string reset_kinds[3] = '{"rst_n", "ring_rst_n", "both resets"};
 
   // each reset in each ring cycle of a CTRL write on its way to the core
@@ -2290,6 +2356,7 @@ module sic_tb;
     wait_chips(700);
     ring_reset_in_traffic();
     both_resets_in_traffic();
+    both_resets_first_cycle();
 
     for (int kind = 0; kind < 3; kind++)
       for (int offset = 0; offset <= 13; offset++)

@@ -49,7 +49,7 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | bench, coverage, gatesim, equivalence | every run passes, 90% lines and branches | 8 runs pass; coverage passes; the bench passes on both netlists; final netlist equal to the synthesised one | signoff-1 | met |
 | netlist against the RTL | proved | 1,353 of 6,702 registers differ, with 390 RTL registers unpartnered | signoff-1 | missed, pending `sic:rtl` |
 | crossings | every crossing listed | 10 of 10 items | signoff-1 | met |
-| mutants | 26 of 30, 14 of 20 | 22 of 30 and 17 of 20 | signoff-1 | open, pending `sic:mutants` |
+| mutants | 26 of 30, 14 of 20 | 22 of 30 and 16 of 20; no survivor changes a port under legal inputs | signoff-1 | open, pending `sic:mutants` |
 | clock trees | skew 5% of the period, slew 150 ps at tt | skew 3.8 ns at ss and 415 pins over 150 ps on the first-pass layout | signoff-1, check_clocks | missed |
 | IR drop, power | 2% per rail; banks 4 mW, buffer 2 mW | not measured: the sign-off's power run stopped on a tree net whose name had lost its escapes (plain since `809a814`) | signoff-1 | open, pending `sic:power`, `sic:ir` |
 
@@ -67,8 +67,8 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make model` | the Murphi models of the window access ordering |
 | `make synth floorplan gplace place groute` | the flow through global route, one stage a script, each redone when its inputs' content changes |
-| `make spares scan cts route finish gds views` | the later stages and the hand-off views; `route` is the route stage's global route (`groute_back`, which stops at its gate) and then detailed routing, which fails on any violation left |
-| `make route ROUTE_ITERATIONS=1` | a first pass: the detailed router stops after rounds 0 and 1 and its violations go on to the later stages (run route-3) |
+| `make spares scan cts route finish gds views` | the later stages and the hand-off views; `route` is the route stage's global route (`groute_back`, which stops at its gate), detailed routing in passes of its own database (`5_droute_N.odb`, so that a stopped run resumes from the last pass), and the antenna repair, which fails on any violation left |
+| `make route ROUTE_ITERATIONS=1` | a first pass: the detailed router stops after rounds 0 and 1, the later passes hand its database on, and its violations go on to the later stages (run route-3) |
 | `make signoff` | every stage, then the project's own checks and the whole `signoff run`, each run whatever the others give; fails if any failed (add `ROUTE_ITERATIONS=1` for the first pass) |
 
 ## Open items
