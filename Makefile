@@ -6,6 +6,7 @@ SIGNOFF_JOBS ?= 8
 include flow/flow.mk
 include flow/scan.mk
 include flow/back.mk
+include flow/eco.mk
 include model/murphi/model.mk
 
 .PHONY: all tools bench function model-test xcheck early ci ci-place ci-early ci-check-floorplan signoff clean

@@ -95,21 +95,23 @@ mod 2^23``, so the fitted gain applies at the burst centre. With ``v`` rotated a
 
 ``q_I = (v_I G_I - v_Q G_Q + 128) >>> 8``, ``q_Q = (v_I G_Q + v_Q G_I + 128) >>> 8``
 
-ahead of the window read, and then ``d = w - q`` for each component. Revision A0 saturates ``d`` to the 8-bit range
--128 to 127. Revision B1 clamps it symmetrically to -127 to 127. Each clamp has two flags, which are the same in
-both revisions:
+ahead of the window read, and then ``d = w - q`` for each component. The result is clamped to 8 bits, and the two
+revisions differ only at the negative limit. Revision A0 saturates to the two's-complement range of -128 to 127.
+Revision B1 clamps symmetrically to -127 to 127, so that repeated passes leave no bias.
 
-======================  ======================  ==========  ==========
-flag                    condition               A0 output   B1 output
-======================  ======================  ==========  ==========
-positive saturation     ``d > 127``             127         127
-negative saturation     ``d <= -128``           -128        -127
-neither                                         ``d``       ``d``
-======================  ======================  ==========  ==========
+==================  ========================  ==========  ==========
+``d``               flag                      A0 output   B1 output
+==================  ========================  ==========  ==========
+128 and above       positive saturation       127         127
+-127 to 127         none                      ``d``       ``d``
+-128                negative saturation       -128        -127
+-129 and below      negative saturation       -128        -127
+==================  ========================  ==========  ==========
 
-A result of exactly -128 raises the negative flag, which changes nothing in A0 and gives -127 in B1. Bit 0 of each
-output is 1 for positive saturation and the value of a tie cell for negative saturation, so B1 changes only that
-tie.
+The flags are the same in both revisions. A difference of exactly -128 raises the negative flag, which changes
+nothing in A0. Bit 0 of each output is 1 for positive saturation and the value of a tie cell for negative
+saturation, so B1 changes only that tie. In B1 either flag in a subtraction pass sets ``STATUS.CLAMP``
+(:doc:`interface`).
 
 Range of the fit
 ----------------

@@ -222,20 +222,26 @@ address    name               access  reset    content
 Other addresses read as zero and ignore writes. Counters saturate at 255, and a write of any value to a counter
 clears it. ``STATUS`` bits:
 
-=====  =============  ===========================================================================================
-bit    name           set by
-=====  =============  ===========================================================================================
-0      ``DROP``       a burst dropped by the age rule
-1      ``FORMAT``     a record dropped for its type or length
-2      ``LOST``       a record discarded after a core reset
-3      ``OVERRUN``    a read-out beat delivered as zero
-4      ``EXPIRED``    a chip not written back because it had expired
-5      ``CORE_RESET`` the core domain was in reset, including at power-up
-6      ``CLAMP``      reserved for revision B1 (any clamp in a subtraction pass), reads 0 in revision A0
-7                     reads 0
-=====  =============  ===========================================================================================
+=====  ==============  ==========================================================================================
+bit    name            set by
+=====  ==============  ==========================================================================================
+0      ``DROP``        a burst dropped by the age rule
+1      ``FORMAT``      a record dropped for its type or length
+2      ``LOST``        a record discarded after a core reset
+3      ``OVERRUN``     a read-out beat delivered as zero
+4      ``EXPIRED``     a chip not written back because it had expired
+5      ``CORE_RESET``  the core domain was in reset, including at power-up
+6      ``CLAMP``       a clamp in a subtraction pass, in revision B1 (reads 0 in revision A0)
+7                      reads 0
+=====  ==============  ==========================================================================================
 
 Writing a one to a ``STATUS`` bit clears it. An event in the same cycle as its clear sets the bit again.
+
+In revision B1, ``CLAMP`` is set when a subtraction pass clamps either component of any sample it reads, at either
+limit (:doc:`datapath`, Subtraction pass). This includes samples that are not written back, because
+``CTRL.SUBTRACT`` is clear or the chip has expired. Estimation passes never set it. Like the other core bits it is
+cleared by ``rst_n`` and kept through ``ring_rst_n``, and a clamp reaches it within 32 ``clk`` cycles. In revision
+A0 the bit reads 0 and writing it has no effect.
 
 A record's status event reaches the core's sticky bits and counters within 32 ``clk`` cycles of the event.
 Status, counters, ``QUEUE_LEVEL`` and the write count live in the core domain and are read from a snapshot that the

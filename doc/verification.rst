@@ -266,11 +266,56 @@ The ring run found that a read-out queued behind a running read-out left the que
 with the first still running) and ran after a ``RUN`` clear. The scheduler now fills its read-out slot only when no
 read-out runs, as :doc:`ordering` requires, and every run passes.
 
+Revision B1
+-----------
+
+The B1 testbench is the A0 bench with the ``tb/`` part of ``eco/b1.patch``, run on the patched RTL of
+``eco/design_b1.json``. Its vector cases come from the model in revision B1 (``python3 tests/gen_cases.py
+--revision B1``, written to ``tests/cases/b1``), so every beat and every final ``STATUS`` carries the symmetric
+clamp and ``CLAMP``. The workload and age cases clamp and end with ``STATUS`` 0x64 and 0x41, while dsp and restart
+do not clamp. Where the bench runs bursts of its own, whose residual it does not model, ``CLAMP`` is left unchecked
+until the next clear of every bit or core reset. Every other ``STATUS`` read checks it, mostly as zero. The nine
+runs took 16 s together on a shared machine.
+
+==========================  ==========  ==========  ===============================================================
+run                         CPU (s)     checks      subject
+==========================  ==========  ==========  ===============================================================
+``+test=clamp``             1.9         54,670      ``CLAMP`` after reset, bursts with and without clamps, its
+                                                    clears, each reset alone
+==========================  ==========  ==========  ===============================================================
+
+The vector case ``clamp`` holds two bursts over an interferer of amplitude 0.9 with no signal of their own code.
+They do not clamp, although their estimation passes see 417 and 460 differences beyond 127. Two bursts of amplitude
+0.7 under an interferer of 1.2 clamp at both limits, 4 and 3 times at exactly -128, the second with ``SUBTRACT``
+clear. Sixteen bursts in noise held within 90 clamp at exactly one forced value each, one for each chip parity,
+sample, component and direction, so every flag of every lane sets the bit whatever the order of the lanes. A
+one-beat read-out of the clamped chip follows each of them. ``STATUS`` is read after every burst, a write of 0xBF
+leaves ``CLAMP`` set and a write of 0x40 clears it. At the end a ring reset keeps ``CLAMP`` and a core reset clears
+it.
+
+Each new check was seen to fail on a faulty design:
+
+==============================================  ==================  =============================================
+design                                          runs failed         first failing check
+==============================================  ==================  =============================================
+A0 RTL with the B1 bench                        clamp, workload,    beats at the negative limit (30, 355 and 683
+                                                age                 checks), ``STATUS`` 0x24 for 0x64
+B1 with the tie on LO                           clamp, workload     beats at the negative limit only
+event not qualified by ``subtract_valid``       clamp               0x64 after the first burst that does not clamp
+clear of ``CLAMP`` ignored                      clamp               0x40 after a write of 0x40
+``CLAMP`` cleared by the ``EXPIRED`` clear      clamp               0x00 after a write of 0xBF
+sticky flip-flop without reset                  clamp               0x64 after ``rst_n``
+sticky flip-flop on ``ring_rst_n``              clamp               0x00 after ``ring_rst_n``
+lane 2 left out of the combine                  clamp               0x00 after 4 of the single clamps
+negative Q flag left out in every lane          clamp               0x00 after the 4 negative Q single clamps
+==============================================  ==================  =============================================
+
 Not tested
 ----------
 
 * Six lanes, since the bench does not override parameters.
-* Scan shift and capture, which are left to the scan shift simulation, and revision B1.
+* Scan shift and capture, which are left to the scan shift simulation.
+* Revision B1 beyond its RTL: the ECO netlist, its gate-level runs and its timing.
 * The cycle of a dequeue, a bank read or a hazard release, which the ports do not show. A word's write within 8
   cycles is seen only through the age rule and the data.
 * The dsp, age, expiry and resets runs send intake words every 10 cycles over long stretches, so their average rate
