@@ -84,5 +84,17 @@ B1 bench on B1                   9 of 9 runs pass, ``cycles_per_burst`` 1,093
 B1 bench on A0 RTL               clamp, workload and age fail
 ===============================  ===========================================================
 
-Not yet done: the ECO script on the A0 routed database, the assignment of spare cells, B1's own sign-off
-configuration with its ``[frozen]`` table, gate-level runs and timing of the ECO netlist.
+Layout
+------
+
+``flow/b1_eco.tcl`` makes the change on A0's final database (``make b1``, in ``flow/eco.mk``). Placement renames
+the kit's tie cells (``repair_tie_fanout``), so each clamp tie is found through the net at its ``u_bit0/A1`` pin,
+and the snapshot's tie through the mux that loads ``u_ring.core_clamp_held_reg``. That tie keeps its net, without a
+load, since the sign-off counts a cell with no connection as removed. Each lane takes the spare cluster on ``clk``
+nearest to the pins of its saturation flags, and the ring's cells take the cluster nearest to the snapshot
+register. The flip-flops keep their clock and scan pins, and their Q nets, which already carry the scan chain,
+take the new loads. Every net whose pins change loses its wires, a global route gives their guides, and the
+detailed router routes them while every other net keeps its A0 wires. No diode can be added, so an antenna
+violation fails the stage. ``signoff/sic_b1.toml`` judges the result, with A0's final database as its ``[frozen]``
+start, and ``make check-layers`` (``scripts/compare_layers.py``) compares the two GDS files on every layer below
+mcon.

@@ -13,12 +13,13 @@ SRAM_ANTENNA_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD_DIR)/lef/$(master)
 SIGNOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # a stamp holds the digest of a stage's scripts and is rewritten only when that changes
-define back_stamp
-$(BACK_STAMPS)/$(1).stamp: back_force
+define back_stamp_in
+$(1)/$(2).stamp: back_force
 	@mkdir -p $$(@D)
-	@cat $(2) | md5sum > $$@.new
+	@cat $(3) | md5sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
+back_stamp = $(call back_stamp_in,$(BACK_STAMPS),$(1),$(2))
 $(eval $(call back_stamp,cts,flow/cts.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,route,flow/route.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,droute,flow/droute.tcl $(BACK_COMMON)))
@@ -73,10 +74,12 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/5_route.odb $(BACK
 	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) flow/finish.tcl > $(BACK_LOGS)/6_finish.log 2>&1 || \
 	    (tail -20 $(BACK_LOGS)/6_finish.log; exit 1)
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BACK_STAMPS)/gds.stamp
-	@mkdir -p $(BACK_LOGS)
-	$(KLAYOUT) -b -r flow/gds.py -rd def_file=$(BUILD_DIR)/final.def -rd out_file=$@ \
-	    -rd work_dir=$(BUILD_DIR)/klayout -rd top=sic_top \
+# GDS and views of a final database in a folder: A0's here, B1's in flow/eco.mk
+define gds_rule
+$(1)/final.gds: $(1)/final.def $(BACK_STAMPS)/gds.stamp
+	@mkdir -p $(1)/logs
+	$(KLAYOUT) -b -r flow/gds.py -rd def_file=$(1)/final.def -rd out_file=$$@ \
+	    -rd work_dir=$(1)/klayout -rd top=sic_top \
 	    -rd lefs="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
 	        $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	        $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef \
@@ -84,14 +87,19 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BACK_STAMPS)/gds.stamp
 	    -rd gds_files="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	        $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds)" \
 	    -rd kit_lyt=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyt \
-	    -rd kit_map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map > $(BACK_LOGS)/7_gds.log 2>&1 || \
-	    (tail -20 $(BACK_LOGS)/7_gds.log; exit 1)
+	    -rd kit_map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map > $(1)/logs/7_gds.log 2>&1 || \
+	    (tail -20 $(1)/logs/7_gds.log; exit 1)
+endef
+$(eval $(call gds_rule,$(BUILD_DIR)))
 
-$(BUILD_DIR)/views/sic_top.lef $(foreach corner,$(SIGNOFF_CORNERS),$(BUILD_DIR)/spef/$(corner).spef) &: \
-    $(BUILD_DIR)/final.odb $(BACK_STAMPS)/views.stamp
-	@mkdir -p $(BACK_LOGS)
-	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) flow/views.tcl > $(BACK_LOGS)/8_views.log 2>&1 || \
-	    (tail -20 $(BACK_LOGS)/8_views.log; exit 1)
+define views_rule
+$(1)/views/sic_top.lef $(foreach corner,$(SIGNOFF_CORNERS),$(1)/spef/$(corner).spef) &: \
+    $(1)/final.odb $(BACK_STAMPS)/views.stamp
+	@mkdir -p $(1)/logs
+	BUILD_DIR=$(1) $(OPENROAD) flow/views.tcl > $(1)/logs/8_views.log 2>&1 || \
+	    (tail -20 $(1)/logs/8_views.log; exit 1)
+endef
+$(eval $(call views_rule,$(BUILD_DIR)))
 
 cts: $(BUILD_DIR)/4_cts.odb
 groute_back: $(BUILD_DIR)/5_route_grt.odb

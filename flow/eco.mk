@@ -9,3 +9,33 @@ b1-src:
 	mkdir -p $(B1_DIR)
 	cp -R rtl tb $(B1_DIR)/
 	cd $(B1_DIR) && patch -p1 --forward --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/eco/b1.patch
+
+# B1's synthesis for the sign-off's equivalence, and the ECO on A0's final database
+B1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design_b1.json"))["files"]))')
+B1_STAMPS := $(B1_DIR)/stamps
+$(eval $(call back_stamp_in,$(B1_STAMPS),b1_eco,flow/b1_eco.tcl $(BACK_COMMON)))
+
+b1-synth: b1-src
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(B1_DIR) RTL_FILES="$(B1_RTL)"
+
+# the synthesis runs in a make of its own with BUILD_DIR at $(B1_DIR), where the B1 rules stay out
+ifneq ($(BUILD_DIR),$(B1_DIR))
+$(B1_DIR)/final.odb $(B1_DIR)/final.def &: $(BUILD_DIR)/final.odb $(B1_STAMPS)/b1_eco.stamp
+	@mkdir -p $(B1_DIR)/logs
+	BUILD_DIR=$(B1_DIR) A0_DIR=$(BUILD_DIR) $(OPENROAD) flow/b1_eco.tcl > $(B1_DIR)/logs/b1_eco.log 2>&1 || \
+	    (tail -20 $(B1_DIR)/logs/b1_eco.log; cat $(B1_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
+	@grep '^b1: .* nets routed again' $(B1_DIR)/logs/b1_eco.log
+
+$(eval $(call gds_rule,$(B1_DIR)))
+$(eval $(call views_rule,$(B1_DIR)))
+endif
+
+b1: b1-synth $(B1_DIR)/final.gds $(B1_DIR)/views/sic_top.lef
+
+# B1 against A0 through li1
+check-layers: $(BUILD_DIR)/final.gds $(B1_DIR)/final.gds
+	@mkdir -p $(B1_DIR)/reports
+	$(KLAYOUT) -b -r scripts/compare_layers.py -rd a=$(BUILD_DIR)/final.gds -rd b=$(B1_DIR)/final.gds \
+	    -rd report=$(B1_DIR)/reports/layer_compare.txt
+
+.PHONY: b1-synth b1 check-layers

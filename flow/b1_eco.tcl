@@ -1,0 +1,267 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings_back.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/report.tcl
+source $flow_dir/back_common.tcl
+
+# Revision B1 on the A0 final database, in metal only: ties and spare cells are rewired as eco/b1.patch gives, and
+# the nets that change are routed again. No cell is added, moved or resized.
+set a0_dir [expr {[info exists ::env(A0_DIR)] ? $::env(A0_DIR) : "build/sic"}]
+read_views
+read_db $a0_dir/final.odb
+set_flow_options
+set ::clock_tree_built 1
+read_sdc_strict $sdc_file
+apply_sram_antenna_areas
+set block [ord::get_db_block]
+step_done load
+
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        stage_error "no net $name"
+    }
+    return $net
+}
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        stage_error "no instance $name"
+    }
+    return $inst
+}
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+# the nets whose pins change, to be routed again
+set touched {}
+proc touch {net} {
+    global touched
+    dict set touched [$net getName] $net
+}
+# spare cells and their tie nets are dont_touch, which also bars their rewiring
+proc reconnect {iterm net} {
+    [$iterm getInst] setDoNotTouch 0
+    $net setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old eq $net} {
+        return
+    }
+    if {$old ne "NULL"} {
+        $old setDoNotTouch 0
+        touch $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    touch $net
+}
+
+# symmetric clamp: the tie that drives each clamp's bit 0 mux moves from LO to HI; placement renames the kit's tie
+# cells, so each is found through the net at its mux
+set lanes 4
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    for {set component 0} {$component < 2} {incr component} {
+        set mux [find_inst [escaped "g_lane\[$lane\].u_lane.g_clamp\[$component\].u_bit0"]]
+        set net [[$mux findITerm A1] getNet]
+        set tie ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] &&
+                [[$iterm getMTerm] getName] eq "LO"} {
+                set tie [$iterm getInst]
+            }
+        }
+        if {$tie eq "" || [llength [$net getITerms]] != 2} {
+            stage_error "the bit 0 mux of lane $lane component $component is not fed by a tie of its own"
+        }
+        touch $net
+        $tie setDoNotTouch 0
+        $net setDoNotTouch 0
+        [$tie findITerm LO] disconnect
+        [$tie findITerm HI] connect $net
+        puts "b1: [$tie getName] drives [$mux getName]/A1 from HI"
+    }
+}
+
+# spare clusters on clk, with their unused cells by kind and their centres
+set clusters {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> index kind]} continue
+    lassign [$inst getLocation] x y
+    dict lappend clusters $index [list $kind $inst $x $y]
+}
+set clk_clusters {}
+dict for {index cells} $clusters {
+    set clock ""
+    set xs 0
+    set ys 0
+    set pool {}
+    foreach cell $cells {
+        lassign $cell kind inst x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+        if {$kind eq "sdfrtp"} {
+            set clock [[[$inst findITerm CLK] getNet] getName]
+        }
+        if {$kind ne "tie"} {
+            dict lappend pool $kind $inst
+        }
+    }
+    set tie [find_inst spare_${index}_tie]
+    if {[regexp {^ring_clk} $clock]} continue
+    dict set clk_clusters $index [list [expr {$xs / [llength $cells]}] [expr {$ys / [llength $cells]}] $pool $tie]
+}
+
+# the unused cluster on clk nearest to a point, in database units
+proc nearest_cluster {x y} {
+    global clk_clusters
+    set best ""
+    set best_distance 0
+    dict for {index cluster} $clk_clusters {
+        lassign $cluster cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        stage_error "no spare cluster on clk left"
+    }
+    set cluster [dict get $clk_clusters $best]
+    dict unset clk_clusters $best
+    return $cluster
+}
+proc centre {nets} {
+    set xs 0
+    set ys 0
+    set count 0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            set xs [expr {$xs + $x}]
+            set ys [expr {$ys + $y}]
+            incr count
+        }
+    }
+    return [list [expr {$xs / $count}] [expr {$ys / $count}]]
+}
+
+# one spare cell of a kind from a cluster, with each input on a net, the cluster's low or high tie, and its output
+# on a new net or, for a flip-flop, on its own Q net, which keeps its scan load
+proc take {cluster_name kind inputs {output ""}} {
+    upvar $cluster_name cluster
+    lassign $cluster cx cy pool tie
+    set cells [expr {[dict exists $pool $kind] ? [dict get $pool $kind] : {}}]
+    if {![llength $cells]} {
+        stage_error "cluster at $cx $cy has no $kind left"
+    }
+    set inst [lindex $cells 0]
+    dict set pool $kind [lrange $cells 1 end]
+    lset cluster 2 $pool
+    foreach {pin value} $inputs {
+        switch -- $value {
+            0 {set net [[$tie findITerm LO] getNet]}
+            1 {set net [[$tie findITerm HI] getNet]}
+            default {set net $value}
+        }
+        reconnect [$inst findITerm $pin] $net
+    }
+    if {$kind eq "sdfrtp"} {
+        set net [[$inst findITerm Q] getNet]
+        touch $net
+    } else {
+        set net [odb::dbNet_create [ord::get_db_block] b1_$output]
+        $inst setDoNotTouch 0
+        [$inst findITerm [expr {$kind in {mux2 buf} ? "X" : "Y"}]] connect $net
+        touch $net
+    }
+    puts "b1: $output on [$inst getName]"
+    return $net
+}
+
+# each lane's clamp event, registered three cells after its saturation flags
+set core_reset [[[find_inst [escaped "u_ring.core_status\[0\]_reg"]] findITerm RESET_B] getNet]
+set events {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set prefix [escaped "g_lane\[$lane\].u_lane"]
+    set flags {}
+    for {set component 0} {$component < 2} {incr component} {
+        lappend flags [find_net $prefix.[escaped "saturation_positive\[$component\]"]] \
+            [find_net $prefix.[escaped "saturation_negative\[$component\]"]]
+    }
+    set cluster [nearest_cluster {*}[centre $flags]]
+    set none0 [take cluster nor2 [list A [lindex $flags 0] B [lindex $flags 1]] lane${lane}_clamp_none_0]
+    set none1 [take cluster nor2 [list A [lindex $flags 2] B [lindex $flags 3]] lane${lane}_clamp_none_1]
+    set any [take cluster nand2 [list A $none0 B $none1] lane${lane}_clamp_any]
+    set seen [take cluster mux2 [list A0 0 A1 $any S [find_net $prefix.subtract_valid]] lane${lane}_clamp_seen]
+    lappend events [take cluster sdfrtp [list D $seen RESET_B $core_reset] lane${lane}_clamp_event]
+}
+
+# the sticky bit beside the snapshot register, which now loads it in place of its tie
+set held [find_inst u_ring.core_clamp_held_reg]
+set clear [find_net u_ring.clamp_clear]
+set cluster [nearest_cluster {*}[$held getLocation]]
+set none01 [take cluster nor2 [list A [lindex $events 0] B [lindex $events 1]] clamp_none_01]
+set none23 [take cluster nor2 [list A [lindex $events 2] B [lindex $events 3]] clamp_none_23]
+set any [take cluster nand2 [list A $none01 B $none23] clamp_any]
+set spare_flop [lindex [dict get [lindex $cluster 2] sdfrtp] 0]
+set status_net [[$spare_flop findITerm Q] getNet]
+set kept [take cluster mux2 [list A0 $status_net A1 0 S $clear] clamp_kept]
+set next [take cluster mux2 [list A0 $kept A1 1 S $any] clamp_next]
+set status [take cluster sdfrtp [list D $next RESET_B $core_reset] clamp_status]
+set tie_net ""
+foreach iterm [[[$held findITerm D] getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$driver getMaster] getName] eq "sky130_fd_sc_hd__mux2_1"} {
+        foreach pin {A0 A1} {
+            set net [[$driver findITerm $pin] getNet]
+            foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+                    set tie_net $net
+                    set tie_pin [$driver findITerm $pin]
+                }
+            }
+        }
+    }
+}
+if {$tie_net eq ""} {
+    stage_error "the snapshot register of the clamp bit is not fed from a tie"
+}
+# the tie keeps its net, now without a load, since the sign-off counts a cell with no connection as removed
+reconnect $tie_pin $status
+puts "b1: [$held getName] loads the clamp bit through [[$tie_pin getInst] getName]/[[$tie_pin getMTerm] getName]"
+step_done rewire
+
+# the changed nets lose their wires and are routed again; every other net keeps its A0 wires
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "b1: [dict size $touched] nets routed again"
+foreach {layer adjustment} $route_layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_iterations $route_congestion_iterations
+step_done global_route
+
+proc route_b1 {} {
+    global report_dir route_end_iteration
+    detailed_route -output_drc $report_dir/b1_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+set route_log $report_dir/b1_drt.log
+watch_detailed_route $route_log
+tee -file $route_log route_b1
+set violations [route_iteration_table $route_log $report_dir/b1_iterations.txt]
+step_done detailed_route
+
+# no diode can be added, so an antenna violation fails the stage
+set antennas [check_antennas -report_file $report_dir/b1_antenna.rpt]
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+if {$violations != 0 || $antennas != 0} {
+    stage_error "B1 routing ends with $violations violations and $antennas antenna violations"
+}
+step_done write
