@@ -1,7 +1,7 @@
 # revision B1: the frozen rtl/ and tb/ copied under build/b1 with eco/b1.patch applied
 B1_DIR := build/b1
 
-.PHONY: b1-src
+.PHONY: b1-src b1-bench
 
 # Hunks must apply without fuzz, so that a patch that no longer matches A0 stops here instead of landing offset.
 b1-src:
@@ -9,6 +9,10 @@ b1-src:
 	mkdir -p $(B1_DIR)
 	cp -R rtl tb $(B1_DIR)/
 	cd $(B1_DIR) && patch -p1 --forward --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/eco/b1.patch
+
+# the B1 bench on the patched copy
+b1-bench: b1-src
+	signoff run signoff/sic_b1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/b1-bench
 
 # B1's synthesis for the sign-off's equivalence, and the ECO on A0's final database
 B1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design_b1.json"))["files"]))')
