@@ -34,6 +34,8 @@ for {set round 1} {$round <= ($first_pass ? 0 : 2)} {incr round} {
     set antennas [check_antennas -report_file $report_dir/5_route_antenna.rpt]
     puts "antenna check round $round: $antennas"
     if {$antennas == 0} break
+    # the global router follows each new diode and crashes unless it has routed the design first
+    route_globally
     repair_antennas_in_fences 0
     check_placement -verbose
     tee -file $route_log route_antenna_round
