@@ -615,3 +615,22 @@ database; each later pass restarts the router, 16 rounds at most, on the databas
 stopped between passes resumes from its last database. A restarted router keeps the wires: on route-5's first pass
 (74,588 violations) its round 0 routed only what was open and read 74,631, and its round 1 left 74,614, in 494 s
 with 4 threads. From round 3 the router weighs its markers again, as the first pass does.
+
+b1-1: the B1 ECO on a routed database
+-------------------------------------
+
+b1-1 ran ``flow/b1_eco.tcl`` (3e6ae99, before its tie fix) with 3 threads on route-5's first-pass database, which
+stands in for A0's final database until a clean route exists, with the detailed router cut to two rounds. Every
+lookup found its object: the eight clamp ties, which placement had renamed (``g_lane\[0\].u_lane.g_clamp\[0\].u_bit0_4418``),
+moved to HI, each lane took the spare cluster nearest to its flags (clusters 27, 30, 32 and 28) and the ring the
+one nearest to the snapshot register (cluster 60), and the snapshot loads the sticky bit through the mux that had
+taken the tie (``u_ring.n937/A0``). 66 nets lost their wires; the global route took 129 s and the router's round 0
+routed them, leaving the first pass's own violations (74,802 after round 1, against 74,631 before).
+
+``signoff run --only frozen`` on it, with the first pass as the start, passed its seven items (ports, placement,
+base layers, pins, pin order, outline, clock tree) with ``cells_added=0 cells_moved=0 cells_resized=0
+nets_rerouted=67``, but gave ``cells_removed=1``: the snapshot's tie, left with no connection, counts as removed.
+The tie now keeps its net without a load.
+
+``scripts/compare_layers.py`` read 32 layers below mcon in route-3's GDS against itself with no difference (10 s),
+and found the one poly box added to a copy (``66/20 DIFFERS 1 polygons``, exit 1).
