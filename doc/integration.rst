@@ -41,9 +41,11 @@ own grid must leave the block its share.
 Revision B1
 -----------
 
-B1 changes only metal. Each lane's clamp bit 0 moves from the LO pin to the HI pin of its own tie cell
-(``g_lane[i].u_lane.g_clamp[c].u_tie``), which makes the clamp symmetric at plus and minus 127, and ``STATUS``
+B1 changes only metal. Each lane's clamp bit 0 moves from the LO pin to the HI pin of the tie cell that drives
+its ``u_bit0`` mux (placement renames these ties after the mux), which makes the clamp symmetric at plus and minus 127, and ``STATUS``
 bit 6 (``CLAMP``) is built from 26 spare cells on the kept saturation flags, ``subtract_valid``, the reserved
 snapshot bit and the decoded clear of bit 6. Layers through li1 stay those of A0, and the ports, pins and clocks
-are those of A0. The cell list and the reconnections are in ``eco/README.rst``, and ``make b1-src`` writes the B1
-sources under ``build/b1``.
+are those of A0. The cell list and the reconnections are in ``eco/README.rst``. ``make b1-src`` writes the B1
+sources under ``build/b1``, and ``make b1`` builds B1's database, GDS and views there from A0's final database.
+B1 is handed over as A0 is, and its spare-cell map is A0's less the 26 cells that B1 uses, which
+``flow/b1_eco.tcl`` prints.
