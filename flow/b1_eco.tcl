@@ -34,8 +34,9 @@ proc escaped {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
 
-# the nets whose pins change, to be routed again
+# the nets whose pins change, to be routed again, and the spare cells taken
 set touched {}
+set spares_used {}
 proc touch {net} {
     global touched
     dict set touched [$net getName] $net
@@ -177,6 +178,7 @@ proc take {cluster_name kind inputs {output ""}} {
         touch $net
     }
     puts "b1: $output on [$inst getName]"
+    dict set ::spares_used [$inst getName] $output
     return $net
 }
 
@@ -232,6 +234,18 @@ if {$tie_net eq ""} {
 reconnect $tie_pin $status
 puts "b1: [$held getName] loads the clamp bit through [[$tie_pin getInst] getName]/[[$tie_pin getMTerm] getName]"
 step_done rewire
+
+# spare map of B1: A0's, with the function that B1 gives each cell it uses
+set handle [open $a0_dir/reports/spare_map.txt]
+set lines [split [string trimright [read $handle] "\n"] "\n"]
+close $handle
+set handle [open $report_dir/spare_map.txt w]
+puts $handle "[lindex $lines 0] b1_function"
+foreach line [lrange $lines 1 end] {
+    set cell [lindex $line 5]
+    puts $handle "$line [expr {[dict exists $spares_used $cell] ? [dict get $spares_used $cell] : "-"}]"
+}
+close $handle
 
 # the changed nets lose their wires and are routed again; every other net keeps its A0 wires
 dict for {name net} $touched {
