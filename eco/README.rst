@@ -89,8 +89,9 @@ Layout
 
 ``flow/b1_eco.tcl`` makes the change on A0's final database (``make b1``, in ``flow/eco.mk``). Placement renames
 the kit's tie cells (``repair_tie_fanout``), so each clamp tie is found through the net at its ``u_bit0/A1`` pin,
-and the snapshot's tie through the mux that loads ``u_ring.core_clamp_held_reg``. That tie keeps its net, without a
-load, since the sign-off counts a cell with no connection as removed. Each lane takes the spare cluster on ``clk``
+and the snapshot's tie through the mux that loads ``u_ring.core_clamp_held_reg``. That tie is left unconnected, as in
+the B1 RTL, since the router stops on a net of one pin; the sign-off's frozen check then counts it in
+``cells_removed``, while its placement item finds it in place. Each lane takes the spare cluster on ``clk``
 nearest to the pins of its saturation flags, and the ring's cells take the cluster nearest to the snapshot
 register. The flip-flops keep their clock and scan pins, and their Q nets, which already carry the scan chain,
 take the new loads. Every net whose pins change loses its wires, a global route gives their guides, and the

@@ -230,8 +230,14 @@ foreach iterm [[[$held findITerm D] getNet] getITerms] {
 if {$tie_net eq ""} {
     stage_error "the snapshot register of the clamp bit is not fed from a tie"
 }
-# the tie keeps its net, now without a load, since the sign-off counts a cell with no connection as removed
+# The tie is left unconnected, as in the B1 RTL, since the router stops on a net of one pin (DRT-0222). The
+# frozen check counts it among cells_removed, though it stays in place.
 reconnect $tie_pin $status
+dict unset touched [$tie_net getName]
+foreach iterm [$tie_net getITerms] {
+    $iterm disconnect
+}
+odb::dbNet_destroy $tie_net
 puts "b1: [$held getName] loads the clamp bit through [[$tie_pin getInst] getName]/[[$tie_pin getMTerm] getName]"
 step_done rewire
 

@@ -24,6 +24,7 @@ $(eval $(call back_stamp,cts,flow/cts.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,route,flow/route.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,droute,flow/droute.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,droute_end,flow/droute_end.tcl $(BACK_COMMON)))
+$(eval $(call back_stamp,eco,flow/eco.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,finish,flow/finish.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,gds,flow/gds.py))
 $(eval $(call back_stamp,views,flow/views.tcl $(BACK_COMMON)))
@@ -69,7 +70,14 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_droute_$(lastword $(ROUTE_PASSES)).odb 
 	    (tail -20 $(BACK_LOGS)/5_droute_end.log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
 	@grep '^runtime' $(BACK_LOGS)/5_droute_end.log | tail -1
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/5_route.odb $(BACK_STAMPS)/finish.stamp
+# timing ECO on the extracted routed layout: repairs as a plan, then only the changed nets routed again
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(BACK_STAMPS)/eco.stamp
+	@mkdir -p $(BACK_LOGS)
+	BUILD_DIR=$(BUILD_DIR) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco.tcl > $(BACK_LOGS)/5_eco.log 2>&1 || \
+	    (tail -20 $(BACK_LOGS)/5_eco.log; exit 1)
+	@grep '^eco:' $(BACK_LOGS)/5_eco.log | tail -1
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/5_eco.odb $(BACK_STAMPS)/finish.stamp
 	@mkdir -p $(BACK_LOGS)
 	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) flow/finish.tcl > $(BACK_LOGS)/6_finish.log 2>&1 || \
 	    (tail -20 $(BACK_LOGS)/6_finish.log; exit 1)
@@ -104,6 +112,7 @@ $(eval $(call views_rule,$(BUILD_DIR)))
 cts: $(BUILD_DIR)/4_cts.odb
 groute_back: $(BUILD_DIR)/5_route_grt.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_eco.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views/sic_top.lef
@@ -113,4 +122,4 @@ sram_lefs: $(SRAM_ANTENNA_LEFS)
 check_clocks: $(BUILD_DIR)/views/sic_top.lef $(BACK_STAMPS)/check_clocks.stamp
 	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) scripts/check_clocks.tcl
 
-.PHONY: cts groute_back route finish gds views sram_lefs check_clocks back_force
+.PHONY: cts groute_back route eco finish gds views sram_lefs check_clocks back_force

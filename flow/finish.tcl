@@ -4,7 +4,7 @@ source $flow_dir/checks.tcl
 source $flow_dir/report.tcl
 source $flow_dir/back_common.tcl
 
-read_stage 5_route
+read_stage 5_eco
 set_flow_options
 set ::clock_tree_built 1
 read_sdc_strict $sdc_file

@@ -629,8 +629,43 @@ routed them, leaving the first pass's own violations (74,802 after round 1, agai
 
 ``signoff run --only frozen`` on it, with the first pass as the start, passed its seven items (ports, placement,
 base layers, pins, pin order, outline, clock tree) with ``cells_added=0 cells_moved=0 cells_resized=0
-nets_rerouted=67``, but gave ``cells_removed=1``: the snapshot's tie, left with no connection, counts as removed.
-The tie now keeps its net without a load.
+nets_rerouted=67``, but gave ``cells_removed=1``: the snapshot's tie, left with no connection, counts as removed,
+though the placement item finds it in place. Kept on its net without a load, the tie stopped the router
+(``[ERROR DRT-0222] Pin u_ring.n937_4426/LO is not visited by any guide``), so it stays unconnected, as in the B1 RTL,
+and the configuration sets no bar on ``cells_removed``.
 
 ``scripts/compare_layers.py`` read 32 layers below mcon in route-3's GDS against itself with no difference (10 s),
 and found the one poly box added to a copy (``66/20 DIFFERS 1 polygons``, exit 1).
+
+eco-1: a timing ECO on a routed database
+----------------------------------------
+
+The ECO stage (``flow/eco.tcl``) was built on route-5's first pass with 3 threads, the router cut to two rounds
+and the setup repair to 10 iterations, since that layout's shorts give -6.731 ns. Three ways of running the
+resizer on a routed database failed:
+
+=======================================================  ================================================================
+order in one session                                     result
+=======================================================  ================================================================
+repair after ``global_route -start_incremental``         ``[ERROR RSZ-0074] Failed to build tree from global routes for
+                                                         pin 'place2673/X' and net 'net2673' ... found route to 1 pins,
+                                                         expected 8``
+repair with no global route, extracted parasitics        crash in ``grt::GlobalRouter::addDirtyNet``, called from
+                                                         ``dbInst::swapMaster`` (also with the guides cleared)
+full ``global_route``, then placement estimates, then    RSZ-0074 as above
+the extracted parasitics, then repair
+=======================================================  ================================================================
+
+The global router follows every cell change on a net that has wires, and crashes unless it has routed the
+design; once it has, the resizer estimates the changed nets from it and stops on a net whose wires reach only
+some of its pins. The stage therefore repairs in a session of its own whose nets have lost their wires, with the
+extracted parasitics read for every net and placement estimates for those it changes, and writes the new,
+resized and moved cells and every connection of their nets as a plan. A resized cell keeps the route stage's
+FIRM status, which the legalizer does not move and odb does not let a script move (ODB-0359), so the plan session
+sets new and resized cells to PLACED before legalizing them, and checks the placement. The routed database then
+routes the design globally, takes the plan, loses the wires of every net on a changed cell, is routed globally
+again for their guides, and the detailed router routes them.
+
+On the first pass the plan held 217 new and 146 resized cells (setup -6.731 to -0.667 ns in 10 iterations, hold
+-0.474 to -0.008 ns at ff, at placement estimates for the changed nets), the routed database took it with a clean
+placement check, and 757 nets were routed again. No ECO has yet run on a clean route.

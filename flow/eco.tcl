@@ -1,0 +1,215 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings_back.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/report.tcl
+source $flow_dir/back_common.tcl
+
+# Timing ECO on the routed database: the extracted misses are repaired by sizing and hold buffers, and only the
+# nets that change are routed again. It runs in three kinds of session, each a run of this script.
+set eco_dir $build_dir/eco
+file mkdir $eco_dir
+set eco_setup_margin 0.020
+set eco_hold_margin 0.030
+
+# one corner's parasitics, extracted in a session of its own
+if {[info exists ::env(ECO_CORNER)]} {
+    set corner $::env(ECO_CORNER)
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $sram_lefs] {
+        read_lef $lef
+    }
+    define_corners $corner
+    read_liberty -corner $corner [lindex [dict get $view_corners $corner] 0]
+    foreach lib $sram_libs {
+        read_liberty -corner $corner $lib
+    }
+    read_db $build_dir/5_route.odb
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file \
+        $rc_rules_dir/rules.openrcx.sky130A.[lindex [dict get $view_corners $corner] 1].calibre
+    write_spef $eco_dir/$corner.spef
+    exit 0
+}
+
+# The repair, in a session whose nets have no wires: with wires in place the resizer's changes reach the global
+# router, which crashes unless it has routed the design, and once it has, the resizer estimates the changed nets
+# from that global route and stops on a net whose wires reach only some of its pins (RSZ-0074). The session writes
+# its changes as a plan, which the routed database then takes.
+if {[info exists ::env(ECO_PLAN)]} {
+    read_stage 5_route
+    set_dont_use $dont_use
+    set_wire_rc -signal -layer $signal_wire_layer
+    set_wire_rc -clock -layer $clock_wire_layer
+    set ::clock_tree_built 1
+    read_sdc_strict $sdc_file
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    estimate_parasitics -placement
+    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+        read_spef -corner $corner $eco_dir/$corner.spef
+    }
+    corner_report 5_eco_before
+    report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 > $report_dir/5_eco_hold_before.rpt
+    report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 5 > $report_dir/5_eco_setup_before.rpt
+
+    set known [instance_names]
+    set placed {}
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+    }
+    set handle [open $eco_dir/plan.tcl w]
+    set hold_wns [worst_slack -min -corner ff_n40C_1v95]
+    set setup_wns [worst_slack -max -corner ss_100C_1v60]
+    puts [format "eco: setup wns %.3f ns, hold wns %.3f ns on the extracted layout" $setup_wns $hold_wns]
+    if {$hold_wns < $eco_hold_margin || $setup_wns < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
+            -skip_buffer_removal
+        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
+
+        # a resized cell keeps the route stage's FIRM status, which the legalizer does not move
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $known $name] || [dict get $known $name] ne [[$inst getMaster] getName]} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        settle $known
+        check_placement -verbose
+        corner_report 5_eco_repaired
+
+        # new, resized and moved cells, then every connection of their nets
+        set nets {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            set place [concat [$inst getLocation] [$inst getOrient]]
+            if {![dict exists $known $name]} {
+                puts $handle [list eco_create $name $master {*}$place]
+            } elseif {[dict get $known $name] ne $master} {
+                puts $handle [list eco_resize $name $master {*}$place]
+            } elseif {[dict get $placed $name] ne $place} {
+                puts $handle [list eco_move $name {*}$place]
+            } else {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+        dict for {name net} $nets {
+            foreach iterm [$net getITerms] {
+                puts $handle [list eco_connect [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name]
+            }
+        }
+    }
+    close $handle
+    exit 0
+}
+
+# a first pass (ROUTE_ITERATIONS) keeps its router violations, so the ECO leaves its database as it is
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+    file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
+    puts "eco: first pass, nothing repaired"
+    exit 0
+}
+
+# extracted parasitics at the slow and fast corners, then the plan, each in a session of its own
+foreach session {ECO_CORNER=ss_100C_1v60 ECO_CORNER=ff_n40C_1v95 ECO_PLAN=1} {
+    set log $report_dir/5_eco_[lindex [split $session =] 1].log
+    if {[catch {exec env $session openroad -exit -no_init [file normalize [info script]] > $log 2>@1}]} {
+        stage_error "eco session $session failed, see $log"
+    }
+    step_done $session
+}
+set handle [open $eco_dir/plan.tcl]
+set plan [read $handle]
+close $handle
+
+open_route_stage 5_route
+set block [ord::get_db_block]
+if {$plan eq ""} {
+    puts "eco: nothing to repair"
+    write_db $build_dir/5_eco.odb
+    step_done write
+    exit 0
+}
+
+# the plan on the routed database; the global router routes the design first, since it follows every change
+global_route -allow_congestion -congestion_iterations $route_congestion_iterations
+set touched {}
+proc eco_place {inst x y orient} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $x $y
+}
+proc eco_create {name master x y orient} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    eco_place $inst $x $y $orient
+}
+proc eco_resize {name master x y orient} {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    eco_place $inst $x $y $orient
+}
+proc eco_move {name x y orient} {
+    eco_place [[ord::get_db_block] findInst $name] $x $y $orient
+}
+proc eco_connect {inst_name pin net_name} {
+    global touched
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $net_name]
+    }
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    set old [$iterm getNet]
+    dict set touched $net_name $net
+    if {$old eq $net} {
+        return
+    }
+    if {$old ne "NULL"} {
+        dict set touched [$old getName] $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+eval $plan
+global_connect
+
+# Every net on a changed cell loses its wires and is routed again: the detailed router keeps a net that has wires
+# as it stands, and a net split by a buffer would keep wires to pins it no longer has.
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+check_placement -verbose
+global_route -allow_congestion -congestion_iterations $route_congestion_iterations
+puts "eco: [regexp -all -line {^eco_(create|resize|move)} $plan] cells changed, [dict size $touched] nets routed again"
+step_done plan
+
+proc route_eco {} {
+    global report_dir route_end_iteration
+    detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+set route_log $report_dir/5_eco_drt.log
+watch_detailed_route $route_log
+tee -file $route_log route_eco
+set violations [route_iteration_table $route_log $report_dir/5_eco_iterations.txt]
+step_done detailed_route
+set antennas [check_antennas -report_file $report_dir/5_eco_antenna.rpt]
+if {$violations != 0 || $antennas != 0} {
+    write_db $build_dir/5_eco_failed.odb
+    stage_error "the eco's detailed route ends with $violations violations and $antennas antenna violations"
+}
+write_db $build_dir/5_eco.odb
+step_done write

@@ -67,7 +67,7 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make model` | the Murphi models of the window access ordering |
 | `make synth floorplan gplace place groute` | the flow through global route, one stage a script, each redone when its inputs' content changes |
-| `make spares scan cts route finish gds views` | the later stages and the hand-off views; `route` is the route stage's global route (`groute_back`, which stops at its gate), detailed routing in passes of its own database (`5_droute_N.odb`, so that a stopped run resumes from the last pass), and the antenna repair, which fails on any violation left |
+| `make spares scan cts route eco finish gds views` | the later stages and the hand-off views; `route` is the route stage's global route (`groute_back`, which stops at its gate), detailed routing in passes of its own database (`5_droute_N.odb`, so that a stopped run resumes from the last pass), and the antenna repair, which fails on any violation left; `eco` repairs the timing misses of the extracted layout as a plan made without wires, and routes only the changed nets again |
 | `make route ROUTE_ITERATIONS=1` | a first pass: the detailed router stops after rounds 0 and 1, the later passes hand its database on, and its violations go on to the later stages (run route-3) |
 | `make signoff` | every stage, then the project's own checks and the whole `signoff run`, each run whatever the others give; fails if any failed (add `ROUTE_ITERATIONS=1` for the first pass) |
 
