@@ -4,7 +4,8 @@ The iterative interference canceller of the spread-ALOHA gateway burst demodulat
 4,096 received chips in eight SRAM banks, rebuilds each decoded burst's replica from its symbols and descriptor,
 estimates the burst's gain, phase and frequency over sixteen segments, and subtracts it in place in four lanes at
 81.92 MHz. The block is `sic` (top module `sic_top`) in sky130hd with nine SRAM macros. Revision A0 is being closed;
-the metal-only revision B1 (symmetric clamp and a clamp status bit) is built on the A0 routed database later.
+the metal-only revision B1 (symmetric clamp and a clamp status bit) is built by an ECO script on the A0 routed
+database.
 
 ![placed layout](runs/sic_place.png)
 
@@ -15,18 +16,19 @@ beside it, the symbol queue's write registers sit in the band under the buffer, 
 carries the spine and the smaller units.
 
 **State: not signed off.** Revision A0 has been taken through every stage to GDS once and the whole `signoff run`
-has been made on it (runs `signoff-1`, and `signoff-2` with every miss listed: SIGNOFF OPEN), but its detailed route
-is a first pass that stopped after two rounds with 84,734 router violations, so the layout, timing and power checks
-of that run judge a layout with shorts. The first pass is `make route ROUTE_ITERATIONS=1`; without it the route
-stage fails until the router ends clean. A longer route of the same placement (`route-4`) fell to 1,819 violations
-in 13 rounds, and the hub, where the first pass left two thirds of its markers, cleared; what stayed were 753 met4
-markers at the banks' long faces, whose pins lay off the met4 tracks. Commit `af19fdb` stands every bank on a track
-where a test block routes its faces cleanly, and stops the placement from lifting cells, spares among them, out of
-rows of their own. On that floorplan (`place-10`, `route-5`) the first three router rounds left no NS metal at the
-faces, but the route stage's global route stopped at its gate on 34 edges in the hub, and no long route has run. The sign-off figures come from commit `8529774`
-(runs place-8, route-1 to route-3 and signoff-1), route-4's from `809a814`, place-10's and route-5's from
-`af19fdb` (CI passed on it), all with 8 threads unless their records say otherwise; they are kept in [runs/runs.rst](runs/runs.rst),
-[runs/hub.rst](runs/hub.rst) and [runs/signoff.csv](runs/signoff.csv).
+has been made on it (runs `signoff-1`, and `signoff-2` with every miss listed: SIGNOFF OPEN), but that layout's
+detailed route is a first pass of two rounds with 84,734 router violations, so the layout, timing and power checks
+of that run judge a layout with shorts. Since then every bank stands on a met4 track (`af19fdb`), the route stage
+keeps no met3 back and its global route is clean at its gate (`854d6df`), and detailed routing runs in passes,
+each a stage with its own database, so that a stopped run resumes from the last pass (`c2df0df`). On that flow
+(`route-6`, 8 threads) the first pass of 10 rounds fell from 108,667 violations to 1,816, against 1,819 after 13
+rounds of route-4. Of these, 243 are met4 at the banks' long faces, spacing to the macros' obstructions, and most
+of the rest are met1 and met2 at three channel mouths; the second pass is routing. No clean route exists yet, so
+the timing ECO (`flow/eco.tcl`) and revision B1 (`make b1`) have run only on first-pass databases (runs `eco-1`,
+`b1-1`). B1's RTL and bench patch passes its nine bench runs. The sign-off figures come from commit `8529774`
+(runs place-8, route-1 to route-3 and signoff-1), route-4's from `809a814`, place-10's from `af19fdb`, route-6's
+from `c2df0df`, all with 8 threads unless their records say otherwise; they are kept in
+[runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and [runs/signoff.csv](runs/signoff.csv).
 
 **RTL freeze:** the RTL is frozen at commit `bcf264a`. No run since has called for an RTL change. A later change
 needs a reason from a report, a review or a failing test, named in its commit.
@@ -41,8 +43,8 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | outline | about 5:1 | core 4,862.2 x 973.8 um, 4.99:1; die 4,873.2 x 984.6 um (4.80 mm2) | place-8 | met |
 | starting utilization | 45% | 25.63% at placement, 28.9% routed | place-8, route-3 | missed, pending `utilization` |
 | signals on met1 to met4 | met5 for the top's grid | no signal above met4 | place-8, floorplan check | met |
-| global route | no overflow | none after the clock trees, repair and antennas on place-8; 34 edges in the hub on af19fdb's floorplan, where the route stage stops at its gate | route-2, route-5 | missed on the current floorplan, pending `routing` |
-| detailed route, DRC, LVS | clean | 84,734 router violations after two rounds (the signed layout); 1,819 after 13 rounds, 753 of them met4 at the banks' faces; 15,996 DRC markers, LVS 2,518 shorts | route-3, route-4, signoff-1 | missed, pending |
+| global route | no overflow | none at the route stage's gate, after repair and antennas, with no met3 reserve (setup +0.093 ns at ss, hold +0.069 ns at ff) | route-6 | met |
+| detailed route, DRC, LVS | clean | 84,734 router violations after two rounds (the signed layout); 1,816 after the first pass of 10 rounds on the current flow, 243 of them met4 at the banks' faces; 15,996 DRC markers, LVS 2,518 shorts on the signed layout | route-3, route-6, signoff-1 | missed, pending |
 | antennas | clean | 243 nets | signoff-1 | missed, pending `sic:antenna` |
 | spares | 3% of cell area, 150 um | 95 clusters, 4.57% at insertion; on the routed layout 871 points have no nand2 within 150 um, since the scan stage lifted 218 spare cells out of the channels (no longer in `af19fdb`) | route-1, check_spares, place-9c | missed after routing |
 | scan | full scan, 7 + 1 chains | 7 chains of 1,028 or 1,029 flops on `clk`, 148 on `ring_clk`, ends beside the scan ports; shift simulation of the final netlist passes | route-1, check_scan | met |
@@ -52,6 +54,7 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | mutants | 26 of 30, 14 of 20 | 22 of 30 and 16 of 20; no survivor changes a port under legal inputs | signoff-1 | open, pending `sic:mutants` |
 | clock trees | skew 5% of the period, slew 150 ps at tt | skew 3.8 ns at ss and 415 pins over 150 ps on the first-pass layout | signoff-1, check_clocks | missed |
 | IR drop, power | 2% per rail; banks 4 mW, buffer 2 mW | not measured: the sign-off's power run stopped on a tree net whose name had lost its escapes (plain since `809a814`) | signoff-1 | open, pending `sic:power`, `sic:ir` |
+| revision B1 | symmetric clamp and CLAMP status bit, metal only, layers through li1 unchanged | RTL and bench patch: 9 of 9 bench runs pass; the ECO rewires 8 ties and 26 spare cells and passed the frozen items on a first-pass database; no clean A0 database to build it on yet | b1-1, `make b1-bench` | open, pending `b1` |
 
 ## Building
 
@@ -76,11 +79,11 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 Every miss stands in [signoff/pending](signoff/pending), and [runs/hub.rst](runs/hub.rst) gives each run's
 diagnosis.
 
-- Detailed routing does not converge yet. On place-8 the router fell from 112,033 violations after round 0 to
-  1,819 after round 12, but 753 met4 markers at the banks' long faces stayed from round 1 on (route-4). The banks
-  now stand where a test block routes both faces (runs/pin_access/pin_access.tcl: 3 and 0 violations against 37 and
-  49). On that floorplan the NS metal markers are gone after three rounds, 296 met4 spacing markers to the banks'
-  obstructions remain at that point, and the route stage's global route leaves 34 edges in the hub (route-5).
+- Detailed routing is not clean yet. The current flow's first pass of 10 rounds leaves 1,816 violations (route-6):
+  236 met4 spacing markers and 7 shorts where the banks' pins meet their obstructions, 8 to 22 on each face and
+  most on the east faces, and met1 and met2 markers at the channel mouths near x = 950, 1,900 and 3,350 um. The
+  second pass (up to 16 rounds) resumes from that database.
+- The timing ECO has run only on a first-pass database (eco-1), whose shorts hide the real misses.
 - The sign-off run of the first-pass layout fails antenna, parasitics, electrical, slack, clocks, routing, DRC and
   LVS, nearly all through the router's shorts and opens. Its power and IR checks stopped on a tree net whose name
   had lost its escapes (`clkbuf_2_3_0_g_lane\[2\].u_lane.gated_clk_split_13`); the tree stage names such twins
@@ -94,4 +97,7 @@ diagnosis.
 - Spare coverage: on route-3's layout 871 points have no nand2 within 150 um, because the scan stage lifted spare
   cells out of the channels; `af19fdb` keeps them, and no routed layout has measured it yet.
 - The starting utilization is 25.6% against 45%, because the plan's strip could not route the hub's logic.
-- Revision B1 is not built.
+- Revision B1 waits for a clean A0 final database. Its ECO, layer compare and sign-off configuration exist and
+  have run only on first-pass databases (b1-1).
+- The mutant bar (26 of 30) is missed at 22; no survivor changes a port under inputs that the specification allows
+  (doc/verification.rst), so no test can catch them.
