@@ -55,7 +55,7 @@ place-9c    809a814+    global rt.   +1.206      0.0         +0.050      0      
 place-10    af19fdb     global rt.   +1.815      0.0         +0.050      24                       581,294
 route-5     af19fdb     first pass   +0.019      0.0         +0.064      34 (gate stop)   74,588
 groute-10a  854d6df+    route gate   +0.093      0.0         +0.069      0
-route-6     c2df0df     route gate   +0.093      0.0         +0.069      0
+route-6     c2df0df     route pass 1 +0.093      0.0         +0.069      0                1,816
 ==========  ==========  ===========  ==========  ==========  ==========  ===============  ======  ===========
 
 A ``+`` after a commit marks a run made from that commit with the flow edits that the next commit holds; its record
