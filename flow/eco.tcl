@@ -67,8 +67,7 @@ if {[info exists ::env(ECO_PLAN)]} {
     set setup_wns [worst_slack -max -corner ss_100C_1v60]
     puts [format "eco: setup wns %.3f ns, hold wns %.3f ns on the extracted layout" $setup_wns $hold_wns]
     if {$hold_wns < $eco_hold_margin || $setup_wns < $eco_setup_margin} {
-        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
-            -skip_buffer_removal
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal
         repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
 
         # a resized cell keeps the route stage's FIRM status, which the legalizer does not move
