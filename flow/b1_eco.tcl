@@ -84,7 +84,28 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     }
 }
 
-# spare clusters on clk, with their unused cells by kind and their centres
+# The port at the root of a clock net, through buffers only; a spare flip-flop's leaf can lie behind a clock gate,
+# and one there (cluster 60 on route-5's first pass) failed the sign-off's equivalence on its clock.
+proc clock_source {net} {
+    for {set hops 0} {$hops < 64} {incr hops} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {__(clkbuf|buf)_\d+$} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# spare clusters whose flip-flops are clocked by clk ungated, with their unused cells by kind and their centres
 set clusters {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> index kind]} continue
@@ -102,16 +123,18 @@ dict for {index cells} $clusters {
         set xs [expr {$xs + $x}]
         set ys [expr {$ys + $y}]
         if {$kind eq "sdfrtp"} {
-            set clock [[[$inst findITerm CLK] getNet] getName]
+            set clock [[$inst findITerm CLK] getNet]
         }
         if {$kind ne "tie"} {
             dict lappend pool $kind $inst
         }
     }
     set tie [find_inst spare_${index}_tie]
-    if {[regexp {^ring_clk} $clock]} continue
+    if {[clock_source $clock] ne "clk"} continue
     dict set clk_clusters $index [list [expr {$xs / [llength $cells]}] [expr {$ys / [llength $cells]}] $pool $tie]
 }
+
+puts "b1: [dict size $clk_clusters] of [dict size $clusters] spare clusters clocked by clk ungated"
 
 # the unused cluster on clk nearest to a point, in database units
 proc nearest_cluster {x y} {
