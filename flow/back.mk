@@ -24,10 +24,10 @@ $(eval $(call back_stamp,cts,flow/cts.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,route,flow/route.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,droute,flow/droute.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,droute_end,flow/droute_end.tcl $(BACK_COMMON)))
-$(eval $(call back_stamp,eco,flow/eco.tcl $(BACK_COMMON)))
+$(eval $(call back_stamp,eco,flow/eco.tcl flow/corner.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,finish,flow/finish.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,gds,flow/gds.py))
-$(eval $(call back_stamp,views,flow/views.tcl $(BACK_COMMON)))
+$(eval $(call back_stamp,views,flow/views.tcl flow/corner.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,check_clocks,scripts/check_clocks.tcl $(BACK_COMMON)))
 
 # every input pin of the SRAMs' run-time LEF copies carries a gate area, so that antenna checks see those nets

@@ -14,16 +14,8 @@ set eco_hold_margin 0.030
 # one corner's parasitics, extracted in a session of its own
 if {[info exists ::env(ECO_CORNER)]} {
     set corner $::env(ECO_CORNER)
-    read_lef $tech_lef
-    foreach lef [concat $cell_lefs $sram_lefs] {
-        read_lef $lef
-    }
-    define_corners $corner
-    read_liberty -corner $corner [lindex [dict get $view_corners $corner] 0]
-    foreach lib $sram_libs {
-        read_liberty -corner $corner $lib
-    }
-    read_db $build_dir/5_route.odb
+    source $flow_dir/corner.tcl
+    read_corner $corner $build_dir/5_route.odb
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file \
         $rc_rules_dir/rules.openrcx.sky130A.[lindex [dict get $view_corners $corner] 1].calibre

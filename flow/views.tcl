@@ -6,19 +6,7 @@ set view_dir $build_dir/views
 set spef_dir $build_dir/spef
 file mkdir $view_dir $spef_dir
 
-proc read_corner {corner} {
-    global tech_lef cell_lefs sram_lefs sram_libs view_corners build_dir
-    read_lef $tech_lef
-    foreach lef [concat $cell_lefs $sram_lefs] {
-        read_lef $lef
-    }
-    define_corners $corner
-    read_liberty -corner $corner [lindex [dict get $view_corners $corner] 0]
-    foreach lib $sram_libs {
-        read_liberty -corner $corner $lib
-    }
-    read_db $build_dir/final.odb
-}
+source $flow_dir/corner.tcl
 
 # a session for each corner (extraction, then the timing model) and each mode (its constraints); with several
 # corners loaded, a fast view would take the slow clock-to-output
@@ -53,7 +41,7 @@ if {![info exists ::env(VIEW_CORNER)] && ![info exists ::env(VIEW_MODE)]} {
 # a corner: parasitics by the kit's extraction rules, then the Liberty model of the operating mode
 if {[info exists ::env(VIEW_CORNER)]} {
     set corner $::env(VIEW_CORNER)
-    read_corner $corner
+    read_corner $corner $build_dir/final.odb
     set rules $rc_rules_dir/rules.openrcx.sky130A.[lindex [dict get $view_corners $corner] 1].calibre
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $rules
@@ -76,7 +64,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 
 # a mode: its constraints as read on the final layout at the slow corner
 set mode $::env(VIEW_MODE)
-read_corner ss_100C_1v60
+read_corner ss_100C_1v60 $build_dir/final.odb
 set spef $spef_dir/ss_100C_1v60.spef
 if {![file exists $spef]} {
     stage_error "no parasitics at $spef"

@@ -1953,6 +1953,22 @@ module sic_tb;
   endtask
 
   // a read-out runs and the intake is live when rst_n falls with word `position` of a burst waiting
+  // the sync word offered in the first cycle after rst_n has been seen high on two edges, with a symbol word waiting
+  task automatic first_core_cycle(int kept_words, string after);
+    @(core_tick);
+    intake_sync_pending = 1'b1;
+    intake_force = 1'b1;
+    intake_on = 1'b1;
+    @(core_tick);
+    check(sym_ready == 1'b0, {"sym_ready low in the first cycle after ", after});
+    check_equal(intake_chip, 1, {"bench fault: the sync word was not offered in the first cycle after ", after});
+    @(core_tick);
+    check(sym_ready == 1'b1, {"sym_ready high in the second cycle after ", after});
+    check_equal(sym_queue.size(), kept_words, {"symbol words taken in the first cycle after ", after});
+    @(core_tick);
+    check_equal(sym_queue.size(), kept_words - 1, {"symbol word offered in the second cycle after ", after, " is taken"});
+  endtask
+
   task automatic core_reset_at_word(int position);
     logic [31:0] words[$];
     int id;
@@ -1988,18 +2004,7 @@ module sic_tb;
     core_reset_end();
 
     // first accesses in the first cycle after rst_n has been seen on two edges
-    @(core_tick);
-    intake_sync_pending = 1'b1;
-    intake_force = 1'b1;
-    intake_on = 1'b1;
-    @(core_tick);
-    check(sym_ready == 1'b0, "sym_ready low in the first cycle after rst_n was seen on two edges");
-    check_equal(intake_chip, 1, "bench fault: the sync word was not offered in the first cycle");
-    @(core_tick);
-    check(sym_ready == 1'b1, "sym_ready high in the second cycle after rst_n was seen on two edges");
-    check_equal(sym_queue.size(), kept_words, "symbol words taken in the first cycle after rst_n");
-    @(core_tick);
-    check_equal(sym_queue.size(), kept_words - 1, "symbol word offered in the second cycle after rst_n is taken");
+    first_core_cycle(kept_words, "rst_n");
     wait_symbols_sent();
     wait_chips(40);
     id = send_readout(0, 16);
@@ -2126,18 +2131,7 @@ module sic_tb;
           @(core_tick);
         check_equal(sym_queue.size(), 1, "symbol words taken during both resets");
         core_reset_end();
-        @(core_tick);
-        intake_sync_pending = 1'b1;
-        intake_force = 1'b1;
-        intake_on = 1'b1;
-        @(core_tick);
-        check(sym_ready == 1'b0, "sym_ready low in the first cycle after both resets");
-        check_equal(intake_chip, 1, "bench fault: the sync word was not offered in the first cycle after both resets");
-        @(core_tick);
-        check(sym_ready == 1'b1, "sym_ready high in the second cycle after both resets");
-        check_equal(sym_queue.size(), 1, "symbol words taken in the first cycle after both resets");
-        @(core_tick);
-        check_equal(sym_queue.size(), 0, "symbol word offered in the second cycle after both resets is taken");
+        first_core_cycle(1, "both resets");
       end
       begin
         while ($realtime < start + 400.0)
