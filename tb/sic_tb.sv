@@ -1953,6 +1953,19 @@ module sic_tb;
   endtask
 
   // a read-out runs and the intake is live when rst_n falls with word `position` of a burst waiting
+  // a register read sent in the first ring cycle after ring_rst_n ends
+  task automatic first_ring_read(logic [7:0] address, logic [7:0] expected, string name, string after);
+    ring_cycles(1);
+    ring_acquire();
+    ring_frame(8'h40, address, 8'h00);
+    ring_push(1'b0, 8'h0);
+    ring_drain();
+    ring_release();
+    check_equal(ring_captures.size(), 1, {"response to a frame in the first ring cycle after ", after});
+    if (ring_captures.size() > 0)
+      check_equal(ring_captures.pop_front().data, expected, {name, " read in the first ring cycle after ", after});
+  endtask
+
   // the sync word offered in the first cycle after rst_n has been seen high on two edges, with a symbol word waiting
   task automatic first_core_cycle(int kept_words, string after);
     @(core_tick);
@@ -2068,15 +2081,7 @@ module sic_tb;
     ring_cycles(8);
     ring_reset_end();
     check_equal(offered, 0, "cycles with res_valid during ring_rst_n with RUN clear in the core");
-    ring_cycles(1);
-    ring_acquire();
-    ring_frame(8'h40, FORMAT_COUNT, 8'h00);
-    ring_push(1'b0, 8'h0);
-    ring_drain();
-    ring_release();
-    check_equal(ring_captures.size(), 1, "response to a frame in the first cycle after ring_rst_n");
-    if (ring_captures.size() > 0)
-      check_equal(ring_captures.pop_front().data, 8'h03, "FORMAT_COUNT read in the first cycle after ring_rst_n");
+    first_ring_read(FORMAT_COUNT, 8'h03, "FORMAT_COUNT", "ring_rst_n");
     expect_register(CTRL, CTRL_RESET, "CTRL after ring_rst_n");
     expect_register(STATUS, FORMAT, "STATUS after ring_rst_n");
     wait_readout(background);
@@ -2137,16 +2142,7 @@ module sic_tb;
         while ($realtime < start + 400.0)
           @(ring_tick);
         ring_reset_end();
-        ring_cycles(1);
-        ring_acquire();
-        ring_frame(8'h40, CTRL, 8'h00);
-        ring_push(1'b0, 8'h0);
-        ring_drain();
-        ring_release();
-        check_equal(ring_captures.size(), 1, "response to a frame in the first ring cycle after both resets");
-        if (ring_captures.size() > 0)
-          check_equal(ring_captures.pop_front().data, CTRL_RESET,
-                      "CTRL read in the first ring cycle after both resets");
+        first_ring_read(CTRL, CTRL_RESET, "CTRL", "both resets");
       end
     join
 
