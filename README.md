@@ -54,7 +54,7 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | mutants | 26 of 30, 14 of 20 | 22 of 30 and 16 of 20; no survivor changes a port under legal inputs | signoff-1 | open, pending `sic:mutants` |
 | clock trees | skew 5% of the period, slew 150 ps at tt | skew 3.8 ns at ss and 415 pins over 150 ps on the first-pass layout | signoff-1, check_clocks | missed |
 | IR drop, power | 2% per rail; banks 4 mW, buffer 2 mW | not measured: the sign-off's power run stopped on a tree net whose name had lost its escapes (plain since `809a814`) | signoff-1 | open, pending `sic:power`, `sic:ir` |
-| revision B1 | symmetric clamp and CLAMP status bit, metal only, layers through li1 unchanged | RTL and bench patch: 9 of 9 bench runs pass; the ECO rewires 8 ties and 26 spare cells and passed the frozen items on a first-pass database; no clean A0 database to build it on yet | b1-1, `make b1-bench` | open, pending `b1` |
+| revision B1 | symmetric clamp and CLAMP status bit, metal only, layers through li1 unchanged | RTL and bench patch: 9 of 9 bench runs pass; the ECO rewires 8 ties and 26 spare cells; on a first-pass database the sign-off's equiv (6 of 6, against B1's synthesis) and frozen (7 of 7) checks pass; no clean A0 database to build it on yet | b1-1, b1-2, `make b1-bench` | open, pending `b1` |
 
 ## Building
 
