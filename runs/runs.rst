@@ -57,7 +57,7 @@ route-5     af19fdb     first pass   +0.019      0.0         +0.064      34 (gat
 groute-10a  854d6df+    route gate   +0.093      0.0         +0.069      0
 route-6     c2df0df     route pass 1 +0.093      0.0         +0.069      0                1,816
 eco-2       568d177+    eco trial    -2.616      -284.4      -0.114                       2,227
-b1-2        968c84a     B1 trial
+b1-2        968c84a+    B1 trial
 ==========  ==========  ===========  ==========  ==========  ==========  ===============  ======  ===========
 
 A ``+`` after a commit marks a run made from that commit with the flow edits that the next commit holds; its record
