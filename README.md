@@ -22,11 +22,11 @@ of that run judge a layout with shorts. Since then every bank stands on a met4 t
 keeps no met3 back and its global route is clean at its gate (`854d6df`), and detailed routing runs in passes,
 each a stage with its own database, so that a stopped run resumes from the last pass (`c2df0df`). On that flow
 (`route-6`, 8 threads) the first pass, rounds 0 to 10, fell from 108,667 violations to 1,816, against 2,551 after
-round 10 and 1,819 after round 12 of route-4. The second pass, rounds 0 to 16 again, left 610 (`route-6b`). Of these, 239 are met4 at the
-banks' long faces, spacing to the macros' obstructions, which no round has cleared (243 after the first pass), and
+round 10 and 1,819 after round 12 of route-4. The second pass, rounds 0 to 16 again, left 610
+(`route-6b`). Of these, 239 are met4 at the banks' long faces, spacing to the macros' obstructions, which no round has cleared (243 after the first pass), and
 328 are met1 and met2 at three channel mouths; the third pass was routing at landing. No clean route exists yet, so
-the timing ECO (`flow/eco.tcl`) and revision B1 (`make b1`) have run only on first-pass databases (runs `eco-1`,
-`b1-1`). B1's RTL and bench patch passes its nine bench runs. The sign-off figures come from commit `8529774`
+the timing ECO (`flow/eco.tcl`) and revision B1 (`make b1`) have run only on first-pass databases (runs `eco-1`, `eco-2`,
+`b1-1`, `b1-2`). B1's RTL and bench patch passes its nine bench runs. The sign-off figures come from commit `8529774`
 (runs place-8, route-1 to route-3 and signoff-1), route-4's from `809a814`, place-10's from `af19fdb`, route-6's
 from `c2df0df`, all with 8 threads unless their records say otherwise; they are kept in
 [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and [runs/signoff.csv](runs/signoff.csv).
@@ -36,8 +36,8 @@ needs a reason from a report, a review or a failing test, named in its commit.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | +1.206 ns at placement; -0.008 ns after the clock trees; +0.023 ns at the route stage's global route; -6.425 ns on the extracted first-pass layout (504 endpoints, shorted nets) | place-8, route-1, route-2, signoff-1 | missed, pending `sic:slack` |
-| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.072 ns after the clock trees; -0.539 ns on the extracted first-pass layout | route-1, signoff-1 | missed, pending `sic:slack` |
+| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | +1.815 ns at placement; +0.042 ns after the clock trees; +0.093 ns at the route stage's global route; -2.616 ns extracted on the first detailed-route pass (1,816 router violations); -6.425 ns on the signed first-pass layout | place-10, route-6, eco-2, signoff-1 | missed, pending `sic:slack` |
+| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.100 ns after the clock trees; +0.069 ns at the route stage's global route; -0.114 ns extracted on the first detailed-route pass; -0.539 ns on the signed first-pass layout | route-6, eco-2, signoff-1 | missed, pending `sic:slack` |
 | cycles per burst | at most 1,100 (4,400/LANES) | 1,093 | bench `test=workload` | met |
 | lanes | 4, or 3 to 6 by area | 4: first synthesis gave 79,272 cells at LANES 4 and 99,939 at LANES 6 | synth-l4, synth-l6 | met |
 | cell count | about 37,000 | 79,129 cells (75,725 logic), 547,859 um2, units kept as modules | synth-4 | see pending `planned_cells` |
