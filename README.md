@@ -24,7 +24,7 @@ each a stage with its own database, so that a stopped run resumes from the last 
 (`route-6`, 8 threads) the first pass, rounds 0 to 10, fell from 108,667 violations to 1,816, against 2,551 after
 round 10 and 1,819 after round 12 of route-4. The second pass, rounds 0 to 16 again, left 610
 (`route-6b`). Of these, 239 are met4 at the banks' long faces, spacing to the macros' obstructions, which no round has cleared (243 after the first pass), and
-328 are met1 and met2 at three channel mouths; the third pass was routing at landing. No clean route exists yet, so
+328 are met1 and met2 at three channel mouths. The third pass left 463 (`route-6c`), the faces' 239 among them. No clean route exists yet, so
 the timing ECO (`flow/eco.tcl`) and revision B1 (`make b1`) have run only on first-pass databases (runs `eco-1`, `eco-2`,
 `b1-1`, `b1-2`). B1's RTL and bench patch passes its nine bench runs. The sign-off figures come from commit `8529774`
 (runs place-8, route-1 to route-3 and signoff-1), route-4's from `809a814`, place-10's from `af19fdb`, route-6's
@@ -45,7 +45,7 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | starting utilization | 45% | 25.63% at placement, 28.9% routed | place-8, route-3 | missed, pending `utilization` |
 | signals on met1 to met4 | met5 for the top's grid | no signal above met4 | place-8, floorplan check | met |
 | global route | no overflow | none at the route stage's gate, after repair and antennas, with no met3 reserve (setup +0.093 ns at ss, hold +0.069 ns at ff) | route-6 | met |
-| detailed route, DRC, LVS | clean | 84,734 router violations after two rounds (the signed layout); 1,816 after the first pass (rounds 0 to 10) on the current flow and 610 after the second, 239 of them met4 at the banks' faces; 15,996 DRC markers, LVS 2,518 shorts on the signed layout | route-3, route-6, route-6b, signoff-1 | missed, pending |
+| detailed route, DRC, LVS | clean | 84,734 router violations after two rounds (the signed layout); 1,816 after the first pass (rounds 0 to 10) on the current flow, 610 after the second and 463 after the third, 239 of them met4 at the banks' faces; 15,996 DRC markers, LVS 2,518 shorts on the signed layout | route-3, route-6, route-6b, route-6c, signoff-1 | missed, pending |
 | antennas | clean | 243 nets | signoff-1 | missed, pending `sic:antenna` |
 | spares | 3% of cell area, 150 um | 95 clusters, 4.57% at insertion; on the routed layout 871 points have no nand2 within 150 um, since the scan stage lifted 218 spare cells out of the channels (no longer in `af19fdb`) | route-1, check_spares, place-9c | missed after routing |
 | scan | full scan, 7 + 1 chains | 7 chains of 1,028 or 1,029 flops on `clk`, 148 on `ring_clk`, ends beside the scan ports; shift simulation of the final netlist passes | route-1, check_scan | met |
@@ -80,11 +80,11 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 Every miss stands in [signoff/pending](signoff/pending), and [runs/hub.rst](runs/hub.rst) gives each run's
 diagnosis.
 
-- Detailed routing is not clean yet. The current flow's second pass leaves 610 violations (route-6b). 239 are met4
+- Detailed routing is not clean yet. The current flow's third pass leaves 463 violations (route-6c). 239 are met4
   spacing markers and shorts where the banks' data pins meet their obstructions, 8 to 22 on each face, and they
   have not fallen since the first pass, so more rounds will not clear them: the pin access at the faces needs a
-  change. 328 are met1 and met2 at the channel mouths near x = 950, 1,900 and 3,350 um, where the bank selects'
-  read chains cross the channels' vertical nets. The later passes resume from the last pass's database.
+  change. 221 are met1 and met2 at the channel mouths near x = 950, 1,900 and 3,350 um, where the bank selects'
+  read chains cross the channels' vertical nets. The fourth pass resumes from the third pass's database.
 - The timing ECO has run only on a first-pass database (eco-1), whose shorts hide the real misses.
 - The sign-off run of the first-pass layout fails antenna, parasitics, electrical, slack, clocks, routing, DRC and
   LVS, nearly all through the router's shorts and opens. Its power and IR checks stopped on a tree net whose name
