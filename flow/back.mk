@@ -30,12 +30,13 @@ $(eval $(call back_stamp,gds,flow/gds.py))
 $(eval $(call back_stamp,views,flow/views.tcl flow/corner.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,check_clocks,scripts/check_clocks.tcl $(BACK_COMMON)))
 
-# every input pin of the SRAMs' run-time LEF copies carries a gate area, so that antenna checks see those nets
+# every input pin of the SRAMs' run-time LEF copies carries a gate area, so that antenna checks see those nets;
+# a copy whose content is unchanged keeps its date, so the stages that read it are not redone
 $(BUILD_DIR)/lef/%.lef: $(SRAM_LEF_DIR)/%.lef flow/back.mk
 	@mkdir -p $(@D)
 	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@.new
 	@test "$$(grep -c ANTENNAGATEAREA $@.new)" -eq "$$(grep -c 'DIRECTION INPUT' $<)"
-	@mv $@.new $@
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_scan.odb $(BACK_STAMPS)/cts.stamp
 	@mkdir -p $(BACK_LOGS)
