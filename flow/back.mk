@@ -23,6 +23,7 @@ back_stamp = $(call back_stamp_in,$(BACK_STAMPS),$(1),$(2))
 $(eval $(call back_stamp,cts,flow/cts.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,route,flow/route.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,droute,flow/droute.tcl $(BACK_COMMON)))
+$(eval $(call back_stamp,droute_faces,flow/droute_faces.tcl flow/obstruction_widths.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,droute_end,flow/droute_end.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,eco,flow/eco.tcl flow/corner.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,finish,flow/finish.tcl $(BACK_COMMON)))
@@ -51,7 +52,8 @@ $(BUILD_DIR)/5_route_grt.odb: $(BUILD_DIR)/4_cts.odb $(SRAM_ANTENNA_LEFS) $(BACK
 	    (tail -20 $(BACK_LOGS)/5_route.log; exit 1)
 	@grep '^runtime' $(BACK_LOGS)/5_route.log | tail -1
 
-# Detailed route in passes, one database each (route_pass_rounds in flow/settings_back.tcl), then its antennas.
+# Detailed route in passes, one database each (route_pass_rounds in flow/settings_back.tcl), then the faces' pass and
+# the antennas.
 # ROUTE_ITERATIONS=N makes a first pass that stops after N rounds and keeps its violations.
 ROUTE_PASSES := $(shell seq $$(sed -n 's/^set route_pass_rounds {\(.*\)}/\1/p' flow/settings_back.tcl | wc -w))
 define route_pass
@@ -65,7 +67,15 @@ $(BUILD_DIR)/5_droute_$(1).odb: $(if $(filter 1,$(1)),$(BUILD_DIR)/5_route_grt.o
 endef
 $(foreach pass,$(ROUTE_PASSES),$(eval $(call route_pass,$(pass))))
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_droute_$(lastword $(ROUTE_PASSES)).odb $(BACK_STAMPS)/droute_end.stamp
+# the pass at the SRAMs' faces, with their obstructions at the width the router's check measures
+$(BUILD_DIR)/5_droute_faces.odb: $(BUILD_DIR)/5_droute_$(lastword $(ROUTE_PASSES)).odb $(BACK_STAMPS)/droute_faces.stamp
+	@mkdir -p $(BACK_LOGS)
+	BUILD_DIR=$(BUILD_DIR) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/droute_faces.tcl \
+	    > $(BACK_LOGS)/5_droute_faces.log 2>&1 || \
+	    (tail -20 $(BACK_LOGS)/5_droute_faces.log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
+	@grep '^faces' $(BACK_LOGS)/5_droute_faces.log | tail -1
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_droute_faces.odb $(BACK_STAMPS)/droute_end.stamp
 	@mkdir -p $(BACK_LOGS)
 	BUILD_DIR=$(BUILD_DIR) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/droute_end.tcl > $(BACK_LOGS)/5_droute_end.log 2>&1 || \
 	    (tail -20 $(BACK_LOGS)/5_droute_end.log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)

@@ -4,15 +4,14 @@ source $flow_dir/checks.tcl
 source $flow_dir/report.tcl
 source $flow_dir/back_common.tcl
 
-# the last detailed-route pass, its antennas and the routed database
-set last_pass [llength $route_pass_rounds]
-open_route_stage 5_droute_$last_pass
+# the faces' pass after the last detailed-route pass, its antennas and the routed database
+open_route_stage 5_droute_faces
 set block [ord::get_db_block]
 set route_stem 5_droute
-set handle [open $report_dir/5_droute_$last_pass.count]
+set handle [open $report_dir/5_droute_faces.count]
 set violations [string trim [read $handle]]
 close $handle
-file copy -force $report_dir/5_droute_${last_pass}_drc.rpt $report_dir/5_route_drc.rpt
+file copy -force $report_dir/5_droute_faces_drc.rpt $report_dir/5_route_drc.rpt
 
 # A first pass (make route ROUTE_ITERATIONS=N) stops the detailed router after N rounds and carries its violations
 # to the later stages, so that the whole sign-off can list the misses of a layout that is not yet clean; the
@@ -20,7 +19,7 @@ file copy -force $report_dir/5_droute_${last_pass}_drc.rpt $report_dir/5_route_d
 set first_pass [expr {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""}]
 if {!$first_pass && $violations != 0} {
     write_db $build_dir/5_route_failed.odb
-    stage_error "detailed route ends with $violations violations after $last_pass passes"
+    stage_error "detailed route ends with $violations violations after its passes and the faces' pass"
 }
 
 # antennas the router left: repair, then route again; a first pass only counts them

@@ -2,6 +2,8 @@
 # pins, routed by the detailed router. Run from the project root:
 #   FACE=west MACRO_X=70.25 MACRO_Y=5.59 OUT=build/pin_access/west openroad -no_init -exit -threads 2 \
 #       runs/pin_access/pin_access.tcl
+# With JOINED_WIDTH=3.0 the bank's obstructions take part in the spacing rules at that width, as in the flow's
+# pass at the faces (flow/droute_faces.tcl).
 source flow/settings.tcl
 set face $::env(FACE)
 set out $::env(OUT)
@@ -75,4 +77,8 @@ detailed_placement
 
 set_routing_layers -signal met1-$max_routing_layer
 global_route
+if {[info exists ::env(JOINED_WIDTH)]} {
+    source flow/obstruction_widths.tcl
+    puts "obstructions declared: [declare_obstruction_widths [list $bank_master] $::env(JOINED_WIDTH)]"
+}
 detailed_route -output_drc $out/drc.rpt -droute_end_iter 10 -verbose 1
