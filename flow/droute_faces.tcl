@@ -24,9 +24,7 @@ set output $build_dir/5_droute_faces.odb
 set count_file $report_dir/5_droute_faces.count
 set first_pass [expr {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""}]
 # The router's whole schedule, as route_end_iteration: its later rounds raise the costs that the congested channel
-# mouths need, and it ends early when no violation is left. No watcher stops it: with few markers left a round takes
-# under a minute, and a stopped router writes no database, while the last markers go to the antenna stage's ECO
-# (flow/droute_end.tcl). In route-6e the count stood at 1 from round 31.
+# mouths need, and it ends when no violation is left, or by the watcher after route_patience rounds without a gain.
 set rounds $route_end_iteration
 # the width from which the kit's spacing tables ask their wide spacing, on met1 to met4
 set joined_width 3.0
@@ -50,6 +48,7 @@ if {$input_violations == 0 || $first_pass} {
     puts "faces: $input_violations violations in pass $last_pass, nothing routed"
 } else {
     set route_log $report_dir/5_droute_faces.log
+    watch_detailed_route $route_log
     proc route_faces {} {
         global report_dir rounds
         detailed_route -output_drc $report_dir/5_droute_faces_drc.rpt -droute_end_iter $rounds -verbose 1
