@@ -10,6 +10,8 @@ set eco_dir $build_dir/eco
 file mkdir $eco_dir
 set eco_setup_margin 0.020
 set eco_hold_margin 0.030
+# slew and capacitance kept this far (in percent) under their limits
+set eco_design_margin 10
 
 # one corner's parasitics, extracted in a session of its own
 if {[info exists ::env(ECO_CORNER)]} {
@@ -58,7 +60,18 @@ if {[info exists ::env(ECO_PLAN)]} {
     set hold_wns [worst_slack -min -corner ff_n40C_1v95]
     set setup_wns [worst_slack -max -corner ss_100C_1v60]
     puts [format "eco: setup wns %.3f ns, hold wns %.3f ns on the extracted layout" $setup_wns $hold_wns]
-    if {$hold_wns < $eco_hold_margin || $setup_wns < $eco_setup_margin} {
+    # Slew and capacitance on the extracted layout: on route-6e's layout 5,734 pins at ss stood over the slew
+    # limit and 736 over their capacitance (the sign-off's electrical check, run signoff-3), where the route stage's
+    # repair at global-route parasitics had left none.
+    repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+    set repaired [expr {[dict size [instance_names]] != [dict size $known]}]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $known $name] && [dict get $known $name] ne [[$inst getMaster] getName]} {
+            set repaired 1
+        }
+    }
+    if {$repaired || $hold_wns < $eco_hold_margin || $setup_wns < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal
         repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
 
