@@ -24,6 +24,7 @@ $(eval $(call back_stamp,cts,flow/cts.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,route,flow/route.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,droute,flow/droute.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,droute_faces,flow/droute_faces.tcl flow/obstruction_widths.tcl $(BACK_COMMON)))
+$(eval $(call back_stamp,droute_antenna,flow/droute_antenna.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,droute_end,flow/droute_end.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,eco,flow/eco.tcl flow/corner.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,finish,flow/finish.tcl $(BACK_COMMON)))
@@ -53,7 +54,7 @@ $(BUILD_DIR)/5_route_grt.odb: $(BUILD_DIR)/4_cts.odb $(SRAM_ANTENNA_LEFS) $(BACK
 	@grep '^runtime' $(BACK_LOGS)/5_route.log | tail -1
 
 # Detailed route in passes, one database each (route_pass_rounds in flow/settings_back.tcl), then the faces' pass and
-# the antennas.
+# the antennas' passes.
 # ROUTE_ITERATIONS=N makes a first pass that stops after N rounds and keeps its violations.
 ROUTE_PASSES := $(shell seq $$(sed -n 's/^set route_pass_rounds {\(.*\)}/\1/p' flow/settings_back.tcl | wc -w))
 define route_pass
@@ -75,7 +76,20 @@ $(BUILD_DIR)/5_droute_faces.odb: $(BUILD_DIR)/5_droute_$(lastword $(ROUTE_PASSES
 	    (tail -20 $(BACK_LOGS)/5_droute_faces.log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
 	@grep '^faces' $(BACK_LOGS)/5_droute_faces.log | tail -1
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_droute_faces.odb $(BACK_STAMPS)/droute_end.stamp
+# the antennas in passes of their own database (antenna_pass_rounds in flow/droute_antenna.tcl)
+ANTENNA_PASSES := $(shell seq $$(sed -n 's/^set antenna_pass_rounds {\(.*\)}/\1/p' flow/droute_antenna.tcl | wc -w))
+define antenna_pass
+$(BUILD_DIR)/5_droute_ant_$(1).odb: $(if $(filter 1,$(1)),$(BUILD_DIR)/5_droute_faces.odb,$(BUILD_DIR)/5_droute_ant_$(shell expr $(1) - 1).odb) \
+    $(BACK_STAMPS)/droute_antenna.stamp
+	@mkdir -p $(BACK_LOGS)
+	BUILD_DIR=$(BUILD_DIR) ANTENNA_PASS=$(1) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/droute_antenna.tcl \
+	    > $(BACK_LOGS)/5_droute_ant_$(1).log 2>&1 || \
+	    (tail -20 $(BACK_LOGS)/5_droute_ant_$(1).log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
+	@grep '^antenna pass' $(BACK_LOGS)/5_droute_ant_$(1).log | tail -1
+endef
+$(foreach pass,$(ANTENNA_PASSES),$(eval $(call antenna_pass,$(pass))))
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_droute_ant_$(lastword $(ANTENNA_PASSES)).odb $(BACK_STAMPS)/droute_end.stamp
 	@mkdir -p $(BACK_LOGS)
 	BUILD_DIR=$(BUILD_DIR) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/droute_end.tcl > $(BACK_LOGS)/5_droute_end.log 2>&1 || \
 	    (tail -20 $(BACK_LOGS)/5_droute_end.log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
