@@ -57,37 +57,24 @@ $(BUILD_DIR)/5_route_grt.odb: $(BUILD_DIR)/4_cts.odb $(SRAM_ANTENNA_LEFS) $(BACK
 # the antennas' passes.
 # ROUTE_ITERATIONS=N makes a first pass that stops after N rounds and keeps its violations.
 ROUTE_PASSES := $(shell seq $$(sed -n 's/^set route_pass_rounds {\(.*\)}/\1/p' flow/settings_back.tcl | wc -w))
-define route_pass
-$(BUILD_DIR)/5_droute_$(1).odb: $(if $(filter 1,$(1)),$(BUILD_DIR)/5_route_grt.odb,$(BUILD_DIR)/5_droute_$(shell expr $(1) - 1).odb) \
-    $(BACK_STAMPS)/droute.stamp
-	@mkdir -p $(BACK_LOGS)
-	BUILD_DIR=$(BUILD_DIR) ROUTE_PASS=$(1) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/droute.tcl \
-	    > $(BACK_LOGS)/5_droute_$(1).log 2>&1 || \
-	    (tail -20 $(BACK_LOGS)/5_droute_$(1).log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
-	@grep '^pass' $(BACK_LOGS)/5_droute_$(1).log | tail -1
-endef
-$(foreach pass,$(ROUTE_PASSES),$(eval $(call route_pass,$(pass))))
-
-# the pass at the SRAMs' faces, with their obstructions at the width the router's check measures
-$(BUILD_DIR)/5_droute_faces.odb: $(BUILD_DIR)/5_droute_$(lastword $(ROUTE_PASSES)).odb $(BACK_STAMPS)/droute_faces.stamp
-	@mkdir -p $(BACK_LOGS)
-	BUILD_DIR=$(BUILD_DIR) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/droute_faces.tcl \
-	    > $(BACK_LOGS)/5_droute_faces.log 2>&1 || \
-	    (tail -20 $(BACK_LOGS)/5_droute_faces.log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
-	@grep '^faces' $(BACK_LOGS)/5_droute_faces.log | tail -1
-
 # the antennas in passes of their own database (antenna_pass_rounds in flow/droute_antenna.tcl)
 ANTENNA_PASSES := $(shell seq $$(sed -n 's/^set antenna_pass_rounds {\(.*\)}/\1/p' flow/droute_antenna.tcl | wc -w))
-define antenna_pass
-$(BUILD_DIR)/5_droute_ant_$(1).odb: $(if $(filter 1,$(1)),$(BUILD_DIR)/5_droute_faces.odb,$(BUILD_DIR)/5_droute_ant_$(shell expr $(1) - 1).odb) \
-    $(BACK_STAMPS)/droute_antenna.stamp
+
+# a stage of the detailed route: $(1) its database and log, $(2) its input, $(3) its script and stamp, $(4) the
+# environment it runs with, $(5) the start of the log line it ends with
+define droute_stage
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(2).odb $(BACK_STAMPS)/$(3).stamp
 	@mkdir -p $(BACK_LOGS)
-	BUILD_DIR=$(BUILD_DIR) ANTENNA_PASS=$(1) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/droute_antenna.tcl \
-	    > $(BACK_LOGS)/5_droute_ant_$(1).log 2>&1 || \
-	    (tail -20 $(BACK_LOGS)/5_droute_ant_$(1).log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
-	@grep '^antenna pass' $(BACK_LOGS)/5_droute_ant_$(1).log | tail -1
+	BUILD_DIR=$(BUILD_DIR) $(4) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/$(3).tcl > $(BACK_LOGS)/$(1).log 2>&1 || \
+	    (tail -20 $(BACK_LOGS)/$(1).log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
+	@grep '^$(5)' $(BACK_LOGS)/$(1).log | tail -1
 endef
-$(foreach pass,$(ANTENNA_PASSES),$(eval $(call antenna_pass,$(pass))))
+# a pass's input: the given stage for pass 1, else the pass before
+pass_input = $(if $(filter 1,$(2)),$(1),$(3)_$(shell expr $(2) - 1))
+$(foreach pass,$(ROUTE_PASSES),$(eval $(call droute_stage,5_droute_$(pass),$(call pass_input,5_route_grt,$(pass),5_droute),droute,ROUTE_PASS=$(pass),pass)))
+# the pass at the SRAMs' faces, with their obstructions at the width the router's check measures
+$(eval $(call droute_stage,5_droute_faces,5_droute_$(lastword $(ROUTE_PASSES)),droute_faces,,faces))
+$(foreach pass,$(ANTENNA_PASSES),$(eval $(call droute_stage,5_droute_ant_$(pass),$(call pass_input,5_droute_faces,$(pass),5_droute_ant),droute_antenna,ANTENNA_PASS=$(pass),antenna pass)))
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_droute_ant_$(lastword $(ANTENNA_PASSES)).odb $(BACK_STAMPS)/droute_end.stamp
 	@mkdir -p $(BACK_LOGS)
