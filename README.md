@@ -70,7 +70,7 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the B1 bench, the flow through placement, early sign-off, floorplan check (35 minutes in a clean clone of 7ff8bf9 with a detailed route beside it, 28 of them placement, over the 20-minute aim) |
+| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the B1 bench, the flow through placement, early sign-off, floorplan check (25 minutes in a clean clone of 39edb1e with a detailed route beside it, 20 of them placement, over the 20-minute aim) |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make model` | the Murphi models of the window access ordering |
 | `make synth floorplan gplace place groute` | the flow through global route, one stage a script, each redone when its inputs' content changes |
@@ -93,9 +93,13 @@ diagnosis.
 - Clock trees: on the clean route, clock slew at tt is 607 ps on 312 pins of the bank ports' trees (limit 150 ps),
   and one port register is 0.650 ns from the port's mean latency (limit 0.5 ns) (signoff-3). The tree stage needs a
   slew limit on those branches.
-- Recovery of rst_n at the ring handshake's reset synchronizer misses by 8.730 ns at ss in shift and capture, where
-  test_mode routes rst_n to every reset pin with a 10 ns input budget; the test-mode reset budget needs a second
-  look against the requirements.
+- Recovery of rst_n at the ring handshake's reset synchronizer misses by 8.730 ns at ss in shift and capture. The
+  path is rst_n's test-mode input (10 ns budget of the 40 ns test period) to that synchronizer's reset pin, and the
+  bound that applies is the func crossing's `set_max_delay 12.207 -from [get_clocks clk]` in
+  constraints/sic_common.sdc, meant for the synchronized reset of the other domain, which also takes the clocked
+  port. The bound's start needs narrowing to that register; an SDC change redoes the back end from the clock-tree
+  stage, so it waits for the next rebuild. Removal at the core reset synchronizer misses by 1.040 ns in the same
+  modes.
 - The DRC deck's 4 npc.2 markers stand beside tie cells: the placement keeps no padding beside conb cells.
 - The faces' pass comes after the four detailed-route passes only because a change to those passes' script redoes
   them all (about four hours); declaring the obstruction widths from the first pass is for the next rebuild of
