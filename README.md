@@ -26,11 +26,13 @@ their design-rule width. It cleared the faces in its first round and the channel
 a trial), passes routing, LVS, power (128.3 mW), IR (0.025%) and parasitics, and its DRC deck finds only 4 npc.2
 markers beside tie cells. It leaves open antennas (353 nets), electrical (5,734 pins over the slew limit at ss),
 slack (setup -2.625 ns, hold -0.114 ns), clocks, rtl and mutants. The antenna stage now runs in passes of their own
-database (`flow/droute_antenna.tcl`), and its first pass was running when these figures were written. The ECO's
+database (`flow/droute_antenna.tcl`, `b119c29`); its first pass repaired the 353 nets and left 417 router
+violations at the strip's foot after 16 rounds (`route-6f`), and the second pass was running when these figures
+were written. The ECO's
 plan now repairs slew and capacitance on extracted parasitics before the timing; on route-6e it left setup -0.075
 ns and hold +0.005 ns (a trial). Revision B1 has run only on first-pass databases (`b1-1`, `b1-2`). Figures come
 from commit `8529774` (place-8, route-1 to route-3, signoff-1), `809a814` (route-4), `af19fdb` (place-10),
-`c2df0df` (route-6 to route-6d) and `7ff8bf9` (faces-1, route-6e, signoff-3), all at 8 threads unless their
+`c2df0df` (route-6 to route-6d), `7ff8bf9` (faces-1, route-6e, signoff-3), `9756992` (eco-3) and `b119c29` (route-6f), all at 8 threads unless their
 records say otherwise. They are kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and
 [runs/signoff.csv](runs/signoff.csv).
 
@@ -49,7 +51,7 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | signals on met1 to met4 | met5 for the top's grid | no signal above met4 | place-8, floorplan check | met |
 | global route | no overflow | none at the route stage's gate, after repair and antennas, with no met3 reserve (setup +0.093 ns at ss, hold +0.069 ns at ff) | route-6 | met |
 | detailed route, DRC, LVS | clean | 0 router violations after the faces' pass (route-6e); on that route the DRC deck finds 4 npc.2 beside tie cells and LVS passes; the signed first-pass layout had 84,734 router violations, 15,996 DRC markers and 2,518 LVS shorts | route-6e, signoff-3, signoff-1 | open: no final layout of the committed flow yet; pending `routing`, `sic:drc` |
-| antennas | clean | 353 nets on the clean route, before the antenna stage, whose passes were running | signoff-3 | open, pending `sic:antenna` |
+| antennas | clean | 353 nets on the clean route, before the antenna stage; its first pass repaired them and left 417 router violations (route-6f) | signoff-3, route-6f | open, pending `sic:antenna` |
 | spares | 3% of cell area, 150 um | 95 clusters, 4.57% at insertion; on the clean route every point has all seven kinds within 150 um, 4.26% of cell area | check_spares on route-6e | met on route-6e; pending `spares` until the final layout |
 | scan | full scan, 7 + 1 chains | 7 chains of 1,028 or 1,029 flops on `clk`, 148 on `ring_clk`, ends beside the scan ports; shift simulation of the final netlist passes | route-1, check_scan | met |
 | bench, coverage, gatesim, equivalence | every run passes, 90% lines and branches | 8 runs pass; coverage passes; the bench passes on both netlists; final netlist equal to the synthesised one | signoff-1 | met |
@@ -84,9 +86,9 @@ Every miss stands in [signoff/pending](signoff/pending), and [runs/hub.rst](runs
 diagnosis.
 
 - No final layout of the committed flow exists yet. The detailed route is clean after the faces' pass (route-6e).
-  Its antennas (353 nets) are repaired in the antenna passes, whose repair takes the wires of about 500 nets; the
-  router then starts at about 20,000 violations, with rounds of 10 to 15 minutes (route-6e's first antenna run,
-  stopped after round 11 at 873 to make the stage resumable). The timing ECO, finish, GDS and views follow.
+  Its antennas (353 nets) are repaired in the antenna passes, whose repair takes the wires of 505 nets; the router
+  then starts at 20,182 violations, and the first pass left 417 after 16 rounds (route-6f). The later antenna
+  passes, the timing ECO, finish, GDS and views follow.
 - The ECO's plan on route-6e's extracted layout (eco-3, a trial) repairs slew, capacitance, setup and hold to -0.075
   ns and +0.005 ns, but changes 1,152 cells and so reroutes 2,755 nets; that route had not ended when these figures
   were written.
