@@ -30,7 +30,9 @@ database (`flow/droute_antenna.tcl`, `b119c29`); its first pass repaired the 353
 violations at the strip's foot after 16 rounds (`route-6f`), and the second pass was running when these figures
 were written. The ECO's
 plan now repairs slew and capacitance on extracted parasitics before the timing; on route-6e it left setup -0.075
-ns and hold +0.005 ns (a trial). Revision B1 has run only on first-pass databases (`b1-1`, `b1-2`). Figures come
+ns and hold +0.005 ns (`eco-3`, a trial). Revision B1 has run on first-pass databases (`b1-1`, `b1-2`) and, as a
+trial, on route-6e's (`b1-3`), whose reroute of 66 nets stood at 20 router violations when these figures were
+written. Figures come
 from commit `8529774` (place-8, route-1 to route-3, signoff-1), `809a814` (route-4), `af19fdb` (place-10),
 `c2df0df` (route-6 to route-6d), `7ff8bf9` (faces-1, route-6e, signoff-3), `9756992` (eco-3) and `b119c29` (route-6f), all at 8 threads unless their
 records say otherwise. They are kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and
