@@ -116,4 +116,17 @@ Supply
 The grid has met1 rails, met4 straps running north-south and met5 straps running east-west on the top's pitch, which
 are the block's supply pins. The banks' supply rings are on met4 and run east-west once the banks are turned, so the
 met5 straps are placed over them in a macro grid. Signals use met1 to met4 only. The static drop must stay within 2%
-on each rail with 4 mW for each bank and 2 mW for the symbol buffer. It has not been analysed yet.
+on each rail with 4 mW for each bank and 2 mW for the symbol buffer. On the clean route before its antenna stage
+(run signoff-3) the sign-off's static analysis gives 0.024% on VPWR and 0.025% on VGND.
+
+Pin faces
+---------
+
+A turned bank's data pins are met4 rectangles along its long faces, with the macro's met4 obstruction in teeth
+between them, 0.62 um inside the face. Each bank's west face stands 0.13 um west of a met4 track
+(``bank_track_inset`` in ``flow/settings.tcl``), which puts its east face 0.35 um inside the next track to the east.
+The router's search measures each tooth by itself, while its design-rule check joins the teeth to the obstruction
+across the macro and asks met4's spacing to metal over 3 um wide (0.4 um). So before detailed routing ends, every
+routing-layer obstruction of the SRAMs takes that joined width as its design-rule width (``flow/droute_faces.tcl``),
+and the router's search then keeps the spacing its check asks. With it, the faces' 239 markers cleared in one round
+(run route-6e in ``runs/hub.rst``).
