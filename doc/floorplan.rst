@@ -124,7 +124,7 @@ Pin faces
 
 A turned bank's data pins are met4 rectangles along its long faces, with the macro's met4 obstruction in teeth
 between them, 0.62 um inside the face. Each bank's west face stands 0.13 um west of a met4 track
-(``bank_track_inset`` in ``flow/settings.tcl``), which puts its east face 0.35 um inside the next track to the east.
+(``bank_track_inset`` in ``flow/settings.tcl``), which puts its east face 0.35 um west of a met4 track.
 The router's search measures each tooth by itself, while its design-rule check joins the teeth to the obstruction
 across the macro and asks met4's spacing to metal over 3 um wide (0.4 um). So before detailed routing ends, every
 routing-layer obstruction of the SRAMs takes that joined width as its design-rule width (``flow/droute_faces.tcl``),
