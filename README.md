@@ -104,7 +104,8 @@ diagnosis.
   port. The bound's start needs narrowing to that register; an SDC change redoes the back end from the clock-tree
   stage, so it waits for the next rebuild. Removal at the core reset synchronizer misses by 1.040 ns in the same
   modes.
-- The DRC deck's 4 npc.2 markers stand beside tie cells: the placement keeps no padding beside conb cells.
+- The DRC deck's 4 npc.2 markers stand beside tie cells: the three traced are spare clusters' conb_1 ties that
+  abut an o21ai_0 on their east side. The placement keeps no padding beside conb cells.
 - The faces' pass comes after the four detailed-route passes only because a change to those passes' script redoes
   them all (about four hours); declaring the obstruction widths from the first pass is for the next rebuild of
   the route stage. flow/droute_antenna.tcl repeats the end of flow/droute.tcl (19 lines) for the same reason.
