@@ -31,8 +31,8 @@ violations at the strip's foot after 16 rounds (`route-6f`), and the second pass
 were written. The ECO's
 plan now repairs slew and capacitance on extracted parasitics before the timing; on route-6e it left setup -0.075
 ns and hold +0.005 ns (`eco-3`, a trial). Revision B1 has run on first-pass databases (`b1-1`, `b1-2`) and, as a
-trial, on route-6e's (`b1-3`), whose reroute of 66 nets stood at 20 router violations when these figures were
-written. Figures come
+trial, on route-6e's (`b1-3`): its reroute of 66 nets ends clean, and the sign-off's equiv and frozen checks pass,
+but the layer compare finds 14 li1 slivers changed, the pads of the pin vias of the rerouted nets. Figures come
 from commit `8529774` (place-8, route-1 to route-3, signoff-1), `809a814` (route-4), `af19fdb` (place-10),
 `c2df0df` (route-6 to route-6d), `7ff8bf9` (faces-1, route-6e, signoff-3), `9756992` (eco-3) and `b119c29` (route-6f), all at 8 threads unless their
 records say otherwise. They are kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and
@@ -62,7 +62,7 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | mutants | 26 of 30, 14 of 20 | 22 of 30 and 16 of 20; no survivor changes a port under legal inputs | signoff-1 | open, pending `sic:mutants` |
 | clock trees | skew 5% of the period, slew 150 ps at tt | port skew 0.650 ns at ss on 1 of 148 port registers (limit 0.5 ns), clock slew 607 ps at tt on 312 of 7,349 pins in the bank ports' trees | signoff-3 | missed, pending `sic:clocks` |
 | IR drop, power | 2% per rail; banks 4 mW, buffer 2 mW | IR drop 0.024% on VPWR and 0.025% on VGND; power 128.3 mW on the workload at tt, of which macros 73.6 mW | signoff-3 | met on route-6e; pending `sic:ir`, `sic:power` until the final layout |
-| revision B1 | symmetric clamp and CLAMP status bit, metal only, layers through li1 unchanged | RTL and bench patch: 9 of 9 bench runs pass; the ECO rewires 8 ties and 26 spare cells; on a first-pass database the sign-off's equiv (6 of 6, against B1's synthesis) and frozen (7 of 7) checks pass; no clean A0 database to build it on yet | b1-1, b1-2, `make b1-bench` | open, pending `b1` |
+| revision B1 | symmetric clamp and CLAMP status bit, metal only, layers through li1 unchanged | RTL and bench patch: 9 of 9 bench runs pass; the ECO rewires 8 ties and 26 spare cells; on the clean route the sign-off's equiv (6 of 6, against B1's synthesis) and frozen (7 of 7) checks pass, and 14 li1 slivers differ from A0 | b1-3, `make b1-bench` | open, pending `b1` |
 
 ## Building
 
@@ -117,7 +117,8 @@ diagnosis.
   proofs made (the bank port by eqy, the read-out for 12 cycles from reset) found no logic difference, and the whole
   netlist is not proved (signoff/pending). Synthesis does not yet keep every register.
 - The starting utilization is 25.6% against 45%, because the plan's strip could not route the hub's logic.
-- Revision B1 waits for A0's final database. Its ECO, layer compare and sign-off configuration exist and have run
-  only on first-pass databases (b1-1, b1-2).
+- Revision B1 waits for A0's final database. On route-6e's (b1-3, a trial) its equiv and frozen checks pass, but
+  li1 changes in 14 slivers, the li1 pads of the mcon vias where the rerouted nets meet cell pins; the ECO must keep
+  the vias of the pins it does not change and give new ones pads inside the pin.
 - The mutant bar (26 of 30) is missed at 22; no survivor changes a port under inputs that the specification allows
   (doc/verification.rst), so no test can catch them.
