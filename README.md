@@ -32,7 +32,8 @@ were written. The ECO's
 plan now repairs slew and capacitance on extracted parasitics before the timing; on route-6e it left setup -0.075
 ns and hold +0.005 ns (`eco-3`, a trial). Revision B1 has run on first-pass databases (`b1-1`, `b1-2`) and, as a
 trial, on route-6e's (`b1-3`): its reroute of 66 nets ends clean, and the sign-off's equiv and frozen checks pass,
-but the layer compare finds 14 li1 slivers changed, the pads of the pin vias of the rerouted nets. Figures come
+but the layer compare finds 14 li1 slivers changed, by their size li1 pads of mcon vias, which the rerouted
+nets' pin accesses would explain (not traced net by net). Figures come
 from commit `8529774` (place-8, route-1 to route-3, signoff-1), `809a814` (route-4), `af19fdb` (place-10),
 `c2df0df` (route-6 to route-6d), `7ff8bf9` (faces-1, route-6e, signoff-3), `9756992` (eco-3) and `b119c29` (route-6f), all at 8 threads unless their
 records say otherwise. They are kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and
@@ -118,7 +119,7 @@ diagnosis.
   netlist is not proved (signoff/pending). Synthesis does not yet keep every register.
 - The starting utilization is 25.6% against 45%, because the plan's strip could not route the hub's logic.
 - Revision B1 waits for A0's final database. On route-6e's (b1-3, a trial) its equiv and frozen checks pass, but
-  li1 changes in 14 slivers, the li1 pads of the mcon vias where the rerouted nets meet cell pins; the ECO must keep
-  the vias of the pins it does not change and give new ones pads inside the pin.
+  li1 changes in 14 slivers, by their size li1 pads of mcon vias at the pins of rerouted nets (not traced net by
+  net); the ECO must then keep the vias of the pins it does not change and give new ones pads inside the pin.
 - The mutant bar (26 of 30) is missed at 22; no survivor changes a port under inputs that the specification allows
   (doc/verification.rst), so no test can catch them.
