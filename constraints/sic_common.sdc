@@ -36,12 +36,3 @@ set_max_delay -ignore_clock_latency 12.207 -from [get_clocks ring_clk] -to $ring
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
 set_max_delay -ignore_clock_latency 12.207 -from [get_clocks clk] -to $core_to_ring
 set_false_path -hold -from [get_clocks clk] -to $core_to_ring
-
-# The handshake registers are reset only while both domains are, from the OR of the two synchronized resets, which
-# reaches each handshake reset synchronizer asynchronously from the other domain.
-set_max_delay -ignore_clock_latency 12.207 -from [get_clocks ring_clk] \
-    -to [get_pins u_ring.u_core_handshake_rstsync.sync_stage*_reg/RESET_B]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_pins u_ring.u_core_handshake_rstsync.sync_stage*_reg/RESET_B]
-set_max_delay -ignore_clock_latency 12.207 -from [get_clocks clk] \
-    -to [get_pins u_ring.u_ring_handshake_rstsync.sync_stage*_reg/RESET_B]
-set_false_path -hold -from [get_clocks clk] -to [get_pins u_ring.u_ring_handshake_rstsync.sync_stage*_reg/RESET_B]

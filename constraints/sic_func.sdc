@@ -52,3 +52,16 @@ set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 12.207 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# The handshake registers are reset only while both domains are, from the OR of the two synchronized resets, which
+# reaches each handshake reset synchronizer asynchronously from the other domain's reset synchronizer. The bound
+# starts at that register alone: in the test modes the synchronizers are bypassed, and the reset ports there are
+# clocked inputs with the test budget (a bound from the clock had taken rst_n's 10 ns input delay, signoff-3).
+set_max_delay -ignore_clock_latency 12.207 -from [get_cells u_ring_rstsync.sync_stage2_reg] \
+    -to [get_pins u_ring.u_core_handshake_rstsync.sync_stage*_reg/RESET_B]
+set_false_path -hold -from [get_cells u_ring_rstsync.sync_stage2_reg] \
+    -to [get_pins u_ring.u_core_handshake_rstsync.sync_stage*_reg/RESET_B]
+set_max_delay -ignore_clock_latency 12.207 -from [get_cells u_core_rstsync.sync_stage2_reg] \
+    -to [get_pins u_ring.u_ring_handshake_rstsync.sync_stage*_reg/RESET_B]
+set_false_path -hold -from [get_cells u_core_rstsync.sync_stage2_reg] \
+    -to [get_pins u_ring.u_ring_handshake_rstsync.sync_stage*_reg/RESET_B]

@@ -5,8 +5,8 @@ KLAYOUT ?= klayout
 BACK_LOGS := $(BUILD_DIR)/logs
 BACK_STAMPS := $(BUILD_DIR)/stamps
 BACK_SDC := $(wildcard constraints/*.sdc)
-BACK_COMMON := flow/common.tcl flow/settings.tcl flow/settings_back.tcl flow/back_common.tcl flow/report.tcl \
-    flow/checks.tcl $(BACK_SDC)
+BACK_COMMON := flow/common.tcl flow/settings.tcl flow/wire_rc.tcl flow/settings_back.tcl flow/back_common.tcl \
+    flow/obstruction_widths.tcl flow/report.tcl flow/checks.tcl $(BACK_SDC)
 SRAM_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_ANTENNA_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD_DIR)/lef/$(master).lef)
@@ -23,7 +23,6 @@ back_stamp = $(call back_stamp_in,$(BACK_STAMPS),$(1),$(2))
 $(eval $(call back_stamp,cts,flow/cts.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,route,flow/route.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,droute,flow/droute.tcl $(BACK_COMMON)))
-$(eval $(call back_stamp,droute_faces,flow/droute_faces.tcl flow/obstruction_widths.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,droute_antenna,flow/droute_antenna.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,droute_end,flow/droute_end.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,eco,flow/eco.tcl flow/corner.tcl $(BACK_COMMON)))
@@ -53,8 +52,8 @@ $(BUILD_DIR)/5_route_grt.odb: $(BUILD_DIR)/4_cts.odb $(SRAM_ANTENNA_LEFS) $(BACK
 	    (tail -20 $(BACK_LOGS)/5_route.log; exit 1)
 	@grep '^runtime' $(BACK_LOGS)/5_route.log | tail -1
 
-# Detailed route in passes, one database each (route_pass_rounds in flow/settings_back.tcl), then the faces' pass and
-# the antennas' passes.
+# Detailed route in passes, one database each (route_pass_rounds in flow/settings_back.tcl), then the antennas'
+# passes.
 # ROUTE_ITERATIONS=N makes a first pass that stops after N rounds and keeps its violations.
 ROUTE_PASSES := $(shell seq $$(sed -n 's/^set route_pass_rounds {\(.*\)}/\1/p' flow/settings_back.tcl | wc -w))
 # the antennas in passes of their own database (antenna_pass_rounds in flow/droute_antenna.tcl)
@@ -72,9 +71,7 @@ endef
 # a pass's input: the given stage for pass 1, else the pass before
 pass_input = $(if $(filter 1,$(2)),$(1),$(3)_$(shell expr $(2) - 1))
 $(foreach pass,$(ROUTE_PASSES),$(eval $(call droute_stage,5_droute_$(pass),$(call pass_input,5_route_grt,$(pass),5_droute),droute,ROUTE_PASS=$(pass),pass)))
-# the pass at the SRAMs' faces, with their obstructions at the width the router's check measures
-$(eval $(call droute_stage,5_droute_faces,5_droute_$(lastword $(ROUTE_PASSES)),droute_faces,,faces))
-$(foreach pass,$(ANTENNA_PASSES),$(eval $(call droute_stage,5_droute_ant_$(pass),$(call pass_input,5_droute_faces,$(pass),5_droute_ant),droute_antenna,ANTENNA_PASS=$(pass),antenna pass)))
+$(foreach pass,$(ANTENNA_PASSES),$(eval $(call droute_stage,5_droute_ant_$(pass),$(call pass_input,5_droute_$(lastword $(ROUTE_PASSES)),$(pass),5_droute_ant),droute_antenna,ANTENNA_PASS=$(pass),antenna pass)))
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_droute_ant_$(lastword $(ANTENNA_PASSES)).odb $(BACK_STAMPS)/droute_end.stamp
 	@mkdir -p $(BACK_LOGS)

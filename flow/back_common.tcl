@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] obstruction_widths.tcl]
+
 set stage_start [clock seconds]
 set step_start $stage_start
 proc step_done {step} {
@@ -361,16 +363,20 @@ proc route_globally {args} {
     return $overflow
 }
 
-# a routing stage's start: the database with the tree built, the SRAMs' antenna gate areas and the route stage's
-# reserve on each layer
+# a routing stage's start: the database with the tree built, the SRAMs' antenna gate areas and obstruction widths,
+# and the route stage's reserve on each layer
 proc open_route_stage {stage} {
-    global sdc_file route_layer_adjustment
+    global sdc_file route_layer_adjustment sram_masters joined_width
     read_stage $stage
     set_flow_options
     set ::clock_tree_built 1
     read_sdc_strict $sdc_file
     step_done load
     apply_sram_antenna_areas
+    set declared [declare_obstruction_widths $sram_masters $joined_width]
+    if {$declared == 0} {
+        stage_error "no routing-layer obstruction on the SRAMs $sram_masters"
+    }
     foreach {layer adjustment} $route_layer_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
     }
@@ -429,4 +435,20 @@ proc route_iteration_table {log table} {
     }
     close $handle
     return [expr {[llength $counts] ? [lindex $counts end] : -1}]
+}
+
+# One run of the detailed router under the watcher, on the open database: writes STEM.odb, its marker report, its
+# round table and its count, and returns the count.
+proc detailed_route_pass {stem rounds} {
+    global build_dir report_dir
+    set route_log $report_dir/$stem.log
+    watch_detailed_route $route_log
+    tee -file $route_log [list detailed_route -output_drc $report_dir/${stem}_drc.rpt -droute_end_iter $rounds -verbose 1]
+    step_done detailed_route
+    set violations [route_iteration_table $route_log $report_dir/${stem}_iterations.txt]
+    write_db $build_dir/$stem.odb
+    set handle [open $report_dir/$stem.count w]
+    puts $handle $violations
+    close $handle
+    return $violations
 }

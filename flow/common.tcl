@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/wire_rc.tcl
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set_thread_count $threads
@@ -10,12 +11,13 @@ proc stage_error {message} {
 }
 
 proc read_views {} {
-    global tech_lef cell_lefs sram_lefs slow_lib fast_lib sram_libs
+    global tech_lef cell_lefs sram_lefs slow_lib fast_lib sram_libs flow_corners
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $sram_lefs] {
         read_lef $lef
     }
-    define_corners ss_100C_1v60 ff_n40C_1v95
+    set flow_corners {ss_100C_1v60 ff_n40C_1v95}
+    define_corners {*}$flow_corners
     read_liberty -corner ss_100C_1v60 $slow_lib
     read_liberty -corner ff_n40C_1v95 $fast_lib
     # the macros have a typical view only, loaded at both corners
@@ -32,11 +34,35 @@ proc read_stage {name} {
 }
 
 proc set_flow_options {} {
-    global dont_use signal_wire_layer clock_wire_layer max_routing_layer
+    global dont_use max_routing_layer tie_cell
     set_dont_use $dont_use
-    set_wire_rc -signal -layer $signal_wire_layer
-    set_wire_rc -clock -layer $clock_wire_layer
+    set_flow_rc
+    # a tie cell's nitride poly cut reaches its side, where it broke npc.2 against an abutting o21ai_0 (signoff-3)
+    set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
     set_routing_layers -signal met1-$max_routing_layer -clock met3-$max_routing_layer
+}
+
+# The tech LEF's layer values gave about a third of the extracted wire capacitance, because they leave out the
+# coupling to neighbouring wires (route-6e: 0.078 fF/um on met2 at placement against 0.24 to 0.29 fF/um extracted on
+# nets over 100 um), so the estimates use the values fitted to an extracted layout in flow/wire_rc.tcl.
+proc set_flow_rc {} {
+    global flow_corners wire_rc layer_rc via_layers
+    foreach corner $flow_corners {
+        foreach kind {signal clock} {
+            lassign [dict get $wire_rc $corner $kind] resistance capacitance
+            set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance $capacitance
+        }
+        dict for {layer values} [dict get $layer_rc $corner] {
+            if {$layer eq "vias"} {
+                foreach via $via_layers {
+                    set_layer_rc -corner $corner -via $via -resistance $values
+                }
+            } else {
+                lassign $values resistance capacitance
+                set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
+            }
+        }
+    }
 }
 
 source $flow_dir/checks.tcl

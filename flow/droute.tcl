@@ -32,24 +32,9 @@ if {$first_pass} {
     set rounds $::env(ROUTE_ITERATIONS)
 }
 
-# detailed route under a watcher, which ends a pass whose violation count has stopped falling
-set route_log $report_dir/5_droute_$pass.log
-watch_detailed_route $route_log
-
-proc route_pass {} {
-    global report_dir pass rounds
-    # the layers are those of set_routing_layers in set_flow_options: signals on met1 to met4, clocks on met3 and met4
-    detailed_route -output_drc $report_dir/5_droute_${pass}_drc.rpt -droute_end_iter $rounds -verbose 1
-}
-tee -file $route_log route_pass
-step_done detailed_route
-
-set violations [route_iteration_table $route_log $report_dir/5_droute_${pass}_iterations.txt]
+# the layers are those of set_routing_layers in set_flow_options: signals on met1 to met4, clocks on met3 and met4
+set violations [detailed_route_pass 5_droute_$pass $rounds]
 puts "pass $pass: $violations violations after $rounds rounds"
-write_db $output
-set handle [open $count_file w]
-puts $handle $violations
-close $handle
 
 # a later pass must gain on its input
 if {$pass > 1 && $violations >= $input_violations} {

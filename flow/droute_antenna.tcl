@@ -5,16 +5,16 @@ source $flow_dir/report.tcl
 source $flow_dir/back_common.tcl
 
 # The antennas of the detailed route, in passes of their own database (5_droute_ant_N.odb), so that a stopped run
-# resumes from its last pass. Pass 1 takes the faces' pass: the nets of its last markers lose their wires, the
-# antenna repair adds its diodes (and takes the wires of every net it mends), and the router runs its rounds. Each
-# later pass starts the router again on the pass before. On route-6e's database the repair took the wires of 505
-# nets and the router's first round found 20,182 violations, and its rounds ran 10 to 15 minutes each, so the
-# stage needs more than one sitting's run.
-set antenna_pass_rounds {16 16 16 16 16}
+# resumes from its last pass. Pass 1 takes the last detailed-route pass: the nets of its last markers lose their
+# wires, the antenna repair adds its diodes (and takes the wires of every net it mends), and the router runs its
+# rounds. Each later pass starts the router again on the pass before. A pass runs 32 rounds under the watcher,
+# because a restarted router cleared the congested channel mouths only in its later rounds (route-6e: 87 violations
+# at round 15, 17 at round 16 and none at round 42), and 16-round antenna passes stalled at about 410 (route-6f).
+set antenna_pass_rounds {32 32}
 set pass $::env(ANTENNA_PASS)
 set output $build_dir/5_droute_ant_$pass.odb
 set count_file $report_dir/5_droute_ant_$pass.count
-set input [expr {$pass == 1 ? "5_droute_faces" : "5_droute_ant_[expr {$pass - 1}]"}]
+set input [expr {$pass == 1 ? "5_droute_[llength $route_pass_rounds]" : "5_droute_ant_[expr {$pass - 1}]"}]
 set first_pass [expr {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""}]
 set rounds [lindex $antenna_pass_rounds [expr {$pass - 1}]]
 set route_stem 5_droute
@@ -42,7 +42,7 @@ open_route_stage $input
 set block [ord::get_db_block]
 
 if {$pass == 1} {
-    # The last violations, as an ECO: every net that a marker of the faces' pass names loses its wires, and this
+    # The last violations, as an ECO: every net that a marker of the last pass names loses its wires, and this
     # pass's router routes it again from the start. A marker that names no net, or more markers than
     # last_violation_limit, stops the stage.
     set last_violation_limit 100
@@ -69,11 +69,11 @@ if {$pass == 1} {
     set ripped 0
     if {$input_violations != 0} {
         if {$input_violations > $last_violation_limit} {
-            stage_error "detailed route ends with $input_violations violations after its passes and the faces' pass"
+            stage_error "detailed route ends with $input_violations violations after its passes"
         }
         lassign [marker_nets $report_dir/${input}_drc.rpt] markers names
         if {$markers != $input_violations} {
-            stage_error "the faces' report holds $markers markers, its count $input_violations"
+            stage_error "the last pass's report holds $markers markers, its count $input_violations"
         }
         foreach name $names {
             set net [$block findNet $name]
@@ -106,20 +106,8 @@ if {$pass == 1} {
     step_done antenna_repair
 }
 
-set route_log $report_dir/5_droute_ant_$pass.log
-watch_detailed_route $route_log
-proc route_antenna_pass {} {
-    global report_dir pass rounds
-    detailed_route -output_drc $report_dir/5_droute_ant_${pass}_drc.rpt -droute_end_iter $rounds -verbose 1
-}
-tee -file $route_log route_antenna_pass
-step_done detailed_route
-set violations [route_iteration_table $route_log $report_dir/5_droute_ant_${pass}_iterations.txt]
+set violations [detailed_route_pass 5_droute_ant_$pass $rounds]
 puts "antenna pass $pass: $violations violations after $rounds rounds"
-write_db $output
-set handle [open $count_file w]
-puts $handle $violations
-close $handle
 # a later pass must gain on its input
 if {$pass > 1 && $violations >= $input_violations} {
     stage_error "antenna pass $pass left $violations violations, against $input_violations before it"

@@ -32,8 +32,7 @@ if {[info exists ::env(ECO_CORNER)]} {
 if {[info exists ::env(ECO_PLAN)]} {
     read_stage 5_route
     set_dont_use $dont_use
-    set_wire_rc -signal -layer $signal_wire_layer
-    set_wire_rc -clock -layer $clock_wire_layer
+    set_flow_rc
     set ::clock_tree_built 1
     read_sdc_strict $sdc_file
     set block [ord::get_db_block]

@@ -14,7 +14,7 @@ export LANES BUILD_DIR RTL_FILES
 SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/checks.tcl flow/report.tcl
+FLOW_COMMON := flow/settings.tcl flow/wire_rc.tcl flow/common.tcl flow/checks.tcl flow/report.tcl
 
 # A stage runs only when the content of its inputs differs from its last successful run: the hash of the inputs
 # and the LANES value is kept in a stamp beside the outputs. Arguments: stage, inputs, output, command.

@@ -94,8 +94,6 @@ set port_buffer sky130_fd_sc_hd__buf_4
 set place_overflow 0.1
 set legalize_displacement {1000 300}
 set max_routing_layer met4
-set signal_wire_layer met2
-set clock_wire_layer met3
 
 # global route
 # before the clock tree the clock nets are single nets of thousands of pins, which the tree replaces

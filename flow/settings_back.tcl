@@ -63,7 +63,15 @@ set route_end_iteration 64
 # Detailed routing runs in passes, each a make stage with its own database, so that a stopped run resumes from its
 # last pass. A later pass keeps the wires, and its router starts its round schedule again: rounds 0 to 2 then touch
 # little (74,631 to 74,614 violations on route-5's first pass), and from round 3 it weighs the markers again.
-set route_pass_rounds {10 16 16 16}
+# The last pass runs well into the router's schedule, whose later rounds raise the costs that the congested channel
+# mouths need: restarted on route-6d's wires, it cleared them only from round 12 (142 to 17 by round 16, none at 42).
+set route_pass_rounds {10 16 32}
+# The SRAMs' obstructions stop 0.62 um inside their pin faces, in teeth 1.04 um wide between the pins, joined behind
+# to one obstruction across the macro. The router's search takes each tooth at its own width and its check the
+# joined shape, wider than 3 um, whose spacing is wider (met4: 0.4 um against 0.3 um), so every routing-layer
+# obstruction of the SRAMs is given this width from the route stage on (route-6: 239 face markers after three
+# passes; with the width, none after one round).
+set joined_width 3.0
 # detailed route is stopped once its violation count has not improved for this many iterations
 set route_patience 12
 # global route must be clean and setup within this of met before detailed routing starts

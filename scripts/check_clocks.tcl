@@ -93,8 +93,7 @@ read_sdc [file join [file dirname $sdc_file] sic_$mode.sdc]
 rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition
 if {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "placement"} {
-    set_wire_rc -signal -layer $signal_wire_layer
-    set_wire_rc -clock -layer $clock_wire_layer
+    set_flow_rc
     estimate_parasitics -placement
 }
 sta::worst_slack_cmd max
