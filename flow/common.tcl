@@ -34,11 +34,9 @@ proc read_stage {name} {
 }
 
 proc set_flow_options {} {
-    global dont_use max_routing_layer tie_cell
+    global dont_use max_routing_layer
     set_dont_use $dont_use
     set_flow_rc
-    # a tie cell's nitride poly cut reaches its side, where it broke npc.2 against an abutting o21ai_0 (signoff-3)
-    set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
     set_routing_layers -signal met1-$max_routing_layer -clock met3-$max_routing_layer
 }
 
