@@ -21,6 +21,7 @@ $(1)/$(2).stamp: back_force
 endef
 back_stamp = $(call back_stamp_in,$(BACK_STAMPS),$(1),$(2))
 $(eval $(call back_stamp,cts,flow/cts.tcl $(BACK_COMMON)))
+$(eval $(call back_stamp,shift_hold,flow/shift_hold.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,route,flow/route.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,droute,flow/droute.tcl $(BACK_COMMON)))
 $(eval $(call back_stamp,droute_antenna,flow/droute_antenna.tcl $(BACK_COMMON)))
@@ -45,8 +46,15 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_scan.odb $(BACK_STAMPS)/cts.stamp
 	    (tail -20 $(BACK_LOGS)/4_cts.log; exit 1)
 	@grep '^runtime' $(BACK_LOGS)/4_cts.log | tail -1
 
+# hold in the shift mode
+$(BUILD_DIR)/4_shift.odb: $(BUILD_DIR)/4_cts.odb $(BACK_STAMPS)/shift_hold.stamp
+	@mkdir -p $(BACK_LOGS)
+	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) flow/shift_hold.tcl > $(BACK_LOGS)/4_shift.log 2>&1 || \
+	    (tail -20 $(BACK_LOGS)/4_shift.log; exit 1)
+	@grep '^shift:' $(BACK_LOGS)/4_shift.log
+
 # global route, repair and antennas, up to the gate of detailed routing
-$(BUILD_DIR)/5_route_grt.odb: $(BUILD_DIR)/4_cts.odb $(SRAM_ANTENNA_LEFS) $(BACK_STAMPS)/route.stamp
+$(BUILD_DIR)/5_route_grt.odb: $(BUILD_DIR)/4_shift.odb $(SRAM_ANTENNA_LEFS) $(BACK_STAMPS)/route.stamp
 	@mkdir -p $(BACK_LOGS)
 	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) flow/route.tcl > $(BACK_LOGS)/5_route.log 2>&1 || \
 	    (tail -20 $(BACK_LOGS)/5_route.log; exit 1)

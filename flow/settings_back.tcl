@@ -45,7 +45,7 @@ set clock_skew_limit {clk 0.610 ring_clk 2.500}
 set clock_latency_limit {clk 4.069 ring_clk 16.667}
 
 # routing
-set route_input 4_cts
+set route_input 4_shift
 # The route stage keeps back less than the placement's global route. After the tree the channels' mouths need more
 # vertical tracks than that reserve leaves: with it (met1 0.35, met2 0.15, met3 0.1, met4 0.1) the stage's first
 # global route overflowed 715 edges, nearly all in the channels' upper parts and spilling over the banks, while met4
