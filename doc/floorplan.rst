@@ -126,7 +126,25 @@ A turned bank's data pins are met4 rectangles along its long faces, with the mac
 between them, 0.62 um inside the face. Each bank's west face stands 0.13 um west of a met4 track
 (``bank_track_inset`` in ``flow/settings.tcl``), which puts its east face 0.35 um west of a met4 track.
 The router's search measures each tooth by itself, while its design-rule check joins the teeth to the obstruction
-across the macro and asks met4's spacing to metal over 3 um wide (0.4 um). So before detailed routing ends, every
-routing-layer obstruction of the SRAMs takes that joined width as its design-rule width (``flow/droute_faces.tcl``),
-and the router's search then keeps the spacing its check asks. With it, the faces' 239 markers cleared in one round
-(run route-6e in ``runs/hub.rst``).
+across the macro and asks met4's spacing to metal over 3 um wide (0.4 um). So from the route stage on, every
+routing-layer obstruction of the SRAMs takes that joined width as its design-rule width (``joined_width`` in
+``flow/settings_back.tcl``), and the router's search then keeps the spacing its check asks. With it, the faces' 239
+markers cleared in one round (run route-6e in ``runs/hub.rst``).
+
+Wire estimates
+--------------
+
+Placement, the clock trees and the route stage's repair time the design on estimated wires. Their resistance and
+capacitance are fitted to an extracted layout (``flow/wire_rc.tcl``, written by ``scripts/fit_rc.py``), because
+the tech LEF's values leave out the coupling to neighbouring wires and gave a third of the extracted capacitance.
+The fit is redone when the floorplan or the routing layers change.
+
+=================  ================================  ================================
+corner             signal wire, per um of Steiner    clock wire, per um of Steiner
+=================  ================================  ================================
+ss_100C_1v60       1.79 ohm, 0.251 fF                2.30 ohm, 0.210 fF
+ff_n40C_1v95       1.23 ohm, 0.205 fF                1.73 ohm, 0.170 fF
+=================  ================================  ================================
+
+The signal values are those of nets of 100 um and more, where wire delay matters, and they lean pessimistic on
+shorter nets (route-6e: 0.228 fF/um extracted on nets of 100 to 300 um).
