@@ -231,18 +231,24 @@ proc block_pin_rows {} {
 }
 
 proc lift_stranded_cells {} {
-    global macro_halo
+    global macro_halo bank_master
     set block [ord::get_db_block]
     set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
     set blocked {}
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    # a cell over a macro or its keep-out, which has no rows, goes to the first row clear of the macro's pin route
-    # cells, one in a foreign fence to the row above the fence
+    # A cell over a macro or its keep-out, which has no rows, goes to the first row clear of the macro's pin route
+    # cells, one in a foreign fence to the row above the fence. A cell of no fence is lifted from twice a bank's
+    # keep-out, which takes in the rows between the keep-out and the fence beside it (0.8 um, too narrow for a
+    # clkbuf_4): eight long-wire buffers of the repair stood there and failed legalization (DPL-0036, rc-1's rebuild).
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
             set clear [pin_row_clear $block [$box yMax]]
             lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] $clear "" $clear]
+            if {[[$inst getMaster] getName] eq $bank_master} {
+                lappend blocked [list [expr {[$box xMin] - 2 * $halo}] [expr {[$box xMax] + 2 * $halo}] $clear "" \
+                    $clear unfenced]
+            }
         }
     }
     foreach region [$block getRegions] {
@@ -262,8 +268,9 @@ proc lift_stranded_cells {} {
         set centre [expr {$x + [[$inst getMaster] getWidth] / 2}]
         if {$group ne "NULL" && [inside_fence $group $centre $y]} continue
         foreach area $blocked {
-            lassign $area x0 x1 top name target
+            lassign $area x0 x1 top name target reach
             if {$name ne "" && $name eq $own} continue
+            if {$reach eq "unfenced" && $group ne "NULL"} continue
             if {$centre >= $x0 && $centre < $x1 && $y < $top} {
                 $inst setLocation $x $target
                 incr lifted
