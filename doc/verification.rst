@@ -75,12 +75,12 @@ much again on a loaded machine.
 run                         CPU (s)     checks      subject
 ==========================  ==========  ==========  ===============================================================
 ``+test=workload``          0.4         18,101      sustained workload, throughput and the power window
-``+test=records``           0.2         10,956      record format, queue full, counters and ``STATUS``
+``+test=records``           0.2         11,681      record format, queue full, counters and ``STATUS``
 ``+test=age``               0.6         29,981      the age rule at its edges and forty queued records
 ``+test=expiry``            2.5         385,607     expiry of held passes and read-outs, ordering cases 1 and 2
 ``+test=resets +seed=1``    3.0         104,172     each reset alone, together, in traffic and in test mode
 ``+test=resets +seed=2``    3.0         104,070     as seed 1 with other offsets, gaps and ``res_ready`` patterns
-``+test=ring``              0.2         5,970       ring frames, registers, crossings and ``CTRL``
+``+test=ring``              0.2         5,954       ring frames, registers, crossings and ``CTRL``
 ``+test=dsp``               1.4         84,268      datapath against the model, ordering cases 3 to 10
 ==========================  ==========  ==========  ===============================================================
 
@@ -234,30 +234,69 @@ length.
 Coverage and mutants
 --------------------
 
-The runs together reach 99.1% of the RTL's lines (1,170 of 1,181) and 99.0% of its branches (475 of 480), with no
+The runs together reach 99.2% of the RTL's lines (1,170 of 1,179) and 99.2% of its branches (476 of 480), with no
 exclusion. The intake's second skid entry is never loaded, since a word waits at most one cycle for its bank and
 words are at least 10 cycles apart. One branch of the estimator's early lanes and the replica's zero for a missing
 sample are not reached by any run.
 
-The bench catches 22 of 30 mutants drawn over all modules and 16 of 20 in control logic. Every survivor was
-simulated in every run and in random traffic of bursts, read-outs, resets and ``CTRL`` changes, and none changed a
-port in any cycle:
+A sign-off run on this bench (``signoff run signoff/sic.toml --only lock,design,bench,coverage,mutants``) catches 22
+of 30 mutants drawn over all modules and 16 of 20 in control logic, and proves five more equivalent. With each
+survivor switched on, every run prints the same lines as without it. No input that :doc:`interface` allows reaches
+any of them. The numbers are those of the run's ``mutants.csv``.
 
-========================================================  =============================================================
-survivor                                                  why no test catches it
-========================================================  =============================================================
-intake skid, second entry (two mutants)                   never loaded at the specification's intake spacing
-estimator, shift limits of 11 places and more (two)       the largest reachable segment sum is 1,958,976, below the
-                                                          2^21 that a shift of 11 needs
-lane clock gate held enabled                              saves power only
-lost resets of a bank port's owner flag, of the end of    no effect at the ports after any reset in any run
-the read-out range and of the update acknowledge
-synchronizer (three)
-scheduler terms of beat issue and of the hazard compare   no effect at the ports in any run, held reads of case 5
-(two)                                                     included
-lane 0 skip count                                         no effect at the ports in any run
-``CLAMP`` snapshot load inverted                          the revision B1 flag, which is 0 in revision A0
-========================================================  =============================================================
+======  ===========================================  ==================================================================
+mutant  change                                       why no legal input exposes it
+======  ===========================================  ==================================================================
+6       intake, ``!tail_valid`` stuck at 1 in        The second skid entry is loaded only when a word arrives while the
+        ``head_load``                                first still waits. The first waits at most one cycle, because
+                                                     consecutive pass cycles write back to different banks, and words
+                                                     are at least 10 cycles apart.
+106     intake, ``tail_load`` inverted as the load   ``tail_data`` is read only when the second entry moves to the
+        of ``tail_data``                             head, which needs the second entry loaded, as for mutant 6.
+7       bank port 6, ``owner_pass`` never reset      Its only input is the scheduler's read request, which the same
+                                                     reset clears, so the first clock edge of a reset loads zero. Its
+                                                     only reader, ``captured_pass``, is held in reset meanwhile. A core
+                                                     reset spans at least 17 edges.
+33      scheduler, ``out_end`` never reset           It delays the last issue by three cycles, and the last issue is
+                                                     low while the scheduler is in reset, so the third edge of a reset
+                                                     clears it. The lanes that read it are held in reset meanwhile.
+11      ring, second stage of the update             It loads the first stage, which the same handshake reset holds at
+        acknowledge synchronizer never reset         zero, and the handshake reset is released through two stages, so
+                                                     it spans at least two ``ring_clk`` edges. Before the first edge
+                                                     its readers are idle, because ``update_start`` needs the ring out
+                                                     of reset and ``update_end`` needs ``update_request``, which is
+                                                     reset. In test mode both resets together span eight edges.
+16      estimator, compare of one segment's Q with   The exponent search reaches bit 13 only for a segment sum of 2^23
+        2^24 stuck at false                          or more. A segment sum has 128 products of a window sample (at
+                                                     most 128 in each component) and a rotated replica sample (at most
+                                                     179 in each component, since replica components are at most 90),
+                                                     so it never exceeds 2 x 128 x 128 x 179 = 5,865,472.
+22      estimator, ``fits_all[13]`` stuck at 0 in    As for mutant 16.
+        the exponent search
+23      lane 0, ``skip_count == 2'd0`` stuck at 1    The front also moves on the first two prime advances of an
+        in ``front_advance``                         estimation pass, while the phase steps as before. Only the rotated
+                                                     samples and energy terms held before the fifth and the fourth
+                                                     advance differ. The energy sum takes the term on issue cycles
+                                                     only, which start after the sixth advance, and those rotated
+                                                     samples meet the window after the last window of the previous
+                                                     pass and at least two cycles before the first of this one.
+9       lane 1 clock gate, test enable stuck at 1    The gate stops the lane only between passes. Every register that
+                                                     it stops is loaded at ``pass_begin``, refilled before the first
+                                                     window of the next pass, or read only with a valid flag, so only
+                                                     power changes.
+94      scheduler, compare of hazard entry 5 with    A pass that misses an issue resumes no earlier than eight cycles
+        the chip below the pair stuck at true        after the last subtraction read, at most six cycles later than it
+                                                     would. Reads are held longer, never released earlier, so data and
+                                                     order are unchanged, and the ports do not show the cycle of a
+                                                     hold release. The workload figure stays at 1,093, because an
+                                                     estimation pass issues its first read eight cycles after the last
+                                                     subtraction read.
+95      ring, ``snapshot_load`` inverted as the      In revision A0 its input is the LO tie, so it holds 0 from the
+        load of ``core_clamp_held``                  first clock edge, and the ring takes it only after a load.
+100     estimator, enable of the early sums stuck    The early sums are read only while ``sum_valid`` is set, which is
+        at true                                      the same condition one edge later, so every read sees an enabled
+                                                     load.
+======  ===========================================  ==================================================================
 
 Faults found
 ------------
@@ -265,6 +304,12 @@ Faults found
 The ring run found that a read-out queued behind a running read-out left the queue at once (``QUEUE_LEVEL`` read 0
 with the first still running) and ran after a ``RUN`` clear. The scheduler now fills its read-out slot only when no
 read-out runs, as :doc:`ordering` requires, and every run passes.
+
+The records run's realignment never took place, because the bench stopped the intake before the ``in_sync`` word was
+sent, and the checks after it passed on the first alignment. The stored count's restart was therefore never
+reached. The run now waits for the ``in_sync`` word. It fails on a copy of the RTL without the restart (a read-out
+reaching back past the realignment is accepted) and on one that ignores ``in_sync`` once aligned (``WRITE_COUNT_LO``
+0x11 for 0x2C), both of which the earlier bench passed in every run.
 
 Revision B1
 -----------

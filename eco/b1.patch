@@ -319,7 +319,7 @@
            default: fail($sformatf("bench fault: unknown control entry 0x%08h", word));
          endcase
          continue;
-@@ -2410,6 +2437,27 @@
+@@ -2414,6 +2441,27 @@
      expect_counters(CORE_RESET | LOST, 0, 0, 1, 0, 0, "after both resets in test mode");
    endtask
  
@@ -347,7 +347,7 @@
    // sequencer
  
    bit test_started = 1'b0;
-@@ -2430,6 +2478,7 @@
+@@ -2434,6 +2482,7 @@
        "resets": limit = 600000.0 * clock_period;
        "ring": limit = 40000.0 * clock_period;
        "dsp": limit = 400000.0 * clock_period;
@@ -355,7 +355,7 @@
        default: finish_run({"unknown test ", test_name});
      endcase
      $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clock_period);
-@@ -2506,5 +2555,13 @@
+@@ -2510,5 +2559,13 @@
        end_test();
      end
    end

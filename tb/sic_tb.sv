@@ -1693,6 +1693,10 @@ module sic_tb;
     // an in_sync away from count zero realigns the count and restarts the stored count
     wait_chips(1500);
     intake_sync_pending = 1'b1;
+
+    // the chip count is already past 300, so the wait below starts only once the sync word has been sent
+    while (intake_sync_pending)
+      @(core_tick);
     wait_chips(300);
     pause_intake();
     settle();
