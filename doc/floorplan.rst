@@ -142,9 +142,10 @@ The fit is redone when the floorplan or the routing layers change.
 =================  ================================  ================================
 corner             signal wire, per um of Steiner    clock wire, per um of Steiner
 =================  ================================  ================================
-ss_100C_1v60       1.79 ohm, 0.251 fF                2.30 ohm, 0.210 fF
-ff_n40C_1v95       1.23 ohm, 0.205 fF                1.73 ohm, 0.170 fF
+ss_100C_1v60       1.20 ohm, 0.251 fF                0.172 ohm, 0.210 fF
+ff_n40C_1v95       0.65 ohm, 0.205 fF                0.068 ohm, 0.170 fF
 =================  ================================  ================================
 
 The signal values are those of nets of 100 um and more, where wire delay matters, and they lean pessimistic on
-shorter nets (route-6e: 0.228 fF/um extracted on nets of 100 to 300 um).
+shorter nets (route-6e: 0.228 fF/um extracted on nets of 100 to 300 um). The resistance counts the wires alone, since
+a net's vias stand mostly at its pins, and the clock's is that of met3 and met4, on which the trees are routed.

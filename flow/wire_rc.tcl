@@ -2,8 +2,8 @@
 # wire per um of Steiner length for placement estimates, layer per um of routed length and via for global
 # route estimates, in kohm and pF
 set wire_rc {
-    ss_100C_1v60 {signal {1.7922e-03 2.5092e-04} clock {2.2970e-03 2.1024e-04}}
-    ff_n40C_1v95 {signal {1.2298e-03 2.0507e-04} clock {1.7318e-03 1.7020e-04}}
+    ss_100C_1v60 {signal {1.1994e-03 2.5092e-04} clock {1.7210e-04 2.1024e-04}}
+    ff_n40C_1v95 {signal {6.4835e-04 2.0507e-04} clock {6.8458e-05 1.7020e-04}}
 }
 set layer_rc {
     ss_100C_1v60 {met1 {1.6333e-03 2.0562e-04} met2 {1.6411e-03 1.7233e-04} met3 {1.4629e-04 2.4422e-04} met4 {1.9891e-04 1.9537e-04} vias 6.5760e-03}

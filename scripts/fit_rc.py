@@ -106,8 +106,6 @@ def extracted(path):
 
 def fit_corner(routes, steiner, capacitance, resistance):
     rows, caps, resistances = [], [], []
-    signal = numpy.zeros(3)
-    clock = numpy.zeros(3)
     for name, layers in routes.items():
         if name not in capacitance:
             continue
@@ -116,22 +114,37 @@ def fit_corner(routes, steiner, capacitance, resistance):
             rows.append(lengths + [layers['vias']])
             caps.append(capacitance[name])
             resistances.append(resistance[name])
-        length = steiner.get(name, 0.0)
-        if name.startswith('clknet'):
-            clock += (length, capacitance[name], resistance[name])
-        elif length >= SIGNAL_LEAST_LENGTH:
-            signal += (length, capacitance[name], resistance[name])
-    if len(rows) < 1000 or signal[0] == 0.0 or clock[0] == 0.0:
+    if len(rows) < 1000:
         sys.exit('fit_rc: too few routed nets matched the extracted ones')
     matrix = numpy.array(rows)
     layer_cap = numpy.linalg.lstsq(matrix[:, :4], numpy.array(caps), rcond=None)[0]
     layer_res = numpy.linalg.lstsq(matrix, numpy.array(resistances), rcond=None)[0]
     if (layer_cap <= 0).any() or (layer_res <= 0).any():
         sys.exit(f'fit_rc: a fitted value is not positive: {layer_cap} {layer_res}')
+
+    # Wire resistance per um of Steiner length counts the layers' wires alone. A net's vias stand mostly at its
+    # pins, where their resistance drives only the pin, and spread over the length they made a clock trunk about
+    # fifteen times too resistive. Clock trees are routed on met3 and met4, which give the clock's resistance.
+    signal = numpy.zeros(3)
+    clock = numpy.zeros(3)
+    clock_layers = numpy.zeros(2)
+    for name, layers in routes.items():
+        if name not in capacitance:
+            continue
+        length = steiner.get(name, 0.0)
+        wire = sum(layer_res[i] * layers[layer] for i, layer in enumerate(ROUTING_LAYERS))
+        if name.startswith('clknet'):
+            clock += (length, capacitance[name], wire)
+            clock_layers += (layers['met3'], layers['met4'])
+        elif length >= SIGNAL_LEAST_LENGTH:
+            signal += (length, capacitance[name], wire)
+    if signal[0] == 0.0 or clock[0] == 0.0 or clock_layers.sum() == 0.0:
+        sys.exit('fit_rc: no signal or clock net matched the extracted ones')
+    clock_res = (layer_res[2] * clock_layers[0] + layer_res[3] * clock_layers[1]) / clock_layers.sum()
     fit = {
         # ohm/um to kohm/um, pF/um
         'signal': (signal[2] / signal[0] * 1e-3, signal[1] / signal[0]),
-        'clock': (clock[2] / clock[0] * 1e-3, clock[1] / clock[0]),
+        'clock': (clock_res * 1e-3, clock[1] / clock[0]),
         'layers': {layer: (layer_res[i] * 1e-3, layer_cap[i]) for i, layer in enumerate(ROUTING_LAYERS)},
         'via': layer_res[4] * 1e-3,
         'nets': (len(rows), int(signal[0]), int(clock[0])),
