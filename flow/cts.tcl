@@ -300,7 +300,15 @@ proc sta_pin {inst pin} {
 }
 set splits 0
 proc split_clock_buffer {inst} {
-    global splits
+    global splits taps
+    # A tap is a balance point measured over the registers below it, and a twin would take them out of its
+    # measure and out of its delay: on the fitted wire values a split tap kept only its macros, whose delay
+    # buffers then put them 5.5 ns after the registers beside them (hold -4.15 ns at ss).
+    dict for {name entry} $taps {
+        if {[lindex $entry 1] eq $inst} {
+            return 0
+        }
+    }
     lassign [buffer_pins $inst] input output
     set sinks {}
     foreach iterm [[$output getNet] getITerms] {
