@@ -310,6 +310,11 @@ proc split_clock_buffer {inst} {
         }
     }
     lassign [buffer_pins $inst] input output
+    # nor is a root, whose twins load the clock port: on the fitted values four of them put 0.59 pF there, 4.4 ns of
+    # slew and 0.47 ns between two twins' arrivals beyond the reach of pessimism removal
+    if {[llength [[$input getNet] getBTerms]]} {
+        return 0
+    }
     set sinks {}
     foreach iterm [[$output getNet] getITerms] {
         if {[$iterm isInputSignal]} {
