@@ -11,7 +11,9 @@ set settle_displacement {1000 700}
 set cts_input [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "3_scan"}]
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
+# taps stand fixed at the channel mouths, two clocks' side by side, so they start at the size that the slew repair
+# would give them: a tap sized up in place overlapped its neighbour (DPL-0033, rc-2)
+set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # delay buffers by the number of pins that they drive
 set clock_delay_buffers {
