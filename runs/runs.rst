@@ -64,6 +64,13 @@ route-6e    7ff8bf9     faces' pass   +0.093      0.0         +0.069      0     
 signoff-3   7ff8bf9+    sign-off      -2.625      -282.1      -0.114                       4
 eco-3       9756992     eco trial     -0.075                  +0.005                       8,471
 route-6f    b119c29     antenna p. 1  +0.093      0.0         +0.069      0                417
+route-6g    b119c29     antenna p. 2  +0.093      0.0         +0.069      0                339
+rc-2a       f9755b2     placement     stopped
+rc-2b       e0be412     placement     -5.444      -105.2      +0.054                                   627,860
+rc-2b       0c0236a     clock tree    stopped
+rc-2c       407e820     placement     -2.700      -35.5       +0.054                                   626,585
+rc-2c       63ff85c     clock tree    stopped
+rc-2c       2b86473     clock tree    -0.902      -6.2        -0.233
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -82,7 +89,11 @@ stopped in round 13 of detailed routing, and its count is that after round 12. p
 were trials whose edits no commit holds; their record gives them. route-5 ran with 7 threads; its route stage
 stopped at the gate on an overflow of 34, and its first pass was run on that database. groute-10a is the route
 stage with no met3 reserve (4 threads, on route-5's tree database), and route-6 the committed flow of c2df0df from
-the floorplan on, and route-6b, route-6c and route-6d its second to fourth detailed-route passes. faces-1 is the faces' pass (flow/droute_faces.tcl) on route-6c's database (6 threads, 16 rounds), and route-6e the committed faces' pass on route-6d's. signoff-3 is the whole sign-off of route-6e's database before the antenna stage and the ECO (6 jobs; a trial build folder), with the DRC deck's markers (4 npc.2). eco-3 is the ECO stage on the same database (6 threads, a trial): its figures are the plan's after repair, and the router's count after round 2, where it was stopped. route-6f is the first antenna pass (flow/droute_antenna.tcl) on route-6e's database. eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
+the floorplan on, and route-6b, route-6c and route-6d its second to fourth detailed-route passes. faces-1 is the faces' pass (flow/droute_faces.tcl) on route-6c's database (6 threads, 16 rounds), and route-6e the committed faces' pass on route-6d's. signoff-3 is the whole sign-off of route-6e's database before the antenna stage and the ECO (6 jobs; a trial build folder), with the DRC deck's markers (4 npc.2). eco-3 is the ECO stage on the same database (6 threads, a trial): its figures are the plan's after repair, and the router's count after round 2, where it was stopped. route-6f is the first antenna pass (flow/droute_antenna.tcl) on route-6e's database. route-6g is the second antenna pass. rc-2a to rc-2c are the
+rebuild on the fitted wire values from the floorplan (runs/hub.rst, "The rebuild on the fitted values"): rc-2a
+stopped in legalization at placement, rc-2b's clock trees at the hold repair's buffer limit, and rc-2c's first
+clock-tree run at an overlap of two taps. Their placement rows give setup and hold at placement on the fitted
+values, and the clock-tree row setup at ss and hold at ff after the tree stage's repair (hold at ss -0.494 ns). eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
 

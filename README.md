@@ -16,28 +16,22 @@ beside it, the symbol queue's write registers sit in the band under the buffer, 
 carries the spine and the smaller units.
 
 **State: not signed off.** The sign-off layout of record is still route-3's first pass (`signoff-1`, `signoff-2`:
-SIGNOFF OPEN), a route of two rounds with 84,734 router violations. Since then the detailed route has been made
-clean. On the current flow the four detailed-route passes left 1,816, 610, 463 and 399 violations (`route-6` to
-`route-6d`). 239 of them were met4 markers at the banks' pin faces. The router's search measured each obstruction
-tooth between the pins by its own width, while its check measured the whole joined obstruction and asked the wide
-spacing. The faces' pass (`flow/droute_faces.tcl`, `7ff8bf9`) gives the SRAMs' obstructions that joined width as
-their design-rule width. It cleared the faces in its first round and the channel mouths by round 42: 0 violations
-(`route-6e`). The whole `signoff run` on that clean route, before the antenna stage and the timing ECO (`signoff-3`,
-a trial), passes routing, LVS, power (128.3 mW), IR (0.025%) and parasitics, and its DRC deck finds only 4 npc.2
-markers beside tie cells. It leaves open antennas (353 nets), electrical (5,734 pins over the slew limit at ss),
-slack (setup -2.625 ns, hold -0.114 ns), clocks, rtl and mutants. The antenna stage now runs in passes of their own
-database (`flow/droute_antenna.tcl`, `b119c29`); its first pass repaired the 353 nets and left 417 router
-violations at the strip's foot after 16 rounds (`route-6f`), and the second pass was running when these figures
-were written. The ECO's
-plan now repairs slew and capacitance on extracted parasitics before the timing; on route-6e it left setup -0.075
-ns and hold +0.005 ns (`eco-3`, a trial). Revision B1 has run on first-pass databases (`b1-1`, `b1-2`) and, as a
-trial, on route-6e's (`b1-3`): its reroute of 66 nets ends clean, and the sign-off's equiv and frozen checks pass,
-but the layer compare finds 14 li1 slivers changed, by their size li1 pads of mcon vias, which the rerouted
-nets' pin accesses would explain (not traced net by net). Figures come
+SIGNOFF OPEN). The previous build's detailed route became clean (`route-6e`), and the whole `signoff run` on it
+before the antenna stage and the timing ECO (`signoff-3`, a trial) passed routing, LVS, power (128.3 mW), IR
+(0.025%) and parasitics, with 4 npc.2 markers in DRC. Its extracted layout read setup -2.625 ns and 5,734 slew misses
+where the route stage had seen none. The cause is the wire model: every estimate in the flow took the tech LEF's
+layer values, which leave out coupling and gave a third of the extracted capacitance (`rc-1`). The flow now takes
+wire values fitted to an extracted layout (`flow/wire_rc.tcl`, by `scripts/fit_rc.py`). The same rebuild bounds the
+handshake reset crossing from the synchronized reset alone (recovery in shift -8.730 to +22.38 ns on route-6e's
+extraction), repairs hold in the shift mode after the clock trees, and declares the SRAMs' obstruction widths from
+the route stage on. The rebuild (`rc-2`) brought out faults of the clock-tree stage's slew repair under the real
+loads, now fixed. On the fitted values placement reads setup -2.700 ns and the clock-tree stage -0.902 ns at ss,
+with hold -0.494 ns at ss; the route stage was running when these figures were written. No final layout of the committed flow exists yet. Revision B1's li1 slivers are traced to pin
+vias, nine of them on nets the ECO never touched, which the router ripped up (`b1-4`); B1 stays open. Figures come
 from commit `8529774` (place-8, route-1 to route-3, signoff-1), `809a814` (route-4), `af19fdb` (place-10),
-`c2df0df` (route-6 to route-6d), `7ff8bf9` (faces-1, route-6e, signoff-3), `9756992` (eco-3) and `b119c29` (route-6f), all at 8 threads unless their
-records say otherwise. They are kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and
-[runs/signoff.csv](runs/signoff.csv).
+`c2df0df` (route-6 to route-6d), `7ff8bf9` (faces-1, route-6e, signoff-3), `9756992` (eco-3), `b119c29` (route-6f,
+route-6g), and from `f9755b2` to `2b86473` (rc-1, rc-2), all at 8 threads unless their records say otherwise. They
+are kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and [runs/signoff.csv](runs/signoff.csv).
 
 **RTL freeze:** the RTL is frozen at commit `bcf264a`. No run since has called for an RTL change. A later change
 needs a reason from a report, a review or a failing test, named in its commit.
@@ -88,28 +82,20 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 Every miss stands in [signoff/pending](signoff/pending), and [runs/hub.rst](runs/hub.rst) gives each run's
 diagnosis.
 
-- No final layout of the committed flow exists yet. The detailed route is clean after the faces' pass (route-6e).
-  Its antennas (353 nets) are repaired in the antenna passes, whose repair takes the wires of 505 nets; the router
-  then starts at 20,182 violations, and the first pass left 417 after 16 rounds (route-6f). The later antenna
-  passes, the timing ECO, finish, GDS and views follow.
-- The ECO's plan on route-6e's extracted layout (eco-3, a trial) repairs slew, capacitance, setup and hold to -0.075
-  ns and +0.005 ns, but changes 1,152 cells and so reroutes 2,755 nets; that route had not ended when these figures
-  were written.
-- Clock trees: on the clean route, clock slew at tt is 607 ps on 312 pins of the bank ports' trees (limit 150 ps),
-  and one port register is 0.650 ns from the port's mean latency (limit 0.5 ns) (signoff-3). The tree stage needs a
-  slew limit on those branches.
-- Recovery of rst_n at the ring handshake's reset synchronizer misses by 8.730 ns at ss in shift and capture. The
-  path is rst_n's test-mode input (10 ns budget of the 40 ns test period) to that synchronizer's reset pin, and the
-  bound that applies is the func crossing's `set_max_delay 12.207 -from [get_clocks clk]` in
-  constraints/sic_common.sdc, meant for the synchronized reset of the other domain, which also takes the clocked
-  port. The bound's start needs narrowing to that register; an SDC change redoes the back end from the clock-tree
-  stage, so it waits for the next rebuild. Removal at the core reset synchronizer misses by 1.040 ns in the same
-  modes.
+- No final layout of the committed flow exists yet. The rebuild on the fitted wire values (rc-2) has to pass the
+  clock trees, the route stage's gate, the detailed-route and antenna passes, the ECO, finish, GDS and views. The
+  previous build (route-6e to route-6g) is superseded: its antenna passes left 339 violations after the second, and
+  a pass restarted at round 0 gains little in its first twelve rounds.
+- Clock trees on the fitted values: lane 1's clock gate sets every tree's target at 7.06 ns, about 1.7 ns after the
+  other points, because lane 1's registers spread over 740 um of the hub's west column; its starting zone needs
+  changing, which redoes placement. On route-6e's trees (LEF values) clock slew at tt was 607 ps on 312 pins of the
+  bank ports' trees (limit 150 ps), and one port register was 0.650 ns from the port's mean (limit 0.5 ns).
+- The ECO's plan repairs func at ss and ff only. Hold in the shift mode is repaired after the clock trees
+  (flow/shift_hold.tcl) but not after routing, and tt is not a corner of the flow (signoff-3 found hold misses at
+  tt no worse than ss).
 - The DRC deck's 4 npc.2 markers stand beside tie cells: the three traced are spare clusters' conb_1 ties that
-  abut an o21ai_0 on their east side. The placement keeps no padding beside conb cells.
-- The faces' pass comes after the four detailed-route passes only because a change to those passes' script redoes
-  them all (about four hours); declaring the obstruction widths from the first pass is for the next rebuild of
-  the route stage. flow/droute_antenna.tcl repeats the end of flow/droute.tcl (19 lines) for the same reason.
+  abut an o21ai_0 on their east side. Padding the ties crashes legalization in the fence pass, so the placement
+  keeps none.
 - The sdc check asked for [[timing.port]] entries for the scan ports in func; with them in signoff/sic.toml,
   `signoff run --only sdc` passes its 30 items.
 - The rtl check finds 1,354 registers whose next state differs from the RTL (signoff-3; 1,353 with 390 RTL registers
@@ -119,7 +105,10 @@ diagnosis.
   netlist is not proved (signoff/pending). Synthesis does not yet keep every register.
 - The starting utilization is 25.6% against 45%, because the plan's strip could not route the hub's logic.
 - Revision B1 waits for A0's final database. On route-6e's (b1-3, a trial) its equiv and frozen checks pass, but
-  li1 changes in 14 slivers, by their size li1 pads of mcon vias at the pins of rerouted nets (not traced net by
-  net); the ECO must then keep the vias of the pins it does not change and give new ones pads inside the pin.
-- The mutant bar (26 of 30) is missed at 22; no survivor changes a port under inputs that the specification allows
-  (doc/verification.rst), so no test can catch them.
+  li1 changes in 14 slivers. Each is the li1 of a pin via whose mcon stands past the pin (the kit's li1 enclosure of
+  mcon is zero). Five lie on nets the ECO changes, and nine on nets it never touched, which the router ripped up
+  while repairing (b1-4). Holding the untouched nets' wires fixed stalled the router at 39 violations, and vias kept
+  inside the pins left a pin of an unchanged net without access. Open.
+- The mutant bar (26 of 30) is missed at 22. For each of the twelve survivors of the two draws doc/verification.rst
+  argues from the RTL why no input that the specification allows reaches it. The search for them found a bench
+  fault, now fixed: the records run had never realigned the chip count.
