@@ -80,7 +80,8 @@ proc join_fences_by_location {known} {
         }
     }
     set joined 0
-    set kept 0
+    set moved 0
+    set lifted 0
     foreach inst [$block getInsts] {
         if {[dict exists $known [$inst getName]] || [$inst getGroup] ne "NULL"} continue
         set box [$inst getBBox]
@@ -102,13 +103,39 @@ proc join_fences_by_location {known} {
         if {[serves_fence $inst $nearest]} {
             $nearest addInst $inst
             incr joined
+            continue
+        }
+        if {$depth == 0} continue
+        # A cell deep in a channel whose fence it does not serve goes to the fence it serves, at its own height, or
+        # else up to the strip. Kept where it stood, a long-wire buffer of bank 5's port logic stayed in bank 3's
+        # west channel, and its net crossed bank 3: 1,500 such buffers left 17,006 edges over the banks in the
+        # route stage's global route (rc-2c), 95% of them of capacity 0.
+        set served ""
+        foreach fence $boxes {
+            if {[lindex $fence 0] ne $nearest && [serves_fence $inst [lindex $fence 0]]} {
+                set served $fence
+                break
+            }
+        }
+        set width [[$inst getMaster] getWidth]
+        if {$served ne ""} {
+            lassign $served group x0 y0 x1 y1
+            $inst setLocation [expr {min(max($x - $width / 2, $x0), $x1 - $width)}] \
+                [expr {min(max([lindex [$inst getLocation] 1], $y0), $y1 - [[$inst getMaster] getHeight])}]
+            $group addInst $inst
+            incr moved
         } elseif {$depth > $exit_reach} {
-            # too deep in a channel to leave it within the placer's reach
-            $nearest addInst $inst
-            incr kept
+            foreach fence $boxes {
+                if {[lindex $fence 0] eq $nearest} {
+                    set top [lindex $fence 4]
+                }
+            }
+            $inst setLocation [lindex [$inst getLocation] 0] [expr {$top + $reach}]
+            incr lifted
         }
     }
-    puts "joined $joined new cells to the fences they stand in, and $kept more that stand too deep to leave"
+    puts "joined $joined new cells to the fences they stand in, moved $moved to the fences they serve and lifted\
+        $lifted out of channels they do not serve"
 }
 
 # the tree builder puts some buffers at the centre of their sinks, and the resizer some next to macro pins or
