@@ -36,8 +36,11 @@ set balance_rounds 8
 set clock_slew_limit 0.220
 
 # timing repair after the tree
-# data slew for the electrical repair, in ns
-set repair_slew_limit 0.750
+# Data slew for the electrical repair, in ns, under the SDC's 1.5 ns. It was 0.75 ns while the estimates took the
+# LEF's wire values, to hold the long reset and enable nets under a nanosecond a stage. On the fitted values that
+# limit made the clock-tree stage add 2,313 buffers (563 before) and the route stage's global route overflowed
+# 14,346 edges in the channels (rc-2d), so it keeps a 20% margin to the SDC and leaves the rest to the timing repair.
+set repair_slew_limit 1.200
 set setup_margin 0.050
 set hold_margin 0.100
 set repair_max_buffer_percent 10
