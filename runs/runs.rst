@@ -71,6 +71,8 @@ rc-2b       0c0236a     clock tree    stopped
 rc-2c       407e820     placement     -2.700      -35.5       +0.054                                   626,585
 rc-2c       63ff85c     clock tree    stopped
 rc-2c       2b86473     clock tree    -0.902      -6.2        -0.233
+rc-2d       e24e5b0     clock tree    -1.434      -5.1        -0.249
+rc-2d       e24e5b0     route (gr)                                        14,346 (stopped)
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -93,7 +95,9 @@ the floorplan on, and route-6b, route-6c and route-6d its second to fourth detai
 rebuild on the fitted wire values from the floorplan (runs/hub.rst, "The rebuild on the fitted values"): rc-2a
 stopped in legalization at placement, rc-2b's clock trees at the hold repair's buffer limit, and rc-2c's first
 clock-tree run at an overlap of two taps. Their placement rows give setup and hold at placement on the fitted
-values, and the clock-tree row setup at ss and hold at ff after the tree stage's repair (hold at ss -0.494 ns). eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
+values, and the clock-tree rows setup at ss and hold at ff after the tree stage's repair (hold at ss -0.494 and
+-0.489 ns). rc-2c's route stage (17,006 edges) and rc-2d's were stopped after their first global route, whose
+overflow the gate would not pass. eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
 

@@ -38,17 +38,17 @@ needs a reason from a report, a review or a failing test, named in its commit.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | +1.815 ns at placement; +0.042 ns after the clock trees; +0.093 ns at the route stage's global route; -2.625 ns extracted on the clean route before the ECO (463 endpoints), -0.075 ns in the ECO's plan on it; -6.425 ns on the signed first-pass layout | place-10, route-6, signoff-3, eco-3, signoff-1 | missed, pending `sic:slack` |
-| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.100 ns after the clock trees; +0.069 ns at the route stage's global route; -0.114 ns extracted on the clean route before the ECO, +0.005 ns in the ECO's plan on it; -0.539 ns on the signed first-pass layout | route-6, signoff-3, eco-3, signoff-1 | missed, pending `sic:slack` |
+| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | on the fitted wire values -2.700 ns at placement and -1.434 ns after the clock trees (rc-2); on the LEF's values +1.815 ns at placement; +0.042 ns after the clock trees; +0.093 ns at the route stage's global route; -2.625 ns extracted on the clean route before the ECO (463 endpoints), -0.075 ns in the ECO's plan on it; -6.425 ns on the signed first-pass layout | rc-2, place-10, route-6, signoff-3, eco-3, signoff-1 | missed, pending `sic:slack` |
+| hold at ff_n40C_1v95 | 50 ps uncertainty | -0.249 ns at ff and -0.489 ns at ss after the clock trees on the fitted values (rc-2); on the LEF's values +0.100 ns after the clock trees; +0.069 ns at the route stage's global route; -0.114 ns extracted on the clean route before the ECO, +0.005 ns in the ECO's plan on it; -0.539 ns on the signed first-pass layout | rc-2, route-6, signoff-3, eco-3, signoff-1 | missed, pending `sic:slack` |
 | cycles per burst | at most 1,100 (4,400/LANES) | 1,093 | bench `test=workload` | met |
 | lanes | 4, or 3 to 6 by area | 4: first synthesis gave 79,272 cells at LANES 4 and 99,939 at LANES 6 | synth-l4, synth-l6 | met |
 | cell count | about 37,000 | 79,129 cells (75,725 logic), 547,859 um2, units kept as modules | synth-4 | see pending `planned_cells` |
 | outline | about 5:1 | core 4,862.2 x 973.8 um, 4.99:1; die 4,873.2 x 984.6 um (4.80 mm2) | place-8 | met |
 | starting utilization | 45% | 25.63% at placement, 28.9% routed | place-8, route-3 | missed, pending `utilization` |
 | signals on met1 to met4 | met5 for the top's grid | no signal above met4 | place-8, floorplan check | met |
-| global route | no overflow | none at the route stage's gate, after repair and antennas, with no met3 reserve (setup +0.093 ns at ss, hold +0.069 ns at ff) | route-6 | met |
+| global route | no overflow | none on the LEF's wire values (route-6); on the fitted values the route stage's first global route overflowed 17,006 and 14,346 edges in the channels and over the banks (rc-2c, rc-2d) | route-6, rc-2 | open, pending `routing` |
 | detailed route, DRC, LVS | clean | 0 router violations after the faces' pass (route-6e); on that route the DRC deck finds 4 npc.2 beside tie cells and LVS passes; the signed first-pass layout had 84,734 router violations, 15,996 DRC markers and 2,518 LVS shorts | route-6e, signoff-3, signoff-1 | open: no final layout of the committed flow yet; pending `routing`, `sic:drc` |
-| antennas | clean | 353 nets on the clean route, before the antenna stage; its first pass repaired them and left 417 router violations (route-6f) | signoff-3, route-6f | open, pending `sic:antenna` |
+| antennas | clean | 353 nets on the clean route, before the antenna stage; its first pass repaired them and left 417 router violations (route-6f); the second pass left 339 (route-6g) | signoff-3, route-6f, route-6g | open, pending `sic:antenna` |
 | spares | 3% of cell area, 150 um | 95 clusters, 4.57% at insertion; on the clean route every point has all seven kinds within 150 um, 4.26% of cell area | check_spares on route-6e | met on route-6e; pending `spares` until the final layout |
 | scan | full scan, 7 + 1 chains | 7 chains of 1,028 or 1,029 flops on `clk`, 148 on `ring_clk`, ends beside the scan ports; shift simulation of the final netlist passes | route-1, check_scan | met |
 | bench, coverage, gatesim, equivalence | every run passes, 90% lines and branches | 8 runs pass; coverage passes; the bench passes on both netlists; final netlist equal to the synthesised one | signoff-1 | met |
