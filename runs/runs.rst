@@ -73,6 +73,8 @@ rc-2c       63ff85c     clock tree    stopped
 rc-2c       2b86473     clock tree    -0.902      -6.2        -0.233
 rc-2d       e24e5b0     clock tree    -1.434      -5.1        -0.249
 rc-2d       e24e5b0     route (gr)                                        14,346 (stopped)
+rc-2e       82d763e     clock tree    -1.614      -5.5        -0.249
+rc-2e       82d763e     route (gr)                                        9,723
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========

@@ -25,12 +25,14 @@ wire values fitted to an extracted layout (`flow/wire_rc.tcl`, by `scripts/fit_r
 handshake reset crossing from the synchronized reset alone (recovery in shift -8.730 to +22.38 ns on route-6e's
 extraction), repairs hold in the shift mode after the clock trees, and declares the SRAMs' obstruction widths from
 the route stage on. The rebuild (`rc-2`) brought out faults of the clock-tree stage's slew repair under the real
-loads, now fixed. On the fitted values placement reads setup -2.700 ns and the clock-tree stage -0.902 ns at ss,
-with hold -0.494 ns at ss; the route stage was running when these figures were written. No final layout of the committed flow exists yet. Revision B1's li1 slivers are traced to pin
+loads, now fixed. On the fitted values placement reads setup -2.700 ns and the clock-tree stage -1.614 ns at ss,
+with hold -0.488 ns at ss. The route stage's first global route overflows 9,723 edges (rc-2e): the channels, sized
+for the old estimates' netlist, lack vertical tracks for the buffers that the real wire loads call for, so detailed
+routing has not started on the rebuild. No final layout of the committed flow exists yet. Revision B1's li1 slivers are traced to pin
 vias, nine of them on nets the ECO never touched, which the router ripped up (`b1-4`); B1 stays open. Figures come
 from commit `8529774` (place-8, route-1 to route-3, signoff-1), `809a814` (route-4), `af19fdb` (place-10),
 `c2df0df` (route-6 to route-6d), `7ff8bf9` (faces-1, route-6e, signoff-3), `9756992` (eco-3), `b119c29` (route-6f,
-route-6g), and from `f9755b2` to `2b86473` (rc-1, rc-2), all at 8 threads unless their records say otherwise. They
+route-6g), and from `f9755b2` to `82d763e` (rc-1, rc-2), all at 8 threads unless their records say otherwise. They
 are kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and [runs/signoff.csv](runs/signoff.csv).
 
 **RTL freeze:** the RTL is frozen at commit `bcf264a`. No run since has called for an RTL change. A later change
@@ -38,15 +40,15 @@ needs a reason from a report, a review or a failing test, named in its commit.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | on the fitted wire values -2.700 ns at placement and -1.434 ns after the clock trees (rc-2); on the LEF's values +1.815 ns at placement; +0.042 ns after the clock trees; +0.093 ns at the route stage's global route; -2.625 ns extracted on the clean route before the ECO (463 endpoints), -0.075 ns in the ECO's plan on it; -6.425 ns on the signed first-pass layout | rc-2, place-10, route-6, signoff-3, eco-3, signoff-1 | missed, pending `sic:slack` |
-| hold at ff_n40C_1v95 | 50 ps uncertainty | -0.249 ns at ff and -0.489 ns at ss after the clock trees on the fitted values (rc-2); on the LEF's values +0.100 ns after the clock trees; +0.069 ns at the route stage's global route; -0.114 ns extracted on the clean route before the ECO, +0.005 ns in the ECO's plan on it; -0.539 ns on the signed first-pass layout | rc-2, route-6, signoff-3, eco-3, signoff-1 | missed, pending `sic:slack` |
+| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | on the fitted wire values -2.700 ns at placement and -1.614 ns after the clock trees (rc-2e); on the LEF's values +1.815 ns at placement; +0.042 ns after the clock trees; +0.093 ns at the route stage's global route; -2.625 ns extracted on the clean route before the ECO (463 endpoints), -0.075 ns in the ECO's plan on it; -6.425 ns on the signed first-pass layout | rc-2, place-10, route-6, signoff-3, eco-3, signoff-1 | missed, pending `sic:slack` |
+| hold at ff_n40C_1v95 | 50 ps uncertainty | -0.249 ns at ff and -0.488 ns at ss after the clock trees on the fitted values (rc-2e); on the LEF's values +0.100 ns after the clock trees; +0.069 ns at the route stage's global route; -0.114 ns extracted on the clean route before the ECO, +0.005 ns in the ECO's plan on it; -0.539 ns on the signed first-pass layout | rc-2, route-6, signoff-3, eco-3, signoff-1 | missed, pending `sic:slack` |
 | cycles per burst | at most 1,100 (4,400/LANES) | 1,093 | bench `test=workload` | met |
 | lanes | 4, or 3 to 6 by area | 4: first synthesis gave 79,272 cells at LANES 4 and 99,939 at LANES 6 | synth-l4, synth-l6 | met |
 | cell count | about 37,000 | 79,129 cells (75,725 logic), 547,859 um2, units kept as modules | synth-4 | see pending `planned_cells` |
 | outline | about 5:1 | core 4,862.2 x 973.8 um, 4.99:1; die 4,873.2 x 984.6 um (4.80 mm2) | place-8 | met |
 | starting utilization | 45% | 25.63% at placement, 28.9% routed | place-8, route-3 | missed, pending `utilization` |
 | signals on met1 to met4 | met5 for the top's grid | no signal above met4 | place-8, floorplan check | met |
-| global route | no overflow | none on the LEF's wire values (route-6); on the fitted values the route stage's first global route overflowed 17,006 and 14,346 edges in the channels and over the banks (rc-2c, rc-2d) | route-6, rc-2 | open, pending `routing` |
+| global route | no overflow | none on the LEF's wire values (route-6); on the fitted values the route stage's first global route overflowed 17,006, 14,346 and 9,723 edges in the channels and over the banks (rc-2c to rc-2e) | route-6, rc-2 | open, pending `routing` |
 | detailed route, DRC, LVS | clean | 0 router violations after the faces' pass (route-6e); on that route the DRC deck finds 4 npc.2 beside tie cells and LVS passes; the signed first-pass layout had 84,734 router violations, 15,996 DRC markers and 2,518 LVS shorts | route-6e, signoff-3, signoff-1 | open: no final layout of the committed flow yet; pending `routing`, `sic:drc` |
 | antennas | clean | 353 nets on the clean route, before the antenna stage; its first pass repaired them and left 417 router violations (route-6f); the second pass left 339 (route-6g) | signoff-3, route-6f, route-6g | open, pending `sic:antenna` |
 | spares | 3% of cell area, 150 um | 95 clusters, 4.57% at insertion; on the clean route every point has all seven kinds within 150 um, 4.26% of cell area | check_spares on route-6e | met on route-6e; pending `spares` until the final layout |
