@@ -66,13 +66,13 @@ eco-3       9756992     eco trial     -0.075                  +0.005            
 route-6f    b119c29     antenna p. 1  +0.093      0.0         +0.069      0                417
 route-6g    b119c29     antenna p. 2  +0.093      0.0         +0.069      0                339
 rc-2a       f9755b2     placement     stopped
-rc-2b       e0be412     placement     -5.444      -105.2      +0.054                                   627,860
+rc-2b       e0be412     placement     -5.444      -105.2      +0.054                               627,860
 rc-2b       0c0236a     clock tree    stopped
-rc-2c       407e820     placement     -2.700      -35.5       +0.054                                   626,585
+rc-2c       407e820     placement     -2.700      -35.5       +0.054                               626,585
 rc-2c       63ff85c     clock tree    stopped
 rc-2c       2b86473     clock tree    -0.902      -6.2        -0.233
 rc-2d       e24e5b0     clock tree    -1.434      -5.1        -0.249
-rc-2d       e24e5b0     route (gr)                                        14,346 (stopped)
+rc-2d       e24e5b0     route (gr)                                        14,346 stopped
 rc-2e       82d763e     clock tree    -1.614      -5.5        -0.249
 rc-2e       82d763e     route (gr)                                        9,723
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
