@@ -243,6 +243,17 @@ proc legalize_new_only {known} {
     }
     return [expr {!$failed}]
 }
+# hold repair, then the new cells of the stage (those not in known) legalized
+proc repair_hold_and_settle {known} {
+    global hold_margin repair_max_buffer_percent
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_max_buffer_percent
+    step_done repair_hold
+    settle $known
+    check_placement -verbose
+    estimate_parasitics -placement
+    step_done legalize_repair
+}
+
 proc settle {known} {
     global settle_displacement antenna_diode
     pull_off_obstacles $known

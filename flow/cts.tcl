@@ -617,12 +617,7 @@ repair_design
 step_done repair_design
 repair_timing -setup -setup_margin $setup_margin
 step_done repair_setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_max_buffer_percent
-step_done repair_hold
-settle $before_repair
-check_placement -verbose
-estimate_parasitics -placement
-step_done legalize_repair
+repair_hold_and_settle $before_repair
 
 # timing by corner
 corner_report 4_cts

@@ -17,12 +17,7 @@ step_done load
 corner_report 4_shift_before
 
 set before_repair [instance_names]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_max_buffer_percent
-step_done repair_hold
-settle $before_repair
-check_placement -verbose
-estimate_parasitics -placement
-step_done legalize_repair
+repair_hold_and_settle $before_repair
 
 corner_report 4_shift
 report_checks -path_delay min -corner ss_100C_1v60 -group_path_count 5 > $report_dir/4_shift_hold.rpt
