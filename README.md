@@ -9,7 +9,7 @@ database.
 
 ![placed layout](runs/sic_place.png)
 
-The picture is the placed design (run `place-10`, made by `make picture` from its placement dump): the eight banks and the symbol buffer stand above the 20 um band
+The picture is the placed design (run `rc-2c`, commit `407e820`, drawn by flow/picture.py from its placement dump as `make picture` does): the eight banks and the symbol buffer stand above the 20 um band
 at the south edge, with the bank port logic in the channels between them and each bank's select along the strip's
 foot above it. The lanes, the estimator and the scheduler fill the hub above the symbol buffer and the hub columns
 beside it, the symbol queue's write registers sit in the band under the buffer, and the strip along the north edge
@@ -75,7 +75,7 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make model` | the Murphi models of the window access ordering |
 | `make synth floorplan gplace place groute` | the flow through global route, one stage a script, each redone when its inputs' content changes |
-| `make spares scan cts route eco finish gds views` | the later stages and the hand-off views; `route` is the route stage's global route (`groute_back`, which stops at its gate), detailed routing in passes of their own database (`5_droute_N.odb`), the faces' pass (`5_droute_faces.odb`), the antenna passes (`5_droute_ant_N.odb`, the first of which also reroutes the nets of any last markers), so that a stopped run resumes from the last pass, and a last antenna check, which fails on any violation left; `eco` repairs slew, capacitance and timing on the extracted layout as a plan made without wires, and routes only the changed nets again |
+| `make spares scan cts route eco finish gds views` | the later stages and the hand-off views; `cts` is followed by hold repair in the shift mode (`4_shift.odb`); `route` is the route stage's global route (`groute_back`, which stops at its gate), detailed routing in passes of their own database (`5_droute_N.odb`), the SRAMs' obstruction widths declared from the route stage on, the antenna passes (`5_droute_ant_N.odb`, the first of which also reroutes the nets of any last markers), so that a stopped run resumes from the last pass, and a last antenna check, which fails on any violation left; `eco` repairs slew, capacitance and timing on the extracted layout as a plan made without wires, and routes only the changed nets again |
 | `make route ROUTE_ITERATIONS=1` | a first pass: the detailed router stops after rounds 0 and 1, the later passes hand its database on, and its violations go on to the later stages (run route-3) |
 | `make signoff` | every stage, then the project's own checks and the whole `signoff run`, each run whatever the others give; fails if any failed (add `ROUTE_ITERATIONS=1` for the first pass) |
 
@@ -84,10 +84,13 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 Every miss stands in [signoff/pending](signoff/pending), and [runs/hub.rst](runs/hub.rst) gives each run's
 diagnosis.
 
-- No final layout of the committed flow exists yet. The rebuild on the fitted wire values (rc-2) has to pass the
-  clock trees, the route stage's gate, the detailed-route and antenna passes, the ECO, finish, GDS and views. The
-  previous build (route-6e to route-6g) is superseded: its antenna passes left 339 violations after the second, and
-  a pass restarted at round 0 gains little in its first twelve rounds.
+- No final layout of the committed flow exists yet. The rebuild on the fitted wire values (rc-2) stops at the route
+  stage's gate: its first global route overflows 9,723 edges (rc-2e), on nets that leave the full channels over the
+  banks. The channels were sized for the old estimates' netlist, which carried 563 repair and 409 hold buffers after
+  the clock trees, against 409 and 1,676 now. The hold buffers at the banks' macro pins, lane 1's spread, and the
+  channel width are the next changes to weigh there. The previous build (route-6e to route-6g) is superseded: its
+  antenna passes left 339 violations after the second, and a pass restarted at round 0 gains little in its first
+  twelve rounds.
 - Clock trees on the fitted values: lane 1's clock gate sets every tree's target at 7.06 ns, about 1.7 ns after the
   other points, because lane 1's registers spread over 740 um of the hub's west column; its starting zone needs
   changing, which redoes placement. On route-6e's trees (LEF values) clock slew at tt was 607 ps on 312 pins of the
@@ -111,6 +114,7 @@ diagnosis.
   mcon is zero). Five lie on nets the ECO changes, and nine on nets it never touched, which the router ripped up
   while repairing (b1-4). Holding the untouched nets' wires fixed stalled the router at 39 violations, and vias kept
   inside the pins left a pin of an unchanged net without access. Open.
+- scripts/fit_rc.py reads the DEF and the SPEF in two loops of the same shape (the duplicates tool's one row).
 - The mutant bar (26 of 30) is missed at 22. For each of the twelve survivors of the two draws doc/verification.rst
   argues from the RTL why no input that the specification allows reaches it. The search for them found a bench
   fault, now fixed: the records run had never realigned the chip count.
