@@ -71,7 +71,7 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the B1 bench, the flow through placement, early sign-off, floorplan check (25 minutes in a clean clone of 39edb1e with a detailed route beside it, 20 of them placement, over the 20-minute aim) |
+| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the B1 bench, the flow through placement, early sign-off, floorplan check (35 minutes in a clean clone of a84caf9 with an empty HOME, beside a route stage and another CI run, 21 of them global placement, over the 20-minute aim) |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make model` | the Murphi models of the window access ordering |
 | `make synth floorplan gplace place groute` | the flow through global route, one stage a script, each redone when its inputs' content changes |
