@@ -6,7 +6,7 @@ BACK_LOGS := $(BUILD_DIR)/logs
 BACK_STAMPS := $(BUILD_DIR)/stamps
 BACK_SDC := $(wildcard constraints/*.sdc)
 BACK_COMMON := flow/common.tcl flow/settings.tcl flow/wire_rc.tcl flow/settings_back.tcl flow/back_common.tcl \
-    flow/obstruction_widths.tcl flow/report.tcl flow/checks.tcl $(BACK_SDC)
+    flow/new_cells.tcl flow/obstruction_widths.tcl flow/report.tcl flow/checks.tcl $(BACK_SDC)
 SRAM_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_ANTENNA_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD_DIR)/lef/$(master).lef)

@@ -1,10 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/report.tcl
+source $flow_dir/new_cells.tcl
 
 read_stage 3_gplace
 set_flow_options
 read_sdc_strict $sdc_file
 check_constraints
+set placed [instance_names]
 
 # a buffer at every port; the placer's port buffering skips inputs under case analysis, so the test controls
 # get theirs by name
@@ -27,7 +29,10 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # setup repair at the slow corner, before legalization
 estimate_parasitics -placement
 repair_timing -setup -verbose
-join_new_cells_to_fences
+# the repairs' buffers go where their nets want them and join the fences that they then stand in (flow/new_cells.tcl)
+relocate_new_buffers $placed
+pull_off_obstacles $placed
+join_fences_by_location $placed
 block_pin_rows
 # the taps in the rows kept empty serve no cell there, and would stand in the hard blockages
 set removed 0

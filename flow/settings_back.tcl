@@ -1,9 +1,4 @@
 # legalization of new cells
-# a new cell this close to a fence joins it, which takes in the halo between a fence and its macro, in um
-set fence_reach 3.0
-# a new cell that serves no fence is taken out by the placer from within this distance of the fence's top, in um;
-# deeper in a channel it is lifted to the strip first, beyond the placer's reach
-set fence_exit 100.0
 # reach of a second legalization, in um, when the default one fails
 set settle_displacement {1000 700}
 

@@ -1,0 +1,354 @@
+# New cells of a stage (buffers of the repairs, the tree builder's and the antenna repair's cells) are put where
+# their nets want them, off the macros, and into the fences where they stand, before the legalizer places them.
+
+# a new cell this close to a fence joins it, which takes in the halo between a fence and its macro, in um
+set fence_reach 3.0
+# a new clock cell that serves no fence is taken out by the placer from within this distance of the fence's top, in
+# um; deeper in a channel it is lifted to the strip first, beyond the placer's reach
+set fence_exit 100.0
+
+# every instance's name, with its master, so that settle can tell a resized cell from an unchanged one
+proc instance_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] [[$inst getMaster] getName]
+    }
+    return $names
+}
+
+# A repair buffer stands where its repair put it, which the legalizer can move far when that spot is over a macro
+# or in a fence that the buffer does not belong to; a chain of them then runs up and down its channel. In rc-2's
+# shift-stage database the macro output g_bank[0].u_port.dout1[20] reached its one load, 235 um away, through six
+# long-wire buffers at 380, 730, 556, 641, 746 and 714 um in its channel, and channel 1 carried 252 nets across
+# a cut at 650 um for 165 signals (120 in the build on the LEF's wire values, route-6e). So each new signal
+# repeater (a buffer or inverter with one load) is first put midway between its driver's pin and its load's, in
+# rounds, which lays a chain out along its path (relocate-1 in runs/hub.rst). Cells whose nets reach a port stay
+# by the port, and clock cells where the tree builder put them.
+proc relocatable_cells {known} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $known [$inst getName]] || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        set input ""
+        set output ""
+        set other 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+                incr other
+            } elseif {[$iterm isOutputSignal] && $output eq ""} {
+                set output $net
+            } elseif {[$iterm isInputSignal] && $input eq ""} {
+                set input $net
+            } else {
+                incr other
+            }
+        }
+        # a buffer that splits a net's loads stays where its repair put it, near the driver that it shields: moved
+        # to its pins' median, the estimator's exponent register drove 0.27 pF and setup fell from -1.61 to
+        # -5.49 ns (relocate-1)
+        if {$input ne "" && $output ne "" && !$other && [llength [$output getITerms]] == 2} {
+            lappend cells [list $inst $input $output]
+        }
+    }
+    return $cells
+}
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+proc median {values} {
+    set values [lsort -integer $values]
+    set count [llength $values]
+    set middle [expr {$count / 2}]
+    if {$count % 2} {
+        return [lindex $values $middle]
+    }
+    return [expr {([lindex $values [expr {$middle - 1}]] + [lindex $values $middle]) / 2}]
+}
+# rounds of relocation: in the eighth, the 5,518 repeaters of rc-2's shift-stage database moved 1.4 um each on average
+set relocate_rounds 8
+# the row segments by row, to tell a point that a cell can stand on: there are no rows under the banks, and a
+# median there failed legalization (157 cells, relocate-1)
+proc row_segments {} {
+    set block [ord::get_db_block]
+    set segments {}
+    set bottom ""
+    set height 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+        if {$bottom eq "" || [$box yMin] < $bottom} {
+            set bottom [$box yMin]
+        }
+        set height [$box dy]
+    }
+    return [list $bottom $height $segments]
+}
+proc on_row {rows x y} {
+    lassign $rows bottom height segments
+    set key [expr {$bottom + (($y - $bottom) / $height) * $height}]
+    if {![dict exists $segments $key]} {
+        return 0
+    }
+    foreach segment [dict get $segments $key] {
+        if {$x >= [lindex $segment 0] && $x < [lindex $segment 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc relocate_new_buffers {known} {
+    global relocate_rounds macro_halo
+    set rounds $relocate_rounds
+    set cells [relocatable_cells $known]
+    set block [ord::get_db_block]
+    set rows [row_segments]
+    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set kept 0
+    set travel 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set travel 0
+        foreach cell $cells {
+            lassign $cell inst input output
+            set xs {}
+            set ys {}
+            set driver [$input getFirstOutput]
+            if {$driver ne "NULL"} {
+                lassign [pin_point $driver] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] eq $inst} continue
+                lassign [pin_point $iterm] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            if {![llength $xs]} continue
+            set x [median $xs]
+            set y [median $ys]
+            # a median off the rows or over a macro leaves the cell where it stands
+            if {![on_row $rows $x $y] || [blocked $x $y $obstacles]} {
+                if {$round == $rounds} {
+                    incr kept
+                }
+                continue
+            }
+            set box [$inst getBBox]
+            set new_x [expr {int($x - [$box getDX] / 2)}]
+            set new_y [expr {int($y - [$box getDY] / 2)}]
+            lassign [$inst getLocation] x y
+            incr travel [expr {abs($new_x - $x) + abs($new_y - $y)}]
+            $inst setLocation $new_x $new_y
+        }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    puts [format "relocated %d new buffers to their pins' medians, %.0f um moved in the last of %d rounds, %d kept\
+        where they stood" [llength $cells] [expr {double($travel) / $dbu}] $rounds $kept]
+}
+
+# A new clock cell serves a fence when a signal neighbour is in it, or, for a clock buffer, when at least half of
+# the pins that it drives are. A hub clock buffer that the tree builder dropped at a channel mouth therefore stays
+# out: with such buffers in bank6_east, beside the west hub column, the placer's fence pass failed (DPL-0017, run
+# cts-1 in runs/hub.rst).
+proc serves_fence {inst group} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$net getSigType] eq "CLOCK"} {
+            if {![$iterm isOutputSignal]} continue
+            set in 0
+            set all 0
+            foreach other [$net getITerms] {
+                if {$other eq $iterm} continue
+                incr all
+                if {[[$other getInst] getGroup] eq $group} {
+                    incr in
+                }
+            }
+            if {$all > 0 && 2 * $in >= $all} {
+                return 1
+            }
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[[$other getInst] getGroup] eq $group} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+proc join_fences_by_location {known} {
+    global fence_reach fence_exit
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($fence_reach * $dbu)}]
+    set exit_reach [expr {round($fence_exit * $dbu)}]
+    set boxes {}
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        if {$group eq ""} continue
+        foreach box [$region getBoundaries] {
+            lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set joined 0
+    set moved 0
+    set lifted 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $known [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        set distance $reach
+        set depth 0
+        foreach fence $boxes {
+            lassign $fence group x0 y0 x1 y1
+            set away [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+            if {$away <= $distance} {
+                set nearest $group
+                set distance $away
+                set depth [expr {$away == 0 ? $y1 - $y : 0}]
+            }
+        }
+        if {$nearest eq ""} continue
+        # a signal cell, placed by its nets, joins the fence that it stands in or beside
+        set clock_cell 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set clock_cell 1
+            }
+        }
+        if {!$clock_cell || [serves_fence $inst $nearest]} {
+            $nearest addInst $inst
+            incr joined
+            continue
+        }
+        if {$depth == 0} continue
+        # A clock cell deep in a channel whose fence it does not serve goes to the fence it serves, at its own
+        # height, or else up to the strip. The rule was made for long-wire buffers, which stood where the repair
+        # had left them (rc-2c: a buffer of bank 5's port logic in bank 3's west channel, whose net crossed bank
+        # 3), and which are now placed by their nets.
+        set served ""
+        foreach fence $boxes {
+            if {[lindex $fence 0] ne $nearest && [serves_fence $inst [lindex $fence 0]]} {
+                set served $fence
+                break
+            }
+        }
+        set width [[$inst getMaster] getWidth]
+        if {$served ne ""} {
+            lassign $served group x0 y0 x1 y1
+            $inst setLocation [expr {min(max($x - $width / 2, $x0), $x1 - $width)}] \
+                [expr {min(max([lindex [$inst getLocation] 1], $y0), $y1 - [[$inst getMaster] getHeight])}]
+            $group addInst $inst
+            incr moved
+        } elseif {$depth > $exit_reach} {
+            foreach fence $boxes {
+                if {[lindex $fence 0] eq $nearest} {
+                    set top [lindex $fence 4]
+                }
+            }
+            $inst setLocation [lindex [$inst getLocation] 0] [expr {$top + $reach}]
+            incr lifted
+        }
+    }
+    puts "joined $joined new cells to the fences they stand in, moved $moved to the fences they serve and lifted\
+        $lifted out of channels they do not serve"
+}
+
+# the tree builder puts some buffers at the centre of their sinks, and the resizer some next to macro pins or
+# ports, which can be over a macro, in the band under the banks or outside the core: those go into the core and
+# to the nearest free edge of the obstacle, a channel or the strip, before they join a fence
+proc blocked {x y obstacles} {
+    foreach obstacle $obstacles {
+        lassign $obstacle x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+proc pull_off_obstacles {known} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $known [$inst getName]]} continue
+        # the antenna repair fixes its diodes, which are moved all the same
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+        }
+        set box [$inst getBBox]
+        set width [$box getDX]
+        set height [$box getDY]
+        set x [expr {[$box xMin] + $width / 2}]
+        set y [expr {[$box yMin] + $height / 2}]
+        set inside_x [expr {min(max($x, [$core xMin] + $width), [$core xMax] - $width)}]
+        set inside_y [expr {min(max($y, [$core yMin] + $height), [$core yMax] - $height)}]
+        if {$inside_x != $x || $inside_y != $y} {
+            set x $inside_x
+            set y $inside_y
+            $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+            incr moved
+        }
+        if {![blocked $x $y $obstacles]} continue
+        set best ""
+        foreach obstacle $obstacles {
+            lassign $obstacle x0 y0 x1 y1
+            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+            foreach point [list [list [expr {$x0 - $width}] $y] [list [expr {$x1 + $width}] $y] \
+                [list $x [expr {$y0 - $height}]] [list $x [expr {$y1 + $height}]]] {
+                lassign $point new_x new_y
+                if {$new_x < [$core xMin] || $new_x > [$core xMax] || $new_y < [$core yMin] ||
+                    $new_y > [$core yMax] || [blocked $new_x $new_y $obstacles]} continue
+                set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $new_x $new_y]
+                }
+            }
+        }
+        if {$best ne ""} {
+            lassign $best distance new_x new_y
+            $inst setLocation [expr {$new_x - $width / 2}] [expr {$new_y - $height / 2}]
+            incr moved
+        }
+    }
+    puts "moved $moved new cells into the core and off the macros and blockages"
+}
