@@ -62,14 +62,60 @@ proc pin_point {iterm} {
     }
     return [list $x $y]
 }
-proc median {values} {
-    set values [lsort -integer $values]
-    set count [llength $values]
-    set middle [expr {$count / 2}]
-    if {$count % 2} {
-        return [lindex $values $middle]
+# Halfway along the path between two points that keeps off the macros and the blockages above them. The straight
+# path is taken when none stands in the points' box; else an L with its corner above or beside the lower point,
+# when it keeps off; else the path over their tops, through the strip, as every net between two channels runs. In rc-3's shift-stage
+# database the scheduler's read-out address ro_read_address[5] ran from the hub at 436 um across bank 6 to a
+# long-wire buffer in bank 4's east channel, where the electrical repair had put it on the net's Steiner tree.
+proc crosses {x0 y0 x1 y1 obstacles} {
+    foreach macro $obstacles {
+        lassign $macro mx0 my0 mx1 my1
+        if {min($x0, $x1) < $mx1 && max($x0, $x1) > $mx0 && min($y0, $y1) < $my1 && max($y0, $y1) > $my0} {
+            return 1
+        }
     }
-    return [expr {([lindex $values [expr {$middle - 1}]] + [lindex $values $middle]) / 2}]
+    return 0
+}
+proc path_midpoint {xa ya xb yb obstacles} {
+    if {![crosses $xa $ya $xb $yb $obstacles]} {
+        return [list [expr {($xa + $xb) / 2}] [expr {($ya + $yb) / 2}]]
+    }
+    if {$ya > $yb} {
+        lassign [list $xa $ya $xb $yb] xb yb xa ya
+    }
+    if {![crosses $xa $ya $xa $yb $obstacles] && ![crosses $xa $yb $xb $yb $obstacles]} {
+        set path [list $xa $ya $xa $yb $xb $yb]
+    } elseif {![crosses $xa $ya $xb $ya $obstacles] && ![crosses $xb $ya $xb $yb $obstacles]} {
+        set path [list $xa $ya $xb $ya $xb $yb]
+    } else {
+        set top $yb
+        foreach macro $obstacles {
+            lassign $macro mx0 my0 mx1 my1
+            if {min($xa, $xb) < $mx1 && max($xa, $xb) > $mx0} {
+                set top [expr {max($top, $my1)}]
+            }
+        }
+        set path [list $xa $ya $xa $top $xb $top $xb $yb]
+    }
+    set length 0
+    set points [llength $path]
+    for {set i 0} {$i + 3 < $points} {incr i 2} {
+        incr length [expr {abs([lindex $path [expr {$i + 2}]] - [lindex $path $i]) + \
+            abs([lindex $path [expr {$i + 3}]] - [lindex $path [expr {$i + 1}]])}]
+    }
+    set left [expr {$length / 2}]
+    for {set i 0} {$i + 3 < $points} {incr i 2} {
+        lassign [lrange $path $i [expr {$i + 3}]] x0 y0 x1 y1
+        set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$step >= $left} {
+            if {$x1 != $x0} {
+                return [list [expr {$x0 + ($x1 > $x0 ? $left : -$left)}] $y0]
+            }
+            return [list $x0 [expr {$y0 + ($y1 > $y0 ? $left : -$left)}]]
+        }
+        set left [expr {$left - $step}]
+    }
+    return [lrange $path end-1 end]
 }
 # rounds of relocation: in the eighth, the 5,518 repeaters of rc-2's shift-stage database moved 1.4 um each on average
 set relocate_rounds 8
@@ -129,24 +175,15 @@ proc relocate_new_buffers {known} {
         set travel 0
         foreach cell $cells {
             lassign $cell inst input output
-            set xs {}
-            set ys {}
             set driver [$input getFirstOutput]
-            if {$driver ne "NULL"} {
-                lassign [pin_point $driver] x y
-                lappend xs $x
-                lappend ys $y
-            }
+            if {$driver eq "NULL"} continue
             foreach iterm [$output getITerms] {
-                if {[$iterm getInst] eq $inst} continue
-                lassign [pin_point $iterm] x y
-                lappend xs $x
-                lappend ys $y
+                if {[$iterm getInst] ne $inst} {
+                    set load $iterm
+                }
             }
-            if {![llength $xs]} continue
-            set x [median $xs]
-            set y [median $ys]
-            # a median off the rows or over a macro leaves the cell where it stands
+            lassign [path_midpoint {*}[pin_point $driver] {*}[pin_point $load] $obstacles] x y
+            # a point off the rows or in a blockage leaves the cell where it stands
             if {![on_row $rows $x $y] || [blocked $x $y $obstacles]} {
                 if {$round == $rounds} {
                     incr kept
@@ -308,6 +345,8 @@ proc pull_off_obstacles {known} {
         set box [$blockage getBBox]
         lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+    # the band under the banks has no rows: 157 cells moved there from over the banks failed legalization (relocate-1)
+    set rows [row_segments]
     set moved 0
     foreach inst [$block getInsts] {
         if {[dict exists $known [$inst getName]]} continue
@@ -337,7 +376,9 @@ proc pull_off_obstacles {known} {
                 [list $x [expr {$y0 - $height}]] [list $x [expr {$y1 + $height}]]] {
                 lassign $point new_x new_y
                 if {$new_x < [$core xMin] || $new_x > [$core xMax] || $new_y < [$core yMin] ||
-                    $new_y > [$core yMax] || [blocked $new_x $new_y $obstacles]} continue
+                    $new_y > [$core yMax] || [blocked $new_x $new_y $obstacles] || ![on_row $rows $new_x $new_y]} {
+                    continue
+                }
                 set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
                 if {$best eq "" || $distance < [lindex $best 0]} {
                     set best [list $distance $new_x $new_y]
