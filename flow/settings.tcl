@@ -41,8 +41,11 @@ set synth_dont_use [concat $dont_use {sky130_fd_sc_hd__*df*_* sky130_fd_sc_hd__d
 set site unithd
 set core_margin 5.52
 set band_height 20.0
-# wide enough for the vertical nets of two banks' port logic, about 120, on met2 and met4
-set channel_width 65.0
+# wide enough for the vertical nets of two banks' port logic on met2 and met4. At 65 um (about 190 tracks) the
+# build on the fitted wire values carried 180 to 250 nets across a cut 60 um below the banks' tops in the busiest
+# channels, against 110 to 180 in route-6's route stage, and its own global route overflowed 3,747 edges at the
+# channels' tops and over the banks beside them (rc-3); 85 um gives about 250 tracks
+set channel_width 85.0
 # width of each hub column beside the symbol buffer, in um
 set hub_column 200.0
 set aspect_ratio 5.0
