@@ -38,12 +38,24 @@ proc legalize_far {} {
 # cts-4 in runs/hub.rst), which crowded the channel mouths. Cells that were there before and keep their size are
 # therefore locked while the new and resized ones are legalized round them; only if that fails does every cell
 # take part.
+# A known cell off the site grid is not locked either: the tree builder moves the clock gates, which drive its
+# nets, to points of its own, and locked there they failed the placement check (DPL-0006, seven gates in rc-4).
+proc on_site_grid {inst origin_x origin_y site_width row_height} {
+    lassign [$inst getLocation] x y
+    return [expr {($x - $origin_x) % $site_width == 0 && ($y - $origin_y) % $row_height == 0}]
+}
 proc legalize_new_only {known} {
+    set block [ord::get_db_block]
+    set row [lindex [$block getRows] 0]
+    lassign [$row getOrigin] origin_x origin_y
+    set site_width [[$row getSite] getWidth]
+    set row_height [[$row getSite] getHeight]
     set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $known $name] &&
-            [dict get $known $name] eq [[$inst getMaster] getName]} {
+            [dict get $known $name] eq [[$inst getMaster] getName] &&
+            [on_site_grid $inst $origin_x $origin_y $site_width $row_height]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
