@@ -386,12 +386,41 @@ proc upsize_clock_buffers {} {
     }
     return [list $upsized $split $slow]
 }
+# A clock gate drives the root of its tree, whose splits hang on the gate's output: rc-4's sdlclkp_1 of the estimator
+# drove three twins, 0.161 pF at 2.4 ns of slew, which put its 1,692 registers 1.7 ns after the rest of the tree
+# (hold -1.989 ns at ss and 3,294 hold buffers). So a gate over the limit takes the next size of its cell.
+proc upsize_clock_gates {} {
+    global clock_slew_limit
+    set upsized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(sky130_fd_sc_hd__sdlclkp_)([124])$} $master -> stem size]} continue
+        if {$size == 4} continue
+        set output [$inst findITerm GCLK]
+        if {[$output getNet] eq "NULL"} continue
+        set slew 0.0
+        foreach sink [[$output getNet] getITerms] {
+            if {![$sink isInputSignal]} continue
+            set pin [sta_pin [$sink getInst] [[$sink getMTerm] getName]]
+            if {$pin ne ""} {
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+        }
+        if {$slew > $clock_slew_limit} {
+            $inst swapMaster [[ord::get_db] findMaster $stem[expr {2 * $size}]]
+            incr upsized
+        }
+    }
+    return $upsized
+}
 proc repair_clock_slew {} {
     global clock_slew_limit
     set known [instance_names]
     for {set round 1} {$round <= 4} {incr round} {
+        set gates [upsize_clock_gates]
         lassign [upsize_clock_buffers] upsized split slow
-        puts "round $round: $upsized clock buffers sized up, $split split, [llength $slow] still over the limit"
+        incr upsized $gates
+        puts "round $round: $upsized clock buffers and gates sized up, $split split, [llength $slow] still over the limit"
         if {!$upsized && !$split} break
         estimate_parasitics -placement
     }
