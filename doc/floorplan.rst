@@ -19,15 +19,15 @@ figure                                value
 bank as placed                        416.54 x 683.10 um
 symbol buffer as placed               479.78 x 397.50 um
 macro row width                       8 x 416.54 + 479.78 = 3,812 um
-channels                              ten of 65 um, 650 um
+channels                              ten of 85 um, 850 um
 hub columns                           two of 200 um, beside the symbol buffer
-core width                            3,812 + 650 + 400 = 4,862.2 um
-core height                           width / 5 = 973.8 um on the row grid
-core                                  4,862.2 x 973.8 um, 4.73 mm2, 4.99:1
+core width                            3,812 + 850 + 400 = 5,062.3 um
+core height                           width / 5 = 1,014.6 um on the row grid
+core                                  5,062.3 x 1,014.6 um, 5.14 mm2, 4.99:1
 macro area                            2.467 mm2
-free area                             2.27 mm2 (core less macro footprints)
-strip height                          about 268 um
-hub above the symbol buffer           1,090 x 551 um
+free area                             2.67 mm2 (core less macro footprints)
+strip height                          about 308 um
+hub above the symbol buffer           1,130 x 591 um
 ====================================  ==========================================
 
 Utilization is standard-cell area, taps and spares included and fill excluded, over the core area less the macro
@@ -39,16 +39,19 @@ The macros block met1 to met4, so every east-west wire runs in the strip on met1
 near the hub against about 600 usable east-west tracks. Global route overflowed on every layer (groute-1 and
 groute-3). A taller strip alone gives no 2D area for the estimator and the lanes, whose own nets then cross every
 cut that runs through them. The hub is therefore widened by a column of 200 um on each side of the symbol buffer,
-and the height follows from the 5:1 aspect ratio, which leaves a strip of about 268 um. The channels are 65 um
-wide, since the port logic of two banks sends 110 to 130 nets up each channel on met2 and met4, which a 45 um
-channel could not hold (run place-4b).
+and the height follows from the 5:1 aspect ratio, which leaves a strip of about 308 um. The channels are 85 um
+wide. The port logic of two banks sent 110 to 130 nets up each channel on met2 and met4, which a 45 um channel
+could not hold (run place-4b), and 65 um served the wire estimates of the tech LEF (route-6). On the fitted wire
+values the repairs' buffers raise the busiest channels to 180 to 250 nets across a cut 60 um below the banks'
+tops, against about 190 tracks in 65 um, and the route stage's global route overflowed at the channels' tops
+(rc-3 in ``runs/hub.rst``); 85 um gives about 250.
 
 Regions
 -------
 
 Each channel is split into the halves that face its two neighbours. A half holds only the port logic of the bank
 beside it (``g_bank[k].u_port``), in an exclusive fence, with spares and taps. Beside a hub column, a bank keeps a
-channel's width of 65 um and the rest of the column belongs to the hub. The hub is the area above the symbol
+channel's width of 85 um and the rest of the column belongs to the hub. The hub is the area above the symbol
 buffer between its two neighbouring banks, and the hub columns below it. It holds the lanes, the estimator, the
 scheduler, the spine and the symbol queue. The strip runs along the north edge over the whole length, carries the
 spine and the bank select, and holds the replica and intake to the west of the hub and the read-out and ring

@@ -74,7 +74,16 @@ rc-2c       2b86473     clock tree    -0.902      -6.2        -0.233
 rc-2d       e24e5b0     clock tree    -1.434      -5.1        -0.249
 rc-2d       e24e5b0     route (gr)                                        14,346 stopped
 rc-2e       82d763e     clock tree    -1.614      -5.5        -0.249
-rc-2e       82d763e     route (gr)                                        9,723
+rc-2e       82d763e     route (gr)                                        9,723 stopped
+relocate-1  7c13602+    route (gr)    -0.658      -8.8        +0.099      5,641
+rc-3        f7477c5     placement     -2.489      -43.5       +0.054                               626,585
+rc-3        f7477c5     clock tree    -0.005      -0.0        -0.225
+rc-3        f7477c5     route (gr)                                        3,747 stopped
+relocate-2  f7477c5+    route (gr)    -0.689      -8.4        +0.094      3,235
+rc-4        01aa5f7     placement     -3.073      -83.2       +0.056                               628,917
+rc-4        01aa5f7     clock tree    stopped
+rc-4        e50c748     clock tree    -0.864      -4.8        -0.636
+rc-4        9f3f568     clock tree    -0.086      -0.2        +0.041
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -99,7 +108,14 @@ stopped in legalization at placement, rc-2b's clock trees at the hold repair's b
 clock-tree run at an overlap of two taps. Their placement rows give setup and hold at placement on the fitted
 values, and the clock-tree rows setup at ss and hold at ff after the tree stage's repair (hold at ss -0.494 and
 -0.489 ns). rc-2c's route stage (17,006 edges) and rc-2d's were stopped after their first global route, whose
-overflow the gate would not pass. eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
+overflow the gate would not pass; rc-2e's was stopped in its repair by the end of the session that ran it.
+relocate-1 (on rc-2e's shift-stage database) and relocate-2 (on rc-3's) are trials of the repeaters' relocation with 4
+threads: their setup and hold are at placement parasitics after the relocation and legalization, and the overflow
+is that of the first global route with the route stage's settings. rc-3 is the committed flow of f7477c5 from the
+placement on, on rc-2's global placement; its route row gives the first global route's overflow, and the stage
+stopped in the legalization of its repair. rc-4 is the committed flow from the floorplan on with 85 um channels (a
+clean build folder, rc-2's synthesis): its first clock-tree stage stopped in the placement check (DPL-0006), and
+e50c748's ran through with hold -1.989 ns at ss; 9f3f568's sizes the clock gates. eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
 
