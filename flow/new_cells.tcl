@@ -367,13 +367,23 @@ proc pull_off_obstacles {known} {
             $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
             incr moved
         }
-        if {![blocked $x $y $obstacles]} continue
+        # A cell off the rows goes beside the macro above or below it: under the banks the only rows within the
+        # legalizer's reach are the channels', so a repair buffer of the route stage left in the band failed
+        # legalization with every cell free (eight in rc-4).
+        set off_row [expr {![on_row $rows $x $y]}]
+        if {![blocked $x $y $obstacles] && !$off_row} continue
         set best ""
         foreach obstacle $obstacles {
             lassign $obstacle x0 y0 x1 y1
-            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-            foreach point [list [list [expr {$x0 - $width}] $y] [list [expr {$x1 + $width}] $y] \
-                [list $x [expr {$y0 - $height}]] [list $x [expr {$y1 + $height}]]] {
+            if {$x <= $x0 || $x >= $x1} continue
+            if {$y <= $y0 || $y >= $y1} {
+                if {!$off_row} continue
+                set sides [list [list [expr {$x0 - $width}] $y] [list [expr {$x1 + $width}] $y]]
+            } else {
+                set sides [list [list [expr {$x0 - $width}] $y] [list [expr {$x1 + $width}] $y] \
+                    [list $x [expr {$y0 - $height}]] [list $x [expr {$y1 + $height}]]]
+            }
+            foreach point $sides {
                 lassign $point new_x new_y
                 if {$new_x < [$core xMin] || $new_x > [$core xMax] || $new_y < [$core yMin] ||
                     $new_y > [$core yMax] || [blocked $new_x $new_y $obstacles] || ![on_row $rows $new_x $new_y]} {
