@@ -21,8 +21,9 @@ proc instance_names {} {
 # shift-stage database the macro output g_bank[0].u_port.dout1[20] reached its one load, 235 um away, through six
 # long-wire buffers at 380, 730, 556, 641, 746 and 714 um in its channel, and channel 1 carried 252 nets across
 # a cut at 650 um for 165 signals (120 in the build on the LEF's wire values, route-6e). So each new signal
-# repeater (a buffer or inverter with one load) is first put midway between its driver's pin and its load's, in
-# rounds, which lays a chain out along its path (relocate-1 in runs/hub.rst). Cells whose nets reach a port stay
+# repeater (a buffer or inverter with one load) is first put halfway along the path from its driver's pin to its
+# load's (path_midpoint), in rounds, which lays a chain out along its path (relocate-1 and relocate-2 in
+# runs/hub.rst). Cells whose nets reach a port stay
 # by the port, and clock cells where the tree builder put them.
 proc relocatable_cells {known} {
     set cells {}
@@ -199,7 +200,7 @@ proc relocate_new_buffers {known} {
         }
     }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    puts [format "relocated %d new buffers to their pins' medians, %.0f um moved in the last of %d rounds, %d kept\
+    puts [format "relocated %d new repeaters halfway along their paths, %.0f um moved in the last of %d rounds, %d kept\
         where they stood" [llength $cells] [expr {double($travel) / $dbu}] $rounds $kept]
 }
 
