@@ -352,6 +352,18 @@ proc split_clock_buffer {inst} {
     }
     return 1
 }
+# the worst slew at the input pins that an output drives
+proc driven_slew {output} {
+    set slew 0.0
+    foreach sink [[$output getNet] getITerms] {
+        if {![$sink isInputSignal]} continue
+        set pin [sta_pin [$sink getInst] [[$sink getMTerm] getName]]
+        if {$pin ne ""} {
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+    }
+    return $slew
+}
 proc upsize_clock_buffers {} {
     global clock_buffers clock_root_buffer clock_trunk_buffer clock_tap_buffer clock_delay_buffers clock_slew_limit
     set sizes [lsort -unique [concat $clock_buffers $clock_root_buffer $clock_trunk_buffer $clock_tap_buffer \
@@ -366,14 +378,7 @@ proc upsize_clock_buffers {} {
         if {$index < 0} continue
         set output [lindex [buffer_pins $inst] 1]
         if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
-        set slew 0.0
-        foreach sink [[$output getNet] getITerms] {
-            if {![$sink isInputSignal]} continue
-            set pin [sta_pin [$sink getInst] [[$sink getMTerm] getName]]
-            if {$pin ne ""} {
-                set slew [expr {max($slew, [get_property $pin slew_max])}]
-            }
-        }
+        set slew [driven_slew $output]
         if {$slew <= $clock_slew_limit} continue
         if {$index < [llength $sizes] - 1} {
             $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
@@ -398,14 +403,7 @@ proc upsize_clock_gates {} {
         if {$size == 4} continue
         set output [$inst findITerm GCLK]
         if {[$output getNet] eq "NULL"} continue
-        set slew 0.0
-        foreach sink [[$output getNet] getITerms] {
-            if {![$sink isInputSignal]} continue
-            set pin [sta_pin [$sink getInst] [[$sink getMTerm] getName]]
-            if {$pin ne ""} {
-                set slew [expr {max($slew, [get_property $pin slew_max])}]
-            }
-        }
+        set slew [driven_slew $output]
         if {$slew > $clock_slew_limit} {
             $inst swapMaster [[ord::get_db] findMaster $stem[expr {2 * $size}]]
             incr upsized

@@ -150,12 +150,10 @@ proc on_row {rows x y} {
     }
     return 0
 }
-proc relocate_new_buffers {known} {
-    global relocate_rounds macro_halo
-    set rounds $relocate_rounds
-    set cells [relocatable_cells $known]
+# the macros with their halo, and the placement blockages (soft ones too unless hard_only), as boxes in dbu
+proc obstacle_boxes {hard_only} {
+    global macro_halo
     set block [ord::get_db_block]
-    set rows [row_segments]
     set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
     set obstacles {}
     foreach inst [$block getInsts] {
@@ -166,10 +164,19 @@ proc relocate_new_buffers {known} {
         }
     }
     foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft]} continue
+        if {$hard_only && [$blockage isSoft]} continue
         set box [$blockage getBBox]
         lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+    return $obstacles
+}
+proc relocate_new_buffers {known} {
+    global relocate_rounds
+    set rounds $relocate_rounds
+    set cells [relocatable_cells $known]
+    set block [ord::get_db_block]
+    set rows [row_segments]
+    set obstacles [obstacle_boxes 1]
     set kept 0
     set travel 0
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -330,22 +337,9 @@ proc blocked {x y obstacles} {
     return 0
 }
 proc pull_off_obstacles {known} {
-    global macro_halo
     set block [ord::get_db_block]
-    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
     set core [$block getCoreArea]
-    set obstacles {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-        }
-    }
-    foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
+    set obstacles [obstacle_boxes 0]
     # the band under the banks has no rows: 157 cells moved there from over the banks failed legalization (relocate-1)
     set rows [row_segments]
     set moved 0
