@@ -84,6 +84,10 @@ rc-4        01aa5f7     placement     -3.073      -83.2       +0.056            
 rc-4        01aa5f7     clock tree    stopped
 rc-4        e50c748     clock tree    -0.864      -4.8        -0.636
 rc-4        9f3f568     clock tree    -0.086      -0.2        +0.041
+rc-4        9f3f568     route (gr)                                        0 stopped
+rc-4        923f170     placement     -3.073      -84.1       +0.056                               628,917
+rc-4        923f170     clock tree    -0.086      -0.2        +0.041
+rc-4        923f170     route (gr)    -4.059      -21.0       +0.045      0 (26)
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -115,7 +119,11 @@ is that of the first global route with the route stage's settings. rc-3 is the c
 placement on, on rc-2's global placement; its route row gives the first global route's overflow, and the stage
 stopped in the legalization of its repair. rc-4 is the committed flow from the floorplan on with 85 um channels (a
 clean build folder, rc-2's synthesis): its first clock-tree stage stopped in the placement check (DPL-0006), and
-e50c748's ran through with hold -1.989 ns at ss; 9f3f568's sizes the clock gates. eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
+e50c748's ran through with hold -1.989 ns at ss; 9f3f568's sizes the clock gates. The route stage of 9f3f568
+stopped in the legalization of its repair (DPL-0036, eight cells in the band under the banks), and 923f170 runs
+again from the placement. Its route row gives setup at ss and hold at ff at global-route parasitics after the
+repair, and the overflow of the first global route and, in brackets, after the repair.
+eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
 

@@ -9,7 +9,7 @@ database.
 
 ![placed layout](runs/sic_place.png)
 
-The picture is the placed design (run `rc-2c`, commit `407e820`, drawn by flow/picture.py from its placement dump as `make picture` does): the eight banks and the symbol buffer stand above the 20 um band
+The picture is the placed design (run `rc-4`, commit `923f170`, drawn by flow/picture.py from its placement dump as `make picture` does): the eight banks and the symbol buffer stand above the 20 um band
 at the south edge, with the bank port logic in the channels between them and each bank's select along the strip's
 foot above it. The lanes, the estimator and the scheduler fill the hub above the symbol buffer and the hub columns
 beside it, the symbol queue's write registers sit in the band under the buffer, and the strip along the north edge
@@ -19,36 +19,40 @@ carries the spine and the smaller units.
 SIGNOFF OPEN). The previous build's detailed route became clean (`route-6e`), and the whole `signoff run` on it
 before the antenna stage and the timing ECO (`signoff-3`, a trial) passed routing, LVS, power (128.3 mW), IR
 (0.025%) and parasitics, with 4 npc.2 markers in DRC. Its extracted layout read setup -2.625 ns and 5,734 slew misses
-where the route stage had seen none. The cause is the wire model: every estimate in the flow took the tech LEF's
-layer values, which leave out coupling and gave a third of the extracted capacitance (`rc-1`). The flow now takes
-wire values fitted to an extracted layout (`flow/wire_rc.tcl`, by `scripts/fit_rc.py`). The same rebuild bounds the
-handshake reset crossing from the synchronized reset alone (recovery in shift -8.730 to +22.38 ns on route-6e's
-extraction), repairs hold in the shift mode after the clock trees, and declares the SRAMs' obstruction widths from
-the route stage on. The rebuild (`rc-2`) brought out faults of the clock-tree stage's slew repair under the real
-loads, now fixed. On the fitted values placement reads setup -2.700 ns and the clock-tree stage -1.614 ns at ss,
-with hold -0.488 ns at ss. The route stage's first global route overflows 9,723 edges (rc-2e): the channels, sized
-for the old estimates' netlist, lack vertical tracks for the buffers that the real wire loads call for, so detailed
-routing has not started on the rebuild. No final layout of the committed flow exists yet. Revision B1's li1 slivers are traced to pin
-vias, nine of them on nets the ECO never touched, which the router ripped up (`b1-4`); B1 stays open. Figures come
-from commit `8529774` (place-8, route-1 to route-3, signoff-1), `809a814` (route-4), `af19fdb` (place-10),
-`c2df0df` (route-6 to route-6d), `7ff8bf9` (faces-1, route-6e, signoff-3), `9756992` (eco-3), `b119c29` (route-6f,
-route-6g), and from `f9755b2` to `82d763e` (rc-1, rc-2), all at 8 threads unless their records say otherwise. They
-are kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and [runs/signoff.csv](runs/signoff.csv).
+where the route stage had seen none, since every estimate took the tech LEF's wire values (`rc-1`). The flow now
+takes wire values fitted to an extracted layout (`flow/wire_rc.tcl`, by `scripts/fit_rc.py`), and the rebuild on
+them brought out three faults of the back end, now fixed: repair buffers pushed out of the channel fences strung
+chains up and down the channels (`relocate-1`, `rc-3`: repeaters now go halfway along a path that keeps off the
+macros), the channels of 65 um lacked tracks for the nets at their tops (now 85 um, `rc-4`), and the clock gates
+stayed at sdlclkp_1 under their trees' roots, which set every tree 2.5 ns late (the slew repair now sizes them).
+On the committed flow (`rc-4`) placement reads setup -3.073 ns at ss, the clock-tree stage -0.086 ns with hold
++0.041 ns at ff and 801 hold buffers, and the route stage's first global route has no overflow.
+After the route stage's repair and its incremental global route, 26 edges overflow and setup reads -4.059 ns at ss,
+past the stage's gate (-0.300 ns). Before the repair the worst paths were detours of short nets in the band under
+the symbol buffer and at bank port registers (-11.233 ns); the path after it is not traced. The stage's antenna
+rounds were still running when these records were written.
+No final layout of the committed flow exists yet. Revision B1's li1 slivers are traced to pin vias, nine of them on
+nets the ECO never touched, which the router ripped up (`b1-4`); B1 stays open. Figures come from commit `8529774`
+(place-8, route-1 to route-3, signoff-1), `809a814` (route-4), `af19fdb` (place-10), `c2df0df` (route-6 to
+route-6d), `7ff8bf9` (faces-1, route-6e, signoff-3), `9756992` (eco-3), `b119c29` (route-6f, route-6g), `f9755b2`
+to `82d763e` (rc-1, rc-2), `f7477c5` (rc-3) and `01aa5f7` to `923f170` (rc-4), all at 8 threads unless their
+records say otherwise. They are kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and
+[runs/signoff.csv](runs/signoff.csv).
 
 **RTL freeze:** the RTL is frozen at commit `bcf264a`. No run since has called for an RTL change. A later change
 needs a reason from a report, a review or a failing test, named in its commit.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | on the fitted wire values -2.700 ns at placement and -1.614 ns after the clock trees (rc-2e); on the LEF's values +1.815 ns at placement; +0.042 ns after the clock trees; +0.093 ns at the route stage's global route; -2.625 ns extracted on the clean route before the ECO (463 endpoints), -0.075 ns in the ECO's plan on it; -6.425 ns on the signed first-pass layout | rc-2, place-10, route-6, signoff-3, eco-3, signoff-1 | missed, pending `sic:slack` |
-| hold at ff_n40C_1v95 | 50 ps uncertainty | -0.249 ns at ff and -0.488 ns at ss after the clock trees on the fitted values (rc-2e); on the LEF's values +0.100 ns after the clock trees; +0.069 ns at the route stage's global route; -0.114 ns extracted on the clean route before the ECO, +0.005 ns in the ECO's plan on it; -0.539 ns on the signed first-pass layout | rc-2, route-6, signoff-3, eco-3, signoff-1 | missed, pending `sic:slack` |
+| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | on the fitted wire values -3.073 ns at placement, -0.086 ns after the clock trees, +0.050 ns after the route stage's repair and -4.059 ns at its incremental global route (rc-4); on the LEF's values +1.815 ns at placement, +0.093 ns at the route stage's global route, -2.625 ns extracted on the clean route before the ECO (463 endpoints), -0.075 ns in the ECO's plan on it; -6.425 ns on the signed first-pass layout | rc-4, place-10, route-6, signoff-3, eco-3, signoff-1 | missed, pending `sic:slack` |
+| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.041 ns at ff and +0.273 ns at ss after the clock trees on the fitted values (rc-4), +0.045 ns at ff after the route stage's repair; on the LEF's values +0.069 ns at the route stage's global route, -0.114 ns extracted on the clean route before the ECO, +0.005 ns in the ECO's plan on it; -0.539 ns on the signed first-pass layout | rc-4, route-6, signoff-3, eco-3, signoff-1 | open, pending `sic:slack` |
 | cycles per burst | at most 1,100 (4,400/LANES) | 1,093 | bench `test=workload` | met |
 | lanes | 4, or 3 to 6 by area | 4: first synthesis gave 79,272 cells at LANES 4 and 99,939 at LANES 6 | synth-l4, synth-l6 | met |
 | cell count | about 37,000 | 79,129 cells (75,725 logic), 547,859 um2, units kept as modules | synth-4 | see pending `planned_cells` |
-| outline | about 5:1 | core 4,862.2 x 973.8 um, 4.99:1; die 4,873.2 x 984.6 um (4.80 mm2) | place-8 | met |
-| starting utilization | 45% | 25.63% at placement, 28.9% routed | place-8, route-3 | missed, pending `utilization` |
+| outline | about 5:1 | core 5,062.3 x 1,014.6 um, 4.99:1; die 5,073.3 x 1,025.4 um (5.20 mm2) | rc-4 | met |
+| starting utilization | 45% | 23.56% at placement with 85 um channels (rc-4); 25.63% with 65 um (place-8) | rc-4, place-8 | missed, pending `utilization` |
 | signals on met1 to met4 | met5 for the top's grid | no signal above met4 | place-8, floorplan check | met |
-| global route | no overflow | none on the LEF's wire values (route-6); on the fitted values the route stage's first global route overflowed 17,006, 14,346 and 9,723 edges in the channels and over the banks (rc-2c to rc-2e) | route-6, rc-2 | open, pending `routing` |
+| global route | no overflow | on the fitted values the route stage's first global route has none with 85 um channels (rc-4), against 17,006 to 3,747 edges with 65 um (rc-2c to rc-3); 26 edges after its repair (rc-4); none on the LEF's values (route-6) | rc-4, rc-3, rc-2, route-6 | open, pending `routing` |
 | detailed route, DRC, LVS | clean | 0 router violations after the faces' pass (route-6e); on that route the DRC deck finds 4 npc.2 beside tie cells and LVS passes; the signed first-pass layout had 84,734 router violations, 15,996 DRC markers and 2,518 LVS shorts | route-6e, signoff-3, signoff-1 | open: no final layout of the committed flow yet; pending `routing`, `sic:drc` |
 | antennas | clean | 353 nets on the clean route, before the antenna stage; its first pass repaired them and left 417 router violations (route-6f); the second pass left 339 (route-6g) | signoff-3, route-6f, route-6g | open, pending `sic:antenna` |
 | spares | 3% of cell area, 150 um | 95 clusters, 4.57% at insertion; on the clean route every point has all seven kinds within 150 um, 4.26% of cell area | check_spares on route-6e | met on route-6e; pending `spares` until the final layout |
@@ -84,17 +88,20 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 Every miss stands in [signoff/pending](signoff/pending), and [runs/hub.rst](runs/hub.rst) gives each run's
 diagnosis.
 
-- No final layout of the committed flow exists yet. The rebuild on the fitted wire values (rc-2) stops at the route
-  stage's gate: its first global route overflows 9,723 edges (rc-2e), on nets that leave the full channels over the
-  banks. The channels were sized for the old estimates' netlist, which carried 563 repair and 409 hold buffers after
-  the clock trees, against 409 and 1,676 now. The hold buffers at the banks' macro pins, lane 1's spread, and the
-  channel width are the next changes to weigh there. The previous build (route-6e to route-6g) is superseded: its
-  antenna passes left 339 violations after the second, and a pass restarted at round 0 gains little in its first
-  twelve rounds.
-- Clock trees on the fitted values: lane 1's clock gate sets every tree's target at 7.06 ns, about 1.7 ns after the
-  other points, because lane 1's registers spread over 740 um of the hub's west column; its starting zone needs
-  changing, which redoes placement. On route-6e's trees (LEF values) clock slew at tt was 607 ps on 312 pins of the
-  bank ports' trees (limit 150 ps), and one port register was 0.650 ns from the port's mean (limit 0.5 ns).
+- No final layout of the committed flow exists yet. On the committed flow (rc-4) the route stage's first global
+  route has no overflow; after its repair 26 edges overflow and setup at global-route parasitics reads -4.059 ns,
+  and the stage's gate stops it; before the repair the worst paths were detours of short nets (runs/hub.rst, rc-4). Detailed routing, the antenna passes, the ECO, finish, GDS, views and the
+  `signoff run` have not run on the rebuild. The previous build (route-6e to route-6g) is superseded.
+- Clock trees on the fitted values: with the clock gates sized, every tap and gate reads 4.27 to 4.96 ns at ss
+  (rc-4), still over the flow's own insertion bound of a third of the period (4.069 ns); 18 clock buffers stay over
+  the tree's slew limit after its repair, and the estimator's gate, at the largest size (sdlclkp_4), drives 0.50 ns
+  of slew at placement parasitics (limit 0.22 ns). On route-6e's trees (LEF values) clock slew at tt was 607 ps on 312 pins
+  of the bank ports' trees (limit 150 ps), and one port register was 0.650 ns from the port's mean (limit 0.5 ns).
+- In func, the scan inputs keep the test budget, and the shift stage's hold buffers on them cost func setup:
+  `scan_in[1]` to a spare flip-flop's scan input missed by 0.688 ns at ss on rc-3, and the worst setup endpoint of
+  rc-4's clock-tree stage is a spare's scan input (-0.086 ns; its start not traced). Scan data pins are timed in func
+  although the held scan enable deselects them; no exception removes those checks, and the flow repairs hold on them
+  in func too.
 - The ECO's plan repairs func at ss and ff only. Hold in the shift mode is repaired after the clock trees
   (flow/shift_hold.tcl) but not after routing, and tt is not a corner of the flow (signoff-3 found hold misses at
   tt no worse than ss).
