@@ -28,9 +28,10 @@ stayed at sdlclkp_1 under their trees' roots, which set every tree 2.5 ns late (
 On the committed flow (`rc-4`) placement reads setup -3.073 ns at ss, the clock-tree stage -0.086 ns with hold
 +0.041 ns at ff and 801 hold buffers, and the route stage's first global route has no overflow.
 After the route stage's repair and its incremental global route, 26 edges overflow and setup reads -4.059 ns at ss,
-past the stage's gate (-0.300 ns). Before the repair the worst paths were detours of short nets in the band under
-the symbol buffer and at bank port registers (-11.233 ns); the path after it is not traced. The stage's antenna
-rounds were still running when these records were written.
+past the stage's gate (-0.300 ns). Both the miss before the repair (-11.233 ns) and after it come from the global
+router's detours of short nets at the south edge, where the symbol ports, the symbol queue's write logic and the
+symbol buffer's pins meet in a 24 um band; the 26 edges lie there too. The stage's antenna rounds were still
+running when these records were written.
 No final layout of the committed flow exists yet. Revision B1's li1 slivers are traced to pin vias, nine of them on
 nets the ECO never touched, which the router ripped up (`b1-4`); B1 stays open. Figures come from commit `8529774`
 (place-8, route-1 to route-3, signoff-1), `809a814` (route-4), `af19fdb` (place-10), `c2df0df` (route-6 to
@@ -90,7 +91,8 @@ diagnosis.
 
 - No final layout of the committed flow exists yet. On the committed flow (rc-4) the route stage's first global
   route has no overflow; after its repair 26 edges overflow and setup at global-route parasitics reads -4.059 ns,
-  and the stage's gate stops it; before the repair the worst paths were detours of short nets (runs/hub.rst, rc-4). Detailed routing, the antenna passes, the ECO, finish, GDS, views and the
+  and the stage's gate stops it. Both misses come from detours of short nets in the band at the south edge under
+  the west hub column and the symbol buffer (runs/hub.rst, rc-4), which is the next thing to change. Detailed routing, the antenna passes, the ECO, finish, GDS, views and the
   `signoff run` have not run on the rebuild. The previous build (route-6e to route-6g) is superseded.
 - Clock trees on the fitted values: with the clock gates sized, every tap and gate reads 4.27 to 4.96 ns at ss
   (rc-4), still over the flow's own insertion bound of a third of the period (4.069 ns); 18 clock buffers stay over
