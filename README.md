@@ -34,9 +34,9 @@ symbol buffer's pins meet in a 24 um band; the 26 edges lie there too. The stage
 running when these records were written.
 No final layout of the committed flow exists yet. Revision B1's li1 slivers are traced to pin vias, nine of them on
 nets the ECO never touched, which the router ripped up (`b1-4`); B1 stays open. Figures come from commit `8529774`
-(place-8, route-1 to route-3, signoff-1), `809a814` (route-4), `af19fdb` (place-10), `c2df0df` (route-6 to
-route-6d), `7ff8bf9` (faces-1, route-6e, signoff-3), `9756992` (eco-3), `b119c29` (route-6f, route-6g), `f9755b2`
-to `82d763e` (rc-1, rc-2), `f7477c5` (rc-3) and `01aa5f7` to `923f170` (rc-4), all at 8 threads unless their
+(place-8, route-1 to route-3, signoff-1), `809a814` (route-4), `af19fdb` (place-10), `c2df0df` (route-6 to route-6d),
+`7ff8bf9` (faces-1, route-6e, signoff-3), `9756992` (eco-3), `b119c29` (route-6f, route-6g), `f9755b2` to `82d763e`
+(rc-1, rc-2), `f7477c5` (rc-3), `01aa5f7` to `923f170` (rc-4) and `84bc906` (grt-rc4), all at 8 threads unless their
 records say otherwise. They are kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and
 [runs/signoff.csv](runs/signoff.csv).
 
