@@ -113,7 +113,7 @@ stopped in legalization at placement, rc-2b's clock trees at the hold repair's b
 clock-tree run at an overlap of two taps. Their placement rows give setup and hold at placement on the fitted
 values, and the clock-tree rows setup at ss and hold at ff after the tree stage's repair (hold at ss -0.494 and
 -0.489 ns). rc-2c's route stage (17,006 edges) and rc-2d's were stopped after their first global route, whose
-overflow the gate would not pass; rc-2e's was stopped in its repair by the end of the session that ran it.
+overflow the gate would not pass; rc-2e's was stopped in its repair.
 relocate-1 (on rc-2e's shift-stage database) and relocate-2 (on rc-3's) are trials of the repeaters' relocation with 4
 threads: their setup and hold are at placement parasitics after the relocation and legalization, and the overflow
 is that of the first global route with the route stage's settings. rc-3 is the committed flow of f7477c5 from the
