@@ -80,6 +80,7 @@ rc-3        f7477c5     placement     -2.489      -43.5       +0.054            
 rc-3        f7477c5     clock tree    -0.005      -0.0        -0.225
 rc-3        f7477c5     route (gr)                                        3,747 stopped
 relocate-2  f7477c5+    route (gr)    -0.689      -8.4        +0.094      3,235
+rebuffer-1  f7477c5+    route (gr)    -1.143      -17.6       -0.131      3,325
 rc-4        01aa5f7     placement     -3.073      -83.2       +0.056                               628,917
 rc-4        01aa5f7     clock tree    stopped
 rc-4        e50c748     clock tree    -0.864      -4.8        -0.636
@@ -115,7 +116,8 @@ values, and the clock-tree rows setup at ss and hold at ff after the tree stage'
 -0.489 ns). rc-2c's route stage (17,006 edges) and rc-2d's were stopped after their first global route, whose
 overflow the gate would not pass; rc-2e's was stopped in its repair.
 relocate-1 (on rc-2e's shift-stage database) and relocate-2 (on rc-3's) are trials of the repeaters' relocation with 4
-threads: their setup and hold are at placement parasitics after the relocation and legalization, and the overflow
+threads, and rebuffer-1 (on rc-3's) a trial of the repairs made again after the trees, whose edits no commit
+holds: their setup and hold are at placement parasitics after the relocation and legalization, and the overflow
 is that of the first global route with the route stage's settings. rc-3 is the committed flow of f7477c5 from the
 placement on, on rc-2's global placement; its route row gives the first global route's overflow, and the stage
 stopped in the legalization of its repair. rc-4 is the committed flow from the floorplan on with 85 um channels (a
