@@ -140,10 +140,28 @@ set_io_pin_constraint -region [edge_range top [expr {$centre - 50}] [expr {$cent
 set_io_pin_constraint -region [edge_range top [expr {$centre - 6}] [expr {$centre + 6}]] -pin_names [port_names clk rst_n]
 set_io_pin_constraint -region [edge_range top [expr {$centre + 6}] [expr {$centre + 50}]] -pin_names [port_names scan_out*]
 set_io_pin_constraint -region [edge_range top [expr {$centre + 50}] $hub_x1] -pin_names [port_names res_*]
-# the symbol pins sit under the west hub column, whose rows reach the south edge, rather than under the buffer,
-# which their wires would otherwise cross
+# Each symbol data pin stands on the south edge under the buffer's data input of its bit, so that pin, pin register,
+# write register and macro pin of a bit stand in one column of the band under the buffer. With all the symbol pins
+# under the west hub column, every bit's wires ran along the band into the buffer's west corner, where the route
+# stage's global route overflowed and detoured the pins' nets by 1.5 to 1.9 mm (grt-rc4 in runs/hub.rst).
+set met2_grid [$block findTrackGrid [$tech findLayer $pin_ver_layer]]
+set met2_offset [expr {[lindex [$met2_grid getGridX] 0] / double($dbu)}]
+set met2_pitch [expr {([lindex [$met2_grid getGridX] 1] - [lindex [$met2_grid getGridX] 0]) / double($dbu)}]
+set data_pins 0
+foreach iterm [$hub_inst getITerms] {
+    if {![regexp {^din0\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_x [expr {$met2_offset + $met2_pitch * round(($pin_x - $met2_offset) / $met2_pitch)}]
+    place_pin -pin_name "sym_data\[$bit\]" -layer $pin_ver_layer -location [list $pin_x 0] -force_to_die_boundary
+    incr data_pins
+}
+if {$data_pins != [llength [port_names sym_data*]]} {
+    stage_error "symbol data pins: $data_pins placed under the buffer's data inputs"
+}
+# the symbol handshake pins sit under the west hub column, whose rows reach the south edge, beside the queue's control
 set_io_pin_constraint -region [edge_range bottom [expr {$hub_x0 - $hub_column + $channel}] [expr {$hub_x0 - 10}]] \
-    -pin_names [port_names sym_*]
+    -pin_names [port_names sym_valid sym_last sym_ready]
 set_io_pin_constraint -region [edge_range left $strip_y0 $strip_y1] -pin_names [port_names ring_in_* ring_clk ring_rst_n]
 set_io_pin_constraint -region [edge_range right $strip_y0 $strip_y1] -pin_names [port_names ring_out_*]
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -corner_avoidance 10
@@ -386,16 +404,53 @@ $region setRegionType EXCLUSIVE
 odb::dbBox_create $region $band_x0 [to_dbu $core_y0] [$buffer_box xMax] [expr {[$buffer_box yMin] - $halo}]
 set group [odb::dbGroup_create $region symq_write]
 set members 0
+set fenced {}
 foreach cell [$block getInsts] {
     if {[regexp {^u_symq\.(pin_data|write_data|write_address|write_select)} [string map {\\ ""} [$cell getName]]]} {
         $group addInst $cell
+        dict set fenced [$cell getName] 1
         incr members
     }
 }
 if {!$members} {
     stage_error "no symbol queue write registers found"
 }
-puts "fence symq_write: $members cells"
+# The queue's logic cells that feed only the fence join it: the load-enable multiplexers of both registers and the
+# write address's adder. Outside it, every bit's multiplexer stood above the band and its wires crossed the band's
+# top twice, and the band's west end overflowed (grt-rc4).
+set feeders 0
+set added 1
+while {$added} {
+    set added 0
+    foreach cell [$block getInsts] {
+        set name [$cell getName]
+        if {[dict exists $fenced $name] || ![string match u_symq.* $name]} continue
+        set master [$cell getMaster]
+        if {[$master isBlock] || [$master isSequential]} continue
+        set loads 0
+        set outside 0
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+            if {[llength [$net getBTerms]]} {
+                incr outside
+            }
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                incr loads
+                if {![dict exists $fenced [[$load getInst] getName]]} {
+                    incr outside
+                }
+            }
+        }
+        if {$loads && !$outside} {
+            $group addInst $cell
+            dict set fenced $name 1
+            incr feeders
+            set added 1
+        }
+    }
+}
+puts "fence symq_write: $members cells and $feeders logic cells that feed only them"
 
 # a soft blockage along the symbol buffer's north face keeps the hub's cells two route cells back from it, for the
 # wires round the buffer's top and into its port-1 pins (run place-7b in runs/hub.rst)

@@ -20,11 +20,10 @@ proc instance_names {} {
 # or in a fence that the buffer does not belong to; a chain of them then runs up and down its channel. In rc-2's
 # shift-stage database the macro output g_bank[0].u_port.dout1[20] reached its one load, 235 um away, through six
 # long-wire buffers at 380, 730, 556, 641, 746 and 714 um in its channel, and channel 1 carried 252 nets across
-# a cut at 650 um for 165 signals (120 in the build on the LEF's wire values, route-6e). So each new signal
-# repeater (a buffer or inverter with one load) is first put halfway along the path from its driver's pin to its
-# load's (path_midpoint), in rounds, which lays a chain out along its path (relocate-1 and relocate-2 in
-# runs/hub.rst). Cells whose nets reach a port stay
-# by the port, and clock cells where the tree builder put them.
+# a cut at 650 um for 165 signals (120 in the build on the LEF's wire values, route-6e). So the new signal
+# repeaters (buffers and inverters with one load) are laid out along the path from the driver's pin to the load's
+# (path_point): a chain of them, evenly, and one alone halfway (relocate-1 and relocate-2 in runs/hub.rst). Cells
+# whose nets reach a port stay by the port, and clock cells where the tree builder put them.
 proc relocatable_cells {known} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -63,7 +62,7 @@ proc pin_point {iterm} {
     }
     return [list $x $y]
 }
-# Halfway along the path between two points that keeps off the macros and the blockages above them. The straight
+# The point at a fraction of the path between two points that keeps off the macros and the blockages above them. The straight
 # path is taken when none stands in the points' box; else an L with its corner above or beside the lower point,
 # when it keeps off; else the path over their tops, through the strip, as every net between two channels runs. In rc-3's shift-stage
 # database the scheduler's read-out address ro_read_address[5] ran from the hub at 436 um across bank 6 to a
@@ -77,12 +76,13 @@ proc crosses {x0 y0 x1 y1 obstacles} {
     }
     return 0
 }
-proc path_midpoint {xa ya xb yb obstacles} {
+proc path_point {xa ya xb yb obstacles fraction} {
     if {![crosses $xa $ya $xb $yb $obstacles]} {
-        return [list [expr {($xa + $xb) / 2}] [expr {($ya + $yb) / 2}]]
+        return [list [expr {round($xa + ($xb - $xa) * $fraction)}] [expr {round($ya + ($yb - $ya) * $fraction)}]]
     }
     if {$ya > $yb} {
         lassign [list $xa $ya $xb $yb] xb yb xa ya
+        set fraction [expr {1.0 - $fraction}]
     }
     if {![crosses $xa $ya $xa $yb $obstacles] && ![crosses $xa $yb $xb $yb $obstacles]} {
         set path [list $xa $ya $xa $yb $xb $yb]
@@ -104,7 +104,7 @@ proc path_midpoint {xa ya xb yb obstacles} {
         incr length [expr {abs([lindex $path [expr {$i + 2}]] - [lindex $path $i]) + \
             abs([lindex $path [expr {$i + 3}]] - [lindex $path [expr {$i + 1}]])}]
     }
-    set left [expr {$length / 2}]
+    set left [expr {round($length * $fraction)}]
     for {set i 0} {$i + 3 < $points} {incr i 2} {
         lassign [lrange $path $i [expr {$i + 3}]] x0 y0 x1 y1
         set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -118,8 +118,30 @@ proc path_midpoint {xa ya xb yb obstacles} {
     }
     return [lrange $path end-1 end]
 }
-# rounds of relocation: in the eighth, the 5,518 repeaters of rc-2's shift-stage database moved 1.4 um each on average
-set relocate_rounds 8
+# A macro's pin lies inside the macro's box with its halo, so every path from it crossed that box and took the path
+# over the tops, whose points lie in the box for a pin low on a bank's face, and the repeaters there stayed where
+# they stood. The pin is taken this far beyond the nearest face of the box that holds it, in dbu. The channels'
+# rows and fences start 0.35 and 0.81 um beyond the halo; with the pin two sites out, the repeaters stood half
+# outside their fence, and the legalizer put 153 of them (of 1,055 in a trial on rc-4's shift-stage database) more
+# than 20 um away, at the fence's ends; eight sites out, 83.
+proc face_point {x y obstacles offset} {
+    foreach obstacle $obstacles {
+        lassign $obstacle x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set faces [list [expr {$x - $x0}] [list [expr {$x0 - $offset}] $y] \
+                [expr {$x1 - $x}] [list [expr {$x1 + $offset}] $y] \
+                [expr {$y - $y0}] [list $x [expr {$y0 - $offset}]] [expr {$y1 - $y}] [list $x [expr {$y1 + $offset}]]]
+            set best ""
+            foreach {distance point} $faces {
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $point]
+                }
+            }
+            return [lindex $best 1]
+        }
+    }
+    return [list $x $y]
+}
 # the row segments by row, to tell a point that a cell can stand on: there are no rows under the banks, and a
 # median there failed legalization (157 cells, relocate-1)
 proc row_segments {} {
@@ -170,45 +192,66 @@ proc obstacle_boxes {hard_only} {
     }
     return $obstacles
 }
+# The repeaters are taken chain by chain, from the first, whose driver is no repeater, to the last, and the k cells of
+# a chain go to the fractions 1/(k+1) to k/(k+1) of the path from the chain's driver to its load. Moved halfway
+# between their neighbours in eight rounds, as before, a chain that its repair had strung up and down a channel kept
+# its turns: in rc-4's shift-stage database the one from g_bank[0].u_port.dout1[30] at 194 um to its register at
+# 707 um stood at 11, 337, 642, 724, 5, 324 and 683 um after eight more rounds.
 proc relocate_new_buffers {known} {
-    global relocate_rounds
-    set rounds $relocate_rounds
     set cells [relocatable_cells $known]
     set block [ord::get_db_block]
     set rows [row_segments]
     set obstacles [obstacle_boxes 1]
+    set offset [expr {8 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    set members {}
+    foreach cell $cells {
+        dict set members [[lindex $cell 0] getName] $cell
+    }
     set kept 0
     set travel 0
-    for {set round 1} {$round <= $rounds} {incr round} {
-        set travel 0
-        foreach cell $cells {
+    set chains 0
+    set longest 0
+    foreach cell $cells {
+        set driver [[lindex $cell 1] getFirstOutput]
+        if {$driver eq "NULL" || [dict exists $members [[$driver getInst] getName]]} continue
+        # the chain from this head to the first load that is no repeater
+        set chain {}
+        while 1 {
             lassign $cell inst input output
-            set driver [$input getFirstOutput]
-            if {$driver eq "NULL"} continue
+            lappend chain $inst
             foreach iterm [$output getITerms] {
                 if {[$iterm getInst] ne $inst} {
                     set load $iterm
                 }
             }
-            lassign [path_midpoint {*}[pin_point $driver] {*}[pin_point $load] $obstacles] x y
+            set next [[$load getInst] getName]
+            if {![dict exists $members $next] || [llength $chain] > [llength $cells]} break
+            set cell [dict get $members $next]
+        }
+        incr chains
+        set count [llength $chain]
+        set longest [expr {max($longest, $count)}]
+        set from [face_point {*}[pin_point $driver] $obstacles $offset]
+        set to [face_point {*}[pin_point $load] $obstacles $offset]
+        for {set i 0} {$i < $count} {incr i} {
+            set inst [lindex $chain $i]
+            lassign [path_point {*}$from {*}$to $obstacles [expr {($i + 1.0) / ($count + 1)}]] x y
             # a point off the rows or in a blockage leaves the cell where it stands
             if {![on_row $rows $x $y] || [blocked $x $y $obstacles]} {
-                if {$round == $rounds} {
-                    incr kept
-                }
+                incr kept
                 continue
             }
             set box [$inst getBBox]
             set new_x [expr {int($x - [$box getDX] / 2)}]
             set new_y [expr {int($y - [$box getDY] / 2)}]
-            lassign [$inst getLocation] x y
-            incr travel [expr {abs($new_x - $x) + abs($new_y - $y)}]
+            lassign [$inst getLocation] old_x old_y
+            incr travel [expr {abs($new_x - $old_x) + abs($new_y - $old_y)}]
             $inst setLocation $new_x $new_y
         }
     }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    puts [format "relocated %d new repeaters halfway along their paths, %.0f um moved in the last of %d rounds, %d kept\
-        where they stood" [llength $cells] [expr {double($travel) / $dbu}] $rounds $kept]
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "laid out %d new repeaters in %d chains (up to %d cells) along their paths, %.0f um moved, %d kept\
+        where they stood" [llength $cells] $chains $longest [expr {double($travel) / $dbu}] $kept]
 }
 
 # A new clock cell serves a fence when a signal neighbour is in it, or, for a clock buffer, when at least half of

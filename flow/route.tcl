@@ -30,6 +30,25 @@ estimate_parasitics -global_routing
 corner_report 5_route_grt
 step_done repair
 
+# The antenna rounds repair no timing, and each reroutes its diodes' nets through the congestion that the gate stops
+# on: on rc-4 their five rounds ran over two hours after the repair had left setup at -4.059 ns. The stage stops here
+# on that setup, and checks both again after them.
+proc route_gate {overflow} {
+    global report_dir route_overflow_limit route_setup_gate
+    set setup_wns [worst_slack -max -corner ss_100C_1v60]
+    set handle [open $report_dir/5_route_gate.txt w]
+    puts $handle [format "overflow %d (limit %d), setup wns %.3f ns (gate %.3f ns)" $overflow $route_overflow_limit \
+        $setup_wns $route_setup_gate]
+    close $handle
+    return [expr {$overflow <= $route_overflow_limit && $setup_wns >= $route_setup_gate}]
+}
+if {[worst_slack -max -corner ss_100C_1v60] < $route_setup_gate} {
+    route_gate $overflow
+    write_db $build_dir/5_route_grt.odb
+    stage_error [format "setup wns %.3f ns after repair: antenna repair and detailed routing not started" \
+        [worst_slack -max -corner ss_100C_1v60]]
+}
+
 set overflow [repair_antennas_in_fences $overflow]
 puts "global route overflow after antenna repair $overflow"
 check_placement -verbose
@@ -37,14 +56,9 @@ check_antennas -report_file $report_dir/5_route_antenna_grt.rpt
 step_done antennas
 
 # detailed routing starts only on a clean global route with timing nearly met
-set setup_wns [worst_slack -max -corner ss_100C_1v60]
-set handle [open $report_dir/5_route_gate.txt w]
-puts $handle [format "overflow %d (limit %d), setup wns %.3f ns (gate %.3f ns)" $overflow $route_overflow_limit \
-    $setup_wns $route_setup_gate]
-close $handle
-if {$overflow > $route_overflow_limit || $setup_wns < $route_setup_gate} {
+if {![route_gate $overflow]} {
     write_db $build_dir/5_route_grt.odb
     stage_error [format "global route overflow %d, setup wns %.3f ns: detailed routing not started" $overflow \
-        $setup_wns]
+        [worst_slack -max -corner ss_100C_1v60]]
 }
 write_db $build_dir/5_route_grt.odb
