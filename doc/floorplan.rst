@@ -55,7 +55,9 @@ channel's width of 85 um and the rest of the column belongs to the hub. The hub 
 buffer between its two neighbouring banks, and the hub columns below it. It holds the lanes, the estimator, the
 scheduler, the spine and the symbol queue. The strip runs along the north edge over the whole length, carries the
 spine and the bank select, and holds the replica and intake to the west of the hub and the read-out and ring
-register file to the east. The symbol pins sit on the south edge under the west hub column.
+register file to the east. Each symbol data pin sits on the south edge under the symbol buffer, below the
+buffer's data input of its bit, and the symbol handshake pins (``sym_valid``, ``sym_last``, ``sym_ready``) under the
+west hub column.
 
 Each bank's select (``g_bank[k].u_select``) has a fence of its own, 40.8 um tall, along the foot of the strip over
 its bank. The read word climbs the channels to it, and the chain from one bank's select to the next runs along the
@@ -63,9 +65,13 @@ strip. In the channels, the placer had drawn the chain straight through the macr
 not see them, and the router then crossed them too.
 
 The symbol queue's write registers (``pin_data``, ``write_data``, ``write_address`` and ``write_select``) have a
-fence in the band under the symbol buffer, which reaches west under the west hub column to the symbol pins. The
-buffer's port-0 pins are on its south face, and from the hub the write data ran round the buffer and crowded its top
-(run place-7).
+fence in the band under the symbol buffer, which reaches west under the west hub column. The buffer's port-0 pins
+are on its south face, and from the hub the write data ran round the buffer and crowded its top (run place-7). The
+fence also holds the queue's logic cells that feed only its registers: the load-enable multiplexers of both
+registers and the write address's adder. Pin, pin register, write register and macro pin of each data bit then
+stand in one column of the band. With all the symbol pins under the west hub column and the multiplexers above
+the band, every bit's wires ran along the band into the buffer's west corner, where the route stage's global route
+overflowed and detoured the symbol pins' nets by 1.5 to 1.9 mm (grt-rc4 in ``runs/hub.rst``).
 
 A soft placement blockage 13.8 um tall along the buffer's north face keeps the hub's cells back from the wires that
 round the buffer's top and reach its port-1 pins (run place-7b).

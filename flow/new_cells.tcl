@@ -123,7 +123,7 @@ proc path_point {xa ya xb yb obstacles fraction} {
 # they stood. The pin is taken this far beyond the nearest face of the box that holds it, in dbu. The channels'
 # rows and fences start 0.35 and 0.81 um beyond the halo; with the pin two sites out, the repeaters stood half
 # outside their fence, and the legalizer put 153 of them (of 1,055 in a trial on rc-4's shift-stage database) more
-# than 20 um away, at the fence's ends; eight sites out, 83.
+# than 20 um away, at the fence's ends; eight sites out, 83 (relocate-3).
 proc face_point {x y obstacles offset} {
     foreach obstacle $obstacles {
         lassign $obstacle x0 y0 x1 y1
@@ -231,8 +231,13 @@ proc relocate_new_buffers {known} {
         incr chains
         set count [llength $chain]
         set longest [expr {max($longest, $count)}]
-        set from [face_point {*}[pin_point $driver] $obstacles $offset]
-        set to [face_point {*}[pin_point $load] $obstacles $offset]
+        # Chains from a bank's face would stand in one column along it, and the legalizer took some of a
+        # column's cells to the ends of the channel's fence: with the unchanged cells locked, 75 of 1,055 moved
+        # more than 20 um, the chain from dout1[30] back to 11, 345, 650, 642, 642 and 656 um (relocate-3).
+        # Spread over one to five offsets, 45 moved more than 20 um, and that chain stood at 269 to 658 um.
+        set spread [expr {$offset * (1 + $chains % 5)}]
+        set from [face_point {*}[pin_point $driver] $obstacles $spread]
+        set to [face_point {*}[pin_point $load] $obstacles $spread]
         for {set i 0} {$i < $count} {incr i} {
             set inst [lindex $chain $i]
             lassign [path_point {*}$from {*}$to $obstacles [expr {($i + 1.0) / ($count + 1)}]] x y
