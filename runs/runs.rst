@@ -90,6 +90,9 @@ rc-4        923f170     placement     -3.073      -84.1       +0.056            
 rc-4        923f170     clock tree    -0.086      -0.2        +0.041
 rc-4        923f170     route (gr)    -4.059      -21.0       +0.045      0 (26)
 grt-rc4     84bc906     route (gr)    -4.059      -21.0       +0.045      0 (26)
+grt-rc4b    84bc906     route (gr)    -4.059      -21.0       +0.045      0 (26)
+relocate-3  9e99b84     clock tree    -0.183      -0.7        +0.099
+relocate-3  db07d6a     clock tree    -0.183      -0.7        +0.100
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -126,7 +129,11 @@ e50c748's ran through with hold -1.989 ns at ss; 9f3f568's sizes the clock gates
 stopped in the legalization of its repair (DPL-0036, eight cells in the band under the banks), and 923f170 runs
 again from the placement. Its route row gives setup at ss and hold at ff at global-route parasitics after the
 repair, and the overflow of the first global route and, in brackets, after the repair. grt-rc4 repeats that route
-stage's global route and repair on rc-4's shift-stage database with 4 threads, to trace its paths.
+stage's global route and repair on rc-4's shift-stage database with 4 threads, to trace its paths, and grt-rc4b
+does it again, keeping the database after the repair. relocate-3 lays the clock-tree stage's repeaters of rc-4's
+shift-stage database out again with the relocation of the commit named and legalizes them (4 threads); setup and
+hold are at placement parasitics, and its record in :doc:`hub` gives the wire and the cells that the legalizer
+moved.
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
