@@ -93,6 +93,9 @@ grt-rc4     84bc906     route (gr)    -4.059      -21.0       +0.045      0 (26)
 grt-rc4b    84bc906     route (gr)    -4.059      -21.0       +0.045      0 (26)
 relocate-3  9e99b84     clock tree    -0.183      -0.7        +0.099
 relocate-3  db07d6a     clock tree    -0.183      -0.7        +0.100
+rc-5        db07d6a     placement     -3.126      -98.3       +0.055                               629,100
+rc-5        db07d6a     clock tree    -0.108      -0.1        +0.048
+rc-5        db07d6a     route (gr)    -0.341      -0.4        +0.043      0 (0) gate stop
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -133,7 +136,9 @@ stage's global route and repair on rc-4's shift-stage database with 4 threads, t
 does it again, keeping the database after the repair. relocate-3 lays the clock-tree stage's repeaters of rc-4's
 shift-stage database out again with the relocation of the commit named and legalizes them (4 threads); setup and
 hold are at placement parasitics, and its record in :doc:`hub` gives the wire and the cells that the legalizer
-moved.
+moved. rc-5 is the committed flow from the floorplan on with the symbol pins under the buffer and the repeater chains
+laid out whole (8 threads, rc-4's synthesis); its route row is read as rc-4's, and the stage stopped at its gate
+of -0.300 ns.
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
