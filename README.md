@@ -9,7 +9,7 @@ database.
 
 ![placed layout](runs/sic_place.png)
 
-The picture is the placed design (run `rc-4`, commit `923f170`, drawn by flow/picture.py from its placement dump as `make picture` does): the eight banks and the symbol buffer stand above the 20 um band
+The picture is the placed design (run `rc-5`, commit `db07d6a`, drawn by flow/picture.py from its placement dump as `make picture` does): the eight banks and the symbol buffer stand above the 20 um band
 at the south edge, with the bank port logic in the channels between them and each bank's select along the strip's
 foot above it. The lanes, the estimator and the scheduler fill the hub above the symbol buffer and the hub columns
 beside it, the symbol queue's write registers sit in the band under the buffer, and the strip along the north edge
@@ -21,22 +21,21 @@ before the antenna stage and the timing ECO (`signoff-3`, a trial) passed routin
 (0.025%) and parasitics, with 4 npc.2 markers in DRC. Its extracted layout read setup -2.625 ns and 5,734 slew misses
 where the route stage had seen none, since every estimate took the tech LEF's wire values (`rc-1`). The flow now
 takes wire values fitted to an extracted layout (`flow/wire_rc.tcl`, by `scripts/fit_rc.py`), and the rebuild on
-them brought out three faults of the back end, now fixed: repair buffers pushed out of the channel fences strung
-chains up and down the channels (`relocate-1`, `rc-3`: repeaters now go halfway along a path that keeps off the
-macros), the channels of 65 um lacked tracks for the nets at their tops (now 85 um, `rc-4`), and the clock gates
-stayed at sdlclkp_1 under their trees' roots, which set every tree 2.5 ns late (the slew repair now sizes them).
-On the committed flow (`rc-4`) placement reads setup -3.073 ns at ss, the clock-tree stage -0.086 ns with hold
-+0.041 ns at ff and 801 hold buffers, and the route stage's first global route has no overflow.
-After the route stage's repair and its incremental global route, 26 edges overflow and setup reads -4.059 ns at ss,
-past the stage's gate (-0.300 ns). Both the miss before the repair (-11.233 ns) and after it come from the global
-router's detours of short nets at the south edge, where the symbol ports, the symbol queue's write logic and the
-symbol buffer's pins meet in a 24 um band; the 26 edges lie there too. The stage's antenna rounds were still
-running when these records were written.
+them brought out faults of the back end, now fixed: repair buffers strung up and down the channels (repeater chains
+are now laid out whole along a path that keeps off the macros, `relocate-1` to `relocate-3`), channels of 65 um
+short of tracks (now 85 um, `rc-4`), clock gates left at sdlclkp_1 under their trees' roots (now sized), and the
+symbol pins' wires crowded into the symbol buffer's west corner (each data pin now stands under the buffer's input
+of its bit, `rc-5`). On the committed flow (`rc-5`, 39c946c) placement reads setup -3.126 ns at ss, the clock-tree
+stage -0.108 ns with hold +0.048 ns at ff, and the route stage's global route has no overflow before or after its
+repair, with setup -0.341 ns at ss on one scan input in func and hold +0.043 ns at ff (rc-4: -4.059 ns and 26
+edges). Its antenna rounds leave no violation, and its detailed routing was running when these records were
+written.
 No final layout of the committed flow exists yet. Revision B1's li1 slivers are traced to pin vias, nine of them on
 nets the ECO never touched, which the router ripped up (`b1-4`); B1 stays open. Figures come from commit `8529774`
 (place-8, route-1 to route-3, signoff-1), `809a814` (route-4), `af19fdb` (place-10), `c2df0df` (route-6 to route-6d),
 `7ff8bf9` (faces-1, route-6e, signoff-3), `9756992` (eco-3), `b119c29` (route-6f, route-6g), `f9755b2` to `82d763e`
-(rc-1, rc-2), `f7477c5` (rc-3), `01aa5f7` to `923f170` (rc-4) and `84bc906` (grt-rc4), all at 8 threads unless their
+(rc-1, rc-2), `f7477c5` (rc-3), `01aa5f7` to `923f170` (rc-4), `84bc906` (grt-rc4, grt-rc4b), `9e99b84` and
+`db07d6a` (relocate-3, rc-5 through the route stage's first gate stop) and `39c946c` (rc-5's route stage), all at 8 threads unless their
 records say otherwise. They are kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and
 [runs/signoff.csv](runs/signoff.csv).
 
@@ -45,15 +44,15 @@ needs a reason from a report, a review or a failing test, named in its commit.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | on the fitted wire values -3.073 ns at placement, -0.086 ns after the clock trees, +0.050 ns after the route stage's repair and -4.059 ns at its incremental global route (rc-4); on the LEF's values +1.815 ns at placement, +0.093 ns at the route stage's global route, -2.625 ns extracted on the clean route before the ECO (463 endpoints), -0.075 ns in the ECO's plan on it; -6.425 ns on the signed first-pass layout | rc-4, place-10, route-6, signoff-3, eco-3, signoff-1 | missed, pending `sic:slack` |
-| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.041 ns at ff and +0.273 ns at ss after the clock trees on the fitted values (rc-4), +0.045 ns at ff after the route stage's repair; on the LEF's values +0.069 ns at the route stage's global route, -0.114 ns extracted on the clean route before the ECO, +0.005 ns in the ECO's plan on it; -0.539 ns on the signed first-pass layout | rc-4, route-6, signoff-3, eco-3, signoff-1 | open, pending `sic:slack` |
+| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | on the fitted wire values -3.126 ns at placement, -0.108 ns after the clock trees and -0.341 ns at global-route parasitics after the route stage's repair, on a scan input in func (rc-5); on the LEF's values +1.815 ns at placement, +0.093 ns at the route stage's global route, -2.625 ns extracted on the clean route before the ECO (463 endpoints), -0.075 ns in the ECO's plan on it; -6.425 ns on the signed first-pass layout | rc-5, place-10, route-6, signoff-3, eco-3, signoff-1 | missed, pending `sic:slack` |
+| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.048 ns at ff and +0.276 ns at ss after the clock trees on the fitted values, +0.043 ns at ff after the route stage's repair (rc-5); on the LEF's values +0.069 ns at the route stage's global route, -0.114 ns extracted on the clean route before the ECO, +0.005 ns in the ECO's plan on it; -0.539 ns on the signed first-pass layout | rc-5, route-6, signoff-3, eco-3, signoff-1 | open, pending `sic:slack` |
 | cycles per burst | at most 1,100 (4,400/LANES) | 1,093 | bench `test=workload` | met |
 | lanes | 4, or 3 to 6 by area | 4: first synthesis gave 79,272 cells at LANES 4 and 99,939 at LANES 6 | synth-l4, synth-l6 | met |
 | cell count | about 37,000 | 79,129 cells (75,725 logic), 547,859 um2, units kept as modules | synth-4 | see pending `planned_cells` |
-| outline | about 5:1 | core 5,062.3 x 1,014.6 um, 4.99:1; die 5,073.3 x 1,025.4 um (5.20 mm2) | rc-4 | met |
-| starting utilization | 45% | 23.56% at placement with 85 um channels (rc-4); 25.63% with 65 um (place-8) | rc-4, place-8 | missed, pending `utilization` |
+| outline | about 5:1 | core 5,062.3 x 1,014.6 um, 4.99:1; die 5,073.3 x 1,025.4 um (5.20 mm2) | rc-4, rc-5 | met |
+| starting utilization | 45% | 23.57% at placement with 85 um channels (rc-5); 25.63% with 65 um (place-8) | rc-5, place-8 | missed, pending `utilization` |
 | signals on met1 to met4 | met5 for the top's grid | no signal above met4 | place-8, floorplan check | met |
-| global route | no overflow | on the fitted values the route stage's first global route has none with 85 um channels (rc-4), against 17,006 to 3,747 edges with 65 um (rc-2c to rc-3); 26 edges after its repair (rc-4); none on the LEF's values (route-6) | rc-4, rc-3, rc-2, route-6 | open, pending `routing` |
+| global route | no overflow | on the fitted values none before or after the route stage's repair and its antenna rounds (rc-5; rc-4: 26 edges after the repair), against 17,006 to 3,747 edges with 65 um channels (rc-2c to rc-3); none on the LEF's values (route-6) | rc-5, rc-4, rc-3, rc-2, route-6 | met at global route; detailed route running |
 | detailed route, DRC, LVS | clean | 0 router violations after the faces' pass (route-6e); on that route the DRC deck finds 4 npc.2 beside tie cells and LVS passes; the signed first-pass layout had 84,734 router violations, 15,996 DRC markers and 2,518 LVS shorts | route-6e, signoff-3, signoff-1 | open: no final layout of the committed flow yet; pending `routing`, `sic:drc` |
 | antennas | clean | 353 nets on the clean route, before the antenna stage; its first pass repaired them and left 417 router violations (route-6f); the second pass left 339 (route-6g) | signoff-3, route-6f, route-6g | open, pending `sic:antenna` |
 | spares | 3% of cell area, 150 um | 95 clusters, 4.57% at insertion; on the clean route every point has all seven kinds within 150 um, 4.26% of cell area | check_spares on route-6e | met on route-6e; pending `spares` until the final layout |
@@ -89,11 +88,15 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 Every miss stands in [signoff/pending](signoff/pending), and [runs/hub.rst](runs/hub.rst) gives each run's
 diagnosis.
 
-- No final layout of the committed flow exists yet. On the committed flow (rc-4) the route stage's first global
-  route has no overflow; after its repair 26 edges overflow and setup at global-route parasitics reads -4.059 ns,
-  and the stage's gate stops it. Both misses come from detours of short nets in the band at the south edge under
-  the west hub column and the symbol buffer (runs/hub.rst, rc-4), which is the next thing to change. Detailed routing, the antenna passes, the ECO, finish, GDS, views and the
-  `signoff run` have not run on the rebuild. The previous build (route-6e to route-6g) is superseded.
+- No final layout of the committed flow exists yet. On the committed flow (rc-5) the route stage's global route has
+  no overflow before or after its repair and its antenna rounds, setup at global-route parasitics reads -0.341 ns at
+  ss on one scan input in func, and detailed routing was running when these records were written; the antenna
+  passes, the ECO, finish, GDS, views and the `signoff run` have not run on the rebuild. The previous build (route-6e
+  to route-6g) is superseded.
+- The route stage's gate is 5% of the period (-0.610 ns), the placement's bar; at -0.300 ns it stopped rc-5 on the
+  scan input's -0.341 ns, which is left to the ECO on the routed layout.
+- The repeater relocation's legalizer still moves some repeaters far from their points: in relocate-3, 45 of 1,055
+  moved more than 20 um, most from mid-height in the fences bank2_east, bank3_east and bank7_east to their tops.
 - Clock trees on the fitted values: with the clock gates sized, every tap and gate reads 4.27 to 4.96 ns at ss
   (rc-4), still over the flow's own insertion bound of a third of the period (4.069 ns); 18 clock buffers stay over
   the tree's slew limit after its repair, and the estimator's gate, at the largest size (sdlclkp_4), drives 0.50 ns
@@ -117,7 +120,8 @@ diagnosis.
   The groups traced so far are registers that synthesis merges, removes as constant, re-encodes or renames; the
   proofs made (the bank port by eqy, the read-out for 12 cycles from reset) found no logic difference, and the whole
   netlist is not proved (signoff/pending). Synthesis does not yet keep every register.
-- The starting utilization is 25.6% against 45%, because the plan's strip could not route the hub's logic.
+- The starting utilization is 23.57% against 45% (rc-5), because the plan's strip could not route the hub's logic and the
+  channels are 85 um wide for the fitted wire values.
 - Revision B1 waits for A0's final database. On route-6e's (b1-3, a trial) its equiv and frozen checks pass, but
   li1 changes in 14 slivers. Each is the li1 of a pin via whose mcon stands past the pin (the kit's li1 enclosure of
   mcon is zero). Five lie on nets the ECO changes, and nine on nets it never touched, which the router ripped up
