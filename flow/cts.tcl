@@ -184,6 +184,79 @@ proc leaves_of {net} {
     return $leaves
 }
 
+# clock gates cloned by location
+# A gate with more clock pins than the limit gets one copy for each cluster of its pins, split at the median along
+# the longer side. A wide tree's root is split by the slew repair into twins that all hang on the gate's output, and
+# the estimator's sdlclkp_4 drove 0.50 ns there (clone-0 in runs/hub.rst). The original keeps the first cluster.
+proc sink_clusters {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_clusters [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [sink_clusters [lrange $sorted $half end] $limit]]
+}
+set before_clones [instance_names]
+set cloned {}
+foreach gate [$block getInsts] {
+    set output [$gate findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    # only a gate that drives its clock pins directly, since a copy takes the pins off their net
+    set sinks {}
+    set direct 1
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] &&
+            ([$inst findITerm GCLK] ne "NULL" || [[$iterm getMTerm] getSigType] ne "CLOCK")} {
+            set direct 0
+        }
+        lappend sinks [list $iterm {*}[iterm_xy $iterm]]
+    }
+    if {[llength $sinks] <= $gate_sink_limit} continue
+    if {!$direct} {
+        puts "[$gate getName]: [llength $sinks] loads, not all of them clock pins, not cloned"
+        continue
+    }
+    set clusters [sink_clusters $sinks $gate_sink_limit]
+    set stem [string map {\\ {} [ _ ] _} [$gate getName]]
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+        set cluster [lindex $clusters $index]
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / [llength $cluster]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / [llength $cluster]}]
+        if {$index == 0} {
+            set copy $gate
+            set net [$output getNet]
+            $copy setLocation [expr {round(($x - [[$gate getMaster] getWidth] / 2.0 / $dbu) * $dbu)}] \
+                [expr {round(($y - [[$gate getMaster] getHeight] / 2.0 / $dbu) * $dbu)}]
+        } else {
+            set copy [new_buffer [[$gate getMaster] getName] ${stem}_clone_$index $x $y]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [new_clock_net [$copy getName]]
+            [$copy findITerm GCLK] connect $net
+            if {[$gate getGroup] ne "NULL"} {
+                [$gate getGroup] addInst $copy
+            }
+        }
+        foreach sink $cluster {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        dict set cloned [$copy getName] 1
+    }
+    puts "[$gate getName]: [llength $sinks] clock pins in clusters of [lmap cluster $clusters {llength $cluster}]"
+}
+# the copies leave the macros and blockages for the rows beside them, and are legalized with the taps below
+pull_off_obstacles [dict remove $before_clones {*}[dict keys $cloned]]
+
 # taps and trunks for each clock from its port, and the clock gates beside the taps
 set taps {}
 set leaf_nets {}

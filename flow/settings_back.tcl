@@ -14,6 +14,10 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_delay_buffers {
     2 sky130_fd_sc_hd__clkbuf_2 6 sky130_fd_sc_hd__clkbuf_4 12 sky130_fd_sc_hd__clkbuf_8 any sky130_fd_sc_hd__clkbuf_16
 }
+# Clock pins under one clock gate, beyond which the gate is cloned. Copies of 200 to 212 pins came within the clock
+# slew limit in 13 of 16 cases, where four copies of the estimator's gate, of 423 pins each, left two at 0.28 and
+# 0.39 ns (clone-1 and clone-2 in runs/hub.rst).
+set gate_sink_limit 230
 # longest reach of one trunk net from its driver, in um
 set trunk_reach 500.0
 # taps sit this far into the strip above a channel mouth, in um
