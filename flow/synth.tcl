@@ -16,16 +16,37 @@ foreach lib $sram_libs {
 read_slang --threads $threads --keep-hierarchy --top $design_top -G LANES=$lanes {*}$files
 hierarchy -check -top $design_top
 
+# Register arrays are mapped to flip-flops word by word ahead of synth, whose memory passes would otherwise widen
+# the estimator's and lanes' lines (8 x 50 bits to 2 x 200) and give their bits the names of other words.
+yosys proc
+memory_collect
+memory_map
+
+# Flip-flops are kept from merging until they are scan cells. A merged pair (read_select and issued_valid of the
+# symbol queue, for example) leaves one name for two RTL registers, and the netlist's check against the RTL then
+# finds a partner for neither.
+setattr -set keep 1 {t:$*dff*}
+
+# Registers without a reset start from zero during optimization, as they do in the rtl check. With an unknown
+# start, opt_dff turns a bit that is only ever loaded with one value into that constant (next_chip[0] of the
+# replica, 1 after every pass start), which then differs from the RTL in the cycles before the first pass.
+setundef -zero -init {t:$dff} {t:$dffe}
+
 # coarse and fine synthesis module by module, so that every flip-flop is named after its own register
-synth -top $design_top -booth -noabc
+# the scheduler's state keeps its binary encoding, as a one-hot recoding gives state[0] and state[1] to other bits
+synth -top $design_top -booth -noabc -nofsm
 opt -purge
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
+
+# scan cells have no initial value
+setattr -unset init w:*
 
 # every flip-flop becomes a scan flip-flop, holding its own state in shift until the chains are stitched
 dfflegalize -cell {$_DFF_P_} x -cell {$_DFF_N_} x -cell {$_DFF_PN0_} x -cell {$_DFF_PN1_} x -cell {$_DFF_NN0_} x \
     -cell {$_DFFSR_PNN_} x -cell {$_DFFSR_NNN_} x
 techmap -map $flow_dir/scan_flops.v
+setattr -unset keep t:sky130_fd_sc_hd__sdf*
 
 # the gates are flattened for mapping, except for the bank ports: they stay whole through mapping, so that every
 # one of their cells keeps its instance path for the channel fences

@@ -22,3 +22,41 @@ After the read-out slot fix in the scheduler (synth-2, commit ``efdec7d``) the s
 
 The locked planned size is 74,000 cells, twice the requirements' estimate, so the size check has room. The mismatch
 is listed in ``signoff/pending`` as ``planned_cells``.
+
+Register names for the check against the RTL
+--------------------------------------------
+
+The sign-off's check of the netlist against the RTL pairs flip-flops with RTL registers by name, and on the
+synthesized netlist of rc-4 and rc-5 it found 1,353 of 6,702 registers differing, the symbol buffer's ``csb1``
+differing, 390 RTL registers and 315 netlist registers without a partner: the same figures as on route-3's layout
+(signoff-1), so synthesis, not the back end, makes them. Four passes of the script broke the pairing, and none
+changed the logic:
+
+- the memory passes widened the estimator's and the lanes' line arrays (8 x 50 bits to 2 x 200), so that a bit
+  named after one word holds another
+- the scheduler's state was recoded one-hot, so that ``state[0]`` and ``state[1]`` named other bits
+- 67 twin registers were merged (``u_sched.stage_address`` into ``read_address``, the symbol queue's
+  ``read_select`` into ``issued_valid``, which drives ``csb1``)
+- a register without a reset that is only ever loaded with one value became a constant (``u_replica.next_chip[0]``)
+
+The script now maps the register arrays word by word ahead of ``synth``, keeps the state encoding (``-nofsm``),
+keeps flip-flops from merging until they are scan cells, and starts registers without a reset from zero during
+optimization. Each was tried on the synthesized netlist alone, with the check run on a database of it (2 jobs, trial
+build folders):
+
+=======  ===========================================  ======================================  =======  ============
+run      script                                       check                                   cells    area (um2)
+=======  ===========================================  ======================================  =======  ============
+rtl-1    unchanged                                    1,353 of 6,702 registers differ         79,897   547,859.19
+rtl-2    arrays word by word, ``-nofsm``              1,111 of 6,964 registers differ         79,959   549,308.08
+rtl-3    rtl-2 and no merging                         3 of 7,091 registers differ             80,528   552,148.30
+rtl-4    rtl-3 and a zero start during optimization   passes (7 of 7 items)                   80,517   551,243.69
+rtl-5    rtl-4 with merging allowed                   1,151 of 7,004 registers differ         79,998   549,464.48
+=======  ===========================================  ======================================  =======  ============
+
+In rtl-4, 6,553 of 7,092 registers are proved, and 539 of 21,748 compare points, mostly the lanes' and the
+estimator's Booth products, rest on 64 random runs of 20,000 cycles without a difference. The script costs 620
+cells and 3,384 um2 (0.62%), 1,779 um2 of them for the unmerged flip-flops. Three registers change the name they
+are known by, through the alias that names the flip-flop (``u_estim.correlation_*`` as ``fit_sum_*``, the lanes'
+``coarse_step`` as ``frequency_register``, ``u_replica.next_window`` as ``window``); no constraint, configuration
+or script names them.
