@@ -43,14 +43,15 @@ ci-early: early
 
 ci-check-floorplan: check-floorplan
 
-# every stage to GDS and the views, then each of the project's own checks and the whole sign-off run, then B1, its
-# layer compare and its sign-off run; all of them run whatever the others give, and the target fails if any failed
+# every stage to GDS and the views, then each of the project's own checks and the whole sign-off run, which writes
+# its figures to runs/signoff.csv, then B1, its layer compare and its sign-off run; all of them run whatever the
+# others give, and the target fails if any failed
 signoff: all
 	@failed=""; \
 	for check in check_clocks check-scan check-spares xcheck; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/sic.toml -j $(SIGNOFF_JOBS) --out build/signoff/sic || failed="$$failed signoff"; \
+	signoff run signoff/sic.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/sic || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory b1 || failed="$$failed b1"; \
 	$(MAKE) --no-print-directory check-layers || failed="$$failed check-layers"; \
 	signoff run signoff/sic_b1.toml -j $(SIGNOFF_JOBS) --out build/signoff/sic_b1 || failed="$$failed signoff-b1"; \

@@ -24,7 +24,13 @@ b1-synth: b1-src
 
 # the synthesis runs in a make of its own with BUILD_DIR at $(B1_DIR), where the B1 rules stay out
 ifneq ($(BUILD_DIR),$(B1_DIR))
-$(B1_DIR)/final.odb $(B1_DIR)/final.def &: $(BUILD_DIR)/final.odb $(B1_STAMPS)/b1_eco.stamp
+# the ECO's stage reads the SRAMs' run-time LEF copies from its own folder
+B1_LEFS := $(foreach master,$(SRAM_MASTERS),$(B1_DIR)/lef/$(master).lef)
+$(B1_LEFS): $(B1_DIR)/lef/%.lef: $(BUILD_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(B1_DIR)/final.odb $(B1_DIR)/final.def &: $(BUILD_DIR)/final.odb $(B1_LEFS) $(B1_STAMPS)/b1_eco.stamp
 	@mkdir -p $(B1_DIR)/logs
 	BUILD_DIR=$(B1_DIR) A0_DIR=$(BUILD_DIR) $(OPENROAD) flow/b1_eco.tcl > $(B1_DIR)/logs/b1_eco.log 2>&1 || \
 	    (tail -20 $(B1_DIR)/logs/b1_eco.log; cat $(B1_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
