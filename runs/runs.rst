@@ -96,6 +96,10 @@ relocate-3  db07d6a     clock tree    -0.183      -0.7        +0.100
 rc-5        db07d6a     placement     -3.126      -98.3       +0.055                               629,100
 rc-5        db07d6a     clock tree    -0.108      -0.1        +0.048
 rc-5        db07d6a     route (gr)    -0.341      -0.4        +0.043      0 (0) gate stop
+rc-5        39c946c     route (gr)    -0.341      -0.4        +0.043      0 (0)
+rc-5        39c946c     first pass                                                             66,920
+signoff-4   39c946c     sign-off      -0.026      -0.0        -0.069                       12,958  685,322
+clone-2r    520f023     route (gr)    -0.220      -0.3        +0.092      0 (0)
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -138,7 +142,10 @@ shift-stage database out again with the relocation of the commit named and legal
 hold are at placement parasitics, and its record in :doc:`hub` gives the wire and the cells that the legalizer
 moved. rc-5 is the committed flow from the floorplan on with the symbol pins under the buffer and the repeater chains
 laid out whole (8 threads, rc-4's synthesis); its route row is read as rc-4's, and the stage stopped at its gate
-of -0.300 ns.
+of -0.300 ns. 39c946c's rc-5 rows are the route stage with the gate at -0.610 ns and the first pass of ``make signoff
+ROUTE_ITERATIONS=1`` (rounds 0 and 1) on it, and signoff-4 is that make's whole ``signoff run`` (8 jobs) on
+extracted parasitics: setup and hold are the worst over every mode and corner, DRC the deck's markers and area the
+routed cell area. clone-2r is the shift and route stages on the cloned tree of the clock-tree trials (4 threads).
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
