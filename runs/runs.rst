@@ -100,6 +100,10 @@ rc-5        39c946c     route (gr)    -0.341      -0.4        +0.043      0 (0)
 rc-5        39c946c     first pass                                                             66,920
 signoff-4   39c946c     sign-off      -0.026      -0.0        -0.069                       12,958  685,322
 clone-2r    520f023     route (gr)    -0.220      -0.3        +0.092      0 (0)
+rc-6        7abf7b4     synthesis                                                                  551,244
+rc-6        7abf7b4     placement     -4.049      -39.2       +0.062                               631,481
+rc-6        7abf7b4     clock tree    -0.259      -0.4        +0.099
+rc-6        7abf7b4     route (gr)    -43.551     -380.2      -0.140      0 (3) gate stop
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -146,6 +150,9 @@ of -0.300 ns. 39c946c's rc-5 rows are the route stage with the gate at -0.610 ns
 ROUTE_ITERATIONS=1`` (rounds 0 and 1) on it, and signoff-4 is that make's whole ``signoff run`` (8 jobs) on
 extracted parasitics: setup and hold are the worst over every mode and corner, DRC the deck's markers and area the
 routed cell area. clone-2r is the shift and route stages on the cloned tree of the clock-tree trials (4 threads).
+rc-6 is ``make signoff ROUTE_ITERATIONS=1`` on a clean checkout of 7abf7b4 with an empty build folder (8 threads),
+with the synthesis that keeps the registers' pairs and the cloned clock gates; its route stage stopped at the gate,
+so the make stopped there.
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
