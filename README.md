@@ -44,25 +44,26 @@ needs a reason from a report, a review or a failing test, named in its commit.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | on the fitted wire values -3.126 ns at placement, -0.108 ns after the clock trees and -0.341 ns at global-route parasitics after the route stage's repair, on a scan input in func (rc-5); on the LEF's values +1.815 ns at placement, +0.093 ns at the route stage's global route, -2.625 ns extracted on the clean route before the ECO (463 endpoints), -0.075 ns in the ECO's plan on it; -6.425 ns on the signed first-pass layout | rc-5, place-10, route-6, signoff-3, eco-3, signoff-1 | missed, pending `sic:slack` |
-| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.048 ns at ff and +0.276 ns at ss after the clock trees on the fitted values, +0.043 ns at ff after the route stage's repair (rc-5); on the LEF's values +0.069 ns at the route stage's global route, -0.114 ns extracted on the clean route before the ECO, +0.005 ns in the ECO's plan on it; -0.539 ns on the signed first-pass layout | rc-5, route-6, signoff-3, eco-3, signoff-1 | open, pending `sic:slack` |
+| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | on the fitted wire values -0.026 ns extracted on rc-5's first-pass layout, on one endpoint (`scan_in[6]` to a spare flip-flop's scan input in func); -0.341 ns at the route stage's global-route parasitics after its repair, -3.126 ns at placement (rc-5); on the LEF's values -2.625 ns extracted on the clean route before the ECO (463 endpoints) | signoff-4, rc-5, signoff-3 | missed, pending `sic:slack` |
+| hold at ff_n40C_1v95 | 50 ps uncertainty | -0.043 ns at ff and -0.069 ns at ss extracted on rc-5's first-pass layout, on 4 to 6 scan inputs in func (`scan_in[2]` to `u_estim.multiplier_a[9]_reg/SCD`); +0.043 ns at ff after the route stage's repair (rc-5); -0.114 ns extracted on route-6e (LEF values) | signoff-4, rc-5, signoff-3 | missed, pending `sic:slack` |
 | cycles per burst | at most 1,100 (4,400/LANES) | 1,093 | bench `test=workload` | met |
 | lanes | 4, or 3 to 6 by area | 4: first synthesis gave 79,272 cells at LANES 4 and 99,939 at LANES 6 | synth-l4, synth-l6 | met |
-| cell count | about 37,000 | 79,129 cells (75,725 logic), 547,859 um2, units kept as modules | synth-4 | see pending `planned_cells` |
+| cell count | about 37,000 | 80,517 cells (77,066 logic), 551,244 um2, units kept as modules, with every register kept (rtl-4); 79,897 before (rc-5) | rtl-4, rc-6 | see pending `planned_cells` |
 | outline | about 5:1 | core 5,062.3 x 1,014.6 um, 4.99:1; die 5,073.3 x 1,025.4 um (5.20 mm2) | rc-4, rc-5 | met |
 | starting utilization | 45% | 23.57% at placement with 85 um channels (rc-5); 25.63% with 65 um (place-8) | rc-5, place-8 | missed, pending `utilization` |
 | signals on met1 to met4 | met5 for the top's grid | no signal above met4 | place-8, floorplan check | met |
-| global route | no overflow | on the fitted values none before or after the route stage's repair and its antenna rounds (rc-5; rc-4: 26 edges after the repair), against 17,006 to 3,747 edges with 65 um channels (rc-2c to rc-3); none on the LEF's values (route-6) | rc-5, rc-4, rc-3, rc-2, route-6 | met at global route; detailed route running |
-| detailed route, DRC, LVS | clean | 0 router violations after the faces' pass (route-6e); on that route the DRC deck finds 4 npc.2 beside tie cells and LVS passes; the signed first-pass layout had 84,734 router violations, 15,996 DRC markers and 2,518 LVS shorts | route-6e, signoff-3, signoff-1 | open: no final layout of the committed flow yet; pending `routing`, `sic:drc` |
-| antennas | clean | 353 nets on the clean route, before the antenna stage; its first pass repaired them and left 417 router violations (route-6f); the second pass left 339 (route-6g) | signoff-3, route-6f, route-6g | open, pending `sic:antenna` |
-| spares | 3% of cell area, 150 um | 95 clusters, 4.57% at insertion; on the clean route every point has all seven kinds within 150 um, 4.26% of cell area | check_spares on route-6e | met on route-6e; pending `spares` until the final layout |
-| scan | full scan, 7 + 1 chains | 7 chains of 1,028 or 1,029 flops on `clk`, 148 on `ring_clk`, ends beside the scan ports; shift simulation of the final netlist passes | route-1, check_scan | met |
-| bench, coverage, gatesim, equivalence | every run passes, 90% lines and branches | 8 runs pass; coverage passes; the bench passes on both netlists; final netlist equal to the synthesised one | signoff-1 | met |
-| netlist against the RTL | proved | 1,353 of 6,702 registers differ, with 390 RTL registers unpartnered | signoff-1 | missed, pending `sic:rtl` |
-| crossings | every crossing listed | 10 of 10 items | signoff-1 | met |
-| mutants | 26 of 30, 14 of 20 | 22 of 30 and 16 of 20; no survivor changes a port under legal inputs | signoff-1 | open, pending `sic:mutants` |
-| clock trees | skew 5% of the period, slew 150 ps at tt | port skew 0.650 ns at ss on 1 of 148 port registers (limit 0.5 ns), clock slew 607 ps at tt on 312 of 7,349 pins in the bank ports' trees | signoff-3 | missed, pending `sic:clocks` |
-| IR drop, power | 2% per rail; banks 4 mW, buffer 2 mW | IR drop 0.024% on VPWR and 0.025% on VGND; power 128.3 mW on the workload at tt, of which macros 73.6 mW | signoff-3 | met on route-6e; pending `sic:ir`, `sic:power` until the final layout |
+| global route | no overflow | on the fitted values none before or after the route stage's repair and its antenna rounds on rc-5 (rc-4: 26 edges after the repair); on rc-6, with the synthesis that keeps every register and the cloned clock gates, none at first and 3 edges at bank 3's channel mouth after the repair; none on the LEF's values (route-6) | rc-5, rc-6, rc-4, route-6 | open, pending `routing` |
+| detailed route, DRC, LVS | clean | rc-5's first pass (rounds 0 and 1) leaves 30,867 router violations, 12,958 DRC markers and 2,887 LVS shorts; the clean route of the previous build had 0 router violations, 4 npc.2 markers and passed LVS (route-6e) | signoff-4, signoff-3 | open: no clean route of the committed flow yet; pending `routing`, `sic:routing`, `sic:drc`, `sic:lvs` |
+| antennas | clean | 292 nets on rc-5's first pass, whose antenna passes do not run; the route stage's rounds leave none at global route (rc-5) | signoff-4, rc-5 | open, pending `sic:antenna` |
+| spares | 3% of cell area, 150 um | 103 clusters, 4.57% at insertion; on rc-5's first-pass layout every point has all seven kinds within 150 um | check_spares in signoff-4's make | met on rc-5's first pass; pending `spares` until the final layout |
+| scan | full scan, 7 + 1 chains | 7 chains of 1,033 or 1,034 flops on `clk`, 148 on `ring_clk`; shift simulation of rc-5's first-pass netlist passes (7,381 flip-flops) | check_scan in signoff-4's make | met |
+| bench, coverage, gatesim, equivalence | every run passes, 90% lines and branches | bench 12 of 12, coverage 99.2% of lines and 99.2% of branches, gatesim 16 of 16, final netlist equal to the synthesised one | signoff-4 | met |
+| netlist against the RTL | proved | with the synthesis of 7abf7b4 the check passes on the synthesized netlist (7 of 7 items; 539 of 21,748 points on random runs); on rc-5's first pass, synthesized before it, 1,353 of 6,702 registers differ | rtl-4, signoff-4 | open until a layout of 7abf7b4's synthesis is checked, pending `sic:rtl` |
+| crossings | every crossing listed | 10 of 10 items | signoff-4 | met |
+| mutants | 26 of 30, 14 of 20 | 22 of 30 and 16 of 20 (5 others proved equivalent); no survivor changes a port under legal inputs | signoff-4 | open, pending `sic:mutants` |
+| clock trees | skew 5% of the period, slew 150 ps at tt | sign-off: clock slew at tt 167 ps on 3 of 7,381 pins, port skew within its limit; the project's check: register skew 1.553 ns at ss (0.810 ns at tt) and insertion delay 5.173 ns at ss against 0.610 and 4.069 ns | signoff-4, check_clocks | missed, pending `sic:clocks` |
+| slew and capacitance | 1.5 ns, the cells' capacitance limits | 142 pins over the slew limit at ss (worst 2.421 ns at `g_bank[3].u_port.n354/A`) and 4 over capacitance (550.7 fF), 2 and 1 at tt; the ECO's repair did not run on the first pass | signoff-4 | missed, pending `sic:electrical` |
+| IR drop, power | 2% per rail; banks 4 mW, buffer 2 mW | static IR drop 0.025% (0.456 mV); power 136.1 mW on the workload at tt, of which macros 73.5 mW and clock 26.8 mW | signoff-4 | met on rc-5's first pass |
 | revision B1 | symmetric clamp and CLAMP status bit, metal only, layers through li1 unchanged | RTL and bench patch: 9 of 9 bench runs pass; the ECO rewires 8 ties and 26 spare cells; on the clean route the sign-off's equiv (6 of 6, against B1's synthesis) and frozen (7 of 7) checks pass, and 14 li1 slivers differ from A0 | b1-3, `make b1-bench` | open, pending `b1` |
 
 ## Building
