@@ -25,17 +25,24 @@ them brought out faults of the back end, now fixed: repair buffers strung up and
 are now laid out whole along a path that keeps off the macros, `relocate-1` to `relocate-3`), channels of 65 um
 short of tracks (now 85 um, `rc-4`), clock gates left at sdlclkp_1 under their trees' roots (now sized), and the
 symbol pins' wires crowded into the symbol buffer's west corner (each data pin now stands under the buffer's input
-of its bit, `rc-5`). On the committed flow (`rc-5`, 39c946c) placement reads setup -3.126 ns at ss, the clock-tree
-stage -0.108 ns with hold +0.048 ns at ff, and the route stage's global route has no overflow before or after its
-repair, with setup -0.341 ns at ss on one scan input in func and hold +0.043 ns at ff (rc-4: -4.059 ns and 26
-edges). Its antenna rounds leave no violation, and its detailed routing was running when these records were
-written.
+of its bit, `rc-5`). On 39c946c (`rc-5`) the route stage's global route has no overflow before or after its
+repair, and `make signoff ROUTE_ITERATIONS=1` on that build folder ran a first pass of the detailed router
+(rounds 0 and 1) and the whole sign-off on it (`signoff-4`, SIGNOFF FAIL). On extracted parasitics the fitted wire
+values now hold: setup misses by 0.026 ns on one scan input in func (-2.625 ns on 463 endpoints before), hold by
+0.069 ns on scan inputs, and 142 pins are over the slew limit (5,734); the misses of an unfinished route remain
+(30,867 router violations, 12,958 DRC markers, 2,887 LVS shorts, 292 antenna nets), and the run failed on four
+stale rows of the records, since removed. The synthesis now keeps every register's name and pair, so the check of
+the netlist against the RTL passes on the synthesized netlist (`rtl-4`), and the clock gates are cloned by location
+(`clone-2`). A clean checkout of 7abf7b4 with both (`rc-6`) stopped at the route stage's gate: after the repair 3
+edges overflow at bank 3's channel mouth and setup reads -43.551 ns at global-route parasitics, on hold buffers
+whose nets detour about 4 mm, so that checkout has no layout and `make signoff` stopped there.
 No final layout of the committed flow exists yet. Revision B1's li1 slivers are traced to pin vias, nine of them on
 nets the ECO never touched, which the router ripped up (`b1-4`); B1 stays open. Figures come from commit `8529774`
 (place-8, route-1 to route-3, signoff-1), `809a814` (route-4), `af19fdb` (place-10), `c2df0df` (route-6 to route-6d),
 `7ff8bf9` (faces-1, route-6e, signoff-3), `9756992` (eco-3), `b119c29` (route-6f, route-6g), `f9755b2` to `82d763e`
 (rc-1, rc-2), `f7477c5` (rc-3), `01aa5f7` to `923f170` (rc-4), `84bc906` (grt-rc4, grt-rc4b), `9e99b84` and
-`db07d6a` (relocate-3, rc-5 through the route stage's first gate stop) and `39c946c` (rc-5's route stage), all at 8 threads unless their
+`db07d6a` (relocate-3, rc-5 through the route stage's first gate stop), `39c946c` (rc-5's route stage and first
+pass, signoff-4), `520f023` (clone-0 to clone-3, clone-2r) and `7abf7b4` (rtl-1 to rtl-5, rc-6), all at 8 threads unless their
 records say otherwise. They are kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and
 [runs/signoff.csv](runs/signoff.csv).
 
@@ -89,11 +96,10 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 Every miss stands in [signoff/pending](signoff/pending), and [runs/hub.rst](runs/hub.rst) gives each run's
 diagnosis.
 
-- No final layout of the committed flow exists yet. On the committed flow (rc-5) the route stage's global route has
-  no overflow before or after its repair and its antenna rounds, setup at global-route parasitics reads -0.341 ns at
-  ss on one scan input in func, and detailed routing was running when these records were written; the antenna
-  passes, the ECO, finish, GDS, views and the `signoff run` have not run on the rebuild. The previous build (route-6e
-  to route-6g) is superseded.
+- No final layout of the committed flow exists yet. rc-6, a clean checkout of 7abf7b4, stopped at the route stage's
+  gate (3 edges of overflow at bank 3's channel mouth, -43.551 ns at global-route parasitics after the repair), so
+  the next work is that mouth; the cause is not traced. The whole sign-off of record on the fitted values is
+  signoff-4, rc-5's first pass (39c946c), whose detailed route, antenna passes and ECO did not run.
 - The route stage's gate is 5% of the period (-0.610 ns), the placement's bar; at -0.300 ns it stopped rc-5 on the
   scan input's -0.341 ns, which is left to the ECO on the routed layout.
 - The repeater relocation's legalizer still moves some repeaters far from their points: in relocate-3, 45 of 1,055
@@ -116,11 +122,13 @@ diagnosis.
   keeps none.
 - The sdc check asked for [[timing.port]] entries for the scan ports in func; with them in signoff/sic.toml,
   `signoff run --only sdc` passes its 30 items.
-- The rtl check finds 1,354 registers whose next state differs from the RTL (signoff-3; 1,353 with 390 RTL registers
-  unpartnered in signoff-1).
-  The groups traced so far are registers that synthesis merges, removes as constant, re-encodes or renames; the
-  proofs made (the bank port by eqy, the read-out for 12 cycles from reset) found no logic difference, and the whole
-  netlist is not proved (signoff/pending). Synthesis does not yet keep every register.
+- The rtl check failed on every layout so far (1,353 of 6,702 registers on rc-5's first pass, signoff-4) because
+  synthesis widened register arrays, recoded the scheduler's state, merged 67 twin registers and made one
+  constant. With 7abf7b4's synthesis it passes on the synthesized netlist (rtl-4, 539 of 21,748 points resting on
+  random runs), at 0.62% more area; no layout of that synthesis has been checked, and rc-6 did not reach one.
+- The clock gates are cloned by location (520f023): every gate's output slew falls from up to 1.09 ns to at most
+  0.355 ns at the clock-tree stage, but the tree's taps and gates still read 4.05 to 4.63 ns at ss, over the
+  project's insertion bound of 4.069 ns, and the extracted register skew of rc-5 was 1.553 ns at ss (limit 0.610).
 - The starting utilization is 23.57% against 45% (rc-5), because the plan's strip could not route the hub's logic and the
   channels are 85 um wide for the fitted wire values.
 - Revision B1 waits for A0's final database. On route-6e's (b1-3, a trial) its equiv and frozen checks pass, but
