@@ -104,6 +104,7 @@ rc-6        7abf7b4     synthesis                                               
 rc-6        7abf7b4     placement     -4.049      -39.2       +0.062                               631,481
 rc-6        7abf7b4     clock tree    -0.259      -0.4        +0.099
 rc-6        7abf7b4     route (gr)    -43.551     -380.2      -0.140      0 (3) gate stop
+grt-rc6     7abf7b4+    route (gr)    -7.515      -150.9      -0.210      0 (0) gate stop
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -152,7 +153,8 @@ extracted parasitics: setup and hold are the worst over every mode and corner, D
 routed cell area. clone-2r is the shift and route stages on the cloned tree of the clock-tree trials (4 threads).
 rc-6 is ``make signoff ROUTE_ITERATIONS=1`` on a clean checkout of 7abf7b4 with an empty build folder (8 threads),
 with the synthesis that keeps the registers' pairs and the cloned clock gates; its route stage stopped at the gate,
-so the make stopped there.
+so the make stopped there. grt-rc6 is that route stage with a full global route after the repair's legalization in
+place of the incremental one (4 threads, a trial whose edit no commit holds).
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
