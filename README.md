@@ -83,7 +83,7 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the B1 bench, the flow through placement, early sign-off, floorplan check (33 minutes in a clean clone of 84bc906 with an empty HOME, beside a route stage, 27 of them the flow through placement, over the 20-minute aim; its placement gave rc-4's figures, setup -3.073 ns and TNS -84.067 ns) |
+| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the B1 bench, the flow through placement, early sign-off, floorplan check (33 minutes in a clean clone of b790c87 with an empty HOME, 7 passed, 0 failed, beside a route-stage trial; 27 of the minutes are the flow through placement, over the 20-minute aim; its placement gave rc-6's figures, setup -4.049 ns and TNS -39.234 ns; later commits change only records and documents) |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make model` | the Murphi models of the window access ordering |
 | `make synth floorplan gplace place groute` | the flow through global route, one stage a script, each redone when its inputs' content changes |
