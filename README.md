@@ -15,8 +15,8 @@ foot above it. The lanes, the estimator and the scheduler fill the hub above the
 beside it, the symbol queue's write registers sit in the band under the buffer, and the strip along the north edge
 carries the spine and the smaller units.
 
-**State: not signed off.** The sign-off layout of record is still route-3's first pass (`signoff-1`, `signoff-2`:
-SIGNOFF OPEN). The previous build's detailed route became clean (`route-6e`), and the whole `signoff run` on it
+**State: not signed off.** The latest whole sign-off is `signoff-4`, on rc-5's first-pass layout (39c946c, SIGNOFF
+FAIL); the last SIGNOFF OPEN was route-3's first pass (`signoff-1`, `signoff-2`). The previous build's detailed route became clean (`route-6e`), and the whole `signoff run` on it
 before the antenna stage and the timing ECO (`signoff-3`, a trial) passed routing, LVS, power (128.3 mW), IR
 (0.025%) and parasitics, with 4 npc.2 markers in DRC. Its extracted layout read setup -2.625 ns and 5,734 slew misses
 where the route stage had seen none, since every estimate took the tech LEF's wire values (`rc-1`). The flow now
@@ -30,8 +30,9 @@ repair, and `make signoff ROUTE_ITERATIONS=1` on that build folder ran a first p
 (rounds 0 and 1) and the whole sign-off on it (`signoff-4`, SIGNOFF FAIL). On extracted parasitics the fitted wire
 values now hold: setup misses by 0.026 ns on one scan input in func (-2.625 ns on 463 endpoints before), hold by
 0.069 ns on scan inputs, and 142 pins are over the slew limit (5,734); the misses of an unfinished route remain
-(30,867 router violations, 12,958 DRC markers, 2,887 LVS shorts, 292 antenna nets), and the run failed on four
-stale rows of the records, since removed. The synthesis now keeps every register's name and pair, so the check of
+(30,867 router violations, 12,958 DRC markers, 2,887 LVS shorts, 292 antenna nets), and the run failed on three
+stale rows of `signoff/pending`, since removed, and on `runs/signoff.csv`, which held older figures (`make signoff`
+now records them). The synthesis now keeps every register's name and pair, so the check of
 the netlist against the RTL passes on the synthesized netlist (`rtl-4`), and the clock gates are cloned by location
 (`clone-2`). A clean checkout of 7abf7b4 with both (`rc-6`) stopped at the route stage's gate: after the repair 3
 edges overflow at bank 3's channel mouth and setup reads -43.551 ns at global-route parasitics, on hold buffers
