@@ -105,6 +105,9 @@ rc-6        7abf7b4     placement     -4.049      -39.2       +0.062            
 rc-6        7abf7b4     clock tree    -0.259      -0.4        +0.099
 rc-6        7abf7b4     route (gr)    -43.551     -380.2      -0.140      0 (3) gate stop
 grt-rc6     7abf7b4+    route (gr)    -7.515      -150.9      -0.210      0 (0) gate stop
+grt-rc6b    7abf7b4+    route (gr)    -5.819      -50.8       -0.021      0 (0) gate stop
+grt-rc6c    7abf7b4+    route (gr)    -3.589      -20.1       -0.194      0 (0) gate stop
+grt-rc6d    7abf7b4+    route (gr)    -11.819     -51.0       +0.032      0 (0) gate stop
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -154,7 +157,10 @@ routed cell area. clone-2r is the shift and route stages on the cloned tree of t
 rc-6 is ``make signoff ROUTE_ITERATIONS=1`` on a clean checkout of 7abf7b4 with an empty build folder (8 threads),
 with the synthesis that keeps the registers' pairs and the cloned clock gates; its route stage stopped at the gate,
 so the make stopped there. grt-rc6 is that route stage with a full global route after the repair's legalization in
-place of the incremental one (4 threads, a trial whose edit no commit holds).
+place of the incremental one (4 threads, a trial whose edit no commit holds). grt-rc6b to grt-rc6d are trials of
+the same kind (4 threads): the clock-tree, shift and route stages with each split twin of the tree's slew repair
+placed beside its original (grt-rc6b) and with no clock gate cloned (grt-rc6d), and the route stage with clock nets
+on met2 to met4 (grt-rc6c).
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
