@@ -101,7 +101,9 @@ diagnosis.
   gate (3 edges of overflow at bank 3's channel mouth, -43.551 ns at global-route parasitics after the repair), so
   the next work is that mouth. At global-route parasitics the clock to bank 3's port registers arrives about 1.4 ns
   late through channel 6's tree, whose inner buffers drive 0.66 and 0.82 pF (grt-rc6), so hold repair buffers the
-  paths into it, and those buffers' nets detour at the mouth. The whole sign-off of record on the fitted values is
+  paths into it, and those buffers' nets detour at the mouth. Without cloning the stage misses too (-11.819 ns,
+  grt-rc6d), so the synthesis that keeps every register is what exposes it; its netlist's channels are not yet
+  understood. 39c946c, with the earlier synthesis, is the last commit whose flow reaches a layout. The whole sign-off of record on the fitted values is
   signoff-4, rc-5's first pass (39c946c), whose detailed route, antenna passes and ECO did not run.
 - The route stage's gate is 5% of the period (-0.610 ns), the placement's bar; at -0.300 ns it stopped rc-5 on the
   scan input's -0.341 ns, which is left to the ECO on the routed layout.
