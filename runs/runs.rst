@@ -108,6 +108,10 @@ grt-rc6     7abf7b4+    route (gr)    -7.515      -150.9      -0.210      0 (0) 
 grt-rc6b    7abf7b4+    route (gr)    -5.819      -50.8       -0.021      0 (0) gate stop
 grt-rc6c    7abf7b4+    route (gr)    -3.589      -20.1       -0.194      0 (0) gate stop
 grt-rc6d    7abf7b4+    route (gr)    -11.819     -51.0       +0.032      0 (0) gate stop
+merge-1     7abf7b4+    synthesis                                                                  549,465
+merge-1     7abf7b4+    placement     -1.633      -30.4       +0.054
+merge-1     7abf7b4+    clock tree    +0.041      0.0         +0.059
+merge-1     7abf7b4+    route (gr)    -0.507      -2.6        +0.093      0 (0)
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -160,7 +164,8 @@ so the make stopped there. grt-rc6 is that route stage with a full global route 
 place of the incremental one (4 threads, a trial whose edit no commit holds). grt-rc6b to grt-rc6d are trials of
 the same kind (4 threads): the clock-tree, shift and route stages with each split twin of the tree's slew repair
 placed beside its original (grt-rc6b) and with no clock gate cloned (grt-rc6d), and the route stage with clock nets
-on met2 to met4 (grt-rc6c).
+on met2 to met4 (grt-rc6c). merge-1 is the flow of 7abf7b4 from the synthesis to the route stage's gate in a trial
+build folder with 8 threads, with flip-flops allowed to merge again (the synthesis of rtl-5).
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.

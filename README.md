@@ -43,7 +43,7 @@ nets the ECO never touched, which the router ripped up (`b1-4`); B1 stays open. 
 `7ff8bf9` (faces-1, route-6e, signoff-3), `9756992` (eco-3), `b119c29` (route-6f, route-6g), `f9755b2` to `82d763e`
 (rc-1, rc-2), `f7477c5` (rc-3), `01aa5f7` to `923f170` (rc-4), `84bc906` (grt-rc4, grt-rc4b), `9e99b84` and
 `db07d6a` (relocate-3, rc-5 through the route stage's first gate stop), `39c946c` (rc-5's route stage and first
-pass, signoff-4), `520f023` (clone-0 to clone-3, clone-2r) and `7abf7b4` (rtl-1 to rtl-5, rc-6), all at 8 threads unless their
+pass, signoff-4), `520f023` (clone-0 to clone-3, clone-2r) and `7abf7b4` (rtl-1 to rtl-5, rc-6, grt-rc6 to grt-rc6d, merge-1), all at 8 threads unless their
 records say otherwise. They are kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and
 [runs/signoff.csv](runs/signoff.csv).
 
@@ -102,8 +102,9 @@ diagnosis.
   the next work is that mouth. At global-route parasitics the clock to bank 3's port registers arrives about 1.4 ns
   late through channel 6's tree, whose inner buffers drive 0.66 and 0.82 pF (grt-rc6), so hold repair buffers the
   paths into it, and those buffers' nets detour at the mouth. Without cloning the stage misses too (-11.819 ns,
-  grt-rc6d), so the synthesis that keeps every register is what exposes it; its netlist's channels are not yet
-  understood. 39c946c, with the earlier synthesis, is the last commit whose flow reaches a layout. The whole sign-off of record on the fitted values is
+  grt-rc6d), and with flip-flops allowed to merge again the same flow passes the gate (merge-1, 8 threads: no
+  overflow, -0.507 ns), so keeping every flip-flop from merging is what breaks it, while the rtl check needs the
+  twins apart (rtl-5). 39c946c, with the earlier synthesis, is the last commit whose flow reaches a layout. The whole sign-off of record on the fitted values is
   signoff-4, rc-5's first pass (39c946c), whose detailed route, antenna passes and ECO did not run.
 - The route stage's gate is 5% of the period (-0.610 ns), the placement's bar; at -0.300 ns it stopped rc-5 on the
   scan input's -0.341 ns, which is left to the ECO on the routed layout.
