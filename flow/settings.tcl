@@ -29,6 +29,18 @@ set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_s
 
 # synthesis
 set kept_modules {sic_bankport* sic_bankselect* sic_lane* sic_estim* sic_sched* sic_symq* sic_replica* sic_readout* sic_ring* sic_spine* sic_intake*}
+# registers with an RTL twin (the same next state), each kept apart from its twin through synthesis: a module
+# pattern, then its registers, twins side by side
+set twin_registers {
+    sic_estim* {phase_step}
+    sic_readout* {zero_line overrun_event}
+    sic_replica* {replica}
+    sic_sched* {ahead_chip offset_chip pass_chip hazard_chip stage_parity readout_end_extended ro_chip
+        readout_rejected ro_reject readout_starting ro_start slot_stored head_stored stage_address read_address
+        stage_bank read_bank stage_beat ro_read_valid stage_chip stage_pass out_issue stage_valid read_valid}
+    sic_spine* {intake_second intake_bus_valid}
+    sic_symq* {read_select issued_valid}
+}
 set clock_period_ps 12207
 set abc_driver sky130_fd_sc_hd__buf_2
 set abc_load_ff 10

@@ -22,10 +22,21 @@ yosys proc
 memory_collect
 memory_map
 
-# Flip-flops are kept from merging until they are scan cells. A merged pair (read_select and issued_valid of the
-# symbol queue, for example) leaves one name for two RTL registers, and the netlist's check against the RTL then
-# finds a partner for neither.
-setattr -set keep 1 {t:$*dff*}
+# Registers that have a twin in the RTL (another register with the same next state) are kept from merging until
+# they are scan cells. A merged pair (read_select and issued_valid of the symbol queue, for example) leaves one name
+# for two RTL registers, and the netlist's check against the RTL then finds a partner for neither. These are the 67
+# flip-flops that merging removed in runs/synthesis.rst (rtl-5). Keeping every flip-flop apart also passes the
+# check, but its layout misses the route stage's gate (rc-6, merge-1 in runs/hub.rst).
+foreach {module registers} $twin_registers {
+    foreach register $registers {
+        set flops [list $module/c:\$driver\$$register $module/c:\$driver\$$register\[* %u $module/t:\$*dff* %i]
+        set count [lindex [tee -q -s result.string select -count {*}$flops] 0]
+        if {![string is integer -strict $count] || $count == 0} {
+            error "no flip-flop found for $module/$register"
+        }
+        setattr -set keep 1 {*}$flops
+    }
+}
 
 # Registers without a reset start from zero during optimization, as they do in the rtl check. With an unknown
 # start, opt_dff turns a bit that is only ever loaded with one value into that constant (next_chip[0] of the
