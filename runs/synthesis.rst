@@ -52,6 +52,7 @@ rtl-2    arrays word by word, ``-nofsm``              1,111 of 6,964 registers d
 rtl-3    rtl-2 and no merging                         3 of 7,091 registers differ             80,528   552,148.30
 rtl-4    rtl-3 and a zero start during optimization   passes (7 of 7 items)                   80,517   551,243.69
 rtl-5    rtl-4 with merging allowed                   1,151 of 7,004 registers differ         79,998   549,464.48
+rtl-6    rtl-4, only the twins kept from merging      passes (7 of 7 items)                   80,421   550,768.23
 =======  ===========================================  ======================================  =======  ============
 
 In rtl-4, 6,553 of 7,092 registers are proved, and 539 of 21,748 compare points, mostly the lanes' and the
@@ -60,3 +61,16 @@ cells and 3,384 um2 (0.62%), 1,779 um2 of them for the unmerged flip-flops. Thre
 are known by, through the alias that names the flip-flop (``u_estim.correlation_*`` as ``fit_sum_*``, the lanes'
 ``coarse_step`` as ``frequency_register``, ``u_replica.next_window`` as ``window``); no constraint, configuration
 or script names them.
+
+Keeping every flip-flop from merging (rtl-4, committed in 7abf7b4) gave a layout that missed the route stage's gate
+(rc-6 in runs/hub.rst), while the same flow with merging allowed passed it (merge-1). The script now keeps only the
+registers that have a twin, both of each pair, listed in ``twin_registers`` of flow/settings.tcl (6abf646). The pairs
+come from two lists. scripts/twin_registers.tcl and scripts/twin_registers.py (rtl-4's script stopped after ``synth``,
+then flip-flops of one module with the same type, parameters and inputs) give 54 groups, such as ``read_address`` and
+``stage_address``, ``head_stored`` and ``slot_stored``, ``issued_valid`` and ``read_select``, bits 0 and 8 of the
+replica (and 16 and 24, 32 and 40, 48 and 56) and five bits of the estimator's ``phase_step``. The flip-flops that
+rtl-4 has and rtl-5 lacks add the registers that become twins only once their inputs' twins are joined
+(``hazard_chip`` and ``stage_parity``, ``stage_chip``, ``stage_pass``). A pattern that finds no flip-flop stops
+synthesis; a name that is not in the RTL was seen to stop it. rtl-6's netlist has rtl-4's 7,035 flip-flops by the same
+names, and the check passes on it (trial build folder, 2 jobs, 395 s); 529 of 21,748 compare points rest on random
+runs.
