@@ -117,12 +117,13 @@ if {[info exists ::env(ECO_PLAN)]} {
     exit 0
 }
 
-# a first pass (ROUTE_ITERATIONS) keeps its router violations, so the ECO leaves its database as it is
-if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
-    file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
-    puts "eco: first pass, nothing repaired"
-    exit 0
-}
+# A first pass (ROUTE_ITERATIONS) repairs as a full route does, then routes for as many rounds as its detailed
+# route had and carries the router's violations on, as flow/droute_end.tcl does. On rc-5's first pass (eco-5, a
+# trial) this took hold at ss from -0.069 to +0.096 ns and at ff from -0.043 to +0.053 ns, setup at ss from -0.056
+# to -0.110 ns (scan_out[1]), and left 130 pins over the slew limit at ss (142 before): the plan estimates the nets
+# it changes from placement, and a first pass's wires detour.
+set first_pass [expr {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""}]
+set eco_rounds [expr {$first_pass ? $::env(ROUTE_ITERATIONS) : $route_end_iteration}]
 
 # extracted parasitics at the slow and fast corners, then the plan, each in a session of its own
 foreach session {ECO_CORNER=ss_100C_1v60 ECO_CORNER=ff_n40C_1v95 ECO_PLAN=1} {
@@ -201,8 +202,8 @@ puts "eco: [regexp -all -line {^eco_(create|resize|move)} $plan] cells changed, 
 step_done plan
 
 proc route_eco {} {
-    global report_dir route_end_iteration
-    detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    global report_dir eco_rounds
+    detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter $eco_rounds -verbose 1
 }
 set route_log $report_dir/5_eco_drt.log
 watch_detailed_route $route_log
@@ -210,7 +211,13 @@ tee -file $route_log route_eco
 set violations [route_iteration_table $route_log $report_dir/5_eco_iterations.txt]
 step_done detailed_route
 set antennas [check_antennas -report_file $report_dir/5_eco_antenna.rpt]
-if {$violations != 0 || $antennas != 0} {
+if {$first_pass} {
+    set handle [open $report_dir/5_eco_first_pass.txt w]
+    puts $handle "first pass: the eco's detailed route stopped after $eco_rounds rounds with $violations violations,\
+        $antennas antenna violations"
+    close $handle
+    puts "FIRST PASS: $violations routing violations and $antennas antenna violations carried forward"
+} elseif {$violations != 0 || $antennas != 0} {
     write_db $build_dir/5_eco_failed.odb
     stage_error "the eco's detailed route ends with $violations violations and $antennas antenna violations"
 }
