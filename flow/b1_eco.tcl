@@ -290,9 +290,13 @@ foreach {layer adjustment} $route_layer_adjustment {
 global_route -allow_congestion -congestion_iterations $route_congestion_iterations
 step_done global_route
 
+# On A0's first pass (ROUTE_ITERATIONS) the router runs as many rounds as A0's did and its violations are carried
+# on, as in flow/droute_end.tcl and flow/eco.tcl; 64 rounds over a first pass's violations would be a full route.
+set first_pass [expr {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""}]
+set b1_rounds [expr {$first_pass ? $::env(ROUTE_ITERATIONS) : $route_end_iteration}]
 proc route_b1 {} {
-    global report_dir route_end_iteration
-    detailed_route -output_drc $report_dir/b1_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    global report_dir b1_rounds
+    detailed_route -output_drc $report_dir/b1_drc.rpt -droute_end_iter $b1_rounds -verbose 1
 }
 set route_log $report_dir/b1_drt.log
 watch_detailed_route $route_log
@@ -304,7 +308,13 @@ step_done detailed_route
 set antennas [check_antennas -report_file $report_dir/b1_antenna.rpt]
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-if {$violations != 0 || $antennas != 0} {
+if {$first_pass} {
+    set handle [open $report_dir/b1_first_pass.txt w]
+    puts $handle "first pass: B1's detailed route stopped after $b1_rounds rounds with $violations violations,\
+        $antennas antenna violations"
+    close $handle
+    puts "FIRST PASS: $violations routing violations and $antennas antenna violations carried forward"
+} elseif {$violations != 0 || $antennas != 0} {
     stage_error "B1 routing ends with $violations violations and $antennas antenna violations"
 }
 step_done write
