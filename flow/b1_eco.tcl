@@ -235,21 +235,46 @@ set status_net [[$spare_flop findITerm Q] getNet]
 set kept [take cluster mux2 [list A0 $status_net A1 0 S $clear] clamp_kept]
 set next [take cluster mux2 [list A0 $kept A1 1 S $any] clamp_next]
 set status [take cluster sdfrtp [list D $next RESET_B $core_reset] clamp_status]
+# The tie reaches the register's D through the logic of its load enable: a mux2_1 in some mappings, a nor2 under
+# an a21oi in others (6abf646's synthesis). The input pins within three cells of D whose net a conb_1 drives are
+# the tie's; each loads the spare flip-flop's output instead.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+set tie_pins {}
 set tie_net ""
-foreach iterm [[[$held findITerm D] getNet] getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [[$driver getMaster] getName] eq "sky130_fd_sc_hd__mux2_1"} {
-        foreach pin {A0 A1} {
-            set net [[$driver findITerm $pin] getNet]
-            foreach other [$net getITerms] {
-                if {[[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
-                    set tie_net $net
-                    set tie_pin [$driver findITerm $pin]
-                }
+set frontier [list [$held findITerm D]]
+for {set depth 0} {$depth < 3 && [llength $frontier] > 0} {incr depth} {
+    set next_frontier {}
+    foreach pin $frontier {
+        set net [$pin getNet]
+        if {$net eq "NULL"} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        set master [[$driver getInst] getMaster]
+        if {[$master getName] eq "sky130_fd_sc_hd__conb_1"} {
+            lappend tie_pins $pin
+            set tie_net $net
+            continue
+        }
+        if {[string match "sky130_fd_sc_hd__*df*" [$master getName]]} continue
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getSigType] ni {POWER GROUND}} {
+                lappend next_frontier $input
             }
         }
     }
+    set frontier $next_frontier
 }
+if {[llength $tie_pins] > 1} {
+    stage_error "the snapshot register of the clamp bit has [llength $tie_pins] tie inputs in its enable logic"
+}
+set tie_pin [lindex $tie_pins 0]
 if {$tie_net eq ""} {
     stage_error "the snapshot register of the clamp bit is not fed from a tie"
 }

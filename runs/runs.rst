@@ -112,6 +112,16 @@ merge-1     7abf7b4+    synthesis                                               
 merge-1     7abf7b4+    placement     -1.633      -30.4       +0.054
 merge-1     7abf7b4+    clock tree    +0.041      0.0         +0.059
 merge-1     7abf7b4+    route (gr)    -0.507      -2.6        +0.093      0 (0)
+rtl-6       6abf646     synthesis                                                                  550,768
+eco-5       6abf646+    eco trial     -0.110                  +0.053                       66,865
+b1-5        5865279+    B1 trial                                                           66,906
+rc-7        6abf646     synthesis                                                                  550,768
+rc-7        6abf646     placement     -3.120      -76.6       +0.054                               632,086
+rc-7        6abf646     clock tree    +0.031      0.0         +0.076                               717,798
+rc-7        6abf646     route (gr)    -0.159      -0.8        +0.076      0 (0)
+rc-7        6abf646     first pass                                                         65,781
+rc-7        5865279     eco           -0.037      -0.1        +0.056                       65,780
+signoff-5   842a151     sign-off      +0.043      0.0         +0.038                       12,814  694,161
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -166,6 +176,16 @@ the same kind (4 threads): the clock-tree, shift and route stages with each spli
 placed beside its original (grt-rc6b) and with no clock gate cloned (grt-rc6d), and the route stage with clock nets
 on met2 to met4 (grt-rc6c). merge-1 is the flow of 7abf7b4 from the synthesis to the route stage's gate in a trial
 build folder with 8 threads, with flip-flops allowed to merge again (the synthesis of rtl-5).
+rtl-6 is the synthesis that keeps apart only the twin registers (the rtl check on its netlist alone is in
+:doc:`synthesis`). eco-5 is the ECO stage of the commit after on rc-5's first-pass database (4 threads, a trial
+build folder): setup and hold after it come from an extraction at ss and at ff of its database with the flow's
+SDC, and its count is the router's after the ECO's two rounds. b1-5 is the B1 stage of the commit after on rc-5's
+first-pass final database (4 threads), and its count is the router's after its two rounds. rc-7 is ``make signoff
+ROUTE_ITERATIONS=1`` on a clean checkout of 6abf646 with an empty build folder (8 threads); the checkout was pulled
+to 5865279 and to 842a151 before its ECO and B1 stages ran, and those commits change only flow/eco.tcl and
+flow/b1_eco.tcl, so every stage ran the scripts of 842a151. Its eco row gives setup and hold at ss and ff on the
+ECO's extraction before repair, and the router's count after the ECO's two rounds. signoff-5 is that make's whole
+``signoff run`` (8 jobs), read as signoff-4.
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
