@@ -54,7 +54,7 @@ signoff: all
 	signoff run signoff/sic.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/sic || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory b1 || failed="$$failed b1"; \
 	$(MAKE) --no-print-directory check-layers || failed="$$failed check-layers"; \
-	signoff run signoff/sic_b1.toml -j $(SIGNOFF_JOBS) --out build/signoff/sic_b1 || failed="$$failed signoff-b1"; \
+	signoff run signoff/sic_b1.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/sic_b1 || failed="$$failed signoff-b1"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:
