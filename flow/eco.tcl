@@ -119,9 +119,10 @@ if {[info exists ::env(ECO_PLAN)]} {
 
 # A first pass (ROUTE_ITERATIONS) repairs as a full route does, then routes for as many rounds as its detailed
 # route had and carries the router's violations on, as flow/droute_end.tcl does. On rc-5's first pass (eco-5, a
-# trial) this took hold at ss from -0.069 to +0.096 ns and at ff from -0.043 to +0.053 ns, setup at ss from -0.056
-# to -0.110 ns (scan_out[1]), and left 130 pins over the slew limit at ss (142 before): the plan estimates the nets
-# it changes from placement, and a first pass's wires detour.
+# trial, the flow's extraction and SDC before and after) this took hold at ss from -0.221 to +0.096 ns and at ff
+# from -0.086 to +0.053 ns, setup at ss from -0.056 to -0.110 ns (scan_out[1]), and left 127 pins over the slew
+# limit at ss (142 before) and 3 over their capacitance (4): the plan estimates the nets it changes from
+# placement, and a first pass's wires detour.
 set first_pass [expr {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""}]
 set eco_rounds [expr {$first_pass ? $::env(ROUTE_ITERATIONS) : $route_end_iteration}]
 

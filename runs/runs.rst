@@ -122,6 +122,10 @@ rc-7        6abf646     route (gr)    -0.159      -0.8        +0.076      0 (0)
 rc-7        6abf646     first pass                                                         65,781
 rc-7        5865279     eco           -0.037      -0.1        +0.056                       65,780
 signoff-5   842a151     sign-off      +0.043      0.0         +0.038                       12,814  694,161
+b1-6        842a151+    B1 trial                                                           65,975
+signoff-5b  1f7cc85     sign-off      +0.043      0.0         +0.038                       12,814  694,161
+route-7     842a151     route pass 1                                                       1,458
+signoff-5c  c5f57ce     B1 sign-off   +0.043      0.0         +0.039                       12,843  694,161
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -186,6 +190,11 @@ to 5865279 and to 842a151 before its ECO and B1 stages ran, and those commits ch
 flow/b1_eco.tcl, so every stage ran the scripts of 842a151. Its eco row gives setup and hold at ss and ff on the
 ECO's extraction before repair, and the router's count after the ECO's two rounds. signoff-5 is that make's whole
 ``signoff run`` (8 jobs), read as signoff-4.
+b1-6 is the B1 stage of 1f7cc85 on rc-7's final database (4 threads, a trial build folder). signoff-5b is ``make
+signoff ROUTE_ITERATIONS=1`` again in rc-7's build folder at 1f7cc85, every stage up to date, with its whole
+``signoff run`` of ``sic``. route-7 is the first detailed-route pass of the committed flow run in full (10 rounds)
+on rc-7's route-stage database with 4 threads in a trial build folder; its count is the router's after round 10.
+signoff-5c is B1's ``signoff run`` with ``--record`` (8 jobs) on the B1 database of signoff-5b's make, at c5f57ce.
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
