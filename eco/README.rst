@@ -23,8 +23,8 @@ instance                                           pin     change
 =================================================  ======  ============================================================
 
 The first two rows apply to every lane ``i`` from 0 to 3 and component ``c`` of 0 (I) and 1 (Q), which is eight
-ties. The net ``u_ring.clamp_tie`` keeps its load, the snapshot input of ``u_ring.core_clamp_held_reg``, and is
-driven by the Q pin of the spare flip-flop that takes the place of ``u_ring.u_clamp_status`` (the net is
+ties. The load of the net ``u_ring.clamp_tie``, in the logic that loads ``u_ring.core_clamp_held_reg``, is
+driven instead by the Q pin of the spare flip-flop that takes the place of ``u_ring.u_clamp_status`` (the net is
 ``clamp_status`` in the B1 RTL). Both tie instances stay in place.
 
 Spare cells
@@ -87,15 +87,17 @@ B1 bench on A0 RTL               clamp, workload and age fail
 Layout
 ------
 
-``flow/b1_eco.tcl`` makes the change on A0's final database (``make b1``, in ``flow/eco.mk``). Placement renames
-the kit's tie cells (``repair_tie_fanout``), so each clamp tie is found through the net at its ``u_bit0/A1`` pin,
-and the snapshot's tie through the mux that loads ``u_ring.core_clamp_held_reg``. That tie is left unconnected, as in
-the B1 RTL, since the router stops on a net of one pin; the sign-off's frozen check then counts it in
-``cells_removed``, while its placement item finds it in place. Each lane takes the spare cluster on ``clk``
-nearest to the pins of its saturation flags, and the ring's cells take the cluster nearest to the snapshot
-register. The flip-flops keep their clock and scan pins, and their Q nets, which already carry the scan chain,
-take the new loads. Every net whose pins change loses its wires, a global route gives their guides, and the
-detailed router routes them while every other net keeps its A0 wires. No diode can be added, so an antenna
-violation fails the stage. ``signoff/sic_b1.toml`` judges the result, with A0's final database as its ``[frozen]``
-start, and ``make check-layers`` (``scripts/compare_layers.py``) compares the two GDS files on every layer below
-mcon.
+``flow/b1_eco.tcl`` makes the change on A0's final database (``make b1``, in ``flow/eco.mk``). Placement renames the
+kit's tie cells (``repair_tie_fanout``), so each clamp tie is found through the net at its ``u_bit0/A1`` pin, and the
+snapshot's tie through the load-enable logic of ``u_ring.core_clamp_held_reg``: the pins within three cells of its D
+whose net a ``conb_1`` drives (a ``mux2_1`` input in earlier syntheses, a ``nor2_1`` under an ``a21oi_1`` in
+6abf646's). That tie is left unconnected, as in the B1 RTL, since the router stops on a net of one pin; the sign-off's
+frozen check then counts it in ``cells_removed``, while its placement item finds it in place. Each lane takes the
+spare cluster on ``clk`` nearest to the pins of its saturation flags, and the ring's cells take the cluster nearest to
+the snapshot register. The flip-flops keep their clock and scan pins, and their Q nets, which already carry the scan
+chain, take the new loads. Every net whose pins change loses its wires, a global route gives their guides, and the
+detailed router routes them while every other net keeps its A0 wires. No diode can be added, so an antenna violation
+fails the stage, except on A0's first pass (``ROUTE_ITERATIONS``), where the router runs as many rounds as A0's did
+and its violations and antennas are carried on. ``signoff/sic_b1.toml`` judges the result, with A0's final database as
+its ``[frozen]`` start, and ``make check-layers`` (``scripts/compare_layers.py``) compares the two GDS files on every
+layer below mcon.
