@@ -32,7 +32,7 @@ build at 8 threads; its first pass of 10 rounds, run in full with 4 threads as a
 violations. Revision B1 ran on rc-7's final database in `signoff-5b`'s make: its frozen, equiv, gatesim and slack
 checks pass, li1 differs from A0 in 6 polygons, and its other misses follow A0's unfinished route. B1's sign-off
 run with `--record` at `c5f57ce` (`signoff-5c`) is SIGNOFF OPEN: 22 checks pass and its misses stand in the
-`sic_b1` rows. CI (`.ci/run`) passed on `1f7cc85` and on the final commit, as the Building table gives.
+`sic_b1` rows. CI (`.ci/run`) passed on `5865279`, `1f7cc85` and `9de695b`, the last code change.
 
 The route of the previous builds: route-3's first pass was the last SIGNOFF OPEN (`signoff-1`, `signoff-2`); the
 clean route `route-6e` passed routing, LVS, power and IR before its ECO (`signoff-3`, a trial) but read setup
@@ -89,7 +89,7 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the B1 bench, the flow through placement, early sign-off, floorplan check (32 minutes in a clean clone of 5865279 with an empty HOME, 7 passed, 0 failed, beside rc-7's make; 26 of the minutes are the flow through placement, over the 20-minute aim; its placement gave rc-7's figures, setup -3.120 ns and TNS -76.606 ns) |
+| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the B1 bench, the flow through placement, early sign-off, floorplan check (33 minutes in a clean clone of 9de695b with an empty HOME, 7 passed, 0 failed; also 7 of 7 on 5865279 and 1f7cc85; most of the minutes are the flow through placement, over the 20-minute aim; its placement gives rc-7's figures, setup -3.120 ns and TNS -76.606 ns; later commits change only documents and records) |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make model` | the Murphi models of the window access ordering |
 | `make synth floorplan gplace place groute` | the flow through global route, one stage a script, each redone when its inputs' content changes |
@@ -105,8 +105,9 @@ diagnosis.
 - The route is a first pass. rc-7's detailed router ran rounds 0 and 1 (93,450 and 65,781 violations), so
   routing, DRC, LVS and antennas stay open on signoff-5. A full detailed route (passes of 10, 16 and 32 rounds and
   the antenna passes) has not run on this build; on the previous build it took about four hours at 8 threads.
-  `route-7`, a trial of the committed first pass with 4 threads on rc-7's route-stage database, is recorded in
-  runs/hub.rst for its rounds' pace.
+  `route-7`, the committed first pass run in full with 4 threads on rc-7's route-stage database (a trial), ends its
+  10 rounds with 1,458 violations in 9,068 s; its second pass stopped in its first round with DRT-1231 (no access
+  point for `u_sched.slot_ok_reg/RESET_B`), not yet traced, so a full route of this build may stop there too.
 - The ECO runs on a first pass too (5865279). It repaired signoff-4's hold misses on the scan inputs, but its plan
   estimates the nets it changes from placement, so on a first pass's detoured wires it leaves slew misses (144 pins
   at ss on signoff-5, worst on `scan_en` at spare flip-flops' SCE) and the symbol buffer's `dout1[10]` over its
