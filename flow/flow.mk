@@ -38,7 +38,8 @@ endef
 SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/scan_flops.v flow/abc.script $(BUILD_DIR)/lib/*.lib
 FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON) $(SDC_FILES)
 GPLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/gplace.tcl $(FLOW_COMMON) $(SDC_FILES)
-PLACE_INPUTS = $(BUILD_DIR)/3_gplace.odb flow/place.tcl flow/new_cells.tcl $(FLOW_COMMON) $(SDC_FILES)
+PLACE_INPUTS = $(BUILD_DIR)/3_gplace.odb flow/place.tcl flow/new_cells.tcl flow/settings_back.tcl flow/back_common.tcl \
+	flow/obstruction_widths.tcl $(FLOW_COMMON) $(SDC_FILES)
 GROUTE_INPUTS = $(BUILD_DIR)/3_place.odb flow/groute.tcl $(FLOW_COMMON) $(SDC_FILES)
 
 .PHONY: libs synth floorplan gplace place groute picture check-floorplan check-sdc clean-flow

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings_back.tcl
 source $flow_dir/report.tcl
-source $flow_dir/new_cells.tcl
+source $flow_dir/back_common.tcl
 
 read_stage 3_gplace
 set_flow_options
@@ -59,6 +60,17 @@ lift_stranded_cells
 # abuts o21ai_0 or and3_1 can break npc.2, which the layout's DRC then shows.
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
+
+# Setup is repaired again on the legal placement, at the tree stage's tighter data slew. The relocation and the
+# legalizer move the first repair's buffers and leave their nets long, so rc-7 read -3.120 ns here after that repair
+# had found no violation, on the scheduler's read_valid to the end banks' ports through buffers of up to 2.6 ns each.
+estimate_parasitics -placement
+set legal [instance_names]
+set_max_transition $repair_slew_limit [current_design]
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+settle $legal
+
 global_connect
 check_placement -verbose
 check_macros
