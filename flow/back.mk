@@ -67,13 +67,22 @@ ROUTE_PASSES := $(shell seq $$(sed -n 's/^set route_pass_rounds {\(.*\)}/\1/p' f
 # the antennas in passes of their own database (antenna_pass_rounds in flow/droute_antenna.tcl)
 ANTENNA_PASSES := $(shell seq $$(sed -n 's/^set antenna_pass_rounds {\(.*\)}/\1/p' flow/droute_antenna.tcl | wc -w))
 
+# sessions of one pass after its first, each started when the one before stopped on a pin without access point
+# (exit code 3, flow/droute.tcl)
+ROUTE_RESTARTS := 20
+
 # a stage of the detailed route: $(1) its database and log, $(2) its input, $(3) its script and stamp, $(4) the
 # environment it runs with, $(5) the start of the log line it ends with
 define droute_stage
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(2).odb $(BACK_STAMPS)/$(3).stamp
 	@mkdir -p $(BACK_LOGS)
-	BUILD_DIR=$(BUILD_DIR) $(4) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/$(3).tcl > $(BACK_LOGS)/$(1).log 2>&1 || \
-	    (tail -20 $(BACK_LOGS)/$(1).log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
+	@rm -f $(BACK_LOGS)/$(1).log
+	restart=0; while :; do \
+	    BUILD_DIR=$(BUILD_DIR) $(4) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_RESTART=$$$$restart $(OPENROAD) flow/$(3).tcl \
+	        >> $(BACK_LOGS)/$(1).log 2>&1; \
+	    code=$$$$?; [ $$$$code -eq 3 ] && [ $$$$restart -lt $(ROUTE_RESTARTS) ] || break; restart=$$$$((restart + 1)); \
+	done; \
+	[ $$$$code -eq 0 ] || (tail -20 $(BACK_LOGS)/$(1).log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
 	@grep '^$(5)' $(BACK_LOGS)/$(1).log | tail -1
 endef
 # a pass's input: the given stage for pass 1, else the pass before
