@@ -32,7 +32,8 @@ hub above the symbol buffer           1,130 x 591 um
 
 Utilization is standard-cell area, taps and spares included and fill excluded, over the core area less the macro
 footprints. The requirements ask for a starting utilization of 45%, which this floorplan does not meet: it starts
-at 23.57% (run rc-5 in ``runs/runs.rst``), and the miss is listed in ``signoff/pending``.
+at 24.12% at placement, before the spares are added (run rc-8 in ``runs/runs.rst``), and the miss is listed in
+``signoff/pending``.
 
 The macros block met1 to met4, so every east-west wire runs in the strip on met1 and met3. With the plan's
 150 um strip, the cells of the hub units filled the strip at 72% and about 800 nets crossed each north-south cut

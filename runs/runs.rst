@@ -126,6 +126,18 @@ b1-6        842a151+    B1 trial                                                
 signoff-5b  1f7cc85     sign-off      +0.043      0.0         +0.038                       12,814  694,161
 route-7     842a151     route pass 1                                                       1,458
 signoff-5c  c5f57ce     B1 sign-off   +0.043      0.0         +0.039                       12,843  694,161
+place-11    6abf646+    placement     -0.157      -0.3        +0.054                               636,116
+place-11b   6abf646+    placement     +0.061      0.0         +0.054                               643,787
+rc-8        b64a06e     synthesis                                                                  550,768
+rc-8        b64a06e     placement     +0.061      0.0         +0.054                               643,787
+rc-8        b64a06e     clock tree    +0.014      0.0         +0.087                               718,698
+rc-8        b64a06e     route (gr)    -0.258      -1.3        +0.100      0 (0)
+rc-8        b64a06e     first pass                                                         64,686
+rc-8        b64a06e     eco           -3.702      -15.8       +0.025                       64,661
+signoff-6   b64a06e     sign-off      +0.184      0.0         -0.048                       12,726  694,312
+rc-8        b64a06e     B1 eco                                                             64,806
+signoff-6b  b64a06e     B1 sign-off   +0.184      0.0         -0.048                       12,752  694,310
+route-7b    842a151+    route pass 2                                                       1,452
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -195,6 +207,15 @@ signoff ROUTE_ITERATIONS=1`` again in rc-7's build folder at 1f7cc85, every stag
 ``signoff run`` of ``sic``. route-7 is the first detailed-route pass of the committed flow run in full (10 rounds)
 on rc-7's route-stage database with 4 threads in a trial build folder; its count is the router's after round 10.
 signoff-5c is B1's ``signoff run`` with ``--record`` (8 jobs) on the B1 database of signoff-5b's make, at c5f57ce.
+place-11 and place-11b are the placement stage with a second repair on the legal placement, run on rc-7's global
+placement with 4 threads in trial build folders: place-11 at the SDC's data slew and place-11b at the clock-tree
+stage's 1.2 ns, which b64a06e keeps. rc-8 is ``make signoff ROUTE_ITERATIONS=1`` on a clean checkout of b64a06e with
+an empty build folder (8 threads). Its eco row gives setup and hold at ss and ff on the ECO's extraction before
+repair, and the router's count after the ECO's rounds. signoff-6 is that make's whole ``signoff run`` (8 jobs); its
+hold figure is the worst over the corners (tt). Its B1 eco row is the router's count after B1's rounds, and
+signoff-6b is B1's ``signoff run`` in the same make. route-7b is route-7's second pass run by hand in two sessions, as
+a5d9214's make runs it, with 4 threads and the access points of pass 1 kept; its count is the router's after round
+3, where it was stopped.
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
