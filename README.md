@@ -9,30 +9,29 @@ database.
 
 ![placed layout](runs/sic_place.png)
 
-The picture is the placed design (run `rc-7`, commit `6abf646`, drawn by flow/picture.py from its placement dump as
+The picture is the placed design (run `rc-8`, commit `b64a06e`, drawn by flow/picture.py from its placement dump as
 `make picture` does): the eight banks and the symbol buffer stand above the 20 um band at the south edge, with the
 bank port logic in the channels between them and each bank's select along the strip's foot above it. The lanes, the
 estimator and the scheduler fill the hub above the symbol buffer and the hub columns beside it, the symbol queue's
 write registers sit in the band under the buffer, and the strip along the north edge carries the spine and the
 smaller units.
 
-**State: not signed off.** `make signoff ROUTE_ITERATIONS=1` ran on a clean checkout with an empty build folder
-(`rc-7`, 8 threads, every stage on the scripts of `842a151`): every stage to GDS with a first pass of the detailed
-router (rounds 0 and 1), the ECO on that pass, the project's own checks and the whole `signoff run` in all three
-modes at all three corners (`signoff-5`, SIGNOFF FAIL). Its only failures outside `signoff/pending` were the rows of
-slack and rtl, which had nothing left to list: timing is met on the extracted layout in every mode and corner (setup
-+0.043 ns at ss in func, hold +0.038 ns at ff, TNS 0), and the final netlist passes the check against the RTL. The
-same make run again in that build folder at `1f7cc85` with those rows removed and every stage up to date by its
-stamps (`signoff-5b`) gives SIGNOFF OPEN for `sic`: 21 checks pass and every failing item stands in
-`signoff/pending`. What stays open is the unfinished route (30,642 router violations, 12,814 DRC markers, 2,955 LVS
-shorts, 263 antenna nets), slew on 144 pins at ss and one SRAM output's capacitance, clock slew at tt on 15 clock
-pins and port skew 2 ps over its limit on 6 port registers, the mutant bar, the starting utilization, and the
-project's clock check (register skew 1.555 ns at ss against 0.610 ns). A full detailed route has not run on this
-build at 8 threads; its first pass of 10 rounds, run in full with 4 threads as a trial (`route-7`), ends with 1,458
-violations. Revision B1 ran on rc-7's final database in `signoff-5b`'s make: its frozen, equiv, gatesim and slack
-checks pass, li1 differs from A0 in 6 polygons, and its other misses follow A0's unfinished route. B1's sign-off
-run with `--record` at `c5f57ce` (`signoff-5c`) is SIGNOFF OPEN: 22 checks pass and its misses stand in the
-`sic_b1` rows. CI (`.ci/run`) passed on `5865279`, `1f7cc85` and `9de695b`, the last code change.
+**State: not signed off.** `make signoff ROUTE_ITERATIONS=1` ran on a clean checkout of `b64a06e` with an empty build
+folder (`rc-8`, 8 threads): every stage to GDS with a first pass of the detailed router (rounds 0 and 1), the ECO on
+that pass, the project's own checks, the whole `signoff run` in all three modes at all three corners (`signoff-6`)
+and B1. The placement stage now repairs setup again on the legal placement, so placed setup at ss is +0.061 ns (TNS
+0) where rc-7 read -3.120 ns. signoff-6 is SIGNOFF FAIL. Setup is met in every mode and corner (+0.184 ns at ss in
+func), but hold misses on one scan input (`scan_in[5]`, by 0.048 ns at tt), which now has its row in
+`signoff/pending`. The other failing items stand there too: the unfinished route (30,587 router violations, 12,726
+DRC markers, 2,954 LVS shorts, 215 antenna nets), slew on 142 pins at ss and capacitance on 4, clock slew at tt on 4
+clock pins, the mutant bar, the starting utilization, and the project's clock check (register skew 1.869 ns at ss
+against 0.610 ns). B1 ran on rc-8's final database in the same make (`signoff-6b`): its frozen, equiv, gatesim and
+rtl checks pass, li1 differs from A0 in 12 polygons, and its other misses follow A0's. A full detailed route of the
+committed flow (`route-8`, `make signoff` at `a5d9214` in a build folder that holds rc-8's products through the route
+stage, 8 threads) ended its first pass at 1,227 violations after 10 rounds. Its second pass stopped on the pin that
+had stopped route-7's, `u_sched.slot_ok_reg/RESET_B`, and went on in a new session, as a5d9214's make does; it
+reached 528 violations by round 12 and had not finished when these figures were taken. CI (`.ci/run`) passed on
+`da11d13` in 28 minutes, with placement at rc-8's figures.
 
 The route of the previous builds: route-3's first pass was the last SIGNOFF OPEN (`signoff-1`, `signoff-2`); the
 clean route `route-6e` passed routing, LVS, power and IR before its ECO (`signoff-3`, a trial) but read setup
@@ -47,9 +46,9 @@ route-6e, signoff-3), `9756992` (eco-3), `b119c29` (route-6f, route-6g), `f9755b
 `f7477c5` (rc-3), `01aa5f7` to `923f170` (rc-4), `84bc906` (grt-rc4, grt-rc4b), `9e99b84` and `db07d6a`
 (relocate-3, rc-5 through the route stage's first gate stop), `39c946c` (rc-5's route stage and first pass,
 signoff-4), `520f023` (clone-0 to clone-3, clone-2r), `7abf7b4` (rtl-1 to rtl-5, rc-6, grt-rc6 to grt-rc6d,
-merge-1), `6abf646` (rtl-6, rc-7 to its first pass), `5865279` and `842a151` (eco-5,
-b1-5, rc-7's ECO, signoff-5, route-7), `1f7cc85` (b1-6, signoff-5b) and `c5f57ce` (signoff-5c), all at 8 threads
-unless their records say otherwise. They are kept in
+merge-1), `6abf646` (rtl-6, rc-7 to its first pass, place-11, place-11b), `5865279` and `842a151` (eco-5, b1-5,
+rc-7's ECO, signoff-5, route-7, route-7b), `1f7cc85` (b1-6, signoff-5b), `c5f57ce` (signoff-5c), `b64a06e` (rc-8,
+signoff-6, signoff-6b) and `a5d9214` (route-8), all at 8 threads unless their records say otherwise. They are kept in
 [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and [runs/signoff.csv](runs/signoff.csv).
 
 **RTL freeze:** the RTL is frozen at commit `bcf264a`. No run since has called for an RTL change. A later change
@@ -57,27 +56,27 @@ needs a reason from a report, a review or a failing test, named in its commit.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | +0.043 ns extracted on rc-7's first-pass layout after the ECO, in func (tt +1.010 ns, ff +1.314 ns; shift and capture +9.978 ns at ss), TNS 0 in every mode and corner; -0.159 ns at the route stage's global-route parasitics after its repair, -3.120 ns at placement (rc-7) | signoff-5, rc-7 | met on the first pass; the route is unfinished |
-| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.038 ns at ff, +0.076 ns at tt and +0.174 ns at ss extracted on rc-7's first-pass layout after the ECO, in every mode (`scan_in[5]` to a scan input at ff); removal +0.019 ns at ff in shift and capture | signoff-5 | met on the first pass; the route is unfinished |
+| core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | +0.061 ns at placement (TNS 0), +0.014 ns after the clock trees, -0.258 ns at the route stage's global-route parasitics after its repair; +0.184 ns extracted on rc-8's first-pass layout after the ECO, in func (tt +1.005 ns, ff +1.311 ns; shift and capture +9.946 ns at ss), TNS 0 in every mode and corner | rc-8, signoff-6 | met at placement; met on the first pass, whose route is unfinished |
+| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.054 ns at placement; on rc-8's first-pass layout after the ECO one endpoint misses in every mode, `scan_in[5]` to `u_estim.multiplicand_b[11]_reg/SCD`, by 0.042 ns at ff, 0.048 ns at tt and 0.011 ns at ss; removal +0.018 ns at ff in shift and capture | rc-8, signoff-6 | missed on the first pass, pending `sic:slack` |
 | cycles per burst | at most 1,100 (4,400/LANES) | 1,093 | bench `test=workload` | met |
 | lanes | 4, or 3 to 6 by area | 4: first synthesis gave 79,272 cells at LANES 4 and 99,939 at LANES 6 | synth-l4, synth-l6 | met |
-| cell count | about 37,000 | 80,421 cells (76,982 logic), 550,768 um2 synthesized, units kept as modules, only twin registers kept from merging (rtl-6); 96,514 placed cells and 694,161 um2 on rc-7's final layout | rtl-6, signoff-5 | see pending `planned_cells` |
-| outline | about 5:1 | core 5,062.3 x 1,014.6 um, 4.99:1; die 5,073.3 x 1,025.4 um (5,202,406 um2) | signoff-5 | met |
-| starting utilization | 45% | 23.68% at placement with 85 um channels (rc-7); 25.63% with 65 um (place-8) | rc-7, place-8 | missed, pending `utilization` |
+| cell count | about 37,000 | 80,421 cells (76,982 logic), 550,768 um2 synthesized, units kept as modules, only twin registers kept from merging (rtl-6); 96,401 placed cells and 694,312 um2 on rc-8's final layout | rtl-6, signoff-6 | see pending `planned_cells` |
+| outline | about 5:1 | core 5,062.3 x 1,014.6 um, 4.99:1; die 5,073.3 x 1,025.4 um (5,202,406 um2) | signoff-6 | met |
+| starting utilization | 45% | 24.12% at placement with 85 um channels (rc-8); 25.63% with 65 um (place-8) | rc-8, place-8 | missed, pending `utilization` |
 | signals on met1 to met4 | met5 for the top's grid | no signal above met4 | place-8, floorplan check | met |
-| global route | no overflow | none at the route stage's first global route, after its repair and after its antenna rounds on rc-7 (the gate passes at -0.159 ns); rc-6, with every flip-flop kept from merging, stopped at the gate | rc-7, rc-6 | met on rc-7 |
-| detailed route, DRC, LVS | clean | rc-7's first pass (rounds 0 and 1) leaves 30,642 router violations, 12,814 DRC markers (9,204 m1.2) and 2,955 LVS shorts; the clean route of the previous build had 0 router violations, 4 npc.2 markers and passed LVS (route-6e) | signoff-5, signoff-3 | open: no full detailed route of the committed flow yet; pending `routing`, `sic:routing`, `sic:drc`, `sic:lvs` |
-| antennas | clean | 263 nets on rc-7's first pass, whose antenna passes do not run; the route stage's rounds leave none at global route (939, 117, 23, 2, 0) | signoff-5, rc-7 | open, pending `sic:antenna` |
-| spares | 3% of cell area, 150 um | 103 clusters; on rc-7's first-pass layout 4.18% of cell area, every point has all seven kinds within 150 um, 412 spare flip-flops on chains | check_spares in signoff-5's make | met on rc-7's first pass; pending `spares` until the route is finished |
-| scan | full scan, 7 + 1 chains | 7 chains of 1,042 or 1,043 flops on `clk`, 148 on `ring_clk`; the shift simulation of rc-7's final netlist passes through every chain | check_scan in signoff-5's make | met |
-| bench, coverage, gatesim, equivalence | every run passes, 90% lines and branches | bench 12 of 12, coverage 99.2% of lines and 99.2% of branches, gatesim 16 of 16, final netlist equal to the synthesised one | signoff-5 | met |
-| netlist against the RTL | proved | passes on rc-7's final netlist (7 of 7 items); 529 of 21,748 compare points rest on random runs on the synthesized netlist (rtl-6) | signoff-5, rtl-6 | met |
-| crossings | every crossing listed | 10 of 10 items | signoff-5 | met |
-| mutants | 26 of 30, 14 of 20 | 22 of 30 and 16 of 20 (5 others proved equivalent); no survivor changes a port under legal inputs | signoff-5 | open, pending `sic:mutants` |
-| clock trees | skew 5% of the period, slew 150 ps at tt | sign-off: clock slew at tt 241 ps on 15 of 7,447 pins, clk's port skew 0.501 ns at ss on 6 of 141 port registers (limit 0.5); the project's check: register skew 1.555 ns at ss (0.850 ns at tt) and insertion delay 5.149 ns at ss against 0.610 and 4.069 ns | signoff-5, check_clocks | missed, pending `sic:clocks`, `clock_tree` |
-| slew and capacitance | 1.5 ns, the cells' capacitance limits | 144 pins over the slew limit at ss (worst 2.341 ns at spare flip-flops' SCE on `scan_en`), 53 at tt; the symbol buffer's `dout1[10]` at 54.07 fF against 27.56 fF at every corner | signoff-5 | missed, pending `sic:electrical` |
-| IR drop, power | 2% per rail; banks 4 mW, buffer 2 mW | static IR drop 0.025% (0.456 mV) on each rail; power 137.8 mW on the workload at tt, of which macros 73.5 mW and clock 28.1 mW | signoff-5 | met on rc-7's first pass |
-| revision B1 | symmetric clamp and CLAMP status bit, metal only, layers through li1 unchanged | RTL and bench patch: 13 of 13 bench items pass; on rc-7's first-pass database the ECO rewires the clamp bit and 66 nets; frozen 7 of 7, equiv 6 of 6, gatesim 18 of 18, slack 72 of 72 pass; li1 differs from A0 in 6 polygons, and the clamp status flip-flop drives 613 fF | signoff-5b's make, b1-6 | open, pending `b1` and the `sic_b1` rows |
+| global route | no overflow | none at the route stage's first global route, after its repair and after its antenna rounds on rc-8 (the gate passes at -0.258 ns); rc-6, with every flip-flop kept from merging, stopped at the gate | rc-8, rc-6 | met on rc-8 |
+| detailed route, DRC, LVS | clean | rc-8's first pass (rounds 0 and 1) leaves 30,587 router violations, 12,726 DRC markers (9,344 m1.2) and 2,954 LVS shorts; the clean route of the previous build had 0 router violations, 4 npc.2 markers and passed LVS (route-6e) | signoff-6, signoff-3 | open: no full detailed route of the committed flow yet; pending `routing`, `sic:routing`, `sic:drc`, `sic:lvs` |
+| antennas | clean | 215 nets on rc-8's first pass, whose antenna passes do not run; the route stage's rounds leave 1 at global route (932, 111, 14, 2, 1) | signoff-6, rc-8 | open, pending `sic:antenna` |
+| spares | 3% of cell area, 150 um | 103 clusters; on rc-8's first-pass layout 4.18% of cell area, every point has all seven kinds within 150 um, 412 spare flip-flops on chains | check_spares in rc-8's make | met on rc-8's first pass; pending `spares` until the route is finished |
+| scan | full scan, 7 + 1 chains | 7 chains of 1,042 or 1,043 flops on `clk`, 148 on `ring_clk`; the shift simulation of rc-8's final netlist passes through every chain | check_scan in rc-8's make | met |
+| bench, coverage, gatesim, equivalence | every run passes, 90% lines and branches | bench 12 of 12, coverage 99.2% of lines and 99.2% of branches, gatesim 16 of 16, final netlist equal to the synthesised one | signoff-6 | met |
+| netlist against the RTL | proved | passes on rc-8's final netlist (7 of 7 items); 538 of 21,748 compare points rest on 20,000 random cycles | signoff-6, rtl-6 | met |
+| crossings | every crossing listed | 10 of 10 items | signoff-6 | met |
+| mutants | 26 of 30, 14 of 20 | 22 of 30 and 16 of 20 (5 others proved equivalent); no survivor changes a port under legal inputs | signoff-6 | open, pending `sic:mutants` |
+| clock trees | skew 5% of the period, slew 150 ps at tt | sign-off: clock slew at tt 177 ps on 4 of 7,447 pins; clk's port skew 0.499 ns at ss (limit 0.5) passes; the project's check: register skew 1.869 ns at ss (1.047 ns at tt) and insertion delay 5.447 ns at ss against 0.610 and 4.069 ns | signoff-6, check_clocks | missed, pending `sic:clocks`, `clock_tree` |
+| slew and capacitance | 1.5 ns, the cells' capacitance limits | 142 pins over the slew limit at ss (worst 4.741 ns at spare flip-flops' SCE on `scan_en`), 101 at tt; 4 pins over their capacitance at ss (worst `g_bank[0].u_port.read_word[27]_reg/Q` at 507.5 fF against 341.5 fF), the symbol buffer's `dout1[12]` at 38.64 fF against 27.56 fF at tt | signoff-6 | missed, pending `sic:electrical` |
+| IR drop, power | 2% per rail; banks 4 mW, buffer 2 mW | static IR drop 0.025% (0.456 mV) on each rail; power 137.8 mW on the workload at tt, of which macros 73.5 mW and clock 28.0 mW | signoff-6 | met on rc-8's first pass |
+| revision B1 | symmetric clamp and CLAMP status bit, metal only, layers through li1 unchanged | RTL and bench patch: 13 of 13 bench items pass; on rc-8's first-pass database the ECO rewires the clamp bit and 66 nets; frozen 7 of 7, equiv 6 of 6, gatesim 18 of 18 pass, slack keeps A0's hold miss at `scan_in[5]`; li1 differs from A0 in 12 polygons, and 12 pins are over their capacitance (worst a spare flip-flop's Q at 544 fF) | signoff-6b, rc-8 | open, pending `b1` and the `sic_b1` rows |
 
 ## Building
 
@@ -89,7 +88,7 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the B1 bench, the flow through placement, early sign-off, floorplan check (33 minutes in a clean clone of 9de695b with an empty HOME, 7 passed, 0 failed; also 7 of 7 on 5865279 and 1f7cc85; most of the minutes are the flow through placement, over the 20-minute aim; its placement gives rc-7's figures, setup -3.120 ns and TNS -76.606 ns; later commits change only documents and records) |
+| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the B1 bench, with the flow through placement running beside them, then early sign-off and the floorplan check (28 minutes in a clean clone of da11d13 with an empty HOME while a route ran on the same machine, 7 passed, 0 failed; its placement gives rc-8's figures, setup +0.061 ns and TNS 0; 22 of the 28 minutes are global placement, over the 20-minute aim) |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make model` | the Murphi models of the window access ordering |
 | `make synth floorplan gplace place groute` | the flow through global route, one stage a script, each redone when its inputs' content changes |
@@ -102,36 +101,38 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 Every miss stands in [signoff/pending](signoff/pending), and [runs/hub.rst](runs/hub.rst) gives each run's
 diagnosis.
 
-- The route is a first pass. rc-7's detailed router ran rounds 0 and 1 (93,450 and 65,781 violations), so
-  routing, DRC, LVS and antennas stay open on signoff-5. A full detailed route (passes of 10, 16 and 32 rounds and
-  the antenna passes) has not run on this build; on the previous build it took about four hours at 8 threads.
-  `route-7`, the committed first pass run in full with 4 threads on rc-7's route-stage database (a trial), ends its
-  10 rounds with 1,458 violations in 9,068 s; its second pass stopped in its first round with DRT-1231 (no access
-  point for `u_sched.slot_ok_reg/RESET_B`), not yet traced, so a full route of this build may stop there too.
+- The route is a first pass. rc-8's detailed router ran rounds 0 and 1 (92,999 and 64,686 violations), so
+  routing, DRC, LVS and antennas stay open on signoff-6.
+  A full detailed route (passes of 10, 16 and 32 rounds and the antenna passes) is route-8's, unfinished at these
+  figures (see the state above); on the previous build it took about four hours at 8 threads.
+- A detailed-route pass started again on routed wires can stop on a pin without access point (DRT-1231). route-7's
+  second pass stopped on `u_sched.slot_ok_reg/RESET_B`, whose net pass 1 had connected 3.2 um from the access point
+  that the database holds. The make now starts such a pass again in a new session with that net's wires taken out
+  (a5d9214). The ECO, the antenna passes and B1 also start the router on routed wires, and they have no such restart.
 - The ECO runs on a first pass too (5865279). It repaired signoff-4's hold misses on the scan inputs, but its plan
-  estimates the nets it changes from placement, so on a first pass's detoured wires it leaves slew misses (144 pins
-  at ss on signoff-5, worst on `scan_en` at spare flip-flops' SCE) and the symbol buffer's `dout1[10]` over its
-  capacitance. The plan repairs func at ss and ff only; hold in the shift mode is repaired after the clock trees
+  estimates the nets it changes from placement, so on a first pass's detoured wires it leaves slew misses (142 pins
+  at ss on signoff-6, worst on `scan_en` at spare flip-flops' SCE), 4 pins over their capacitance and one scan
+  input's hold miss (`scan_in[5]`, 0.042 ns at ff and 0.048 ns at tt). The plan repairs func at ss and ff only; hold in the shift mode is repaired after the clock trees
   (flow/shift_hold.tcl) but not after routing, and tt is not a corner of the flow.
-- The route stage's gate is 5% of the period (-0.610 ns), the placement's bar; rc-7 passed it at -0.159 ns.
+- The route stage's gate is 5% of the period (-0.610 ns), the placement's bar; rc-8 passed it at -0.258 ns.
 - The repeater relocation's legalizer still moves some repeaters far from their points: in relocate-3, 45 of 1,055
   moved more than 20 um, most from mid-height in the fences bank2_east, bank3_east and bank7_east to their tops.
-- Clock trees: clk's register latency runs 3.868 to 5.149 ns at ss on rc-7's final layout, so the project's check
-  fails on skew (1.555 ns against 0.610 ns) and insertion delay (5.149 ns against a third of the period, 4.069 ns);
-  the sign-off finds clock slew over 150 ps at tt on 15 pins of the bank ports' trees and clk's port skew 1 ps over
-  its 0.5 ns on 6 port registers.
+- Clock trees: on rc-8's final layout the project's check fails on clk's register skew (1.869 ns at ss against
+  0.610 ns) and insertion delay (5.447 ns against a third of the period, 4.069 ns). After the tree the hub's tap
+  serves its 739 registers at 3.76 to 4.16 ns and the channels' taps theirs at up to 5.04 ns. The sign-off finds
+  clock slew over 150 ps at tt on 4 pins of the bank ports' trees.
 - In func, the scan inputs and outputs keep the test budget, and scan data pins are timed in func although the held
   scan enable deselects them; no exception removes those checks, since a clocked port keeps its hold check. On
-  signoff-5 they are met.
+  signoff-6 the setup checks are met and `scan_in[5]` misses hold.
 - The DRC deck's 4 npc.2 markers on the previous build's clean route stand beside tie cells: the three traced are
   spare clusters' conb_1 ties that abut an o21ai_0 on their east side. Padding the ties crashes legalization in the
-  fence pass, so the placement keeps none (signoff-5 has 1 npc.2 marker).
+  fence pass, so the placement keeps none (signoff-6 has 1 npc.2 marker).
 - The synthesis keeps apart only the registers with an RTL twin, listed by hand in flow/settings.tcl from
   scripts/twin_registers.py's groups and from the flip-flops that merging removed; an RTL change that makes new
   twins needs the list updated, and the rtl check is what finds it.
-- The starting utilization is 23.68% against 45% (rc-7), because the plan's strip could not route the hub's logic
+- The starting utilization is 24.12% against 45% (rc-8), because the plan's strip could not route the hub's logic
   and the channels are 85 um wide for the fitted wire values.
-- Revision B1: on rc-7's first pass li1 differs from A0 in 6 polygons (signoff-5b's make), and its misses follow A0's
+- Revision B1: on rc-8's first pass li1 differs from A0 in 12 polygons (rc-7: 6), and its misses follow A0's
   unfinished route (the `sic_b1` rows). On route-6e's clean route (b1-3, a trial) its equiv and frozen checks passed,
   but li1 changed in 14 slivers, each the li1 of a pin via whose mcon stands past the pin (the kit's li1 enclosure of
   mcon is zero): five on nets the ECO changes and nine on nets it never touched, which the router ripped up while
@@ -142,3 +143,6 @@ diagnosis.
   fault, now fixed: the records run had never realigned the chip count.
 - In `make signoff`, the first pass's later route passes copy their input with its date, so every sub-make runs
   them again (seconds each; the stages after them are not redone).
+- CI takes about half an hour, over its 20-minute aim, because global placement alone takes 19 to 22 minutes at 8
+  threads (1,114 s in rc-8, 1,350 s in CI on 9de695b). It places 74,683 movable cells, 25 groups of them in fences,
+  on a 5 mm core, with two timing-driven rounds. The checks on the RTL now run beside it.
