@@ -138,6 +138,7 @@ signoff-6   b64a06e     sign-off      +0.184      0.0         -0.048            
 rc-8        b64a06e     B1 eco                                                             64,806
 signoff-6b  b64a06e     B1 sign-off   +0.184      0.0         -0.048                       12,752  694,310
 route-7b    842a151+    route pass 2                                                       1,452
+clock-1     a5d9214+    clock tree    -2.179      -6.2        +0.021                               719,411
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -215,7 +216,8 @@ repair, and the router's count after the ECO's rounds. signoff-6 is that make's 
 hold figure is the worst over the corners (tt). Its B1 eco row is the router's count after B1's rounds, and
 signoff-6b is B1's ``signoff run`` in the same make. route-7b is route-7's second pass run by hand in two sessions, as
 a5d9214's make runs it, with 4 threads and the access points of pass 1 kept; its count is the router's after round
-3, where it was stopped.
+3, where it was stopped. clock-1 is the clock-tree stage of a5d9214 on rc-8's scan-stage database with a second
+balance after the clock slew repair (4 threads, a trial build folder).
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.

@@ -119,8 +119,11 @@ diagnosis.
   moved more than 20 um, most from mid-height in the fences bank2_east, bank3_east and bank7_east to their tops.
 - Clock trees: on rc-8's final layout the project's check fails on clk's register skew (1.869 ns at ss against
   0.610 ns) and insertion delay (5.447 ns against a third of the period, 4.069 ns). After the tree the hub's tap
-  serves its 739 registers at 3.76 to 4.16 ns and the channels' taps theirs at up to 5.04 ns. The sign-off finds
-  clock slew over 150 ps at tt on 4 pins of the bank ports' trees.
+  serves its 739 registers at 3.76 to 4.16 ns and the channels' taps theirs at up to 5.04 ns, because the clock
+  slew repair after the balancing speeds up the hub's tree. Balancing again after that repair (trial `clock-1`)
+  narrows the spread to 0.47 ns but breaks setup on the input ports (-2.179 ns) through their hold repair, so a
+  tree with less insertion delay comes first. The sign-off finds clock slew over 150 ps at tt on 4 pins of the bank
+  ports' trees.
 - In func, the scan inputs and outputs keep the test budget, and scan data pins are timed in func although the held
   scan enable deselects them; no exception removes those checks, since a clocked port keeps its hold check. On
   signoff-6 the setup checks are met and `scan_in[5]` misses hold.
