@@ -139,6 +139,8 @@ rc-8        b64a06e     B1 eco                                                  
 signoff-6b  b64a06e     B1 sign-off   +0.184      0.0         -0.048                       12,752  694,310
 route-7b    842a151+    route pass 2                                                       1,452
 clock-1     a5d9214+    clock tree    -2.179      -6.2        +0.021                               719,411
+route-8     a5d9214     route pass 1                                                       1,227
+route-8     a5d9214     route pass 2                                                       321
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -218,6 +220,8 @@ signoff-6b is B1's ``signoff run`` in the same make. route-7b is route-7's secon
 a5d9214's make runs it, with 4 threads and the access points of pass 1 kept; its count is the router's after round
 3, where it was stopped. clock-1 is the clock-tree stage of a5d9214 on rc-8's scan-stage database with a second
 balance after the clock slew repair (4 threads, a trial build folder).
+route-8 is ``make signoff`` at a5d9214 (8 threads) in a build folder that holds rc-8's products through the route
+stage, so that it starts at the detailed route; its counts are the router's after each pass.
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
