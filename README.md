@@ -32,7 +32,8 @@ stage, 8 threads) ended its first pass at 1,227 violations after 10 rounds and i
 pass stopped on the pin that had stopped route-7's, `u_sched.slot_ok_reg/RESET_B`, and went on in a new session, as
 a5d9214's make does. Its third pass had reached 104 violations by round 22 of 32 when these figures were taken; the
 antenna stage after it stops the make if more than 100 are left. CI (`.ci/run`) passed on `da11d13` in 28 minutes,
-with placement at rc-8's figures.
+with placement at rc-8's figures; da11d13 is the last change to code, and later commits change only records and
+documents.
 
 The route of the previous builds: route-3's first pass was the last SIGNOFF OPEN (`signoff-1`, `signoff-2`); the
 clean route `route-6e` passed routing, LVS, power and IR before its ECO (`signoff-3`, a trial) but read setup
