@@ -141,6 +141,7 @@ route-7b    842a151+    route pass 2                                            
 clock-1     a5d9214+    clock tree    -2.179      -6.2        +0.021                               719,411
 route-8     a5d9214     route pass 1                                                       1,227
 route-8     a5d9214     route pass 2                                                       321
+route-8     a5d9214     route pass 3                                                       9
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========

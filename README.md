@@ -30,10 +30,10 @@ rtl checks pass, li1 differs from A0 in 12 polygons, and its other misses follow
 committed flow (`route-8`, `make signoff` at `a5d9214` in a build folder that holds rc-8's products through the route
 stage, 8 threads) ended its first pass at 1,227 violations after 10 rounds and its second at 321 after 16. The second
 pass stopped on the pin that had stopped route-7's, `u_sched.slot_ok_reg/RESET_B`, and went on in a new session, as
-a5d9214's make does. Its third pass had reached 104 violations by round 22 of 32 when these figures were taken; the
-antenna stage after it stops the make if more than 100 are left. CI (`.ci/run`) passed on `da11d13` in 28 minutes,
-with placement at rc-8's figures; da11d13 is the last change to code, and later commits change only records and
-documents.
+a5d9214's make does. Its third pass ended with 9 violations after 32 rounds, 8 of them at one spot on met1 near
+(1,535, 706) um, and its antenna stage, which routes the marked nets again, had started when these figures were
+taken. CI (`.ci/run`) passed on `da11d13` in 28 minutes, with placement at rc-8's figures; da11d13 is the last change
+to code, and later commits change only records and documents.
 
 The route of the previous builds: route-3's first pass was the last SIGNOFF OPEN (`signoff-1`, `signoff-2`); the
 clean route `route-6e` passed routing, LVS, power and IR before its ECO (`signoff-3`, a trial) but read setup
@@ -106,7 +106,8 @@ diagnosis.
 - The route is a first pass. rc-8's detailed router ran rounds 0 and 1 (92,999 and 64,686 violations), so
   routing, DRC, LVS and antennas stay open on signoff-6.
   A full detailed route (passes of 10, 16 and 32 rounds and the antenna passes) is route-8's, unfinished at these
-  figures (see the state above). Its first two passes took 5,031 s and 4,174 s at 8 threads.
+  figures (see the state above). Its passes took 5,031 s, 4,174 s and 6,108 s at 8 threads and left 1,227, 321
+  and 9 violations.
 - A detailed-route pass started again on routed wires can stop on a pin without access point (DRT-1231). route-7's
   second pass stopped on `u_sched.slot_ok_reg/RESET_B`, whose net pass 1 had connected 3.2 um from the access point
   that the database holds. The make now starts such a pass again in a new session with that net's wires taken out
