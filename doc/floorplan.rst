@@ -47,6 +47,50 @@ values the repairs' buffers raise the busiest channels to 180 to 250 nets across
 tops, against about 190 tracks in 65 um, and the route stage's global route overflowed at the channels' tops
 (rc-3 in ``runs/hub.rst``); 85 um gives about 250.
 
+Outline at 45%
+--------------
+
+The first synthesis gives 79,272 cells at four lanes, so the planned size is about 80,000 cells, about 0.55 mm2
+synthesized and about 0.67 mm2 placed with taps, spares and repair buffers (rc-8: 643,787 um2 placed and 30,156 um2
+of spares). The die-area goal of the specification is the outline that 45% gives on that size:
+
+============================  ===================================
+figure                        value
+============================  ===================================
+cells, taps and spares        about 670,000 um2
+free area at 45%              670,000 / 0.45 = 1.489 mm2
+core                          1.489 + 2.467 = 3.956 mm2
+core at 5:1                   4,447 x 889.5 um
+die, with the 5.52 um margin  4,458 x 900.5 um, about 4.01 mm2
+goal                          at most 4,015,000 um2 of die
+this floorplan's die          5,073.3 x 1,025.4 um, 5,202,406 um2
+============================  ===================================
+
+The macro row alone is 3,812 um wide, so a 4,447 um core leaves 635 um for the ten channels and the hub columns
+together, against 850 um of channels and 400 um of hub columns today. The 890 um height leaves a strip of about
+186 um above the banks (20 um band, 683.1 um banks), against 308 um today. Each of these was tried, and each
+overflowed in global route:
+
+========  =======================================  ===========  ==============  ========================
+run       outline (core)                           utilization  overflow        limit
+========  =======================================  ===========  ==============  ========================
+groute-3  4,262 x 856 um, 45 um channels           44.70%       466,428 (145%)  strip and hub at 71%
+place-4b  250 um hub columns, 45 um channels, 5:1  28.2%        48,900          channels short of tracks
+place-4   4,862.2 x 973.8 um, 65 um channels       25.88%       45,520          channels short of tracks
+========  =======================================  ===========  ==============  ========================
+
+In groute-3, the plan's outline with a 150 um strip, the strip and hub held 612,000 um2 of cells in 865,000 um2, and
+394 to 411 nets crossed each north-south cut against 443 met1 tracks. In place-4b the bank ports sent 110 to 130
+nets up each 45 um channel against about 106 vertical tracks, so the router crossed the banks (43,606 of the
+overflowed edges). place-4 still overflowed 40,145 edges over the banks at 65 um, and on the fitted wire values the
+busiest channels carry 180 to 250 nets across a cut (rc-3), which set today's 85 um.
+
+The channels' width follows from the nets that each bank's port logic sends to the strip, which do not shrink with
+utilization, and the hub's width from the lanes and the estimator, which need area in two dimensions. Ten channels
+of 85 um already take more than the 635 um that the goal leaves. With one row of turned banks at 5:1 the goal
+needs a different macro or channel topology, for example two banks a channel or a second macro row, so the goal
+and the utilization stay open in ``signoff/pending`` with these figures.
+
 Regions
 -------
 

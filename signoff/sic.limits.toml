@@ -94,3 +94,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_burst"
 max = 1100
+
+# die outline at the starting utilization of 45%: about 670,000 um2 of standard cells (taps and spares included)
+# over the core less the 2,467,021 um2 of macro footprints gives a core of about 3.96 mm2, 5:1, with the die margin
+[[goal]]
+figure = "die_area_um2"
+max = 4015000

@@ -62,8 +62,9 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | hold at ff_n40C_1v95 | 50 ps uncertainty | +0.054 ns at placement; on rc-8's first-pass layout after the ECO one endpoint misses in every mode, `scan_in[5]` to `u_estim.multiplicand_b[11]_reg/SCD`, by 0.042 ns at ff, 0.048 ns at tt and 0.011 ns at ss; removal +0.018 ns at ff in shift and capture | rc-8, signoff-6 | missed on the first pass, pending `sic:slack` |
 | cycles per burst | at most 1,100 (4,400/LANES) | 1,093 | bench `test=workload` | met |
 | lanes | 4, or 3 to 6 by area | 4: first synthesis gave 79,272 cells at LANES 4 and 99,939 at LANES 6 | synth-l4, synth-l6 | met |
-| cell count | about 37,000 | 80,421 cells (76,982 logic), 550,768 um2 synthesized, units kept as modules, only twin registers kept from merging (rtl-6); 96,401 placed cells and 694,312 um2 on rc-8's final layout | rtl-6, signoff-6 | see pending `planned_cells` |
+| cell count | about 37,000 | 80,421 cells (76,982 logic), 550,768 um2 synthesized, units kept as modules, only twin registers kept from merging (rtl-6); 96,401 placed cells and 694,312 um2 on rc-8's final layout | rtl-6, signoff-6 | met on the corrected planned size of about 80,000 cells at four lanes, which the size check admits (1.5 times 74,000) |
 | outline | about 5:1 | core 5,062.3 x 1,014.6 um, 4.99:1; die 5,073.3 x 1,025.4 um (5,202,406 um2) | signoff-6 | met |
+| die area | goal at most 4,015,000 um2, the 45% outline | 5,202,406 um2; the 3,812 um macro row leaves 635 um of a 4,447 um core for channels and hub columns that take 1,250 um (doc/floorplan.rst, Outline at 45%) | signoff-6 | missed, pending `sic:goals:die_area_um2` |
 | starting utilization | 45% | 24.12% at placement with 85 um channels (rc-8); 25.63% with 65 um (place-8) | rc-8, place-8 | missed, pending `utilization` |
 | signals on met1 to met4 | met5 for the top's grid | no signal above met4 | place-8, floorplan check | met |
 | global route | no overflow | none at the route stage's first global route, after its repair and after its antenna rounds on rc-8 (the gate passes at -0.258 ns); rc-6, with every flip-flop kept from merging, stopped at the gate | rc-8, rc-6 | met on rc-8 |
