@@ -240,37 +240,58 @@ words are at least 10 cycles apart. One branch of the estimator's early lanes an
 sample are not reached by any run.
 
 A sign-off run on this bench (``signoff run signoff/sic.toml --only lock,design,bench,coverage,mutants``) catches 22
-of 30 mutants drawn over all modules and 16 of 20 in control logic, and proves five more equivalent. With each
-survivor switched on, every run prints the same lines as without it. No input that :doc:`interface` allows reaches
-any of them. The numbers are those of the run's ``mutants.csv``.
+of 30 mutants drawn over all modules and 16 of 20 in control logic, and proves seven more equivalent, five of the first draw and two of the second.
+The numbers are those of the run's ``mutants.csv``. Each survivor was checked against :doc:`interface` for an input
+that shows it at the ports, and none was found. With each survivor switched on, every run prints the same lines as
+without it, and a comparison of every output port in every ``clk`` and ``ring_clk`` cycle against the unmutated
+design, in all eight runs, found no difference for any of them.
+
+Resets asserted with the clocks stopped were also tried for mutants 7, 11 and 33, although a reset that spans no
+clock edge is shorter than the minimum of :doc:`interface` (Resets), which counts clock cycles. Each such reset was
+applied in operation and in test mode at the cycle that leaves the register set, and a replay of the case
+``restart`` followed it. The register then keeps its value through the reset, and the ports still did not differ in
+any cycle.
 
 ======  ===========================================  ==================================================================
 mutant  change                                       why no legal input exposes it
 ======  ===========================================  ==================================================================
-6       intake, ``!tail_valid`` stuck at 1 in        The second skid entry is loaded only when a word arrives while the
-        ``head_load``                                first still waits. The first waits at most one cycle, because
-                                                     consecutive pass cycles write back to different banks, and words
-                                                     are at least 10 cycles apart.
+6       intake, ``!tail_valid`` stuck at 1 in        The fault drops a word that arrives as the head leaves while the
+        ``head_load``                                second entry is full. The second entry is loaded only when a word
+                                                     arrives while the first still waits. A word waits only while a
+                                                     write-back holds port 0 of its bank, and consecutive pass cycles
+                                                     write back to different banks of each half, so it waits at most
+                                                     one cycle, and words are at least 10 cycles apart.
 106     intake, ``tail_load`` inverted as the load   ``tail_data`` is read only when the second entry moves to the
         of ``tail_data``                             head, which needs the second entry loaded, as for mutant 6.
-7       bank port 6, ``owner_pass`` never reset      Its only input is the scheduler's read request, which the same
-                                                     reset clears, so the first clock edge of a reset loads zero. Its
-                                                     only reader, ``captured_pass``, is held in reset meanwhile. A core
-                                                     reset spans at least 17 edges.
-33      scheduler, ``out_end`` never reset           It delays the last issue by three cycles, and the last issue is
-                                                     low while the scheduler is in reset, so the third edge of a reset
-                                                     clears it. The lanes that read it are held in reset meanwhile.
-11      ring, second stage of the update             It loads the first stage, which the same handshake reset holds at
-        acknowledge synchronizer never reset         zero, and the handshake reset is released through two stages, so
-                                                     it spans at least two ``ring_clk`` edges. Before the first edge
-                                                     its readers are idle, because ``update_start`` needs the ring out
-                                                     of reset and ``update_end`` needs ``update_request``, which is
-                                                     reset. In test mode both resets together span eight edges.
-16      estimator, compare of one segment's Q with   The exponent search reaches bit 13 only for a segment sum of 2^23
-        2^24 stuck at false                          or more. A segment sum has 128 products of a window sample (at
-                                                     most 128 in each component) and a rotated replica sample (at most
-                                                     179 in each component, since replica components are at most 90),
-                                                     so it never exceeds 2 x 128 x 128 x 179 = 5,865,472.
+7       bank port 6, ``owner_pass`` never reset      Its input is the bank's match of the scheduler's read request,
+                                                     which the same reset clears, and its reader ``captured_pass`` is
+                                                     reset. In operation the core stays in reset for two edges after
+                                                     ``rst_n`` rises, so the first of them loads zero. In test mode a
+                                                     stale bit needs a reset with the clock stopped, and it then puts
+                                                     bank 6's word on the pass word for one cycle with the window
+                                                     valid low, which no lane or estimator sum takes.
+33      scheduler, ``out_end`` never reset           It delays the last issue to ``pass_end`` by three cycles, and the
+                                                     last issue is low in reset, so the third edge of a reset clears
+                                                     it. A stale bit after a reset with the clock stopped reaches
+                                                     ``pass_end`` in the first cycle out of reset. There it clears
+                                                     the lanes' active flags, which the reset has cleared already, and
+                                                     starts their drain count, which keeps the lane clock gates open
+                                                     for six cycles.
+11      ring, second stage of the update             Its reset is the handshake reset, which holds while both resets
+        acknowledge synchronizer never reset         are low. In operation it is released through two stages, so it
+                                                     spans a ``ring_clk`` edge, at which the stage loads the first
+                                                     stage's reset zero. In test mode it can end between two edges.
+                                                     A stale one then blocks ``update_start`` for one cycle before the
+                                                     stage loads zero, and it cannot end a transfer, since
+                                                     ``update_request`` is reset with it. A transfer after the reset
+                                                     still reaches the core well inside the 12 and 40 ``ring_clk``
+                                                     cycles of the specification.
+16      estimator, compare of one segment's Q with   The block exponent takes bit 13 only when bit 12 fails, which
+        2^24 stuck at false                          needs a segment sum of 2^23 or more. A segment sum has 128
+                                                     products of a window sample (at most 128 in each component) and a
+                                                     rotated replica sample (at most 179 in each component, since
+                                                     replica components are at most 90), so it never exceeds
+                                                     2 x 128 x 128 x 179 = 5,865,472.
 22      estimator, ``fits_all[13]`` stuck at 0 in    As for mutant 16.
         the exponent search
 23      lane 0, ``skip_count == 2'd0`` stuck at 1    The front also moves on the first two prime advances of an
@@ -280,10 +301,17 @@ mutant  change                                       why no legal input exposes 
                                                      only, which start after the sixth advance, and those rotated
                                                      samples meet the window after the last window of the previous
                                                      pass and at least two cycles before the first of this one.
-9       lane 1 clock gate, test enable stuck at 1    The gate stops the lane only between passes. Every register that
-                                                     it stops is loaded at ``pass_begin``, refilled before the first
-                                                     window of the next pass, or read only with a valid flag, so only
-                                                     power changes.
+9       lane 1 clock gate, test enable stuck at 1    The gate then stays open between passes. Behind it, ``setup``,
+                                                     the three ahead stages, ``estimate_valid``, ``product_valid`` and
+                                                     ``lane_result`` have no enable of their own, and the products
+                                                     load in every cycle while the lane is set for estimation. Between
+                                                     passes their inputs do not change, because the pass word is zero,
+                                                     window valid and ``ahead_advance`` are low, and the rotator loads
+                                                     only on a front advance. They keep the values that they had when
+                                                     the gate closed after its six drain cycles. After a core reset
+                                                     they settle to values that the next pass reloads before its first
+                                                     window. Lane 1's ``product_valid`` has no reader, and
+                                                     ``lane_result`` reaches a bank only with a write-back.
 94      scheduler, compare of hazard entry 5 with    A pass that misses an issue resumes no earlier than eight cycles
         the chip below the pair stuck at true        after the last subtraction read, at most six cycles later than it
                                                      would. Reads are held longer, never released earlier, so data and
