@@ -240,11 +240,11 @@ words are at least 10 cycles apart. One branch of the estimator's early lanes an
 sample are not reached by any run.
 
 A sign-off run on this bench (``signoff run signoff/sic.toml --only lock,design,bench,coverage,mutants``) catches 22
-of 30 mutants drawn over all modules and 16 of 20 in control logic, and proves seven more equivalent, five of the first draw and two of the second.
-The numbers are those of the run's ``mutants.csv``. Each survivor was checked against :doc:`interface` for an input
-that shows it at the ports, and none was found. With each survivor switched on, every run prints the same lines as
-without it, and a comparison of every output port in every ``clk`` and ``ring_clk`` cycle against the unmutated
-design, in all eight runs, found no difference for any of them.
+of 30 mutants drawn over all modules and 16 of 20 in control logic, and proves seven more equivalent, five of the
+first draw and two of the second. The numbers are those of the run's ``mutants.csv``. Each survivor was checked
+against :doc:`interface` for an input that shows it at the ports, and none was found. With each survivor switched on,
+every run prints the same lines as without it, and a comparison of every output port in every ``clk`` and
+``ring_clk`` cycle against the unmutated design, in all eight runs, found no difference for any of them.
 
 Resets asserted with the clocks stopped were also tried for mutants 7, 11 and 33, although a reset that spans no
 clock edge is shorter than the minimum of :doc:`interface` (Resets), which counts clock cycles. Each such reset was
