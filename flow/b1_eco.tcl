@@ -323,9 +323,16 @@ proc route_b1 {} {
     global report_dir b1_rounds
     detailed_route -output_drc $report_dir/b1_drc.rpt -droute_end_iter $b1_rounds -verbose 1
 }
+
+# nets of a stopped session's pins, after the rewiring, which a new session makes again on A0's database
+set restart_list $report_dir/b1_restart.txt
+restart_rip_up $restart_list
+
 set route_log $report_dir/b1_drt.log
 watch_detailed_route $route_log
-tee -file $route_log route_b1
+if {[catch {tee -file $route_log route_b1} message]} {
+    restart_or_raise $route_log $restart_list $message
+}
 set violations [route_iteration_table $route_log $report_dir/b1_iterations.txt]
 step_done detailed_route
 

@@ -67,9 +67,14 @@ ROUTE_PASSES := $(shell seq $$(sed -n 's/^set route_pass_rounds {\(.*\)}/\1/p' f
 # the antennas in passes of their own database (antenna_pass_rounds in flow/droute_antenna.tcl)
 ANTENNA_PASSES := $(shell seq $$(sed -n 's/^set antenna_pass_rounds {\(.*\)}/\1/p' flow/droute_antenna.tcl | wc -w))
 
-# sessions of one pass after its first, each started when the one before stopped on a pin without access point
-# (exit code 3, flow/droute.tcl)
+# sessions of a routing stage after its first, each started when the one before stopped on a pin without access
+# point (exit code 3, restart_or_raise in flow/back_common.tcl)
 ROUTE_RESTARTS := 20
+# $(1) the session's command and $(2) the log that every session appends to; the last exit code is left in code
+route_sessions = restart=0; while :; do \
+    ROUTE_RESTART=$$restart $(1) >> $(2) 2>&1; \
+    code=$$?; [ $$code -eq 3 ] && [ $$restart -lt $(ROUTE_RESTARTS) ] || break; restart=$$((restart + 1)); \
+done
 
 # a stage of the detailed route: $(1) its database and log, $(2) its input, $(3) its script and stamp, $(4) the
 # environment it runs with, $(5) the start of the log line it ends with
@@ -77,11 +82,7 @@ define droute_stage
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(2).odb $(BACK_STAMPS)/$(3).stamp
 	@mkdir -p $(BACK_LOGS)
 	@rm -f $(BACK_LOGS)/$(1).log
-	restart=0; while :; do \
-	    BUILD_DIR=$(BUILD_DIR) $(4) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_RESTART=$$$$restart $(OPENROAD) flow/$(3).tcl \
-	        >> $(BACK_LOGS)/$(1).log 2>&1; \
-	    code=$$$$?; [ $$$$code -eq 3 ] && [ $$$$restart -lt $(ROUTE_RESTARTS) ] || break; restart=$$$$((restart + 1)); \
-	done; \
+	$$(call route_sessions,BUILD_DIR=$(BUILD_DIR) $(4) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/$(3).tcl,$(BACK_LOGS)/$(1).log); \
 	[ $$$$code -eq 0 ] || (tail -20 $(BACK_LOGS)/$(1).log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
 	@grep '^$(5)' $(BACK_LOGS)/$(1).log | tail -1
 endef
@@ -92,14 +93,18 @@ $(foreach pass,$(ANTENNA_PASSES),$(eval $(call droute_stage,5_droute_ant_$(pass)
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_droute_ant_$(lastword $(ANTENNA_PASSES)).odb $(BACK_STAMPS)/droute_end.stamp
 	@mkdir -p $(BACK_LOGS)
-	BUILD_DIR=$(BUILD_DIR) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/droute_end.tcl > $(BACK_LOGS)/5_droute_end.log 2>&1 || \
+	@rm -f $(BACK_LOGS)/5_droute_end.log
+	$(call route_sessions,BUILD_DIR=$(BUILD_DIR) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/droute_end.tcl,$(BACK_LOGS)/5_droute_end.log); \
+	[ $$code -eq 0 ] || \
 	    (tail -20 $(BACK_LOGS)/5_droute_end.log; cat $(BUILD_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
 	@grep '^runtime' $(BACK_LOGS)/5_droute_end.log | tail -1
 
 # timing ECO on the extracted routed layout: repairs as a plan, then only the changed nets routed again
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(BACK_STAMPS)/eco.stamp
 	@mkdir -p $(BACK_LOGS)
-	BUILD_DIR=$(BUILD_DIR) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco.tcl > $(BACK_LOGS)/5_eco.log 2>&1 || \
+	@rm -f $(BACK_LOGS)/5_eco.log
+	$(call route_sessions,BUILD_DIR=$(BUILD_DIR) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco.tcl,$(BACK_LOGS)/5_eco.log); \
+	[ $$code -eq 0 ] || \
 	    (tail -20 $(BACK_LOGS)/5_eco.log; exit 1)
 	@grep '^eco:' $(BACK_LOGS)/5_eco.log | tail -1
 

@@ -11,9 +11,9 @@ proc step_done {step} {
 
 # timing by corner, setup and hold at both
 proc corner_report {stage} {
-    global report_dir
+    global report_dir flow_corners
     set handle [open $report_dir/$stage.corners w]
-    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    foreach corner $flow_corners {
         set line [format "%-14s setup wns %7.3f tns %9.3f  hold wns %7.3f tns %9.3f" $corner \
             [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
             [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
@@ -21,6 +21,57 @@ proc corner_report {stage} {
         puts $handle $line
     }
     close $handle
+}
+
+# npc.2 beside the ties
+# Five cells of the kit have npc that comes within 0.255 um of conb_1's npc when they abut the tie with one side
+# (rc-8's final layout: spare_92_tie beside an a21boi_0). Placement padding on conb_1 crashed legalization, so a
+# neighbour that faces a tie with that side takes its other mirror image, after the last legalization of a stage.
+# The table is printed by scripts/npc_neighbours.py from the kit's layouts: each cell with the mirror image about
+# the y axis (1 mirrored) that breaks the rule west of a tie; east of a tie the other one does.
+set tie_neighbours {a2111oi_0 1 a21boi_0 0 a21boi_2 1 and3_1 1 o21ai_0 1}
+proc mirror_beside_ties {} {
+    global tie_neighbours
+    set block [ord::get_db_block]
+    set starts {}
+    set ends {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict set starts [list [$box yMin] [$box xMin]] $inst
+        dict set ends [list [$box yMin] [$box xMax]] $inst
+    }
+    set mirrored 0
+    set wanted {}
+    foreach tie [$block getInsts] {
+        if {[[$tie getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+        set box [$tie getBBox]
+        foreach side {west east} key [list [list [$box yMin] [$box xMin]] [list [$box yMin] [$box xMax]]] {
+            set found [dict exists [expr {$side eq "west" ? $ends : $starts}] $key]
+            if {!$found} continue
+            set neighbour [dict get [expr {$side eq "west" ? $ends : $starts}] $key]
+            regexp {__(\w+)$} [[$neighbour getMaster] getName] -> cell
+            if {![dict exists $tie_neighbours $cell]} continue
+            set bad [expr {$side eq "west" ? [dict get $tie_neighbours $cell] : ![dict get $tie_neighbours $cell]}]
+            dict lappend wanted [$neighbour getName] [expr {!$bad}]
+            if {([$neighbour getOrient] in {MY R180}) != $bad} continue
+            set corner [$neighbour getBBox]
+            $neighbour setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$neighbour getOrient]]
+            set moved [$neighbour getBBox]
+            lassign [$neighbour getLocation] x y
+            $neighbour setLocation [expr {$x + [$corner xMin] - [$moved xMin]}] [expr {$y + [$corner yMin] - [$moved yMin]}]
+            incr mirrored
+        }
+    }
+    # a cell between two ties that want opposite images
+    set stuck 0
+    dict for {name images} $wanted {
+        if {[llength [lsort -unique $images]] > 1} {
+            puts "ties: $name stands between two ties and breaks npc.2 beside one of them"
+            incr stuck
+        }
+    }
+    puts "ties: $mirrored neighbours mirrored, $stuck between two ties"
+    return $stuck
 }
 
 source [file join [file dirname [info script]] new_cells.tcl]
@@ -316,4 +367,57 @@ proc detailed_route_pass {stem rounds} {
     puts $handle $violations
     close $handle
     return $violations
+}
+
+# The router started again on routed wires can stop on one pin of a net that it routed before (DRT-1231, no access
+# point), as route-7's second pass did on u_sched.slot_ok_reg/RESET_B. Such a pin is listed and the stage ends with
+# exit code 3, and the make starts it again in a new session, which takes the wires of the listed pins' nets out
+# just before it routes. Started again in the same session, the router kept the stopped run's 335 markers (trial
+# route-7b).
+proc restart_rip_up {restart_list} {
+    if {![info exists ::env(ROUTE_RESTART)] || $::env(ROUTE_RESTART) == 0} {
+        file delete -force $restart_list
+        return
+    }
+    set handle [open $restart_list]
+    set pins [read $handle]
+    close $handle
+    set block [ord::get_db_block]
+    foreach pin $pins {
+        set inst NULL
+        if {[regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
+            set inst [$block findInst $inst_name]
+        }
+        # a diode of a later antenna round is not there yet
+        if {$inst eq "NULL"} {
+            puts "restart $::env(ROUTE_RESTART): the design has no instance for $pin yet"
+            continue
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "restart $::env(ROUTE_RESTART): [$net getName] at $pin is routed afresh"
+    }
+}
+
+# after a failed route: a pin without access point in the route log is listed and the session ends with exit code 3,
+# any other failure stands
+proc restart_or_raise {route_log restart_list message} {
+    set trace [expr {[info exists ::errorInfo] ? $::errorInfo : ""}]
+    set log ""
+    if {[file exists $route_log]} {
+        set handle [open $route_log]
+        set log [read $handle]
+        close $handle
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+        error $message $trace
+    }
+    set handle [open $restart_list a]
+    puts $handle [list $pin]
+    close $handle
+    puts "[file rootname [file tail $route_log]] stopped on $pin, which has no access point"
+    exit 3
 }

@@ -160,6 +160,68 @@ proc build_trunk {clock net x y taps} {
     }
 }
 
+# chain: a head below the root at tap height, then a repeater beside each channel tap that drives the next tap
+# out, so that each net carries one tap and one hop between channel centres
+proc build_chain {clock net root_x side taps} {
+    global clock_trunk_buffer bank_top tap_offset trunk_count
+    if {![llength $taps]} {
+        return
+    }
+    set taps [lsort -real -index 1 $taps]
+    if {$side < 0} {
+        set taps [lreverse $taps]
+    }
+    set y [expr {$bank_top + $tap_offset}]
+    set x [expr {$root_x + $side * 15.0}]
+    set driven $net
+    foreach tap $taps {
+        set repeater [new_buffer $clock_trunk_buffer ${clock}_trunk_[incr trunk_count] $x $y]
+        lassign [buffer_pins $repeater] input output
+        $input connect $driven
+        set driven [new_clock_net [$repeater getName]]
+        $output connect $driven
+        [lindex [buffer_pins [lindex $tap 0]] 0] connect $driven
+        set x [expr {[lindex $tap 1] - $side * 12.0}]
+    }
+}
+
+# the hub's group behind a head at its centre, the channel taps on the chains
+proc build_hub_and_chains {clock root_net root_x clock_taps gates} {
+    global clock_trunk_buffer trunk_count taps
+    set hub_group {}
+    set west {}
+    set east {}
+    foreach tap $clock_taps {
+        lassign $tap inst tap_x
+        if {[$inst getName] eq "${clock}_tap_hub"} {
+            lappend hub_group $tap
+        } elseif {$tap_x < $root_x} {
+            lappend west $tap
+        } else {
+            lappend east $tap
+        }
+    }
+    if {[dict exists $gates hub]} {
+        foreach iterm [dict get $gates hub] {
+            $iterm disconnect
+            lappend hub_group [list [$iterm getInst] {*}[iterm_xy $iterm]]
+            dict set taps [[$iterm getInst] getName] [list $clock [$iterm getInst]]
+        }
+    }
+    if {[llength $hub_group]} {
+        set hub_x [expr {[tcl::mathop::+ {*}[lmap tap $hub_group {lindex $tap 1}]] / [llength $hub_group]}]
+        set hub_y [expr {[tcl::mathop::+ {*}[lmap tap $hub_group {lindex $tap 2}]] / [llength $hub_group]}]
+        set head [new_buffer $clock_trunk_buffer ${clock}_trunk_[incr trunk_count] $hub_x $hub_y]
+        lassign [buffer_pins $head] head_input head_output
+        $head_input connect $root_net
+        set head_net [new_clock_net [$head getName]]
+        $head_output connect $head_net
+        build_trunk $clock $head_net $hub_x $hub_y $hub_group
+    }
+    build_chain $clock $root_net $root_x -1 $west
+    build_chain $clock $root_net $root_x 1 $east
+}
+
 # leaves under a clock pin: through buffers and clock gates (an instance with a GCLK pin) to register clock pins
 # and macro pins
 proc leaves_of {net} {
@@ -328,14 +390,33 @@ foreach clock {clk ring_clk} {
     $input connect $port_net
     set root_net [new_clock_net ${clock}_root]
     $output connect $root_net
-    build_trunk $clock $root_net $root_x $root_y $clock_taps
+
+    # A clock that enters over the hub gives the hub tap and the hub's clock gates a small trunk of their own, and
+    # hangs the channel taps on two chains that run west and east from beside the root. The binary trunk put the
+    # hub tap three trunk buffers from the root that it stands beside, and channel 0 five, at 4.36 ns before any
+    # delay buffer (rc-8); the chains took the far taps to 3.80 ns (trial T4 in runs/hub.rst).
+    if {$root_x < $hub_x0 || $root_x > $hub_x1} {
+        build_trunk $clock $root_net $root_x $root_y $clock_taps
+    } else {
+        build_hub_and_chains $clock $root_net $root_x $clock_taps $gates
+        dict unset gates hub
+    }
 
     # a clock gate hangs beside the tap of its branch, so that its own subtree can be balanced against the tap
+    # through a feeder beside the tap, which keeps the gates' wires off the chain: with the gates on it, a chain net
+    # carried up to 0.25 pF and 0.39 ns of slew (trial T2)
     dict for {branch iterms} $gates {
-        set tap_input [lindex [buffer_pins [lindex [dict get $taps ${clock}_tap_$branch] 1]] 0]
+        set tap [lindex [dict get $taps ${clock}_tap_$branch] 1]
+        set tap_input [lindex [buffer_pins $tap] 0]
+        lassign [iterm_xy $tap_input] feed_x feed_y
+        set feeder [new_buffer $clock_trunk_buffer ${clock}_trunk_feed_$branch [expr {$feed_x + 12.0}] $feed_y]
+        lassign [buffer_pins $feeder] feed_input feed_output
+        $feed_input connect [$tap_input getNet]
+        set feed_net [new_clock_net [$feeder getName]]
+        $feed_output connect $feed_net
         foreach iterm $iterms {
             $iterm disconnect
-            $iterm connect [$tap_input getNet]
+            $iterm connect $feed_net
             dict set taps [[$iterm getInst] getName] [list $clock [$iterm getInst]]
         }
     }
@@ -356,9 +437,11 @@ step_done trunks
 set before_tree [instance_names]
 set_max_transition -clock_path $clock_slew_limit [all_clocks]
 set names [lmap net $leaf_nets {$net getName}]
+# Without -no_insertion_delay the builder puts a tap's registers behind a root buffer of their own when the tap
+# also drives macro pins, one stage more on every channel (clkbuf_regs, 0.23 to 0.27 ns at ss on rc-8).
 clock_tree_synthesis -clk_nets [join $names] -buf_list $clock_buffers -root_buf $clock_tap_buffer \
     -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-    -distance_between_buffers $tree_buffer_distance -apply_ndr none -repair_clock_nets
+    -distance_between_buffers $tree_buffer_distance -apply_ndr none -repair_clock_nets -no_insertion_delay
 step_done tree
 
 settle $before_tree
@@ -381,6 +464,11 @@ proc split_clock_buffer {inst} {
         if {[lindex $entry 1] eq $inst} {
             return 0
         }
+    }
+    # nor is a trunk buffer, whose loads are laid out: twins of the chains' heads put 11 loads and 0.65 pF on the
+    # root (trial T1)
+    if {[string match *_trunk_* [$inst getName]]} {
+        return 0
     }
     lassign [buffer_pins $inst] input output
     # nor is a root, whose twins load the clock port: on the fitted values four of them put 0.59 pF there, 4.4 ns of
@@ -678,7 +766,12 @@ dict for {key iterms} $register_groups {
     }
 }
 balance $leaf_points $targets
+set before_final [point_table $points]
 repair_clock_slew
+dict for {name entry} [point_table $points] {
+    puts [format "after the slew repair %-34s %.3f ns, %.3f ns before" $name [lindex $entry 2] \
+        [lindex [dict get $before_final $name] 2]]
+}
 puts "delay buffers $delays"
 step_done balance
 

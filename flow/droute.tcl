@@ -28,45 +28,18 @@ if {$pass > 1} {
 
 open_route_stage $input
 
-# The router started again on routed wires can stop on one pin of a net that it routed before (DRT-1231, no access
-# point), as route-7's second pass did on u_sched.slot_ok_reg/RESET_B. Such a pin is listed and the pass ends with
-# exit code 3, and the make starts it again in a new session, which takes the wires of the listed pins' nets out
-# first. Started again in the same session, the router kept the stopped run's 335 markers (trial route-7b).
-set restart_list $report_dir/5_droute_${pass}_restart.txt
-if {![info exists ::env(ROUTE_RESTART)] || $::env(ROUTE_RESTART) == 0} {
-    file delete -force $restart_list
-} else {
-    set handle [open $restart_list]
-    set pins [read $handle]
-    close $handle
-    foreach pin $pins {
-        regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-        set net [[[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] getNet]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "restart $::env(ROUTE_RESTART): [$net getName] at $pin is routed afresh"
-    }
-}
 set rounds [lindex $route_pass_rounds [expr {$pass - 1}]]
 if {$first_pass} {
     set rounds $::env(ROUTE_ITERATIONS)
 }
 
+# nets of a stopped session's pins
+set restart_list $report_dir/5_droute_${pass}_restart.txt
+restart_rip_up $restart_list
+
 # the layers are those of set_routing_layers in set_flow_options: signals on met1 to met4, clocks on met3 and met4
 if {[catch {set violations [detailed_route_pass 5_droute_$pass $rounds]} message]} {
-    set handle [open $report_dir/5_droute_$pass.log]
-    set log [read $handle]
-    close $handle
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
-        error $message
-    }
-    set handle [open $restart_list a]
-    puts $handle [list $pin]
-    close $handle
-    puts "pass $pass stopped on $pin, which has no access point"
-    exit 3
+    restart_or_raise $report_dir/5_droute_$pass.log $restart_list $message
 }
 puts "pass $pass: $violations violations after $rounds rounds"
 

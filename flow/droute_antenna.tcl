@@ -106,7 +106,14 @@ if {$pass == 1} {
     step_done antenna_repair
 }
 
-set violations [detailed_route_pass 5_droute_ant_$pass $rounds]
+# A new session repeats pass 1's rip-up and antenna repair, so the nets of a stopped session's pins lose their
+# wires after them.
+set restart_list $report_dir/5_droute_ant_${pass}_restart.txt
+restart_rip_up $restart_list
+
+if {[catch {set violations [detailed_route_pass 5_droute_ant_$pass $rounds]} message]} {
+    restart_or_raise $report_dir/5_droute_ant_$pass.log $restart_list $message
+}
 puts "antenna pass $pass: $violations violations after $rounds rounds"
 # a later pass must gain on its input
 if {$pass > 1 && $violations >= $input_violations} {

@@ -27,6 +27,7 @@ if {!$first_pass && $violations != 0} {
 
 # antennas that the antenna passes left: repair, then route again; a first pass only counts them
 set route_log $report_dir/5_droute_antennas.log
+set restart_list $report_dir/5_droute_end_restart.txt
 proc route_antenna_round {} {
     global report_dir route_end_iteration
     detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
@@ -40,7 +41,12 @@ for {set round 1} {$round <= ($first_pass ? 0 : 2)} {incr round} {
     route_globally
     repair_antennas_in_fences 0
     check_placement -verbose
-    tee -file $route_log route_antenna_round
+    # A new session repeats the rounds, and the listed pins' nets lose their wires before each round's route,
+    # whichever round stopped on them.
+    restart_rip_up $restart_list
+    if {[catch {tee -file $route_log route_antenna_round} message]} {
+        restart_or_raise $route_log $restart_list $message
+    }
     set violations [route_iteration_table $route_log $report_dir/5_route_iterations_$round.txt]
     puts "detailed route violations $violations after antenna round $round"
 }

@@ -32,9 +32,11 @@ $(B1_LEFS): $(B1_DIR)/lef/%.lef: $(BUILD_DIR)/lef/%.lef
 
 $(B1_DIR)/final.odb $(B1_DIR)/final.def &: $(BUILD_DIR)/final.odb $(B1_LEFS) $(B1_STAMPS)/b1_eco.stamp
 	@mkdir -p $(B1_DIR)/logs
-	BUILD_DIR=$(B1_DIR) A0_DIR=$(BUILD_DIR) $(OPENROAD) flow/b1_eco.tcl > $(B1_DIR)/logs/b1_eco.log 2>&1 || \
+	@rm -f $(B1_DIR)/logs/b1_eco.log
+	$(call route_sessions,BUILD_DIR=$(B1_DIR) A0_DIR=$(BUILD_DIR) $(OPENROAD) flow/b1_eco.tcl,$(B1_DIR)/logs/b1_eco.log); \
+	[ $$code -eq 0 ] || \
 	    (tail -20 $(B1_DIR)/logs/b1_eco.log; cat $(B1_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
-	@grep '^b1: .* nets routed again' $(B1_DIR)/logs/b1_eco.log
+	@grep '^b1: .* nets routed again' $(B1_DIR)/logs/b1_eco.log | tail -1
 
 $(eval $(call gds_rule,$(B1_DIR)))
 $(eval $(call views_rule,$(B1_DIR)))

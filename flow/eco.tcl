@@ -9,9 +9,15 @@ source $flow_dir/back_common.tcl
 set eco_dir $build_dir/eco
 file mkdir $eco_dir
 set eco_setup_margin 0.020
-set eco_hold_margin 0.030
+# A port is timed against the register pin nearest the mean clock arrival over the session's corners and parasitics,
+# which the sign-off and the ECO choose apart: rc-8's ECO left scan_in[5] to u_estim.multiplicand_b[11]_reg/SCD at
+# +0.049 ns at ff by its own measure, and the sign-off found -0.042 ns on the same layout.
+set eco_hold_margin 0.100
 # slew and capacitance kept this far (in percent) under their limits
 set eco_design_margin 10
+# Hold is repaired at the typical corner as well as the fast one, since the sign-off times it at all three: rc-8's
+# ECO left scan_in[5] to u_estim.multiplicand_b[11]_reg/SCD 0.048 ns short at tt and 0.042 ns at ff.
+set eco_corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 
 # one corner's parasitics, extracted in a session of its own
 if {[info exists ::env(ECO_CORNER)]} {
@@ -30,9 +36,38 @@ if {[info exists ::env(ECO_CORNER)]} {
 # from that global route and stops on a net whose wires reach only some of its pins (RSZ-0074). The session writes
 # its changes as a plan, which the routed database then takes.
 if {[info exists ::env(ECO_PLAN)]} {
-    read_stage 5_route
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $sram_lefs] {
+        read_lef $lef
+    }
+    define_corners {*}$eco_corners
+    foreach corner $eco_corners {
+        read_liberty -corner $corner [lindex [dict get $view_corners $corner] 0]
+        foreach lib $sram_libs {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $build_dir/5_route.odb
     set_dont_use $dont_use
+    set flow_corners {ss_100C_1v60 ff_n40C_1v95}
     set_flow_rc
+    # The typical corner has no fitted wire values. Its estimates, which only the nets that the repair changes
+    # take, use the fast corner's, which give the least delay and so the least hold slack.
+    foreach kind {signal clock} {
+        lassign [dict get $wire_rc ff_n40C_1v95 $kind] resistance capacitance
+        set_wire_rc -corner tt_025C_1v80 -$kind -resistance $resistance -capacitance $capacitance
+    }
+    dict for {layer values} [dict get $layer_rc ff_n40C_1v95] {
+        if {$layer eq "vias"} {
+            foreach via $via_layers {
+                set_layer_rc -corner tt_025C_1v80 -via $via -resistance $values
+            }
+        } else {
+            lassign $values resistance capacitance
+            set_layer_rc -corner tt_025C_1v80 -layer $layer -resistance $resistance -capacitance $capacitance
+        }
+    }
+    set flow_corners $eco_corners
     set ::clock_tree_built 1
     read_sdc_strict $sdc_file
     set block [ord::get_db_block]
@@ -43,11 +78,11 @@ if {[info exists ::env(ECO_PLAN)]} {
         }
     }
     estimate_parasitics -placement
-    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    foreach corner $eco_corners {
         read_spef -corner $corner $eco_dir/$corner.spef
     }
     corner_report 5_eco_before
-    report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 > $report_dir/5_eco_hold_before.rpt
+    report_checks -path_delay min -group_path_count 5 > $report_dir/5_eco_hold_before.rpt
     report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 5 > $report_dir/5_eco_setup_before.rpt
 
     set known [instance_names]
@@ -56,7 +91,7 @@ if {[info exists ::env(ECO_PLAN)]} {
         dict set placed [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
     }
     set handle [open $eco_dir/plan.tcl w]
-    set hold_wns [worst_slack -min -corner ff_n40C_1v95]
+    set hold_wns [worst_slack -min]
     set setup_wns [worst_slack -max -corner ss_100C_1v60]
     puts [format "eco: setup wns %.3f ns, hold wns %.3f ns on the extracted layout" $setup_wns $hold_wns]
     # Slew and capacitance on the extracted layout: on route-6e's layout 5,734 pins at ss stood over the slew
@@ -82,6 +117,7 @@ if {[info exists ::env(ECO_PLAN)]} {
             }
         }
         settle $known
+        mirror_beside_ties
         check_placement -verbose
         corner_report 5_eco_repaired
 
@@ -126,8 +162,8 @@ if {[info exists ::env(ECO_PLAN)]} {
 set first_pass [expr {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""}]
 set eco_rounds [expr {$first_pass ? $::env(ROUTE_ITERATIONS) : $route_end_iteration}]
 
-# extracted parasitics at the slow and fast corners, then the plan, each in a session of its own
-foreach session {ECO_CORNER=ss_100C_1v60 ECO_CORNER=ff_n40C_1v95 ECO_PLAN=1} {
+# extracted parasitics at each corner of the repair, then the plan, each in a session of its own
+foreach session [concat [lmap corner $eco_corners {string cat ECO_CORNER= $corner}] ECO_PLAN=1] {
     set log $report_dir/5_eco_[lindex [split $session =] 1].log
     if {[catch {exec env $session openroad -exit -no_init [file normalize [info script]] > $log 2>@1}]} {
         stage_error "eco session $session failed, see $log"
@@ -206,9 +242,17 @@ proc route_eco {} {
     global report_dir eco_rounds
     detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter $eco_rounds -verbose 1
 }
+
+# A new session makes the extraction and the plan again, so the nets of a stopped session's pins lose their wires
+# after the plan's own.
+set restart_list $report_dir/5_eco_restart.txt
+restart_rip_up $restart_list
+
 set route_log $report_dir/5_eco_drt.log
 watch_detailed_route $route_log
-tee -file $route_log route_eco
+if {[catch {tee -file $route_log route_eco} message]} {
+    restart_or_raise $route_log $restart_list $message
+}
 set violations [route_iteration_table $route_log $report_dir/5_eco_iterations.txt]
 step_done detailed_route
 set antennas [check_antennas -report_file $report_dir/5_eco_antenna.rpt]

@@ -32,6 +32,42 @@ estimate_parasitics -placement
 repair_timing -setup -verbose
 # the repairs' buffers go where their nets want them and join the fences that they then stand in (flow/new_cells.tcl)
 relocate_new_buffers $placed
+
+# A macro output pin carries the view's capacitance limit (27.56 fF on the symbol buffer's dout1), which about
+# 100 um of wire reaches: on rc-8's final layout dout1[12] saw 38.64 fF at tt. So every output whose loads are not
+# beside the pin drives them through a buffer at the pin, placed after the relocation so that it stays there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set far 0
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} continue
+            lassign [[$load getInst] getLocation] x y
+            set far [expr {max($far, abs($x - $pin_x) + abs($y - $pin_y))}]
+        }
+        if {$far <= $macro_output_reach * $dbu} continue
+        set name [string map {\\ {} [ _ ] _ / _ . _} [$inst getName]]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]
+        # just outside the pin's face, where the move off the macros leaves it: placed on the pin, buffers of the
+        # banks' east faces went to the band under the banks (trial P1)
+        set box [$inst getBBox]
+        set offset [expr {round(($macro_halo + 2.0) * $dbu)}]
+        set faces [list [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $offset}] $pin_y] \
+            [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $offset}] $pin_y] \
+            [expr {$pin_y - [$box yMin]}] [list $pin_x [expr {[$box yMin] - $offset}]] \
+            [expr {[$box yMax] - $pin_y}] [list $pin_x [expr {[$box yMax] + $offset}]]]
+        set nearest [lindex [lsort -integer -stride 2 -index 0 $faces] 1]
+        set pin [get_pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
+        insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $macro_output_buffer \
+            -location [lmap value $nearest {expr {$value / double($dbu)}}] -buffer_name ${name}_buffer
+        incr macro_buffers
+    }
+}
+puts "$macro_buffers macro outputs buffered at their pins"
 pull_off_obstacles $placed
 join_fences_by_location $placed
 block_pin_rows
@@ -56,8 +92,8 @@ lift_stranded_cells
 
 # cells that global placement leaves over a macro have a long way to a row
 # conb_1 takes no placement padding here: with padding set, legalization crashed in its fence pass (signal 11 in
-# the padding check), and a second, padded pass without the fences failed to place the channels' cells. A tie that
-# abuts o21ai_0 or and3_1 can break npc.2, which the layout's DRC then shows.
+# the padding check), and a second, padded pass without the fences failed to place the channels' cells. A tie's
+# neighbours that would break npc.2 are mirrored at the end of the route stage instead (mirror_beside_ties).
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 

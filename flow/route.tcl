@@ -61,4 +61,5 @@ if {![route_gate $overflow]} {
     stage_error [format "global route overflow %d, setup wns %.3f ns: detailed routing not started" $overflow \
         [worst_slack -max -corner ss_100C_1v60]]
 }
+mirror_beside_ties
 write_db $build_dir/5_route_grt.odb

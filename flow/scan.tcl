@@ -433,8 +433,119 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
+
+# scan enable tree
+# Repair never sees scan_en, which is a constant in func, and the spares' SCE pins join its leaf nets after the
+# placement built it: rc-8's scan stage left 271 of its pins over 1.2 ns, and its routed layout 4.7 ns at a spare.
+# The tree is built again over every pin that scan_en reaches, functional and spare, from the port's buffer: leaves
+# by fence and location, then branches over the leaves while they still merge.
+proc tree_sinks {net} {
+    set sinks {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            lappend buffers $inst
+            lassign [tree_sinks [[$inst getFirstOutput] getNet]] more_sinks more_buffers
+            lappend sinks {*}$more_sinks
+            lappend buffers {*}$more_buffers
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return [list $sinks $buffers]
+}
+proc pin_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [microns $x] [microns $y]]
+}
+# split at the median of the longer side until a part is small and narrow enough
+proc split_by_place {items size span} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $size && $width + $height <= $span} {
+        return [list $items]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_by_place [lrange $sorted $half end] $size $span]]
+}
+proc drive_part {part master name} {
+    global block dbu
+    set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part]}]
+    set cell [[ord::get_db] findMaster $master]
+    set inst [odb::dbInst_create $block $cell $name]
+    $inst setLocation [expr {round($x * $dbu - [$cell getWidth] / 2)}] [expr {round($y * $dbu - [$cell getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    [$inst getFirstOutput] connect $net
+    foreach item $part {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return [list [$inst getFirstInput] $x $y]
+}
+set enable_root ""
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [[[$iterm getInst] getMaster] getName]]} {
+        set enable_root [[[$iterm getInst] getFirstOutput] getNet]
+    }
+}
+if {$enable_root eq ""} {
+    stage_error "scan_en has no port buffer"
+}
+lassign [tree_sinks $enable_root] enable_sinks enable_buffers
+foreach inst $enable_buffers {
+    set output [[$inst getFirstOutput] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+set by_fence {}
+foreach iterm $enable_sinks {
+    set group [[$iterm getInst] getGroup]
+    dict lappend by_fence [expr {$group eq "NULL" ? "" : [$group getName]}] [list $iterm {*}[pin_place $iterm]]
+}
+set level {}
+set count 0
+dict for {fence items} $by_fence {
+    foreach part [split_by_place $items $scan_enable_leaf_size $scan_enable_leaf_span] {
+        lappend level [drive_part $part $scan_enable_leaf_buffer scan_enable_[incr count]]
+    }
+}
+set leaves [llength $level]
+while {[llength $level] > $scan_enable_branch_size} {
+    set parts [split_by_place $level $scan_enable_branch_size $scan_enable_branch_span]
+    if {[llength $parts] == [llength $level]} break
+    set next {}
+    foreach part $parts {
+        if {[llength $part] == 1} {
+            lappend next [lindex $part 0]
+        } else {
+            lappend next [drive_part $part $scan_enable_branch_buffer scan_enable_[incr count]]
+        }
+    }
+    set level $next
+}
+foreach item $level {
+    [lindex $item 0] connect $enable_root
+}
+puts "scan enable: [llength $enable_sinks] pins, [llength $enable_buffers] buffers replaced by $count,\
+    $leaves leaves, [llength $level] branches on the port's buffer"
+
+# the repair buffers the branches' long nets to the port's buffer too, with the case analysis lifted
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 join_new_cells_to_fences
 
 # a new buffer that stands on a macro, where a wire's corner put it, moves to the nearest side of it that has rows

@@ -2,6 +2,10 @@
 # reach of a second legalization, in um, when the default one fails
 set settle_displacement {1000 700}
 
+# macro outputs: one whose loads stand farther than this from its pin, in um, drives them through a buffer there
+set macro_output_reach 25.0
+set macro_output_buffer sky130_fd_sc_hd__buf_4
+
 # clock tree
 set cts_input [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "3_scan"}]
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16

@@ -33,3 +33,11 @@ set scan_column_width 50.0
 set scan_end_reach 300.0
 set scan_out_buffer sky130_fd_sc_hd__buf_2
 set scan_sync_patterns {*sync_stage1*}
+
+# scan enable tree: leaves of at most this many pins within this many um, branches of a few buffers each
+set scan_enable_leaf_buffer sky130_fd_sc_hd__buf_4
+set scan_enable_branch_buffer sky130_fd_sc_hd__buf_8
+set scan_enable_leaf_size 32
+set scan_enable_leaf_span 180.0
+set scan_enable_branch_size 6
+set scan_enable_branch_span 600.0

@@ -97,7 +97,7 @@ rc-5        db07d6a     placement     -3.126      -98.3       +0.055            
 rc-5        db07d6a     clock tree    -0.108      -0.1        +0.048
 rc-5        db07d6a     route (gr)    -0.341      -0.4        +0.043      0 (0) gate stop
 rc-5        39c946c     route (gr)    -0.341      -0.4        +0.043      0 (0)
-rc-5        39c946c     first pass                                                             66,920
+rc-5        39c946c     first pass                                                         66,920
 signoff-4   39c946c     sign-off      -0.026      -0.0        -0.069                       12,958  685,322
 clone-2r    520f023     route (gr)    -0.220      -0.3        +0.092      0 (0)
 rc-6        7abf7b4     synthesis                                                                  551,244
@@ -142,6 +142,18 @@ clock-1     a5d9214+    clock tree    -2.179      -6.2        +0.021            
 route-8     a5d9214     route pass 1                                                       1,227
 route-8     a5d9214     route pass 2                                                       321
 route-8     a5d9214     route pass 3                                                       9
+route-8     a5d9214     antenna 1                                                          1,182
+T1          30964b3+    clock tree    -0.003      -0.003      +0.028                               718,185
+T2          30964b3+    clock tree    +0.001      0.0         +0.053
+T3          30964b3+    clock tree    stopped
+T4          30964b3+    clock tree    -0.039      -0.039      +0.066
+S1          30964b3+    scan                                                                       682,163
+S2          30964b3+    scan                                                                       680,096
+P1          30964b3+    placement     +0.061      0.0         +0.054                               645,477
+T5          30964b3+    clock tree    -0.509      -0.510      +0.088
+P2          30964b3+    placement     +0.061      0.0         +0.054                               645,514
+T6          30964b3+    clock tree    -0.001      -0.001      +0.088
+T6          30964b3+    route (gr)    -0.068      -0.163      +0.063      0
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========

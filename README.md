@@ -95,7 +95,7 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make model` | the Murphi models of the window access ordering |
 | `make synth floorplan gplace place groute` | the flow through global route, one stage a script, each redone when its inputs' content changes |
-| `make spares scan cts route eco finish gds views` | the later stages and the hand-off views; `cts` is followed by hold repair in the shift mode (`4_shift.odb`); `route` is the route stage's global route (`groute_back`, which stops at its gate), detailed routing in passes of their own database (`5_droute_N.odb`, each started again in a new session when the router stops on a pin without access point), the SRAMs' obstruction widths declared from the route stage on, the antenna passes (`5_droute_ant_N.odb`, the first of which also reroutes the nets of any last markers), so that a stopped run resumes from the last pass, and a last antenna check, which fails on any violation left; `eco` repairs slew, capacitance and timing on the extracted layout as a plan made without wires, and routes only the changed nets again |
+| `make spares scan cts route eco finish gds views` | the later stages and the hand-off views; `cts` is followed by hold repair in the shift mode (`4_shift.odb`); `route` is the route stage's global route (`groute_back`, which stops at its gate), detailed routing in passes of their own database (`5_droute_N.odb`), the SRAMs' obstruction widths declared from the route stage on, the antenna passes (`5_droute_ant_N.odb`, the first of which also reroutes the nets of any last markers), so that a stopped run resumes from the last pass, and a last antenna check, which fails on any violation left; every stage that routes in detail is started again in a new session when the router stops on a pin without access point; `eco` repairs slew, capacitance and timing on the extracted layout as a plan made without wires, and routes only the changed nets again |
 | `make route ROUTE_ITERATIONS=1` | a first pass: the detailed router stops after rounds 0 and 1, the later passes hand its database on, and its violations go on to the later stages (run route-3) |
 | `make signoff` | every stage, then the project's own checks (clock skew and insertion, scan shift simulation, spares, four-state check) and the whole `signoff run` with `--record`, then B1's synthesis, ECO, GDS and views, its layer compare against A0 and its `signoff run`, each run whatever the others give; fails if any failed (add `ROUTE_ITERATIONS=1` for the first pass, whose ECO and B1 stages route as many rounds and carry the violations on) |
 
@@ -112,7 +112,10 @@ diagnosis.
 - A detailed-route pass started again on routed wires can stop on a pin without access point (DRT-1231). route-7's
   second pass stopped on `u_sched.slot_ok_reg/RESET_B`, whose net pass 1 had connected 3.2 um from the access point
   that the database holds. The make now starts such a pass again in a new session with that net's wires taken out
-  (a5d9214). The ECO, the antenna passes and B1 also start the router on routed wires, and they have no such restart.
+  (a5d9214), and the antenna passes, the last antenna rounds, the ECO and B1, which also start the router on routed
+  wires, restart in the same way. Of these restarts only the detailed-route pass's has run on the design, by hand in
+  route-7b. A restart of B1 routes the stopped pin's net afresh as well, and its pin vias can then change li1
+  against A0, which the layer compare would show.
 - The ECO runs on a first pass too (5865279). It repaired signoff-4's hold misses on the scan inputs, but its plan
   estimates the nets it changes from placement, so on a first pass's detoured wires it leaves slew misses (142 pins
   at ss on signoff-6, worst on `scan_en` at spare flip-flops' SCE), 4 pins over their capacitance and one scan
