@@ -143,17 +143,17 @@ route-8     a5d9214     route pass 1                                            
 route-8     a5d9214     route pass 2                                                       321
 route-8     a5d9214     route pass 3                                                       9
 route-8     a5d9214     antenna 1                                                          1,182
-T1          30964b3+    clock tree    -0.003      -0.003      +0.028                               718,185
-T2          30964b3+    clock tree    +0.001      0.0         +0.053
-T3          30964b3+    clock tree    stopped
-T4          30964b3+    clock tree    -0.039      -0.039      +0.066
-S1          30964b3+    scan                                                                       682,163
-S2          30964b3+    scan                                                                       680,096
-P1          30964b3+    placement     +0.061      0.0         +0.054                               645,477
-T5          30964b3+    clock tree    -0.509      -0.510      +0.088
-P2          30964b3+    placement     +0.061      0.0         +0.054                               645,514
-T6          30964b3+    clock tree    -0.001      -0.001      +0.088
-T6          30964b3+    route (gr)    -0.068      -0.163      +0.063      0
+T1          ffca043+    clock tree    -0.003      -0.003      +0.028                               718,185
+T2          ffca043+    clock tree    +0.001      0.0         +0.053
+T3          ffca043+    clock tree    stopped
+T4          ffca043+    clock tree    -0.039      -0.039      +0.066
+S1          ffca043+    scan                                                                       682,163
+S2          ffca043+    scan                                                                       680,096
+P1          ffca043+    placement     +0.061      0.0         +0.054                               645,477
+T5          ffca043+    clock tree    -0.509      -0.510      +0.088
+P2          ffca043+    placement     +0.061      0.0         +0.054                               645,514
+T6          ffca043+    clock tree    -0.001      -0.001      +0.088
+T6          ffca043+    route (gr)    -0.068      -0.163      +0.063      0
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
