@@ -16,24 +16,18 @@ estimator and the scheduler fill the hub above the symbol buffer and the hub col
 write registers sit in the band under the buffer, and the strip along the north edge carries the spine and the
 smaller units.
 
-**State: not signed off.** `make signoff ROUTE_ITERATIONS=1` ran on a clean checkout of `b64a06e` with an empty build
-folder (`rc-8`, 8 threads): every stage to GDS with a first pass of the detailed router (rounds 0 and 1), the ECO on
-that pass, the project's own checks, the whole `signoff run` in all three modes at all three corners (`signoff-6`)
-and B1. The placement stage now repairs setup again on the legal placement, so placed setup at ss is +0.061 ns (TNS
-0) where rc-7 read -3.120 ns. signoff-6 is SIGNOFF FAIL. Setup is met in every mode and corner (+0.184 ns at ss in
-func), but hold misses on one scan input (`scan_in[5]`, by 0.048 ns at tt), which now has its row in
-`signoff/pending`. The other failing items stand there too: the unfinished route (30,587 router violations, 12,726
-DRC markers, 2,954 LVS shorts, 215 antenna nets), slew on 142 pins at ss and capacitance on 4, clock slew at tt on 4
-clock pins, the mutant bar, the starting utilization, and the project's clock check (register skew 1.869 ns at ss
-against 0.610 ns). B1 ran on rc-8's final database in the same make (`signoff-6b`): its frozen, equiv, gatesim and
-rtl checks pass, li1 differs from A0 in 12 polygons, and its other misses follow A0's. A full detailed route of the
-committed flow (`route-8`, `make signoff` at `a5d9214` in a build folder that holds rc-8's products through the route
-stage, 8 threads) ended its first pass at 1,227 violations after 10 rounds and its second at 321 after 16. The second
-pass stopped on the pin that had stopped route-7's, `u_sched.slot_ok_reg/RESET_B`, and went on in a new session, as
-a5d9214's make does. Its third pass ended with 9 violations after 32 rounds, 8 of them at one spot on met1 near
-(1,535, 706) um, and its antenna stage, which routes the marked nets again, had started when these figures were
-taken. CI (`.ci/run`) passed on `da11d13` in 28 minutes, with placement at rc-8's figures; da11d13 is the last change
-to code, and later commits change only records and documents.
+**State: not signed off.** The last whole sign-off is still rc-8's first pass (`signoff-6`, SIGNOFF FAIL, commit
+`b64a06e`), whose figures the table gives. Since then the flow builds the clock trunk as chains through the channel
+taps, rebuilds the scan-enable tree over every SCE pin, buffers the macro outputs at their pins, mirrors a tie's
+neighbour that would break npc.2, repairs hold at tt in the ECO with a 0.1 ns margin, and restarts every stage that
+routes on routed wires after a pin without access point (`32a065d`). A rebuild of that flow (`rc-9`, `make signoff`
+on a clean checkout of `9a05e97` with rc-8's synthesis, floorplan and global placement, whose inputs are unchanged,
+8 threads) gave placement setup +0.061 ns (TNS 0), clk's registers at 3.510 to 4.419 ns after the tree stage (rc-8:
+3.757 to 5.044 ns) and a route stage with no overflow at -0.068 ns after its repair (rc-8: -0.258 ns); its detailed
+route was in its first pass when these figures were taken. route-8, the full route of rc-8's layout at `a5d9214`,
+left 9 violations after its three passes, but its first antenna pass stood at 1,182 after 12 of 32 rounds and was
+stopped (runs/hub.rst), so it has no sign-off run. CI (`.ci/run`) passed on `9a05e97` in a clean clone with an empty
+HOME (7 of 7, 35 minutes beside the rebuild).
 
 The route of the previous builds: route-3's first pass was the last SIGNOFF OPEN (`signoff-1`, `signoff-2`); the
 clean route `route-6e` passed routing, LVS, power and IR before its ECO (`signoff-3`, a trial) but read setup
@@ -50,7 +44,7 @@ route-6e, signoff-3), `9756992` (eco-3), `b119c29` (route-6f, route-6g), `f9755b
 signoff-4), `520f023` (clone-0 to clone-3, clone-2r), `7abf7b4` (rtl-1 to rtl-5, rc-6, grt-rc6 to grt-rc6d,
 merge-1), `6abf646` (rtl-6, rc-7 to its first pass, place-11, place-11b), `5865279` and `842a151` (eco-5, b1-5,
 rc-7's ECO, signoff-5, route-7, route-7b), `1f7cc85` (b1-6, signoff-5b), `c5f57ce` (signoff-5c), `b64a06e` (rc-8,
-signoff-6, signoff-6b) and `a5d9214` (route-8), all at 8 threads unless their records say otherwise. They are kept in
+signoff-6, signoff-6b), `a5d9214` (route-8), `ffca043` and `9a05e97` with the edits of the commits after them (trials T1 to T7, S1, S2, P1, P2, E1, G1, G2, A2, at 4 threads) and `9a05e97` (rc-9), all at 8 threads unless their records say otherwise. They are kept in
 [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and [runs/signoff.csv](runs/signoff.csv).
 
 **RTL freeze:** the RTL is frozen at commit `bcf264a`. No run since has called for an RTL change. A later change
@@ -106,9 +100,9 @@ diagnosis.
 
 - The route is a first pass. rc-8's detailed router ran rounds 0 and 1 (92,999 and 64,686 violations), so
   routing, DRC, LVS and antennas stay open on signoff-6.
-  A full detailed route (passes of 10, 16 and 32 rounds and the antenna passes) is route-8's, unfinished at these
-  figures (see the state above). Its passes took 5,031 s, 4,174 s and 6,108 s at 8 threads and left 1,227, 321
-  and 9 violations.
+  A full detailed route (passes of 10, 16 and 32 rounds and the antenna passes) is route-8's. Its passes took
+  5,031 s, 4,174 s and 6,108 s at 8 threads and left 1,227, 321 and 9 violations, and its first antenna pass was
+  stopped at round 12 (1,182). rc-9's full route, on this flow, had started when these figures were taken.
 - A detailed-route pass started again on routed wires can stop on a pin without access point (DRT-1231). route-7's
   second pass stopped on `u_sched.slot_ok_reg/RESET_B`, whose net pass 1 had connected 3.2 um from the access point
   that the database holds. The make now starts such a pass again in a new session with that net's wires taken out
@@ -119,24 +113,28 @@ diagnosis.
 - The ECO runs on a first pass too (5865279). It repaired signoff-4's hold misses on the scan inputs, but its plan
   estimates the nets it changes from placement, so on a first pass's detoured wires it leaves slew misses (142 pins
   at ss on signoff-6, worst on `scan_en` at spare flip-flops' SCE), 4 pins over their capacitance and one scan
-  input's hold miss (`scan_in[5]`, 0.042 ns at ff and 0.048 ns at tt). The plan repairs func at ss and ff only; hold in the shift mode is repaired after the clock trees
-  (flow/shift_hold.tcl) but not after routing, and tt is not a corner of the flow.
+  input's hold miss (`scan_in[5]`, 0.042 ns at ff and 0.048 ns at tt). The plan now repairs func at ss, tt and ff,
+  with a 0.1 ns hold margin, since the sign-off and the ECO take different register pins as the reference of a
+  port's budget (E1); hold in the shift mode is repaired after the clock trees (flow/shift_hold.tcl) but not after
+  routing. The scan-enable tree is now rebuilt in the scan stage over the spares' pins too (S2), and the macro
+  outputs are buffered at their pins (P2); neither has a routed layout yet.
 - The route stage's gate is 5% of the period (-0.610 ns), the placement's bar; rc-8 passed it at -0.258 ns.
 - The repeater relocation's legalizer still moves some repeaters far from their points: in relocate-3, 45 of 1,055
   moved more than 20 um, most from mid-height in the fences bank2_east, bank3_east and bank7_east to their tops.
 - Clock trees: on rc-8's final layout the project's check fails on clk's register skew (1.869 ns at ss against
-  0.610 ns) and insertion delay (5.447 ns against a third of the period, 4.069 ns). After the tree the hub's tap
-  serves its 739 registers at 3.76 to 4.16 ns and the channels' taps theirs at up to 5.04 ns, because the clock
-  slew repair after the balancing speeds up the hub's tree. Balancing again after that repair (trial `clock-1`)
-  narrows the spread to 0.47 ns but breaks setup on the input ports (-2.179 ns) through their hold repair, so a
-  tree with less insertion delay comes first. The sign-off finds clock slew over 150 ps at tt on 4 pins of the bank
-  ports' trees.
+  0.610 ns) and insertion delay (5.447 ns against a third of the period, 4.069 ns). The binary trunk put the hub tap
+  three buffers from the root beside it and set the balance's target there. The trunk now runs in chains through the
+  channel taps, with feeders for the channels' clock gates and the tree builder's register root buffer left out
+  (trials T1 to T6): at the tree stage clk's registers span 3.510 to 4.419 ns against 3.757 to 5.044 ns, still over
+  both limits before routing. A few leaf groups set the spread, whose balancing delay buffers ended far from their
+  registers. The sign-off finds clock slew over 150 ps at tt on 4 pins of the bank ports' trees on rc-8.
 - In func, the scan inputs and outputs keep the test budget, and scan data pins are timed in func although the held
   scan enable deselects them; no exception removes those checks, since a clocked port keeps its hold check. On
   signoff-6 the setup checks are met and `scan_in[5]` misses hold.
-- The DRC deck's 4 npc.2 markers on the previous build's clean route stand beside tie cells: the three traced are
-  spare clusters' conb_1 ties that abut an o21ai_0 on their east side. Padding the ties crashes legalization in the
-  fence pass, so the placement keeps none (signoff-6 has 1 npc.2 marker).
+- The DRC deck's npc.2 markers stand beside conb_1 ties (4 on the previous build's clean route, 1 on signoff-6).
+  scripts/npc_neighbours.py finds the five cells whose npc breaks the rule beside conb_1, each in one mirror image
+  per side, and the route stage and the ECO mirror such a neighbour (`mirror_beside_ties`), since padding the ties
+  crashes legalization. It mirrored the one cell on rc-8's final database; no routed layout has it yet.
 - The synthesis keeps apart only the registers with an RTL twin, listed by hand in flow/settings.tcl from
   scripts/twin_registers.py's groups and from the flip-flops that merging removed; an RTL change that makes new
   twins needs the list updated, and the rtl check is what finds it.
@@ -153,6 +151,10 @@ diagnosis.
   fault, now fixed: the records run had never realigned the chip count.
 - In `make signoff`, the first pass's later route passes copy their input with its date, so every sub-make runs
   them again (seconds each; the stages after them are not redone).
-- CI takes about half an hour, over its 20-minute aim, because global placement alone takes 19 to 22 minutes at 8
-  threads (1,114 s in rc-8, 1,350 s in CI on 9de695b). It places 74,683 movable cells, 25 groups of them in fences,
-  on a 5 mm core, with two timing-driven rounds. The checks on the RTL now run beside it.
+- CI takes about half an hour, over its 20-minute aim (35 minutes on 9a05e97 beside the rebuild), because global
+  placement takes 1,114 s of rc-8's flow at 8 threads. Its two timing-driven passes are nearly all of it: without
+  them it takes 53 s at 4 threads, but placed setup falls to -0.178 ns and the placement's repair adds 0.6% of area
+  (G1); one pass keeps setup at +0.050 ns and takes 1,406 s at 4 threads (G2). The flow keeps both passes.
+- The antenna passes after a full route converge slowly: route-8's first stood at 1,182 markers after 12 rounds. The
+  301 nets over the rule after the detailed route are side areas on met2 and met3 that the route stage's global route
+  does not predict (12 of them carry its diodes), and a 70% margin there tripled the diodes to cover half (A2).
