@@ -772,6 +772,9 @@ dict for {name entry} [point_table $points] {
     puts [format "after the slew repair %-34s %.3f ns, %.3f ns before" $name [lindex $entry 2] \
         [lindex [dict get $before_final $name] 2]]
 }
+# Leaf groups that the slew repair left early are delayed once more, to the same targets: the repair's splits
+# speed up the groups below them, and left so they set the early end of the spread (3.510 ns against 3.724 ns, T7).
+balance $leaf_points $targets
 puts "delay buffers $delays"
 step_done balance
 

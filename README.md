@@ -126,8 +126,9 @@ diagnosis.
   three buffers from the root beside it and set the balance's target there. The trunk now runs in chains through the
   channel taps, with feeders for the channels' clock gates and the tree builder's register root buffer left out
   (trials T1 to T6): at the tree stage clk's registers span 3.510 to 4.419 ns against 3.757 to 5.044 ns, still over
-  both limits before routing. A few leaf groups set the spread, whose balancing delay buffers ended far from their
-  registers. The sign-off finds clock slew over 150 ps at tt on 4 pins of the bank ports' trees on rc-8.
+  both limits before routing. A second leaf balance after the slew repair (T7, committed after rc-9 had started, so
+  rc-9 lacks it) raises the early end to 3.724 ns, with the route stage at +0.010 ns after repair. The late end is
+  set by a few leaf groups whose balancing delay buffers ended far from their registers. The sign-off finds clock slew over 150 ps at tt on 4 pins of the bank ports' trees on rc-8.
 - In func, the scan inputs and outputs keep the test budget, and scan data pins are timed in func although the held
   scan enable deselects them; no exception removes those checks, since a clocked port keeps its hold check. On
   signoff-6 the setup checks are met and `scan_in[5]` misses hold.
