@@ -52,3 +52,12 @@ Clock trees
 ``clk`` enters at the centre of the north edge. Its tree has a trunk along the strip with branches down each
 channel, and the macros are leaves of it. The ``ring_clk`` tree runs from the west edge along the strip to the hub
 and the east output register. Clock gates sit at the lanes, the replica, the estimator and the read-out.
+
+Each channel has a tap at its mouth, at the foot of the strip, which drives the channel, the band at its foot and
+the strip above it, and the hub has one tap of its own. From a root buffer at the port, two chains run west and east
+at tap height, with one repeater beside each channel tap that drives that tap and the next repeater, so a tap's
+distance from the root is counted in channels. The hub tap and the hub's clock gates hang behind a small trunk of
+their own beside the root, and a channel's clock gates hang on a feeder beside its tap. Below the taps and gates the
+tree builder makes the trees, the slew repair sizes up and splits its buffers (never the trunk's), and delay buffers
+bring every tap, gate, macro pin and leaf group to the latest tap's latency, with the leaf groups balanced once more
+after the last slew repair.
