@@ -55,8 +55,8 @@ and the east output register. Clock gates sit at the lanes, the replica, the est
 
 Each channel has a tap at its mouth, at the foot of the strip, which drives the channel, the band at its foot and
 the strip above it, and the hub has one tap of its own. From a root buffer at the port, two chains run west and east
-at tap height, with one repeater beside each channel tap that drives that tap and the next repeater, so a tap's
-distance from the root is counted in channels. The hub tap and the hub's clock gates hang behind a small trunk of
+at tap height. A repeater beside the root drives the nearest channel tap, and a repeater beside each tap drives the
+next tap out and the repeater beside it, so a tap's distance from the root is counted in channels. The hub tap and the hub's clock gates hang behind a small trunk of
 their own beside the root, and a channel's clock gates hang on a feeder beside its tap. Below the taps and gates the
 tree builder makes the trees, the slew repair sizes up and splits its buffers (never the trunk's), and delay buffers
 bring every tap, gate, macro pin and leaf group to the latest tap's latency, with the leaf groups balanced once more
