@@ -162,6 +162,8 @@ T7          f13afd7+    route (gr)    +0.010      0.0         +0.067      0 (0)
 rc-9        9a05e97     placement     +0.061      0.0         +0.054                               645,514
 rc-9        9a05e97     clock tree    -0.001      -0.001      +0.088
 rc-9        9a05e97     route (gr)    -0.068      -0.163      +0.063      0 (0)
+rc-9        9a05e97     route pass 1                                                       1,269
+rc-9        9a05e97     route pass 2                                                       337
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========

@@ -24,7 +24,8 @@ routes on routed wires after a pin without access point (`32a065d`). A rebuild o
 on a clean checkout of `9a05e97` with rc-8's synthesis, floorplan and global placement, whose inputs are unchanged,
 8 threads) gave placement setup +0.061 ns (TNS 0), clk's registers at 3.510 to 4.419 ns after the tree stage (rc-8:
 3.757 to 5.044 ns) and a route stage with no overflow at -0.068 ns after its repair (rc-8: -0.258 ns); its detailed
-route was in its first pass when these figures were taken. route-8, the full route of rc-8's layout at `a5d9214`,
+route's first two passes left 1,269 and 337 violations (route-8: 1,227 and 321), and its third pass had started when
+these figures were taken. route-8, the full route of rc-8's layout at `a5d9214`,
 left 9 violations after its three passes, but its first antenna pass stood at 1,182 after 12 of 32 rounds and was
 stopped (runs/hub.rst), so it has no sign-off run. CI (`.ci/run`) passed on `9a05e97` in a clean clone with an empty
 HOME (7 of 7, 35 minutes beside the rebuild).
@@ -102,7 +103,8 @@ diagnosis.
   routing, DRC, LVS and antennas stay open on signoff-6.
   A full detailed route (passes of 10, 16 and 32 rounds and the antenna passes) is route-8's. Its passes took
   5,031 s, 4,174 s and 6,108 s at 8 threads and left 1,227, 321 and 9 violations, and its first antenna pass was
-  stopped at round 12 (1,182). rc-9's full route, on this flow, had started when these figures were taken.
+  stopped at round 12 (1,182). rc-9's full route, on this flow, had finished two passes (1,269 and 337) when these
+  figures were taken.
 - A detailed-route pass started again on routed wires can stop on a pin without access point (DRT-1231). route-7's
   second pass stopped on `u_sched.slot_ok_reg/RESET_B`, whose net pass 1 had connected 3.2 um from the access point
   that the database holds. The make now starts such a pass again in a new session with that net's wires taken out
