@@ -251,9 +251,17 @@ module sic_ring (
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       config_dirty <= 1'b1;
-      clear_pending <= '0;
     end else begin
       config_dirty <= (core_alive_ring && !core_alive_before) || (!update_start && (config_dirty || write_ctrl));
+    end
+  end
+
+  // A clear that has been answered on the ring waits here for a transfer, and a ring reset alone keeps it, so
+  // that it still reaches the core after the reload.
+  always_ff @(posedge ring_clk or negedge ring_handshake_rst_n) begin
+    if (!ring_handshake_rst_n) begin
+      clear_pending <= '0;
+    end else begin
       clear_pending <= update_start ? '0 : (clear_pending | write_clear);
     end
   end
