@@ -24,6 +24,7 @@ module sic_readout
   input  logic        res_ready,
 
   output logic        ro_busy,
+  output logic        ro_pending,
   output logic [15:0] ro_next_chip,
   output logic        overrun_event
 );
@@ -98,6 +99,7 @@ module sic_readout
   end
 
   assign ro_busy = active;
+  assign ro_pending = active || owed || res_valid;
   assign ro_next_chip = ro_request_chip;
 
   // zero beats travel beside the reads

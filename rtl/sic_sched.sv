@@ -42,6 +42,7 @@ module sic_sched
   output logic                               ro_grant,
   output logic                               ro_overrun,
   input  logic                               ro_busy,
+  input  logic                               ro_pending,
   input  logic [15:0]                        ro_next_chip,
 
   output logic [1:0][SLOTS-1:0]              read_valid,
@@ -189,8 +190,9 @@ module sic_sched
   assign begin_estimation = (state == IDLE) && head_burst && head_ok;
   assign drop_burst = (state == IDLE) && head_burst && !head_ok;
   assign begin_subtraction = (state == FIT) && (fit_seen || fit_done) && !slot_full;
-  // one read-out at a time: the next stays queued, and RUN can still stop it, until the running one has ended
-  assign take_readout = cfg_run && rec_valid && head_settled && rec_type && !slot_full && !ro_busy && readout_starting == 2'b00;
+  // one read-out at a time: the next stays queued, and RUN can still stop it, until the last beat of the running
+  // one has been accepted at the port
+  assign take_readout = cfg_run && rec_valid && head_settled && rec_type && !slot_full && !ro_pending && readout_starting == 2'b00;
 
   assign last_pair = (pair_count == PAIR_BITS'(PASS_CYCLES - 1));
   assign hold = hazard || (subtracting && order_hold);
@@ -199,7 +201,7 @@ module sic_sched
   assign last_issue = do_issue && last_pair;
 
   assign sub_pending = (subtracting && (state == PRIME || state == ISSUE)) || (hazard_valid != '0);
-  assign start_readout = slot_full && slot_settle == 2'd2 && !ro_busy && readout_starting == 2'b00 && !sub_pending;
+  assign start_readout = slot_full && slot_settle == 2'd2 && !ro_pending && readout_starting == 2'b00 && !sub_pending;
 
   // ordering against the running read-out
   assign readout_reads = (ro_busy || readout_starting != 2'b00) && !readout_rejected;

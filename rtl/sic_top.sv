@@ -164,6 +164,7 @@ module sic_top
   logic                        ro_grant;
   logic                        ro_overrun;
   logic                        ro_busy;
+  logic                        ro_pending;
   logic [15:0]                 ro_next_chip;
   logic [1:0][SLOTS-1:0]       read_valid;
   logic [1:0][SLOTS-1:0][1:0]  read_bank;
@@ -212,6 +213,7 @@ module sic_top
     .ro_grant                (ro_grant),
     .ro_overrun              (ro_overrun),
     .ro_busy                 (ro_busy),
+    .ro_pending              (ro_pending),
     .ro_next_chip            (ro_next_chip),
     .read_valid              (read_valid),
     .read_bank               (read_bank),
@@ -449,6 +451,7 @@ module sic_top
     .res_data        (res_data),
     .res_ready       (res_ready),
     .ro_busy         (ro_busy),
+    .ro_pending      (ro_pending),
     .ro_next_chip    (ro_next_chip),
     .overrun_event   (overrun_event)
   );

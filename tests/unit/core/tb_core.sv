@@ -177,6 +177,7 @@ module tb_core;
   logic                        ro_grant;
   logic                        ro_overrun;
   logic                        ro_busy;
+  logic                        ro_pending;
   logic [15:0]                 ro_next_chip;
   logic [63:0]                 ro_data;
   logic                        ro_data_valid;
@@ -230,6 +231,7 @@ module tb_core;
     .ro_grant                (ro_grant),
     .ro_overrun              (ro_overrun),
     .ro_busy                 (ro_busy),
+    .ro_pending              (ro_pending),
     .ro_next_chip            (ro_next_chip),
     .read_valid              (read_valid),
     .read_bank               (read_bank),
@@ -269,6 +271,7 @@ module tb_core;
     .res_data        (res_data),
     .res_ready       (res_ready),
     .ro_busy         (ro_busy),
+    .ro_pending      (ro_pending),
     .ro_next_chip    (ro_next_chip),
     .overrun_event   (overrun_event)
   );

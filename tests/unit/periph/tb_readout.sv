@@ -25,6 +25,7 @@ module tb_readout;
   logic [63:0] res_data;
   logic        res_ready = 1'b0;
   logic        ro_busy;
+  logic        ro_pending;
   logic [15:0] ro_next_chip;
   logic        overrun_event;
 
