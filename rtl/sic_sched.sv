@@ -72,6 +72,8 @@ module sic_sched
   localparam int LAST_CHIPS = BURST_CHIPS - CHIPS * (PASS_CYCLES - 1);
   localparam int OFFSETS = 2 * CHIPS - 1;
   localparam int STAGES = 6;
+  localparam int AGE_BITS = 14;
+  localparam logic [AGE_BITS-1:0] AGE_FULL = '1;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -90,6 +92,26 @@ module sic_sched
   logic [OFFSETS-1:0][11:0] offset_chip;
   logic                     head_in_use;
   logic                     fit_seen;
+
+  // writes in order and realigns
+  // A written chip other than the write count realigns the count. The age checks see the counts of two cycles
+  // before a start, so realigns of the last two cycles are remembered for it.
+  logic       write_step;
+  logic       realign;
+  logic [2:1] realign_recent;
+  logic       realign_seen;
+
+  assign write_step = intake_written && intake_written_chip == write_count;
+  assign realign = intake_written && intake_written_chip != write_count;
+  assign realign_seen = realign || realign_recent != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      realign_recent <= '0;
+    end else begin
+      realign_recent <= {realign_recent[1], realign};
+    end
+  end
 
   // head record settling and age check
   // The age rule sees the write count and stored count of two cycles before the dequeue.
@@ -283,6 +305,29 @@ module sic_sched
     end
   end
 
+  // age of the running burst's first chip
+  // It counts every chip written since the dequeue, across turns of the 16-bit count, and stops at its top. A
+  // realign since the dequeue expires the whole burst.
+  logic [AGE_BITS-1:0] burst_age;
+  logic                burst_stale;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_age <= '0;
+      burst_stale <= 1'b0;
+    end else if (begin_estimation) begin
+      burst_age <= AGE_BITS'(write_count - rec_start) + AGE_BITS'(write_step);
+      burst_stale <= realign_seen;
+    end else begin
+      if (write_step && burst_age != AGE_FULL) begin
+        burst_age <= burst_age + 1'b1;
+      end
+      if (realign) begin
+        burst_stale <= 1'b1;
+      end
+    end
+  end
+
   // pass chip counters
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -375,9 +420,11 @@ module sic_sched
   end
 
   // read-out beats
-  logic [15:0] beat_chip;
-  logic [15:0] beat_age;
-  logic        beat_expired;
+  logic [15:0]         beat_start_age;
+  logic [AGE_BITS-1:0] beat_age;
+  logic                beat_stale;
+  logic                write_step_late;
+  logic                beat_expired;
   logic        beat_ready;
   logic [7:0]  pass_banks;
   logic [7:0]  beat_banks;
@@ -385,7 +432,7 @@ module sic_sched
   logic        beat_conflict;
   logic        beat_read;
 
-  assign beat_expired = beat_age > 16'(EXPIRE_AGE);
+  assign beat_expired = beat_stale || beat_age > AGE_BITS'(EXPIRE_AGE);
   assign beat_ready = ro_request && readout_starting[0] == 1'b0;
   assign beat_next_chip = ro_request_chip[11:0] + 12'd1;
 
@@ -407,20 +454,28 @@ module sic_sched
   assign ro_overrun = ro_grant && beat_expired;
   assign beat_read = ro_grant && !beat_expired;
 
-  // The age of the next beat is prepared a cycle ahead, with the grant selecting at the end.
+  // The age of the next beat's chip follows the write count of the cycle before, counts every chip written since
+  // the start across turns of the 16-bit count, and stays at its top once there. A realign since the start
+  // expires every beat left.
+  assign beat_start_age = write_count - slot_start;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_chip <= '0;
       beat_age <= '0;
+      beat_stale <= 1'b0;
+      write_step_late <= 1'b0;
     end else begin
+      write_step_late <= write_step;
       if (start_readout) begin
-        beat_chip <= slot_start;
-        beat_age <= write_count - slot_start;
-      end else if (ro_grant) begin
-        beat_chip <= beat_chip + 16'd2;
-        beat_age <= write_count + ~beat_chip - 16'd1;
+        beat_age <= (beat_start_age > 16'(AGE_FULL)) ? AGE_FULL : AGE_BITS'(beat_start_age);
+        beat_stale <= realign_seen;
       end else begin
-        beat_age <= write_count - beat_chip;
+        if (beat_age != AGE_FULL) begin
+          beat_age <= beat_age + AGE_BITS'(write_step_late) - (ro_grant ? AGE_BITS'(2) : AGE_BITS'(0));
+        end
+        if (realign) begin
+          beat_stale <= 1'b1;
+        end
       end
     end
   end
@@ -500,7 +555,7 @@ module sic_sched
   logic [STAGES:1][1:0][SLOTS-1:0][8:0]  stage_address;
   logic [4:1]                            stage_beat;
   logic [4:1]                            stage_beat_parity;
-  logic [15:0]                           stage_chip;
+  logic [10:0]                           stage_offset;
   logic [15:0]                           chip_age;
   logic [1:0][SLOTS-1:0]                 chip_expired;
   logic [1:0]                            expired_sum;
@@ -532,7 +587,7 @@ module sic_sched
       stage_address <= '0;
       stage_beat <= '0;
       stage_beat_parity <= '0;
-      stage_chip <= '0;
+      stage_offset <= '0;
       chip_age <= '0;
       expired_event <= 1'b0;
       expired_count_increment <= '0;
@@ -543,11 +598,11 @@ module sic_sched
       stage_valid[1] <= request_valid;
       stage_bank[1] <= request_bank;
       stage_address[1] <= request_address;
-      stage_chip <= pass_chip;
+      stage_offset <= 11'(pair_count) * 11'(CHIPS);
       stage_beat[1] <= beat_read;
       stage_beat_parity[1] <= ro_request_chip[0];
 
-      chip_age <= write_count - stage_chip;
+      chip_age <= burst_stale ? '1 : 16'(burst_age) - 16'(stage_offset);
 
       for (int k = 2; k <= STAGES; k++) begin
         stage_pass[k] <= stage_pass[k-1];

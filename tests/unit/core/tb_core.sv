@@ -828,13 +828,6 @@ module tb_core;
     end
   end
 
-  // request chip as the scheduler follows it
-  always @(posedge clk) begin
-    if (rst_n && ro_request && ro_request_chip != `SCHED.beat_chip) begin
-      fail("read-out request chip differs from the scheduler's copy");
-    end
-  end
-
   // helpers
 
   task automatic clocks(input int n);
