@@ -12,8 +12,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 # the SRAM macros have a typical view only
+# Their setup and hold checks are derated as well. Every hold value in these views is negative, so the early
+# factor below one is the pessimistic one.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+set_timing_derate -early -cell_check 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */sky130_sram_*]
 
 # the SRAM address and mask pins carry a 0.04 ns slew limit that no cell meets, so they are held to the design's
 # limit here, which is that of the kit's cells; the flow's copy of the macro views leaves them at its 0.5 ns default
