@@ -59,9 +59,9 @@ if {$first_pass} {
         violations, $antennas antenna violations"
     close $handle
     puts "FIRST PASS: $violations routing violations and $antennas antenna violations carried forward"
-} elseif {$violations != 0} {
+} elseif {$violations != 0 || $antennas != 0} {
     write_db $build_dir/5_route_failed.odb
-    stage_error "detailed route ends with $violations violations after antenna repair"
+    stage_error "detailed route ends with $violations violations and $antennas antenna violations after antenna repair"
 }
 
 # placement parasitics here: the routed figures come from extraction, in the views and the sign-off

@@ -178,6 +178,10 @@ open_route_stage 5_route
 set block [ord::get_db_block]
 if {$plan eq ""} {
     puts "eco: nothing to repair"
+    set antennas [check_antennas -report_file $report_dir/5_eco_antenna.rpt]
+    if {!$first_pass && $antennas != 0} {
+        stage_error "the routed database carries $antennas antenna violations"
+    }
     write_db $build_dir/5_eco.odb
     step_done write
     exit 0
