@@ -36,8 +36,8 @@ early: place
 
 ci: model-test xcheck function ci-place ci-early ci-check-floorplan
 
-# the flow through placement, as CI runs it
-ci-place: place
+# the flow through scan stitching, as CI runs it
+ci-place: scan
 
 ci-early: early
 

@@ -79,7 +79,8 @@ check-sdc: place
 		echo "check-sdc: $$mode clean"; \
 	done
 
-check-floorplan: place
+# the floorplan and scan targets on the stitched database
+check-floorplan: $(BUILD_DIR)/3_scan.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 picture: place

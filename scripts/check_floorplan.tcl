@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build_dir/3_place.odb"}]
+set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build_dir/3_scan.odb"}]
 # The outline is sized by its 5:1 aspect ratio and the hub columns, which gives about 26% at placement rather than
 # the requirements' starting 45% (listed as a pending miss); this holds the layout to the floorplan's own figure.
 set utilization_target 26.0
@@ -373,7 +373,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
 }
 if {!$fed} {
-    puts [format "%-4s %-34s %s" "--" "scan chains" "not stitched yet: the scan inputs drive nothing ([llength $flops] flops)"]
+    figure "scan chains" "not stitched: the scan inputs drive nothing ([llength $flops] flops)" 0
 } else {
     # follow each chain from its scan_in through SCD pins, buffers and inverters to a scan_out
     array set scd_of_net {}
