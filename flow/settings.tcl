@@ -37,7 +37,7 @@ set twin_registers {
     sic_replica* {replica}
     sic_sched* {ahead_chip offset_chip pass_chip hazard_chip stage_parity readout_end_extended ro_chip
         readout_rejected ro_reject readout_starting ro_start slot_stored head_stored stage_address read_address
-        stage_bank read_bank stage_beat ro_read_valid stage_chip stage_pass out_issue stage_valid read_valid}
+        stage_bank read_bank stage_beat ro_read_valid stage_pass out_issue stage_valid read_valid}
     sic_spine* {intake_second intake_bus_valid}
     sic_symq* {read_select issued_valid}
 }

@@ -556,7 +556,7 @@ module sic_sched
   logic [4:1]                            stage_beat;
   logic [4:1]                            stage_beat_parity;
   logic [10:0]                           stage_offset;
-  logic [15:0]                           chip_age;
+  logic [AGE_BITS-1:0]                   chip_age;
   logic [1:0][SLOTS-1:0]                 chip_expired;
   logic [1:0]                            expired_sum;
 
@@ -567,7 +567,7 @@ module sic_sched
       for (int s = 0; s < SLOTS; s++) begin
         for (int j = 2 * s; j < 2 * s + 2 && j < CHIPS; j++) begin
           if ((stage_parity[2] ^ j[0]) == h[0]) begin
-            chip_expired[h][s] = chip_age > 16'(EXPIRE_AGE + j);
+            chip_expired[h][s] = chip_age > AGE_BITS'(EXPIRE_AGE + j);
           end
         end
         if (stage_valid[2][h][s] && stage_writes[2] && chip_expired[h][s]) begin
@@ -602,7 +602,7 @@ module sic_sched
       stage_beat[1] <= beat_read;
       stage_beat_parity[1] <= ro_request_chip[0];
 
-      chip_age <= burst_stale ? '1 : 16'(burst_age) - 16'(stage_offset);
+      chip_age <= burst_stale ? AGE_FULL : burst_age - AGE_BITS'(stage_offset);
 
       for (int k = 2; k <= STAGES; k++) begin
         stage_pass[k] <= stage_pass[k-1];
