@@ -96,7 +96,7 @@
    input  logic [5:0]  queue_level,
    input  logic [15:0] write_count
  );
-@@ -369,7 +370,7 @@
+@@ -377,7 +378,7 @@
  
    assign clear_now = clear_apply ? clear_mask : '0;
  
@@ -105,7 +105,7 @@
    (* keep *) logic clamp_clear;
  
    assign clamp_clear = clear_now[CLEAR_CLAMP];
-@@ -409,6 +410,57 @@
+@@ -417,6 +418,57 @@
      end
    end
  
@@ -163,7 +163,7 @@
    // core domain, snapshot transfer
    logic snapshot_request_core;
    logic snapshot_load;
-@@ -430,19 +482,17 @@
+@@ -438,19 +490,17 @@
      end
    end
  
@@ -204,7 +204,7 @@
      .queue_level             (queue_level),
      .write_count             (write_count)
    );
-@@ -280,7 +282,8 @@
+@@ -282,7 +284,8 @@
        .energy_term       (energy_term[14*i +: 14]),
        .product_i         (product_i[18*i +: 18]),
        .product_q         (product_q[18*i +: 18]),
