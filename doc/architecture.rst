@@ -106,22 +106,26 @@ total                                          1,100
 =============================================  ===========
 
 The requirement is about 4,400/``LANES`` cycles a burst, which is 1,100 at four lanes. A burst of 1,100 cycles lasts
-55 chips of intake at 20 cycles a chip (81.92 MHz over 4.096 Mchip/s).
+55 chips of intake at 20 cycles a chip (81.92 MHz over 4.096 Mchip/s). At six lanes a pass takes 342 cycles and a
+burst at most 760.
 
 Age rule
 --------
 
-Chips are named by a 16-bit count, whose low 12 bits are the window index. The age of a chip is the write count less
-its count, modulo 65,536. A record over ``L`` chips is accepted at dequeue when its start's age lies between ``L``
-and the smaller of the stored count and 3,968. The upper bound leaves 128 chips (2,560 cycles, more than two burst
-times) before the oldest chip is overwritten. With 16 bits a record that waited behind a full queue (40 records,
-44,000 cycles, 2,200 chips, plus a decode latency of about 2,000 chips) still reads as old: its age of 5,200 chips
-fails the rule, where 12 bits would have aliased it to 1,104. The stored count keeps the rule from accepting chips
-that were never written after a core reset.
+Chips are named by a 16-bit count, whose low 12 bits are the window index. The age of a chip is the write count less its
+count, modulo 65,536. A record over ``L`` chips is accepted, when a burst is dequeued or a read-out starts, if its
+start's age lies between ``L`` and the smaller of the stored count and 3,968. The upper bound leaves 128 chips (2,560
+cycles, more than two burst times) before the oldest chip is overwritten. With 16 bits a record that waited behind a
+full queue (40 records, 44,000 cycles, 2,200 chips, plus a decode latency of about 2,000 chips) still reads as old: its
+age of 5,200 chips fails the rule, where 12 bits would have aliased it to 1,104. The stored count keeps the rule from
+accepting chips that were never written after a core reset.
 
-Every subtraction read and every read-out beat checks its chips again. A chip is expired when its age exceeds
-4,064, which leaves 32 chips (640 cycles) for the loop and the intake skid. An expired chip is not written back, and
-a read-out beat with an expired chip carries zero.
+Every subtraction read and every read-out beat checks its chips again. A chip is expired once more than 4,064 chips
+have been written since it, which leaves 32 chips (640 cycles) for the loop and the intake skid. The 16-bit age
+cannot tell this after a realign, or once a stalled record has seen the count go round, so the scheduler counts the
+chips written since a burst's dequeue and since a read-out's start in a saturating counter, and a realign since
+then expires the whole record. An expired chip is not written back, and a read-out beat with an expired chip
+carries zero.
 
 Clocks and resets
 -----------------

@@ -67,7 +67,7 @@ One chip word arrives every 20 cycles on average, and consecutive ``in_valid`` c
 There is no backpressure. After a core reset the intake discards words until a word with ``in_sync``, which is
 written as chip 0 and starts the stored count at 1. A word with ``in_sync`` whose count would not be zero realigns the
 count to zero and restarts the stored count at 1. ``in_sync`` is ignored while ``in_valid`` is low. A word is written
-into the window within 8 cycles of its arrival.
+into the window within 8 cycles of its arrival. Intake may pause for any length of time.
 
 Records
 -------
@@ -113,8 +113,9 @@ The queue holds up to 40 records in the symbol buffer, in arrival order. ``sym_r
 is free. Symbol words are registered at the pins before they are decoded, so ``sym_ready`` falls in the second
 cycle after the word that fills the last slot is accepted. One more word can be accepted in between, and it is held
 in the input register, not lost and not yet queued, until a slot is free. The decoder must hold a word while
-``sym_ready`` is low. A record is queued at its ``sym_last`` and leaves the queue when the scheduler
-dequeues it.
+``sym_ready`` is low. A record is queued at its ``sym_last``. A burst leaves the queue when its subtraction pass
+starts, because both passes load its replica from the queue. A read-out leaves it once no burst is ahead of it and
+the last beat of the previous read-out has been accepted.
 
 After a core reset the queue discards every word up to and including the next word with ``sym_last``, and counts
 the discarded record in ``LOST_COUNT``. The decoder can resynchronize after it sees a core reset by sending one word
@@ -123,14 +124,15 @@ with ``sym_last`` high.
 Scheduling and the age rule
 ---------------------------
 
-Records take effect in queue order while ``CTRL.RUN`` is set. Clearing ``RUN`` stops the dequeue of further
-records, and a record already dequeued runs to its end. A burst is cancelled in an estimation pass over its
+Records take effect in queue order while ``CTRL.RUN`` is set. Clearing ``RUN`` stops further bursts from being
+dequeued and further read-outs from leaving the queue. A dequeued burst, or a read-out that has left the queue, runs
+to its end. A burst is cancelled in an estimation pass over its
 1,024 chips, a fit, and a subtraction pass that writes every chip of the burst once. The result of a burst is a
 function of the window contents after every earlier record has taken effect, so the order in which the passes of
 different bursts overlap in time is not visible.
 
-At dequeue, a record over ``L`` chips (1,024 for a burst, ``2N`` for a read-out) starting at ``S`` is accepted when
-its age ``a = (W - S) mod 65536`` satisfies
+When a burst is dequeued or a read-out starts, a record over ``L`` chips (1,024 for a burst, ``2N`` for a
+read-out) starting at ``S`` is accepted when its age ``a = (W - S) mod 65536`` satisfies
 
 ``L <= a <= min(stored count, 3968)``
 
@@ -139,8 +141,9 @@ chips from being overwritten. A burst that fails is dropped and sets ``STATUS.DR
 A read-out that fails still delivers its ``N`` beats, each with data zero, and each beat counts in
 ``OVERRUN_COUNT`` and sets ``STATUS.OVERRUN``.
 
-A chip is expired when its age ``(W - c) mod 65536`` exceeds 4,064. The subtraction pass checks every chip when it
-reads it, and does not write back an expired chip, which counts in ``EXPIRED_COUNT`` and sets ``STATUS.EXPIRED``. A
+A chip of a dequeued burst or of a started read-out is expired once more than 4,064 chips have been written since
+it, counting every turn of the 16-bit count, or once the count has been realigned since the burst was dequeued or
+the read-out started. The subtraction pass checks every chip when it reads it, and does not write back an expired chip, which counts in ``EXPIRED_COUNT`` and sets ``STATUS.EXPIRED``. A
 read-out checks both chips of every beat when it reads them. While ``CTRL.SUBTRACT`` is clear nothing is
 written back and no chip counts as expired. A beat with an expired chip carries data zero, counts
 in ``OVERRUN_COUNT`` and sets ``STATUS.OVERRUN``.
@@ -148,12 +151,12 @@ in ``OVERRUN_COUNT`` and sets ``STATUS.OVERRUN``.
 Read-out
 --------
 
-A read-out is dequeued once the previous burst's subtraction pass has written its last chip, so its beats carry the
+A read-out starts once the previous burst's subtraction pass has written its last chip, so its beats carry the
 window after every earlier record. The next record can be dequeued while the read-out runs, but a subtraction pass
 never writes a chip that an unfinished read-out has still to read. It is held until the read-out has passed that
 chip. One read-out runs at a time. Read-out beats use bank read cycles that no pass needs. Beats leave in order,
-and ``res_valid`` stays high with the same ``res_data`` until the beat is accepted. A read-out of zero beats
-delivers nothing.
+and ``res_valid`` stays high with the same ``res_data`` until the beat is accepted. At most nine beats have been read
+and not yet accepted. A read-out of zero beats delivers nothing.
 
 Requests that meet
 ------------------
@@ -196,8 +199,8 @@ A write or read frame with a hop count above zero leaves with the hop count one 
 zero is executed here and leaves as a response (operation 2, hop count 0) with the same address. A read response
 carries the register's value in byte 2, and a write response carries the written data. Responses and reserved
 frames pass unchanged. A frame that ends before its third byte is not executed, and its bytes leave as the rules
-above change them, because byte 0 has left before the frame is seen to be short. A write takes effect in the cycle
-after its byte 2.
+above change them, because byte 0 has left before the frame is seen to be short. A write takes effect at the edge at
+which its response's byte 2 leaves.
 
 Registers
 ---------
@@ -207,7 +210,8 @@ address    name               access  reset    content
 =========  =================  ======  =======  ==================================================================
 0x00       ``ID``             R       0x5C     block identifier
 0x01       ``CTRL``           R/W     0x03     bit 0 ``RUN`` (records are dequeued), bit 1 ``SUBTRACT`` (the
-                                               subtraction pass writes back)
+                                               subtraction pass writes back), bits 7:2 read 0. ``SUBTRACT`` is
+                                               taken when a subtraction pass starts and holds for the whole pass
 0x02       ``STATUS``         R/W1C   0x20     sticky bits, below (``CORE_RESET`` is set after power-up)
 0x03       ``DROP_COUNT``     R/WC    0x00     bursts dropped by the age rule
 0x04       ``FORMAT_COUNT``   R/WC    0x00     records dropped for their type or length
@@ -230,7 +234,9 @@ bit    name            set by
 2      ``LOST``        a record discarded after a core reset
 3      ``OVERRUN``     a read-out beat delivered as zero
 4      ``EXPIRED``     a chip not written back because it had expired
-5      ``CORE_RESET``  the core domain was in reset, including at power-up
+5      ``CORE_RESET``  the core domain was in reset, including at power-up. It stays set while the core is in
+                       reset and for up to 5 ``ring_clk`` cycles after ``rst_n`` is released, so a clear in that
+                       time has no effect
 6      ``CLAMP``       a clamp in a subtraction pass, in revision B1 (reads 0 in revision A0)
 7                      reads 0
 =====  ==============  ==========================================================================================
@@ -246,8 +252,8 @@ A0 the bit reads 0 and writing it has no effect.
 A record's status event reaches the core's sticky bits and counters within 32 ``clk`` cycles of the event.
 Status, counters, ``QUEUE_LEVEL`` and the write count live in the core domain and are read from a snapshot that the
 ring domain refreshes continuously. A read returns core state that is at most 24 ``ring_clk`` cycles old, and a
-clear or a ``CTRL`` write reaches the core within 12 ``ring_clk`` cycles of the frame's byte 2. ``CORE_RESET`` lives
-in the ring domain and is cleared there at once.
+clear or a ``CTRL`` write reaches the core within 12 ``ring_clk`` cycles of the frame's byte 2. A clear that reaches
+the core while it is in reset has no effect. ``CORE_RESET`` lives in the ring domain and is cleared there at once.
 
 Resets
 ------
@@ -271,8 +277,8 @@ reset            minimum length          effect
                                          ignored. A transfer to or from the core that is pending completes
                                          first, and the registers it reads are held until then. After release
                                          the ring loads the reset values into the core's shadows within 40
-                                         ``ring_clk`` cycles. The core keeps
-                                         running throughout.
+                                         ``ring_clk`` cycles. ``CORE_RESET`` is cleared, unless the core was
+                                         in reset during the ring reset. The core keeps running throughout.
 both             400 ns                  everything returns to its reset state, as at power-up
 ===============  ======================  =====================================================================
 

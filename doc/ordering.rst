@@ -29,16 +29,18 @@ write count                A word is counted in the cycle in which it is written
                            not counted.
 burst dequeue              A burst is dequeued, and the age rule is applied, in the cycle in which the previous
                            subtraction pass issues its last read. Its estimation pass starts in the next cycle.
-read-out dequeue           A read-out is dequeued after the last write-back of the last burst that ran, so in the
-                           cycle after that write-back at the earliest. A burst dropped by the age rule does not
-                           count as the previous burst.
-one read-out at a time     The next read-out is dequeued only after the last beat of the previous one has been
+read-out start             A read-out starts after the last write-back of the last burst that ran, so in the cycle
+                           after that write-back at the earliest. A burst dropped by the age rule does not count as
+                           the previous burst.
+one read-out at a time     The next read-out leaves the queue only after the last beat of the previous one has been
                            accepted (``res_valid`` and ``res_ready`` both high).
 read-out order             A subtraction read of chip ``c`` is held while ``c`` lies between the next chip that the
                            unfinished read-out has still to read and its last chip. The read-out position advances
                            when a beat has been read from the banks, not when the beat is requested.
-expiry checks              A subtraction read and a read-out beat compare each chip against the write count in the
-                           cycle of the read (age over 4,064 is expired). Estimation reads are not checked again.
+expiry checks              A subtraction read and a read-out beat check each chip in the cycle of the read. The chip
+                           is expired once more than 4,064 chips have been written since it, counting every turn of
+                           the 16-bit count, or once the count has been realigned since the burst was dequeued or
+                           the read-out started. Estimation reads are not checked again.
 =========================  ==========================================================================================
 
 The margins follow from the intake spacing. An estimation pass lasts at most 512 + 8 cycles including the hazard

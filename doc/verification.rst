@@ -50,7 +50,7 @@ hold for any timing that the bounds cover.
 bound                                              value                   source
 =================================================  ======================  =========================================
 a burst's dequeue after an accepted burst          1,024 cycles or more    two passes of 512 reads at four lanes
-a read-out's dequeue after an accepted burst       1,029 cycles or more    the last write-back at offset 5
+a read-out's start after an accepted burst         1,029 cycles or more    the last write-back at offset 5
 intake word written                                8 cycles at most        the specification
 record words taken                                 10 cycles a word and    the bench's allowance
                                                    20 more
