@@ -68,7 +68,7 @@ when the reload after a ring reset is due must show its first beat within a furt
 Runs
 ----
 
-CPU times are for one run on one core of an idle machine. The runs take about 7.5 s together, and up to half as
+CPU times are for one run on one core of an idle machine. The runs take about 12 s together, and up to half as
 much again on a loaded machine.
 
 ==========================  ==========  ==========  ===============================================================
@@ -82,6 +82,9 @@ run                         CPU (s)     checks      subject
 ``+test=resets +seed=2``    3.0         104,070     as seed 1 with other offsets, gaps and ``res_ready`` patterns
 ``+test=ring``              0.2         5,954       ring frames, registers, crossings and ``CTRL``
 ``+test=dsp``               1.4         84,268      datapath against the model, ordering cases 3 to 10
+``+test=realign``           3.5         822,082     records in flight across a realignment and a turn of the count
+``+test=clear_reset``       0.5         24,422      clears answered on the ring, then a ring reset
+``+test=held``              0.4         81,898      read-outs behind beats that wait at the residual port
 ==========================  ==========  ==========  ===============================================================
 
 workload
@@ -177,6 +180,40 @@ after cancellation and ``FIGURE residual_reduction_centibel`` over them. Then co
 during which ``RUN`` is cleared and which must complete, and four fit corners: a window of zeros (no phase step and
 no shift), a sparse window of single steps, and two bursts at four times full scale whose gain saturates at 511 in
 I and in Q. Every beat is compared with the model.
+
+realign
+~~~~~~~
+
+The intake runs at a word every 10 cycles. A burst over chips 30 to 1,053 is dequeued at a write count of 1,214,
+and the next intake word after the dequeue allowance carries ``in_sync``. After 1,200 new chips a read-out of chips
+0 to 399 must carry them as sent, and every chip of the burst counts in ``EXPIRED_COUNT``. A read-out of chips 120
+to 319 is then held at its first beat, the count is realigned 2,000 cycles later, and ``res_ready`` rises 400 chips
+after that. The first beat carries the old chips, the eight beats that may have been read ahead carry them or zero,
+and every later beat is zero and counts in ``OVERRUN_COUNT``. Last, a read-out of chips 270 to 669 is held at its
+first beat with a burst over chips 290 to 1,313 behind it, whose subtraction pass waits for the read-out, while the
+count goes once round to chip 330 of the next turn. The read-out's later beats are zero, every chip of the burst has
+expired, and chips 100 to 1,299 of the next turn read back as sent. The turn takes about 650,000 cycles, since the
+intake cannot run faster.
+
+clear_reset
+~~~~~~~~~~~
+
+``FORMAT_COUNT`` holds 1 after a record of a reserved type. A write of ``STATUS`` or of ``CTRL`` is followed back to
+back by a write of ``FORMAT_COUNT``, and a ring reset of 400 ns is asserted 1 to 196 ns after the ``ring_clk`` edge
+at which the second write takes effect, in steps of 5 ns. After the reload ``FORMAT_COUNT`` must read 0, ``STATUS``
+must show the first write's clear, and ``CTRL`` its reset value. Then a core reset is released at 20 phases of
+``ring_clk``, a resync word and a record of a reserved type follow, and the ``FORMAT_COUNT`` clear takes effect at the
+first edge 32 ``clk`` cycles after that record, while the reload that follows the core reset is under way. A ring
+reset 1 to 76 ns after that edge must leave ``FORMAT_COUNT`` at 0.
+
+held
+~~~~
+
+``res_ready`` is held low at the first beat of a read-out of 4 beats, with a second one of 4 beats queued, and
+``RUN`` is cleared 300 cycles later. The first read-out's beats are delivered, nothing more is offered for 1,500
+cycles, ``QUEUE_LEVEL`` reads 1, and the second read-out runs once ``RUN`` is set. Then, for each length from 40 to
+59 beats, a read-out whose range runs 60 chips past the write count waits behind 4 held beats for 3,000 cycles. Once
+they are accepted it must carry every chip as sent, and ``OVERRUN_COUNT`` must stay 0.
 
 Ordering counterexamples
 ------------------------
@@ -391,9 +428,9 @@ Not tested
 * Revision B1 beyond its RTL: the ECO netlist, its gate-level runs and its timing.
 * The cycle of a dequeue, a bank read or a hazard release, which the ports do not show. A word's write within 8
   cycles is seen only through the age rule and the data.
-* The dsp, age, expiry and resets runs send intake words every 10 cycles over long stretches, so their average rate
-  is above the specification's one word every 20 cycles. The workload and the replayed bursts of the resets run
-  keep to 20.
+* The dsp, age, expiry, resets, realign and held runs send intake words every 10 cycles over long stretches, so
+  their average rate is above the specification's one word every 20 cycles. The workload and the replayed bursts of
+  the resets run keep to 20.
 * Intake closer than 10 cycles or at an average rate other than the runs', reset pulses shorter than the
   specification's minimum, and clock periods other than the stated ones.
 * The latency from a record's eligibility to its first beat, beyond the allowances above.

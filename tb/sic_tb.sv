@@ -364,6 +364,7 @@ module sic_tb;
 
   localparam int BEAT_WINDOW = 0;
   localparam int BEAT_MODEL = 1;
+  localparam int BEAT_STALE = 2;
 
   typedef struct {
     int readout;
@@ -468,6 +469,19 @@ module sic_tb;
     readout_info[beat.readout] = info;
   endfunction
 
+  // a beat that may have been read before the chip count moved on, else zero, and never data after a zero beat
+  function automatic void judge_stale_beat(ref beat_t beat, input logic [63:0] got);
+    checks++;
+    if (got == 64'h0) begin
+      readout_info[beat.readout].zero_beats++;
+      zero_beats_total++;
+    end else if (got != beat.data || readout_info[beat.readout].zero_beats > 0) begin
+      fail($sformatf("read-out %0d beat %0d: got 0x%016h, expected zero%s", beat.readout, beat.index, got,
+                     readout_info[beat.readout].zero_beats > 0 ? " after a zero beat" :
+                     $sformatf(" or 0x%016h, read before the count moved on", beat.data)));
+    end
+  endfunction
+
   function automatic void monitor_residual();
     if (edge_quiet) begin
       if (edge_res_valid)
@@ -511,6 +525,8 @@ module sic_tb;
           readout_info[beat.readout].zero_beats++;
           zero_beats_total++;
         end
+      end else if (beat.kind == BEAT_STALE) begin
+        judge_stale_beat(beat, edge_res_data);
       end else begin
         judge_window_beat(beat, edge_res_data);
       end
@@ -2414,6 +2430,278 @@ module sic_tb;
     expect_counters(CORE_RESET | LOST, 0, 0, 1, 0, 0, "after both resets in test mode");
   endtask
 
+  // chip count moved on under records in flight
+
+  task automatic wait_presented(int id);
+    while (!(beat_queue.size() > 0 && beat_queue[0].readout == id && beat_queue[0].presented))
+      @(core_tick);
+  endtask
+
+  task automatic realign_count();
+    intake_sync_pending = 1'b1;
+    while (intake_sync_pending)
+      @(core_tick);
+  endtask
+
+  // held at its first beat, which is presented before the count moves on, so the beats read ahead may carry the
+  // chips as they were then and every later beat must be zero
+  function automatic int send_stale_readout(int start, int beats);
+    logic [31:0] words[$];
+    readout_t info = '{default: 0};
+    int id;
+    words.push_back(readout_word(start, beats));
+    hold_beat(record_count + 1, 0, 0);
+    id = push_record(words);
+    info.start = start;
+    info.beats = beats;
+    readout_info[id] = info;
+    for (int k = 0; k < beats; k++) begin
+      beat_t beat = '{default: 0};
+      int first = start + 2 * k;
+      beat.readout = id;
+      beat.index = k;
+      beat.kind = k == 0 || k > READ_AHEAD ? BEAT_MODEL : BEAT_STALE;
+      if (k <= READ_AHEAD)
+        beat.data = {window_model[(first + 1) & 16'hFFFF], window_model[first & 16'hFFFF]};
+      beat_queue.push_back(beat);
+    end
+    return id;
+  endfunction
+
+  task automatic test_realign();
+    int burst;
+    int stale;
+    int id;
+
+    power_up();
+    resync();
+    clear_all();
+    start_intake(10, 2);
+
+    // burst dequeued, then the count realigned before its subtraction pass
+    wait_chips(1214);
+    burst = send_burst(30, 16'h4B1D, 380, 1);
+    wait_accepted(burst);
+    core_cycles(DEQUEUE_ALLOWANCE);
+    realign_count();
+    wait_chips(1200);
+    id = send_readout(0, 200);
+    wait_readout(id);
+    check_readout(id, 200, 0, "chips written after the realignment, under a burst dequeued before it");
+    settle();
+    expect_counters(EXPIRED, 0, 0, 0, 0, 1024, "after a burst dequeued before the realignment");
+    clear_all();
+
+    // read-out held across a realignment, clear of the chips under the burst
+    stale = send_stale_readout(120, 100);
+    wait_presented(stale);
+    core_cycles(2000);
+    realign_count();
+    wait_chips(400);
+    hold_readout = -1;
+    wait_readout(stale);
+    $display("realign: read-out held across the realignment gave %0d zero beats of 100",
+             readout_info[stale].zero_beats);
+    settle();
+    expect_counters(OVERRUN, 0, 0, 0, readout_info[stale].zero_beats, 0,
+                    "after a read-out held across the realignment");
+    clear_all();
+
+    // a read-out and the burst behind it wait while the count goes once round, and the burst's subtraction pass,
+    // released at chip 330 of the next turn, meets chips with its own numbers
+    wait_chips(1400);
+    stale = send_stale_readout(270, 200);
+    void'(send_burst(290, 16'h3C5A, -620, 3));
+    wait_presented(stale);
+    wait_chips(65536 + 330);
+    hold_readout = -1;
+    wait_readout(stale);
+    $display("realign: read-out held over a turn of the count gave %0d zero beats of 200",
+             readout_info[stale].zero_beats);
+    fence();
+    wait_chips(65536 + 1400);
+    id = send_readout(65536 + 100, 600);
+    wait_readout(id);
+    check_readout(id, 600, 0, "chips of the next turn, under a burst held over the turn");
+    settle();
+    expect_counters(OVERRUN | EXPIRED, 0, 0, 0, readout_info[stale].zero_beats, 1024,
+                    "after a read-out and a burst held over a turn of the count");
+    pause_intake();
+  endtask
+
+  // ring reset right after a clear that waits behind another transfer
+
+  task automatic clear_behind_transfer(bit behind_ctrl, int offset);
+    logic [31:0] words[$];
+    realtime effect;
+    int id;
+    string ahead = "STATUS";
+    string where;
+    if (behind_ctrl)
+      ahead = "CTRL";
+    where = $sformatf("ring_rst_n %0d ns after a FORMAT_COUNT clear behind a %s write", offset, ahead);
+    ring_write(FORMAT_COUNT, 8'h00);
+    ring_write(STATUS, FORMAT);
+    ring_cycles(13);
+    words = '{32'h8000_0000};
+    id = push_words(words, 1'b1);
+    wait_accepted(id);
+    settle();
+    expect_register(FORMAT_COUNT, 8'h01, {"FORMAT_COUNT before ", where});
+
+    // back-to-back frames, the reset timed from the edge at which the second takes effect
+    ring_acquire();
+    if (behind_ctrl)
+      ring_frame(8'h00, CTRL, 8'h01);
+    else
+      ring_frame(8'h00, STATUS, FORMAT);
+    ring_frame(8'h00, FORMAT_COUNT, 8'h00);
+    ring_push(1'b0, 8'h0);
+    while (ring_send_queue.size() > 1)
+      @(ring_tick);
+    ring_release();
+    effect = last_byte2_time + RING_PERIOD;
+    #(effect + real'(offset) - $realtime);
+    ring_reset_begin();
+    #(400.0);
+    ring_reset_end();
+
+    ring_cycles(int'(RELOAD_RING_CYCLES));
+    settle();
+    expect_register(FORMAT_COUNT, 8'h00, {"FORMAT_COUNT after ", where});
+    expect_register(STATUS, behind_ctrl ? FORMAT : 8'h00, {"STATUS after ", where});
+    expect_register(CTRL, CTRL_RESET, {"CTRL after ", where});
+  endtask
+
+  // rst_n is released at a phase of ring_clk, and the clear takes effect at the first edge 32 clk cycles past the
+  // format event, so that the event has reached the counter before the clear can
+  task automatic clear_behind_reload(real phase, int offset);
+    logic [31:0] words[$];
+    realtime effect;
+    int id;
+    string where = $sformatf("ring_rst_n %0d ns after a FORMAT_COUNT clear behind the reload, %0.1f ns phase",
+                             offset, phase);
+    intake_on = 1'b0;
+    core_cycles(4);
+    core_reset_begin();
+    core_cycles(18);
+    @(ring_tick);
+    #(phase);
+    core_reset_end();
+    words = '{32'h1234_5678};
+    void'(push_words(words, 1'b1));
+    words = '{32'h8000_0000};
+    id = push_words(words, 1'b1);
+    wait_accepted(id);
+
+    ring_acquire();
+    @(ring_tick);
+    while ($realtime + 4.5 * RING_PERIOD < record_accept_time[id] + 32.0 * clock_period)
+      @(ring_tick);
+    ring_frame(8'h00, FORMAT_COUNT, 8'h00);
+    ring_push(1'b0, 8'h0);
+    while (ring_send_queue.size() > 1)
+      @(ring_tick);
+    ring_release();
+    effect = last_byte2_time + RING_PERIOD;
+    #(effect + real'(offset) - $realtime);
+    ring_reset_begin();
+    #(400.0);
+    ring_reset_end();
+
+    ring_cycles(int'(RELOAD_RING_CYCLES));
+    settle();
+    expect_register(FORMAT_COUNT, 8'h00, {"FORMAT_COUNT after ", where});
+    expect_register(LOST_COUNT, 8'h01, {"LOST_COUNT after ", where});
+    expect_register(CTRL, CTRL_RESET, {"CTRL after ", where});
+  endtask
+
+  task automatic test_clear_reset();
+    power_up();
+    resync();
+    clear_all();
+    for (int offset = 1; offset <= 196; offset += 5) begin
+      clear_behind_transfer(1'b0, offset);
+      clear_behind_transfer(1'b1, offset);
+    end
+    for (int step = 0; step < 20; step++)
+      for (int offset = 1; offset <= 76; offset += 25)
+        clear_behind_reload(2.5 * step, offset);
+  endtask
+
+  // read-out waiting behind the beats of the one ahead
+
+  // every beat must carry the words sent, also for chips that have not arrived yet
+  function automatic int send_intake_readout(int start, int beats);
+    logic [31:0] words[$];
+    readout_t info = '{default: 0};
+    int id;
+    words.push_back(readout_word(start, beats));
+    id = push_record(words);
+    info.start = start;
+    info.beats = beats;
+    readout_info[id] = info;
+    for (int k = 0; k < beats; k++) begin
+      beat_t beat = '{default: 0};
+      beat.readout = id;
+      beat.index = k;
+      beat.kind = BEAT_MODEL;
+      beat.data = {intake_word(start + 2 * k + 1), intake_word(start + 2 * k)};
+      beat_queue.push_back(beat);
+    end
+    return id;
+  endfunction
+
+  task automatic test_held();
+    int ahead;
+    int behind;
+    int offered;
+
+    power_up();
+    resync();
+    clear_all();
+    start_intake(10, 2);
+    wait_chips(1500);
+
+    // RUN cleared while the beats ahead wait keeps the next read-out queued
+    ahead = send_held_readout(intake_chip - 300, 4, 0);
+    behind = send_readout(intake_chip - 200, 4);
+    wait_presented(ahead);
+    core_cycles(300);
+    set_ctrl(8'h02);
+    hold_readout = -1;
+    wait_readout(ahead);
+    count_offers(1500, offered);
+    check_equal(offered, 0, "cycles with res_valid after the last beat ahead, with RUN clear");
+    settle();
+    expect_register(QUEUE_LEVEL, 8'h01, "QUEUE_LEVEL with RUN cleared while the beats ahead waited");
+    set_ctrl(8'h03);
+    wait_readout(behind);
+    check_readout(ahead, 4, 0, "read-out ahead when RUN was cleared");
+    check_readout(behind, 4, 0, "read-out released when RUN is set again");
+    settle();
+    expect_register(QUEUE_LEVEL, 8'h00, "QUEUE_LEVEL after RUN is set again");
+    expect_counters(8'h00, 0, 0, 0, 0, 0, "after the read-out held by RUN");
+
+    // the read-out behind reaches 60 chips past the write count while the beats ahead wait, and ends 240 chips
+    // behind it once they have been accepted
+    for (int beats = 40; beats < 60; beats++) begin
+      ahead = send_held_readout(intake_chip - 200, 4, 0);
+      behind = send_intake_readout(intake_chip + 60 - 2 * beats, beats);
+      wait_presented(ahead);
+      core_cycles(3000);
+      hold_readout = -1;
+      wait_readout(behind);
+      check_readout(ahead, 4, 0, $sformatf("read-out ahead of one of %0d beats", beats));
+      check_equal(readout_info[behind].zero_beats, 0,
+                  $sformatf("zero beats of a read-out of %0d beats behind one whose beats waited", beats));
+      settle();
+      expect_register(OVERRUN_COUNT, 8'h00, $sformatf("OVERRUN_COUNT after a read-out of %0d beats", beats));
+    end
+    expect_counters(8'h00, 0, 0, 0, 0, 0, "after the read-outs behind waiting beats");
+    pause_intake();
+  endtask
+
   // sequencer
 
   bit test_started = 1'b0;
@@ -2434,6 +2722,9 @@ module sic_tb;
       "resets": limit = 600000.0 * clock_period;
       "ring": limit = 40000.0 * clock_period;
       "dsp": limit = 400000.0 * clock_period;
+      "realign": limit = 800000.0 * clock_period;
+      "clear_reset": limit = 150000.0 * clock_period;
+      "held": limit = 120000.0 * clock_period;
       default: finish_run({"unknown test ", test_name});
     endcase
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clock_period);
@@ -2507,6 +2798,30 @@ module sic_tb;
     wait (test_started);
     if (test_name == "dsp") begin
       test_dsp();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "realign") begin
+      test_realign();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "clear_reset") begin
+      test_clear_reset();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "held") begin
+      test_held();
       end_test();
     end
   end
