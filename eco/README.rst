@@ -70,7 +70,7 @@ flip-flops and ``lane_result`` at ss_100C_1v60 with the final parasitics.
 Test
 ----
 
-The B1 testbench runs the nine runs of ``design_b1.json`` on ``build/b1``, with vector cases from the model in
+The B1 testbench runs the twelve runs of ``design_b1.json`` on ``build/b1``, with vector cases from the model in
 revision B1 in ``tests/cases/b1`` (``doc/verification.rst``, Revision B1). Until B1 has its own sign-off
 configuration, the bench is run from a configuration that includes ``signoff/sic.limits.toml``, names
 ``eco/design_b1.json`` and repeats the modes and macros of ``signoff/sic.toml``, with ``--only
@@ -79,8 +79,8 @@ lock,design,bench``.
 ===============================  ===========================================================
 run                              result
 ===============================  ===========================================================
-A0 bench on A0                   8 of 8 runs pass
-B1 bench on B1                   9 of 9 runs pass, ``cycles_per_burst`` 1,093
+A0 bench on A0                   11 of 11 runs pass
+B1 bench on B1                   12 of 12 runs pass, ``cycles_per_burst`` 1,093
 B1 bench on A0 RTL               clamp, workload and age fail
 ===============================  ===========================================================
 

@@ -224,7 +224,7 @@
  
    localparam logic [7:0] BLOCK_ID = 8'h5C;
    localparam logic [7:0] CTRL_RESET = 8'h03;
-@@ -738,9 +739,17 @@
+@@ -754,9 +755,17 @@
      ring_release();
    endtask
  
@@ -242,7 +242,7 @@
      check_equal(value, expected, $sformatf("%s (register 0x%02h)", what, address));
    endtask
  
-@@ -755,6 +764,7 @@
+@@ -771,6 +780,7 @@
        ring_write(8'(address), 8'h00);
      ring_cycles(13);
      zero_beats_total = 0;
@@ -250,7 +250,7 @@
    endtask
  
    task automatic expect_counters(logic [7:0] status, int drops, int formats, int lost, int overruns, int expired,
-@@ -799,6 +809,7 @@
+@@ -815,6 +825,7 @@
  
    function automatic void burst_words(output logic [31:0] words[$], input int start, int code_seed, int frequency,
                                        int phase);
@@ -258,7 +258,7 @@
      words.delete();
      words.push_back({2'd0, 3'd0, 11'd0, 16'(start)});
      words.push_back({2'd0, 2'(phase), 12'(frequency), 16'(code_seed)});
-@@ -881,6 +892,7 @@
+@@ -897,6 +908,7 @@
  
    task automatic core_reset_begin(bit keep_words = 1'b0);
      rst_n = 1'b0;
@@ -266,7 +266,7 @@
      core_reset_time = $realtime;
      core_resets++;
      flush_core_expectations();
-@@ -1015,6 +1027,10 @@
+@@ -1031,6 +1043,10 @@
    localparam int CONTROL_READY = 4;
    localparam int CONTROL_HOLD = 5;
    localparam int CONTROL_WAIT = 6;
@@ -277,7 +277,7 @@
  
    logic [63:0] file_entries [0:16383];
    logic [63:0] file_beats [0:65535];
-@@ -1032,19 +1048,19 @@
+@@ -1048,19 +1064,19 @@
    task automatic load_case(string name);
      logic [31:0] words [0:65536];
      string path;
@@ -301,7 +301,7 @@
      $readmemh(path, file_registers);
      if (file_word_count == 0 || file_entry_count == 0)
        finish_run($sformatf("vector case %s is missing or empty", name));
-@@ -1078,6 +1094,17 @@
+@@ -1094,6 +1110,17 @@
              hold_for = int'(word[11:0]);
            end
            CONTROL_WAIT: core_cycles(int'(word[23:0]));
@@ -319,7 +319,7 @@
            default: fail($sformatf("bench fault: unknown control entry 0x%08h", word));
          endcase
          continue;
-@@ -2414,6 +2441,27 @@
+@@ -2430,6 +2457,27 @@
      expect_counters(CORE_RESET | LOST, 0, 0, 1, 0, 0, "after both resets in test mode");
    endtask
  
@@ -344,18 +344,18 @@
 +    expect_register(STATUS, CORE_RESET | LOST, "STATUS after rst_n with CLAMP set");
 +  endtask
 +
-   // sequencer
+   // chip count moved on under records in flight
  
-   bit test_started = 1'b0;
-@@ -2434,6 +2482,7 @@
+   task automatic wait_presented(int id);
+@@ -2722,6 +2770,7 @@
        "resets": limit = 600000.0 * clock_period;
        "ring": limit = 40000.0 * clock_period;
        "dsp": limit = 400000.0 * clock_period;
 +      "clamp": limit = 300000.0 * clock_period;
-       default: finish_run({"unknown test ", test_name});
-     endcase
-     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clock_period);
-@@ -2510,5 +2559,13 @@
+       "realign": limit = 800000.0 * clock_period;
+       "clear_reset": limit = 150000.0 * clock_period;
+       "held": limit = 120000.0 * clock_period;
+@@ -2801,6 +2850,14 @@
        end_test();
      end
    end
@@ -368,4 +368,5 @@
 +    end
 +  end
  
- endmodule
+   initial begin
+     wait (test_started);

@@ -36,7 +36,8 @@
     "data": ["tests/cases/b1"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=records", "+test=age", "+test=expiry", "+test=resets +seed=1",
-                 "+test=resets +seed=2", "+test=ring", "+test=dsp", "+test=clamp"]
+                 "+test=resets +seed=2", "+test=ring", "+test=dsp", "+test=clamp",
+                 "+test=realign", "+test=clear_reset", "+test=held"]
   },
   "spec": "doc/interface.rst",
   "model": "model/sic_model.py",
