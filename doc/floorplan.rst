@@ -133,10 +133,11 @@ After the clock trees the channels' upper parts carry the tree's branches and th
 route stage's global route keeps back less of each layer than the placement's (met1 25%, met2 and met3 5%, met4
 none, against 35%, 15%, 10% and 10%); with the placement's reserve it overflowed 715 edges there (run route-1).
 
-Global placement starts every unit in its own zone of these regions (``unit_zones`` in ``flow/settings.tcl``), and
-a fenced cell anywhere in its fence, and it keeps the fences. Without the zones, the placer split each lane into two
-parts about 1.5 mm apart and took the scheduler to the west end of the strip. Without the fences, legalization
-packed the port cells into the top of each channel (run place-5 in ``runs/hub.rst``). ``scripts/check_floorplan.tcl`` holds the placed database to these limits:
+Global placement starts every unit in its own zone of these regions (``unit_zones`` in ``flow/settings.tcl``), and a
+fenced cell anywhere in its fence, and it keeps the fences. Without the zones, the placer split each lane into two parts
+about 1.5 mm apart and took the scheduler to the west end of the strip. Without the fences, legalization packed the port
+cells into the top of each channel (run place-5 in ``runs/hub.rst``). ``scripts/check_floorplan.tcl`` holds the database
+after scan stitching (``3_scan.odb``), spares included, to these limits:
 
 ================  ====================
 region            limit

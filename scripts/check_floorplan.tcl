@@ -7,7 +7,7 @@ set utilization_target 26.0
 set utilization_tolerance 3.0
 set aspect_range {4.5 5.5}
 set pin_clearance 1.0
-# densities at placement, before the clock tree and spares
+# densities with the spares and scan repeaters placed, before the clock tree
 set density_limit {channel 40 select 75 symq_write 75 strip 75 hub 75 buffer_band 75}
 
 read_db $database
@@ -365,6 +365,45 @@ proc clock_root {iterm} {
     }
     return ""
 }
+# The next element of a chain after a net: the flip-flop whose SCD it reaches, or the scan_out port, searched
+# through buffers and inverters only, since a flip-flop's Q also feeds its logic and repair buffers.
+proc chain_successor {net} {
+    global scd_of_net
+    set found {}
+    set visited {}
+    set frontier [list $net]
+    while {[llength $frontier] && [llength $visited] < 256} {
+        set next_frontier {}
+        foreach current $frontier {
+            lappend visited [$current getName]
+            if {[info exists scd_of_net([$current getName])]} {
+                foreach inst $scd_of_net([$current getName]) {
+                    lappend found [list flop $inst]
+                }
+            }
+            foreach bterm [$current getBTerms] {
+                if {[string match scan_out* [plain [$bterm getName]]]} {
+                    lappend found [list port [plain [$bterm getName]]]
+                }
+            }
+            foreach iterm [$current getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {![$iterm isInputSignal] || ![regexp {__(clk)?(buf|inv|dlygate|dlymetal)} [$master getName]]} continue
+                foreach pin {X Y} {
+                    set output [[$iterm getInst] findITerm $pin]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getName] ni $visited} {
+                        lappend next_frontier [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next_frontier
+    }
+    if {[llength $found] == 1} {
+        return [lindex $found 0]
+    }
+    return [list [expr {[llength $found] ? "fork" : "none"}] ""]
+}
 set fed 0
 for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -391,34 +430,26 @@ if {!$fed} {
         set wrong 0
         set last ""
         set end ""
-        for {set step 0} {$step < 100000} {incr step} {
-            set name [$net getName]
-            if {[info exists scd_of_net($name)]} {
-                set inst [lindex $scd_of_net($name) 0]
+        while {$net ne "" && $length <= [llength $flops]} {
+            lassign [chain_successor $net] kind target
+            if {$kind eq "flop"} {
                 incr length
-                if {[clock_root [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "CLK_N"}]]] ne $domain} {
+                if {[clock_root [$target findITerm [expr {[$target findITerm CLK] ne "NULL" ? "CLK" : "CLK_N"}]]] ne $domain} {
                     incr wrong
                 }
-                set last [plain [$inst getName]]
-                set net [[$inst findITerm Q] getNet]
-                continue
-            }
-            set next ""
-            foreach bterm [$net getBTerms] {
-                if {[string match scan_out* [plain [$bterm getName]]]} {
-                    set end [plain [$bterm getName]]
+                set last [plain [$target getName]]
+                set net [[$target findITerm Q] getNet]
+                if {$net eq "NULL"} {
+                    set net ""
                 }
-            }
-            if {$end ne ""} break
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [[$iterm getInst] findITerm X] ne "NULL"} {
-                    set next [[[$iterm getInst] findITerm X] getNet]
-                } elseif {[$iterm isInputSignal] && [[$iterm getInst] findITerm Y] ne "NULL"} {
-                    set next [[[$iterm getInst] findITerm Y] getNet]
+            } else {
+                if {$kind eq "port"} {
+                    set end $target
+                } elseif {$kind eq "fork"} {
+                    incr wrong
                 }
+                break
             }
-            if {$next eq ""} break
-            set net $next
         }
         incr chained $length
         set verdict [expr {$end eq "scan_out\[$chain\]" && !$wrong && ![string match *sync_stage1* $last]}]
