@@ -9,7 +9,8 @@ include flow/back.mk
 include flow/eco.mk
 include model/murphi/model.mk
 
-.PHONY: all tools bench function model-test xcheck early ci ci-place ci-early ci-check-floorplan signoff clean
+.PHONY: all tools bench function model-test xcheck early ci ci-place ci-early ci-check-floorplan ci-check-sram-derate \
+	check-sram-derate signoff clean
 
 all: gds views
 
@@ -34,7 +35,7 @@ xcheck:
 early: place
 	signoff run signoff/sic.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/3_place.odb --out build/signoff/early
 
-ci: model-test xcheck function ci-place ci-early ci-check-floorplan
+ci: model-test xcheck function ci-place ci-early ci-check-floorplan ci-check-sram-derate
 
 # the flow through scan stitching, as CI runs it
 ci-place: scan
@@ -43,12 +44,21 @@ ci-early: early
 
 ci-check-floorplan: check-floorplan
 
+# the SRAM check arcs' derate, stricter at every timed macro pin, on the final layout unless DERATE_STAGE names
+# another database
+DERATE_STAGE ?= final
+check-sram-derate: $(BUILD_DIR)/$(DERATE_STAGE).odb
+	DERATE_STAGE=$(DERATE_STAGE) $(OPENROAD) scripts/check_sram_derate.tcl
+
+ci-check-sram-derate:
+	$(MAKE) --no-print-directory check-sram-derate DERATE_STAGE=3_scan
+
 # every stage to GDS and the views, then each of the project's own checks and the whole sign-off run, which writes
 # its figures to runs/signoff.csv, then B1, its layer compare and its sign-off run; all of them run whatever the
 # others give, and the target fails if any failed
 signoff: all
 	@failed=""; \
-	for check in check_clocks check-scan check-spares xcheck; do \
+	for check in check_clocks check-scan check-spares check-sram-derate xcheck; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run signoff/sic.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/sic || failed="$$failed signoff"; \

@@ -48,14 +48,17 @@ rc-7's ECO, signoff-5, route-7, route-7b), `1f7cc85` (b1-6, signoff-5b), `c5f57c
 signoff-6, signoff-6b), `a5d9214` (route-8), `ffca043` and `9a05e97` with the edits of the commits after them (trials T1 to T7, S1, S2, P1, P2, E1, G1, G2, A2, at 4 threads) and `9a05e97` (rc-9), all at 8 threads unless their records say otherwise. They are kept in
 [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and [runs/signoff.csv](runs/signoff.csv).
 
-**RTL freeze:** the RTL is frozen at commit `bcf264a`. No run since has called for an RTL change. A later change
-needs a reason from a report, a review or a failing test, named in its commit.
+**RTL freeze:** the RTL was frozen at commit `bcf264a`. Three faults lifted the freeze, each mended in its own
+commit with a bench run that fails on the RTL before it: expiry across a realign or a turn of the chip count
+(`8e19b0d`, `ef1c5c1`, run `realign`), a clear lost to a ring reset (`f2ae9ca`, run `clear_reset`), and a read-out
+that left the queue while beats of the one ahead still waited at the port (`25b7079`, run `held`). A later change
+needs a reason from a report or a failing test, named in its commit.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | +0.061 ns at placement (TNS 0), +0.014 ns after the clock trees, -0.258 ns at the route stage's global-route parasitics after its repair; +0.184 ns extracted on rc-8's first-pass layout after the ECO, in func (tt +1.005 ns, ff +1.311 ns; shift and capture +9.946 ns at ss), TNS 0 in every mode and corner | rc-8, signoff-6 | met at placement; met on the first pass, whose route is unfinished |
 | hold at ff_n40C_1v95 | 50 ps uncertainty | +0.054 ns at placement; on rc-8's first-pass layout after the ECO one endpoint misses in every mode, `scan_in[5]` to `u_estim.multiplicand_b[11]_reg/SCD`, by 0.042 ns at ff, 0.048 ns at tt and 0.011 ns at ss; removal +0.018 ns at ff in shift and capture | rc-8, signoff-6 | missed on the first pass, pending `sic:slack` |
-| cycles per burst | at most 1,100 (4,400/LANES) | 1,093 | bench `test=workload` | met |
+| cycles per burst | at most 1,100 at four lanes (4,400/LANES; 760 at six, doc/architecture.rst, Cycle budget) | 1,093 | bench `test=workload` | met |
 | lanes | 4, or 3 to 6 by area | 4: first synthesis gave 79,272 cells at LANES 4 and 99,939 at LANES 6 | synth-l4, synth-l6 | met |
 | cell count | about 37,000 | 80,421 cells (76,982 logic), 550,768 um2 synthesized, units kept as modules, only twin registers kept from merging (rtl-6); 96,401 placed cells and 694,312 um2 on rc-8's final layout | rtl-6, signoff-6 | met on the corrected planned size of about 80,000 cells at four lanes, which the size check admits (1.5 times 74,000) |
 | outline | about 5:1 | core 5,062.3 x 1,014.6 um, 4.99:1; die 5,073.3 x 1,025.4 um (5,202,406 um2) | signoff-6 | met |
@@ -86,13 +89,13 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the B1 bench, with the flow through placement running beside them, then early sign-off and the floorplan check (28 minutes in a clean clone of da11d13 with an empty HOME while a route ran on the same machine, 7 passed, 0 failed; its placement gives rc-8's figures, setup +0.061 ns and TNS 0; 22 of the 28 minutes are global placement, over the 20-minute aim) |
+| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the B1 bench, with the flow through scan stitching running beside them, then early sign-off on the placed database and the floorplan and scan check on the stitched one (28 minutes in a clean clone of da11d13 with an empty HOME while a route ran on the same machine, 7 passed, 0 failed; its placement gives rc-8's figures, setup +0.061 ns and TNS 0; 22 of the 28 minutes are global placement, over the 20-minute aim) |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make model` | the Murphi models of the window access ordering |
 | `make synth floorplan gplace place groute` | the flow through global route, one stage a script, each redone when its inputs' content changes |
 | `make spares scan cts route eco finish gds views` | the later stages and the hand-off views; `cts` is followed by hold repair in the shift mode (`4_shift.odb`); `route` is the route stage's global route (`groute_back`, which stops at its gate), detailed routing in passes of their own database (`5_droute_N.odb`), the SRAMs' obstruction widths declared from the route stage on, the antenna passes (`5_droute_ant_N.odb`, the first of which also reroutes the nets of any last markers), so that a stopped run resumes from the last pass, and a last antenna check, which fails on any violation left; every stage that routes in detail is started again in a new session when the router stops on a pin without access point; `eco` repairs slew, capacitance and timing on the extracted layout as a plan made without wires, and routes only the changed nets again |
 | `make route ROUTE_ITERATIONS=1` | a first pass: the detailed router stops after rounds 0 and 1, the later passes hand its database on, and its violations go on to the later stages (run route-3) |
-| `make signoff` | every stage, then the project's own checks (clock skew and insertion, scan shift simulation, spares, four-state check) and the whole `signoff run` with `--record`, then B1's synthesis, ECO, GDS and views, its layer compare against A0 and its `signoff run`, each run whatever the others give; fails if any failed (add `ROUTE_ITERATIONS=1` for the first pass, whose ECO and B1 stages route as many rounds and carry the violations on) |
+| `make signoff` | every stage, then the project's own checks (clock skew and insertion, scan shift simulation, spares, the SRAM check derate, four-state check) and the whole `signoff run` with `--record`, then B1's synthesis, ECO, GDS and views, its layer compare against A0 and its `signoff run`, each run whatever the others give; fails if any failed (add `ROUTE_ITERATIONS=1` for the first pass, whose ECO and B1 stages route as many rounds and carry the violations on) |
 
 ## Open items
 
