@@ -54,11 +54,12 @@ proc mirror_beside_ties {} {
             set bad [expr {$side eq "west" ? [dict get $tie_neighbours $cell] : ![dict get $tie_neighbours $cell]}]
             dict lappend wanted [$neighbour getName] [expr {!$bad}]
             if {([$neighbour getOrient] in {MY R180}) != $bad} continue
-            set corner [$neighbour getBBox]
+            # getBBox gives the instance's own box, which follows the change, so its corner is read first;
+            # setLocation places that corner whatever the orientation
+            set x [[$neighbour getBBox] xMin]
+            set y [[$neighbour getBBox] yMin]
             $neighbour setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$neighbour getOrient]]
-            set moved [$neighbour getBBox]
-            lassign [$neighbour getLocation] x y
-            $neighbour setLocation [expr {$x + [$corner xMin] - [$moved xMin]}] [expr {$y + [$corner yMin] - [$moved yMin]}]
+            $neighbour setLocation $x $y
             incr mirrored
         }
     }

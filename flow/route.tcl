@@ -62,4 +62,5 @@ if {![route_gate $overflow]} {
         [worst_slack -max -corner ss_100C_1v60]]
 }
 mirror_beside_ties
+check_placement -verbose
 write_db $build_dir/5_route_grt.odb
