@@ -164,6 +164,12 @@ rc-9        9a05e97     clock tree    -0.001      -0.001      +0.088
 rc-9        9a05e97     route (gr)    -0.068      -0.163      +0.063      0 (0)
 rc-9        9a05e97     route pass 1                                                       1,269
 rc-9        9a05e97     route pass 2                                                       337
+rc-10       b6c3c30     placement     +0.100      0.0         +0.057                               644,663
+rc-10       b6c3c30     clock tree    +0.036      0.0         +0.096                               718,884
+rc-10       b6c3c30     route (gr)    +0.019      0.0         +0.067      0 (0)
+rc-10       b6c3c30     route pass 1                                                       69,187
+rc-10       b6c3c30     eco           -0.250      -0.250      -0.006                       69,282
+signoff-7   b6c3c30     sign-off      -0.202      -0.202      +0.083                       13,195  696,470
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -245,6 +251,11 @@ a5d9214's make runs it, with 4 threads and the access points of pass 1 kept; its
 balance after the clock slew repair (4 threads, a trial build folder).
 route-8 is ``make signoff`` at a5d9214 (8 threads) in a build folder that holds rc-8's products through the route
 stage, so that it starts at the detailed route; its counts are the router's after each pass.
+rc-10 is ``make signoff ROUTE_ITERATIONS=1`` on a clean checkout with an empty build folder (8 threads); its rows come
+from the make started again at b6c3c30, after the first, at ef1c5c1, had stopped in the ECO's plan on overlaps left
+by the route stage's mirror of tie neighbours (:doc:`hub`). Its eco row gives setup and hold on the ECO's extraction
+before repair, and the router's count after the ECO's rounds. signoff-7 is that make's whole ``signoff run`` (8
+jobs); its hold figure is the worst over the corners (ff).
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
