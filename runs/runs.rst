@@ -169,7 +169,9 @@ rc-10       b6c3c30     clock tree    +0.036      0.0         +0.096            
 rc-10       b6c3c30     route (gr)    +0.019      0.0         +0.067      0 (0)
 rc-10       b6c3c30     route pass 1                                                       69,187
 rc-10       b6c3c30     eco           -0.250      -0.250      -0.006                       69,282
-signoff-7   b6c3c30     sign-off      -0.202      -0.202      +0.083                       13,195  696,470
+signoff-7   b6c3c30     sign-off      -0.202      -0.202      +0.040                       13,195  696,470
+rc-10       b6c3c30     B1 eco                                                             69,378
+signoff-7b  b6c3c30     B1 sign-off   -0.202      -0.202      +0.040                       13,226  696,474
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -255,7 +257,8 @@ rc-10 is ``make signoff ROUTE_ITERATIONS=1`` on a clean checkout with an empty b
 from the make started again at b6c3c30, after the first, at ef1c5c1, had stopped in the ECO's plan on overlaps left
 by the route stage's mirror of tie neighbours (:doc:`hub`). Its eco row gives setup and hold on the ECO's extraction
 before repair, and the router's count after the ECO's rounds. signoff-7 is that make's whole ``signoff run`` (8
-jobs); its hold figure is the worst over the corners (ff).
+jobs); its hold figure is the worst over the corners and modes (ff, shift). Its B1 eco row is the router's count
+after B1's rounds, and signoff-7b is B1's ``signoff run`` in the same make.
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
