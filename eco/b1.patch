@@ -347,7 +347,7 @@
    // chip count moved on under records in flight
  
    task automatic wait_presented(int id);
-@@ -2722,6 +2770,7 @@
+@@ -2715,6 +2763,7 @@
        "resets": limit = 600000.0 * clock_period;
        "ring": limit = 40000.0 * clock_period;
        "dsp": limit = 400000.0 * clock_period;
@@ -355,7 +355,7 @@
        "realign": limit = 800000.0 * clock_period;
        "clear_reset": limit = 150000.0 * clock_period;
        "held": limit = 120000.0 * clock_period;
-@@ -2801,6 +2850,14 @@
+@@ -2794,6 +2843,14 @@
        end_test();
      end
    end

@@ -2443,18 +2443,25 @@ module sic_tb;
       @(core_tick);
   endtask
 
-  // held at its first beat, which is presented before the count moves on, so the beats read ahead may carry the
-  // chips as they were then and every later beat must be zero
-  function automatic int send_stale_readout(int start, int beats);
+  // a read-out record whose beats the caller queues
+  function automatic int push_readout(int start, int beats);
     logic [31:0] words[$];
     readout_t info = '{default: 0};
     int id;
     words.push_back(readout_word(start, beats));
-    hold_beat(record_count + 1, 0, 0);
     id = push_record(words);
     info.start = start;
     info.beats = beats;
     readout_info[id] = info;
+    return id;
+  endfunction
+
+  // held at its first beat, which is presented before the count moves on, so the beats read ahead may carry the
+  // chips as they were then and every later beat must be zero
+  function automatic int send_stale_readout(int start, int beats);
+    int id;
+    hold_beat(record_count + 1, 0, 0);
+    id = push_readout(start, beats);
     for (int k = 0; k < beats; k++) begin
       beat_t beat = '{default: 0};
       int first = start + 2 * k;
@@ -2529,11 +2536,27 @@ module sic_tb;
     pause_intake();
   endtask
 
-  // ring reset right after a clear that waits behind another transfer
+  // the frames queued so far sent, then a ring reset of the minimum length, offset ns after the edge at which the
+  // last of them takes effect, and the reload
+  task automatic ring_reset_after_frames(int offset);
+    realtime effect;
+    ring_push(1'b0, 8'h0);
+    while (ring_send_queue.size() > 1)
+      @(ring_tick);
+    ring_release();
+    effect = last_byte2_time + RING_PERIOD;
+    #(effect + real'(offset) - $realtime);
+    ring_reset_begin();
+    #(400.0);
+    ring_reset_end();
 
+    ring_cycles(int'(RELOAD_RING_CYCLES));
+    settle();
+  endtask
+
+  // ring reset right after a clear that waits behind another transfer
   task automatic clear_behind_transfer(bit behind_ctrl, int offset);
     logic [31:0] words[$];
-    realtime effect;
     int id;
     string ahead = "STATUS";
     string where;
@@ -2556,18 +2579,7 @@ module sic_tb;
     else
       ring_frame(8'h00, STATUS, FORMAT);
     ring_frame(8'h00, FORMAT_COUNT, 8'h00);
-    ring_push(1'b0, 8'h0);
-    while (ring_send_queue.size() > 1)
-      @(ring_tick);
-    ring_release();
-    effect = last_byte2_time + RING_PERIOD;
-    #(effect + real'(offset) - $realtime);
-    ring_reset_begin();
-    #(400.0);
-    ring_reset_end();
-
-    ring_cycles(int'(RELOAD_RING_CYCLES));
-    settle();
+    ring_reset_after_frames(offset);
     expect_register(FORMAT_COUNT, 8'h00, {"FORMAT_COUNT after ", where});
     expect_register(STATUS, behind_ctrl ? FORMAT : 8'h00, {"STATUS after ", where});
     expect_register(CTRL, CTRL_RESET, {"CTRL after ", where});
@@ -2577,7 +2589,6 @@ module sic_tb;
   // format event, so that the event has reached the counter before the clear can
   task automatic clear_behind_reload(real phase, int offset);
     logic [31:0] words[$];
-    realtime effect;
     int id;
     string where = $sformatf("ring_rst_n %0d ns after a FORMAT_COUNT clear behind the reload, %0.1f ns phase",
                              offset, phase);
@@ -2599,18 +2610,7 @@ module sic_tb;
     while ($realtime + 4.5 * RING_PERIOD < record_accept_time[id] + 32.0 * clock_period)
       @(ring_tick);
     ring_frame(8'h00, FORMAT_COUNT, 8'h00);
-    ring_push(1'b0, 8'h0);
-    while (ring_send_queue.size() > 1)
-      @(ring_tick);
-    ring_release();
-    effect = last_byte2_time + RING_PERIOD;
-    #(effect + real'(offset) - $realtime);
-    ring_reset_begin();
-    #(400.0);
-    ring_reset_end();
-
-    ring_cycles(int'(RELOAD_RING_CYCLES));
-    settle();
+    ring_reset_after_frames(offset);
     expect_register(FORMAT_COUNT, 8'h00, {"FORMAT_COUNT after ", where});
     expect_register(LOST_COUNT, 8'h01, {"LOST_COUNT after ", where});
     expect_register(CTRL, CTRL_RESET, {"CTRL after ", where});
@@ -2633,14 +2633,7 @@ module sic_tb;
 
   // every beat must carry the words sent, also for chips that have not arrived yet
   function automatic int send_intake_readout(int start, int beats);
-    logic [31:0] words[$];
-    readout_t info = '{default: 0};
-    int id;
-    words.push_back(readout_word(start, beats));
-    id = push_record(words);
-    info.start = start;
-    info.beats = beats;
-    readout_info[id] = info;
+    int id = push_readout(start, beats);
     for (int k = 0; k < beats; k++) begin
       beat_t beat = '{default: 0};
       beat.readout = id;
