@@ -95,9 +95,18 @@ whose net a ``conb_1`` drives (a ``mux2_1`` input in earlier syntheses, a ``nor2
 frozen check then counts it in ``cells_removed``, while its placement item finds it in place. Each lane takes the
 spare cluster on ``clk`` nearest to the pins of its saturation flags, and the ring's cells take the cluster nearest to
 the snapshot register. The flip-flops keep their clock and scan pins, and their Q nets, which already carry the scan
-chain, take the new loads. Every net whose pins change loses its wires, a global route gives their guides, and the
-detailed router routes them while every other net keeps its A0 wires. No diode can be added, so an antenna violation
-fails the stage, except on A0's first pass (``ROUTE_ITERATIONS``), where the router runs as many rounds as A0's did
-and its violations and antennas are carried on. ``signoff/sic_b1.toml`` judges the result, with A0's final database as
-its ``[frozen]`` start, and ``make check-layers`` (``scripts/compare_layers.py``) compares the two GDS files on every
-layer below mcon.
+chain, take the new loads.
+
+A net that only gains pins keeps its A0 wires. A net that loses pins (the clamp ties' nets and the spare clusters'
+tie nets, which run past the very pins that B1 takes) is routed again, except for any via from li1 that stands past
+its pin, since li1 would change with it; a pin that moves to another net takes such a via along. ``flow/b1_route.tcl``
+routes only the joins: the pins that join a net, its pins that no kept wire reaches, and one wire of each piece of its
+kept wires. It works in a scratch session read from the rewired DEF, where every other net is held as special wiring,
+because the detailed router rips up any regular net next to a marker, and A0's vias from li1 moved with it (b1-4).
+Each new via from li1 stands inside its pin, since the kit's li1 enclosure of mcon is zero. On a full route the
+signal nets within 4 um of a join whose vias stand inside their pins stay routable, so that the router can make room;
+on a first pass they are held. ``flow/b1_join.tcl`` draws the joins onto the rewired database and checks every new
+via from li1 against its pins. No diode can be added, so an antenna violation fails the stage, except on A0's first
+pass (``ROUTE_ITERATIONS``), where A0's violations and antennas are carried on. ``signoff/sic_b1.toml`` judges the
+result, with A0's final database as its ``[frozen]`` start, and ``make check-layers`` (``scripts/compare_layers.py``)
+compares the two GDS files on every layer below mcon.

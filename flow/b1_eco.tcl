@@ -3,9 +3,11 @@ source $flow_dir/settings_back.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/report.tcl
 source $flow_dir/back_common.tcl
+source $flow_dir/b1_wires.tcl
 
-# Revision B1 on the A0 final database, in metal only: ties and spare cells are rewired as eco/b1.patch gives, and
-# the nets that change are routed again. No cell is added, moved or resized.
+# Revision B1 on the A0 final database, in metal only: ties and spare cells are rewired as eco/b1.patch gives. No
+# cell is added, moved or resized. The changed nets keep their A0 wires, less the branches to pins that leave them,
+# and flow/b1_route.tcl routes only what joins the rest.
 set a0_dir [expr {[info exists ::env(A0_DIR)] ? $::env(A0_DIR) : "build/sic"}]
 read_views
 read_db $a0_dir/final.odb
@@ -34,8 +36,10 @@ proc escaped {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
 
-# the nets whose pins change, to be routed again, and the spare cells taken
+# the nets whose pins change, the pins that leave and join each, and the spare cells taken
 set touched {}
+set left {}
+set joined {}
 set spares_used {}
 proc touch {net} {
     global touched
@@ -43,6 +47,7 @@ proc touch {net} {
 }
 # spare cells and their tie nets are dont_touch, which also bars their rewiring
 proc reconnect {iterm net} {
+    global left joined
     [$iterm getInst] setDoNotTouch 0
     $net setDoNotTouch 0
     set old [$iterm getNet]
@@ -52,9 +57,11 @@ proc reconnect {iterm net} {
     if {$old ne "NULL"} {
         $old setDoNotTouch 0
         touch $old
+        dict lappend left [$old getName] $iterm
         $iterm disconnect
     }
     $iterm connect $net
+    dict lappend joined [$net getName] $iterm
     touch $net
 }
 
@@ -78,6 +85,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
         touch $net
         $tie setDoNotTouch 0
         $net setDoNotTouch 0
+        dict lappend left [$net getName] [$tie findITerm LO]
+        dict lappend joined [$net getName] [$tie findITerm HI]
         [$tie findITerm LO] disconnect
         [$tie findITerm HI] connect $net
         puts "b1: [$tie getName] drives [$mux getName]/A1 from HI"
@@ -281,11 +290,10 @@ if {$tie_net eq ""} {
 # The tie is left unconnected, as in the B1 RTL, since the router stops on a net of one pin (DRT-0222). The
 # frozen check counts it among cells_removed, though it stays in place.
 reconnect $tie_pin $status
-dict unset touched [$tie_net getName]
 foreach iterm [$tie_net getITerms] {
+    dict lappend left [$tie_net getName] $iterm
     $iterm disconnect
 }
-odb::dbNet_destroy $tie_net
 puts "b1: [$held getName] loads the clamp bit through [[$tie_pin getInst] getName]/[[$tie_pin getMTerm] getName]"
 step_done rewire
 
@@ -301,52 +309,180 @@ foreach line [lrange $lines 1 end] {
 }
 close $handle
 
-# the changed nets lose their wires and are routed again; every other net keeps its A0 wires
+# A net that only gains pins keeps its A0 wires, and a net that loses some is routed again, since the spare
+# clusters' tie nets run past the very pins that B1 takes. Only a via from li1 that stands past its pin stays where
+# it is, on the net of its pin, as li1 would change with it. What the router has to join is listed for
+# flow/b1_route.tcl: the pins that join the net, the pins that no kept wire reaches, and for each piece of the kept
+# wires its wire nearest to those pins, or a via pad where the piece has no wire. The router reaches a piece at that
+# shape, not at one of its pins, because a second via on a pin can stand too close to the kept one.
+set carried {}
+set past 0
+set pruned 0
 dict for {name net} $touched {
+    if {![dict exists $left $name]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {$wire eq "NULL"} continue
+    set new_pins [expr {[dict exists $joined $name] ? [dict get $joined $name] : {}}]
+    set old_pins {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ni $new_pins} {
+            lappend old_pins $iterm
+        }
     }
+    set elements [path_elements [wire_paths $wire]]
+    set kept {}
+    foreach element $elements {
+        foreach iterm $old_pins {
+            if {[via_past_pin $element $iterm]} {
+                lappend kept $element
+                break
+            }
+        }
+    }
+    foreach iterm [dict get $left $name] {
+        set target [$iterm getNet]
+        foreach element $elements {
+            if {![via_past_pin $element $iterm]} continue
+            if {$target ne "NULL"} {
+                dict lappend carried [$target getName] $element
+                continue
+            }
+            puts "b1: $name loses a via at [lrange [lindex $element 0 3 0] 1 2] whose li1 stands past\
+                [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            incr past
+        }
+    }
+    puts "b1: $name loses [llength [dict get $left $name]] pins and keeps [llength $kept] of\
+        [llength $elements] wire elements"
+    odb::dbWire_destroy $wire
+    set paths {}
+    foreach element $kept {
+        lappend paths [lindex $element 0]
+    }
+    if {[llength $paths]} {
+        add_paths $net $paths
+    }
+    incr pruned
 }
-puts "b1: [dict size $touched] nets routed again"
-foreach {layer adjustment} $route_layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
+if {$past} {
+    stage_error "$past vias from li1 that stand past their pins would go"
 }
-global_route -allow_congestion -congestion_iterations $route_congestion_iterations
-step_done global_route
+dict for {name vias} $carried {
+    set paths {}
+    foreach via $vias {
+        lappend paths [lindex $via 0]
+    }
+    add_paths [dict get $touched $name] $paths
+    puts "b1: $name takes [llength $vias] pin vias along"
+}
 
-# On A0's first pass (ROUTE_ITERATIONS) the router runs as many rounds as A0's did and its violations are carried
-# on, as in flow/droute_end.tcl and flow/eco.tcl; 64 rounds over a first pass's violations would be a full route.
-set first_pass [expr {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""}]
-set b1_rounds [expr {$first_pass ? $::env(ROUTE_ITERATIONS) : $route_end_iteration}]
-proc route_b1 {} {
-    global report_dir b1_rounds
-    detailed_route -output_drc $report_dir/b1_drc.rpt -droute_end_iter $b1_rounds -verbose 1
-}
+set anchor_layers {met1 met2 met3 met4}
+set handle [open $report_dir/b1_links.txt w]
+set linked 0
+dict for {name net} $touched {
+    if {![llength [$net getITerms]]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        odb::dbNet_destroy $net
+        puts "b1: $name is left with no pins and removed"
+        continue
+    }
+    set new_pins [expr {[dict exists $joined $name] ? [dict get $joined $name] : {}}]
+    set elements {}
+    if {[$net getWire] ne "NULL"} {
+        set elements [path_elements [wire_paths [$net getWire]]]
+    }
+    # a pin that brought its via along counts as one of the net's own
+    set fresh {}
+    set old_pins {}
+    foreach iterm [$net getITerms] {
+        set own [expr {$iterm ni $new_pins}]
+        if {!$own && [dict exists $carried $name]} {
+            foreach via [dict get $carried $name] {
+                if {[element_touches_pins $via [list $iterm]]} {
+                    set own 1
+                }
+            }
+        }
+        if {$own} {
+            lappend old_pins $iterm
+        } else {
+            lappend fresh $iterm
+        }
+    }
+    set new_pins $fresh
 
-# nets of a stopped session's pins, after the rewiring, which a new session makes again on A0's database
-set restart_list $report_dir/b1_restart.txt
-restart_rip_up $restart_list
-
-set route_log $report_dir/b1_drt.log
-watch_detailed_route $route_log
-if {[catch {tee -file $route_log route_b1} message]} {
-    restart_or_raise $route_log $restart_list $message
+    set pieces {}
+    set targets $new_pins
+    foreach group [element_groups $elements $old_pins] {
+        lassign $group group_elements group_pins
+        if {![llength $group_pins]} {
+            puts "b1: $name has [llength $group_elements] wire elements that reach none of its pins"
+            continue
+        }
+        if {[llength $group_elements]} {
+            lappend pieces $group
+        } else {
+            lappend targets {*}$group_pins
+        }
+    }
+    if {[llength $targets] + [llength $pieces] < 2} continue
+    set pins $targets
+    if {![llength $targets]} {
+        foreach piece $pieces {
+            lappend targets {*}[lindex $piece 1]
+        }
+    }
+    set xs 0
+    set ys 0
+    foreach iterm $targets {
+        lassign [$iterm getAvgXY] found x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    set cx [expr {$xs / [llength $targets]}]
+    set cy [expr {$ys / [llength $targets]}]
+    set anchors {}
+    foreach piece $pieces {
+        set best ""
+        set candidates {}
+        foreach element [lindex $piece 0] {
+            if {[lindex $element 0 3 end 0] ni {v b}} {
+                lappend candidates $element
+            }
+        }
+        if {![llength $candidates]} {
+            set candidates [lindex $piece 0]
+        }
+        foreach element $candidates {
+            foreach shape [lindex $element 1] {
+                lassign $shape layer x1 y1 x2 y2
+                if {$layer ni $anchor_layers} continue
+                set distance [expr {max($x1 - $cx, 0, $cx - $x2) + max($y1 - $cy, 0, $cy - $y2)}]
+                set length [expr {max($x2 - $x1, $y2 - $y1)}]
+                if {$best eq "" || $distance < $best_distance ||
+                    ($distance == $best_distance && $length > $best_length)} {
+                    set best $shape
+                    set best_distance $distance
+                    set best_length $length
+                }
+            }
+        }
+        if {$best eq ""} {
+            stage_error "a piece of $name has no metal shape to join"
+        }
+        lappend anchors $best
+    }
+    set names {}
+    foreach iterm $pins {
+        lappend names [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    puts $handle [list $name $names $anchors]
+    incr linked
 }
-set violations [route_iteration_table $route_log $report_dir/b1_iterations.txt]
-step_done detailed_route
-
-# no diode can be added, so an antenna violation fails the stage
-set antennas [check_antennas -report_file $report_dir/b1_antenna.rpt]
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-if {$first_pass} {
-    set handle [open $report_dir/b1_first_pass.txt w]
-    puts $handle "first pass: B1's detailed route stopped after $b1_rounds rounds with $violations violations,\
-        $antennas antenna violations"
-    close $handle
-    puts "FIRST PASS: $violations routing violations and $antennas antenna violations carried forward"
-} elseif {$violations != 0 || $antennas != 0} {
-    stage_error "B1 routing ends with $violations violations and $antennas antenna violations"
-}
+close $handle
+puts "b1: [dict size $touched] nets changed, $pruned pruned, $linked to be joined by the router"
+write_db $build_dir/b1_rewired.odb
+write_def $build_dir/b1_rewired.def
 step_done write

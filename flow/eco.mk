@@ -17,7 +17,8 @@ b1-bench: b1-src
 # B1's synthesis for the sign-off's equivalence, and the ECO on A0's final database
 B1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design_b1.json"))["files"]))')
 B1_STAMPS := $(B1_DIR)/stamps
-$(eval $(call back_stamp_in,$(B1_STAMPS),b1_eco,flow/b1_eco.tcl $(BACK_COMMON)))
+$(eval $(call back_stamp_in,$(B1_STAMPS),b1_eco,flow/b1_eco.tcl flow/b1_route.tcl flow/b1_join.tcl flow/b1_wires.tcl \
+    $(BACK_COMMON)))
 
 b1-synth: b1-src
 	$(MAKE) --no-print-directory synth BUILD_DIR=$(B1_DIR) RTL_FILES="$(B1_RTL)"
@@ -30,13 +31,17 @@ $(B1_LEFS): $(B1_DIR)/lef/%.lef: $(BUILD_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
+# the rewiring on A0's database, the joins routed in a scratch session on its DEF, and the joins drawn back
 $(B1_DIR)/final.odb $(B1_DIR)/final.def &: $(BUILD_DIR)/final.odb $(B1_LEFS) $(B1_STAMPS)/b1_eco.stamp
 	@mkdir -p $(B1_DIR)/logs
-	@rm -f $(B1_DIR)/logs/b1_eco.log
-	$(call route_sessions,BUILD_DIR=$(B1_DIR) A0_DIR=$(BUILD_DIR) $(OPENROAD) flow/b1_eco.tcl,$(B1_DIR)/logs/b1_eco.log); \
-	[ $$code -eq 0 ] || \
-	    (tail -20 $(B1_DIR)/logs/b1_eco.log; cat $(B1_DIR)/reports/5_route_stopped.txt 2>/dev/null; exit 1)
-	@grep '^b1: .* nets routed again' $(B1_DIR)/logs/b1_eco.log | tail -1
+	BUILD_DIR=$(B1_DIR) A0_DIR=$(BUILD_DIR) $(OPENROAD) flow/b1_eco.tcl > $(B1_DIR)/logs/b1_eco.log 2>&1 || \
+	    (tail -20 $(B1_DIR)/logs/b1_eco.log; exit 1)
+	@rm -f $(B1_DIR)/logs/b1_route.log
+	$(call route_sessions,BUILD_DIR=$(B1_DIR) $(OPENROAD) flow/b1_route.tcl,$(B1_DIR)/logs/b1_route.log); \
+	[ $$code -eq 0 ] || (tail -20 $(B1_DIR)/logs/b1_route.log; exit 1)
+	BUILD_DIR=$(B1_DIR) $(OPENROAD) flow/b1_join.tcl > $(B1_DIR)/logs/b1_join.log 2>&1 || \
+	    (tail -20 $(B1_DIR)/logs/b1_join.log; exit 1)
+	@grep '^b1: .* nets joined' $(B1_DIR)/logs/b1_route.log $(B1_DIR)/logs/b1_join.log
 
 $(eval $(call gds_rule,$(B1_DIR)))
 $(eval $(call views_rule,$(B1_DIR)))

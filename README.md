@@ -76,7 +76,7 @@ needs a reason from a report or a failing test, named in its commit.
 | clock trees | skew 5% of the period, slew 150 ps at tt | sign-off: clock slew at tt 179.6 ps on 7 of 7,439 pins; clk's port skew 0.176 ns at ss (limit 0.5) passes; the project's check: register skew 1.548 ns at ss (0.897 ns at tt) and insertion delay 5.325 ns at ss against 0.610 and 4.069 ns | signoff-7, check_clocks | missed, pending `sic:clocks`, `clock_tree` |
 | slew and capacitance | 1.5 ns, the cells' capacitance limits | 88 pins over the slew limit at ss (worst 2.447 ns at `scan_enable_646/A`), 3 at tt; 1 pin over its capacitance at ss (`place14992/X` at 454.1 fF against 353.4 fF) | signoff-7 | missed, pending `sic:electrical` |
 | IR drop, power | 2% per rail; banks 4 mW, buffer 2 mW | static IR drop 0.025% (0.456 mV) on VGND and 0.017% on VPWR; power 135.7 mW on the workload at tt (estimates: the macros' share comes from their typical view) | signoff-7 | met on rc-10's first pass |
-| revision B1 | symmetric clamp and CLAMP status bit, metal only, layers through li1 unchanged | RTL and bench patch: 16 of 16 bench items pass; on rc-10's first-pass database the ECO rewires the clamp bit and 66 nets; frozen 7 of 7 (no cell added, resized or moved), equiv 6 of 6, gatesim 24 of 24 pass, slack keeps A0's setup miss; the project's layer compare finds li1 differing from A0 in 12 polygons, and 135 pins are over the slew limit and 9 over their capacitance at ss (worst a spare nor2's input at 6.276 ns, a spare flip-flop's Q at 483.3 fF) | signoff-7b, rc-10 | open, pending `b1` and the `sic_b1` rows |
+| revision B1 | symmetric clamp and CLAMP status bit, metal only, layers through li1 unchanged | RTL and bench patch: 16 of 16 bench items pass; on rc-10's first-pass database the ECO rewires the clamp bit and 66 nets; frozen 7 of 7 (no cell added, resized or moved), equiv 6 of 6, gatesim 24 of 24 pass, slack keeps A0's setup miss; the project's layer compare finds li1 differing from A0 in 12 polygons, and 135 pins are over the slew limit and 9 over their capacitance at ss (worst a spare nor2's input at 6.276 ns, a spare flip-flop's Q at 483.3 fF); the ECO now keeps every unchanged net's wires and every via from li1 that stands past its pin, and on the same database its layer compare finds every layer below mcon equal to A0's, with frozen 7 of 7 and equiv 6 of 6 | signoff-7b, rc-10, b1-8 | open, pending `b1` and the `sic_b1` rows |
 
 ## Building
 
@@ -114,9 +114,9 @@ diagnosis.
   and eco.tcl only on an empty plan, while a second ECO on rc-10's ECO output still planned two resizes.
 - A detailed-route pass started again on routed wires can stop on a pin without access point (DRT-1231). The make
   starts such a pass again in a new session with that net's wires taken out (a5d9214), and the antenna passes, the
-  last antenna rounds, the ECO and B1 restart in the same way. Of these restarts only the detailed-route pass's has
-  run on the design, by hand in route-7b. A restart of B1 routes the stopped pin's net afresh as well, and its pin
-  vias can then change li1 against A0, which the layer compare would show.
+  last antenna rounds and the ECO restart in the same way. Of these restarts only the detailed-route pass's has
+  run on the design, by hand in route-7b. B1's scratch route restarts only on a pin of a neighbour that it let the
+  router move, which it then holds.
 - The ECO's plan estimates the nets that it changes from placement, so on a first pass's detoured wires it leaves
   88 slew pins at ss (worst 2.447 ns at `scan_enable_646/A`), one pin over its capacitance and one setup miss of
   0.202 ns at ss on the read-out select chain of banks 0 to 6, which its plan took to +0.156 ns; a second ECO on its
@@ -146,12 +146,16 @@ diagnosis.
   twins needs the list updated, and the rtl check is what finds it.
 - The starting utilization is 24.15% against 45% (rc-10), because the plan's strip could not route the hub's logic
   and the channels are 85 um wide for the fitted wire values.
-- Revision B1: on rc-10's first pass li1 differs from A0 in 12 polygons, while the sign-off's frozen check finds no
-  change in the base layers, and its misses follow A0's unfinished route (the `sic_b1` rows). On an earlier build's
-  clean route (b1-3, a trial) li1 changed in 14 slivers, each the li1 of a pin via whose mcon stands past the pin
-  (the kit's li1 enclosure of mcon is zero): five on nets the ECO changes and nine on nets it never touched, which
-  the router ripped up while repairing (b1-4). Holding the untouched nets' wires fixed stalled the router at 39
-  violations. B1's spare cells drive its changed nets with no buffer, so 135 pins miss slew at ss. Open.
+- Revision B1: the committed stage routed its changed nets again and let the router rip up their neighbours, and li1
+  changed wherever a pin via whose mcon stands past the pin moved (the kit's li1 enclosure of mcon is zero): 14
+  slivers on an earlier build's clean route (b1-4), 12 on rc-10's first pass (signoff-7b, traced in b1-7). The ECO
+  now keeps every unchanged net's wires, the A0 wires of each net that only gains pins and every via that stands
+  past its pin, and routes only the joins in a scratch session where the rest is special wiring, with each new via
+  inside its pin. On rc-10 its layer compare is empty, frozen and equiv pass, and the sign-off counts 31,409 router
+  violations against A0's 31,408 (b1-8), but the scratch router leaves 72 markers on 15 of its 66 joins in the hub
+  that A0's first pass left unfinished. It has not run on a full route, where it also lets the router move the
+  joins' neighbours whose vias stand inside their pins. B1's spare cells drive its changed nets with no buffer, so
+  135 pins miss slew at ss (signoff-7b). Open.
 - scripts/fit_rc.py reads the DEF and the SPEF in two loops of the same shape (the duplicates tool's one row).
 - The mutant bar (26 of 30) is missed at 22. For each of the twelve survivors of the two draws doc/verification.rst
   argues from the RTL why no input that the specification allows reaches it.
