@@ -174,6 +174,7 @@ rc-10       b6c3c30     B1 eco                                                  
 signoff-7b  b6c3c30     B1 sign-off   -0.202      -0.202      +0.040                       13,226  696,474
 b1-7        b6c3c30     B1 trial                                                           31,452
 b1-8        b6c3c30+    B1 trial                                                           31,409
+signoff-7c  745a37d     B1 sign-off   -0.205      -0.205      +0.040                       13,197  696,474
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -264,6 +265,8 @@ after B1's rounds, and signoff-7b is B1's ``signoff run`` in the same make.
 b1-7 and b1-8 are the B1 stage of b6c3c30 and of the commit after on rc-10's final database (4 threads, trial
 build folders); their counts are the router violations of B1's ``signoff run --only frozen,equiv,routing``,
 against A0's 31,408 on the same check, recorded in :doc:`hub`.
+signoff-7c is B1's ``signoff run`` with ``--record`` (8 jobs) after ``make b1`` and ``make check-layers``
+(``ROUTE_ITERATIONS=1``) at 745a37d on rc-10's folder, the commands of ``make signoff``'s B1 part.
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.

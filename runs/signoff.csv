@@ -27,11 +27,11 @@ sic_b1,core_area_um2,5.13601e+06
 sic_b1,die_area_um2,5.20241e+06
 sic_b1,excepted_endpoints,558
 sic_b1,exceptions,16
-sic_b1,hold_slack_ns,0.040111
+sic_b1,hold_slack_ns,0.040306
 sic_b1,max_delays_ns,12.207
 sic_b1,period_ns,12.207
-sic_b1,power_mw,135.729
-sic_b1,setup_slack_ns,-0.201723
+sic_b1,power_mw,135.731
+sic_b1,setup_slack_ns,-0.205384
 sic_b1,synth_cells,80352
 sic_b1,timed_endpoints,49402
-sic_b1,wire_length_um,4.5975e+06
+sic_b1,wire_length_um,4.59772e+06

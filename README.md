@@ -24,9 +24,11 @@ check derate, the antenna gates and a tie neighbour's mirror that keeps its plac
 (rounds 0 and 1), so routing, DRC, LVS and antennas stay open, and one endpoint misses setup by 0.202 ns on the first
 pass's wires; hold is met at every corner. A full route does not fit in the time the machine is held: route-8's three
 passes and its first antenna rounds took over five hours at 8 threads, and rc-9's build folder was lost after its second
-pass. B1 was built on rc-10's final database in the same make: its sign-off `signoff-7b` is SIGNOFF OPEN (19 checks
-pass, frozen among them), and the project's layer compare fails on li1 (12 polygons), so `make signoff` fails on that
-and on the clock check. CI (`.ci/run`) passed on `b6c3c30` in a clean clone with an empty HOME (8 of 8, 30 minutes).
+pass. B1 was built on rc-10's final database in the same make (signoff-7b), and its stage, layer compare and sign-off
+were run again with the make's own commands on the same database at `745a37d`, whose B1 stage keeps A0's wires and pin
+vias: the layer compare finds all 32 layers equal, and `signoff-7c` is SIGNOFF OPEN (19 checks pass, frozen among them).
+Of the project's own checks only the clock check fails. CI (`.ci/run`) passed on `b6c3c30` in a clean clone with an
+empty HOME (8 of 8, 30 minutes).
 
 The route of the previous builds: route-3's first pass gave the first SIGNOFF OPEN (`signoff-1`, `signoff-2`); the clean
 route `route-6e` passed routing, LVS, power and IR before its ECO (`signoff-3`, a trial) but read setup -2.625 ns and
@@ -44,8 +46,9 @@ rtl-5, rc-6, grt-rc6 to grt-rc6d, merge-1), `6abf646` (rtl-6, rc-7 to its first 
 and `842a151` (eco-5, b1-5, rc-7's ECO, signoff-5, route-7, route-7b), `1f7cc85` (b1-6, signoff-5b), `c5f57ce`
 (signoff-5c), `b64a06e` (rc-8, signoff-6, signoff-6b), `a5d9214` (route-8), `ffca043` and `9a05e97` with the edits of
 the commits after them (trials T1 to T7, S1, S2, P1, P2, E1, G1, G2, A2, at 4 threads), `9a05e97` (rc-9) and `b6c3c30`
-(rc-10, signoff-7, signoff-7b; its first make at `ef1c5c1`), all at 8 threads unless their records say otherwise. They
-are kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and [runs/signoff.csv](runs/signoff.csv).
+(rc-10, signoff-7, signoff-7b; its first make at `ef1c5c1`), `745a37d` (signoff-7c, B1 on rc-10), all at 8 threads
+unless their records say otherwise. They are kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and
+[runs/signoff.csv](runs/signoff.csv).
 
 **RTL freeze:** the RTL was frozen at commit `bcf264a`. Three faults lifted the freeze, each mended in its own
 commit with a bench run that fails on the RTL before it: expiry across a realign or a turn of the chip count
@@ -76,7 +79,7 @@ needs a reason from a report or a failing test, named in its commit.
 | clock trees | skew 5% of the period, slew 150 ps at tt | sign-off: clock slew at tt 179.6 ps on 7 of 7,439 pins; clk's port skew 0.176 ns at ss (limit 0.5) passes; the project's check: register skew 1.548 ns at ss (0.897 ns at tt) and insertion delay 5.325 ns at ss against 0.610 and 4.069 ns | signoff-7, check_clocks | missed, pending `sic:clocks`, `clock_tree` |
 | slew and capacitance | 1.5 ns, the cells' capacitance limits | 88 pins over the slew limit at ss (worst 2.447 ns at `scan_enable_646/A`), 3 at tt; 1 pin over its capacitance at ss (`place14992/X` at 454.1 fF against 353.4 fF) | signoff-7 | missed, pending `sic:electrical` |
 | IR drop, power | 2% per rail; banks 4 mW, buffer 2 mW | static IR drop 0.025% (0.456 mV) on VGND and 0.017% on VPWR; power 135.7 mW on the workload at tt (estimates: the macros' share comes from their typical view) | signoff-7 | met on rc-10's first pass |
-| revision B1 | symmetric clamp and CLAMP status bit, metal only, layers through li1 unchanged | RTL and bench patch: 16 of 16 bench items pass; on rc-10's first-pass database the ECO rewires the clamp bit and 66 nets; frozen 7 of 7 (no cell added, resized or moved), equiv 6 of 6, gatesim 24 of 24 pass, slack keeps A0's setup miss; the project's layer compare finds li1 differing from A0 in 12 polygons, and 135 pins are over the slew limit and 9 over their capacitance at ss (worst a spare nor2's input at 6.276 ns, a spare flip-flop's Q at 483.3 fF); the ECO now keeps every unchanged net's wires and every via from li1 that stands past its pin, and on the same database its layer compare finds every layer below mcon equal to A0's, with frozen 7 of 7 and equiv 6 of 6 | signoff-7b, rc-10, b1-8 | open, pending `b1` and the `sic_b1` rows |
+| revision B1 | symmetric clamp and CLAMP status bit, metal only, layers through li1 unchanged | RTL and bench patch: 16 of 16 bench items pass; on rc-10's first-pass database the ECO rewires the clamp bit and joins 66 nets while every other wire and pin via stays A0's; the layer compare finds all 32 layers equal to A0's; frozen 7 of 7 (no cell added, resized or moved), equiv 6 of 6, gatesim 24 of 24 pass; the sign-off counts 31,409 router violations against A0's 31,408, and the scratch router leaves 72 markers on 15 joins; slack keeps A0's setup miss (-0.205 ns), and 135 pins are over the slew limit and 9 over their capacitance at ss (worst a spare nor2's input at 6.091 ns, `place13624/X` at 583.8 fF) | signoff-7c, rc-10 | layer compare met on the first pass; open, pending `b1` and the `sic_b1` rows |
 
 ## Building
 
@@ -146,16 +149,15 @@ diagnosis.
   twins needs the list updated, and the rtl check is what finds it.
 - The starting utilization is 24.15% against 45% (rc-10), because the plan's strip could not route the hub's logic
   and the channels are 85 um wide for the fitted wire values.
-- Revision B1: the committed stage routed its changed nets again and let the router rip up their neighbours, and li1
-  changed wherever a pin via whose mcon stands past the pin moved (the kit's li1 enclosure of mcon is zero): 14
-  slivers on an earlier build's clean route (b1-4), 12 on rc-10's first pass (signoff-7b, traced in b1-7). The ECO
-  now keeps every unchanged net's wires, the A0 wires of each net that only gains pins and every via that stands
-  past its pin, and routes only the joins in a scratch session where the rest is special wiring, with each new via
-  inside its pin. On rc-10 its layer compare is empty, frozen and equiv pass, and the sign-off counts 31,409 router
-  violations against A0's 31,408 (b1-8), but the scratch router leaves 72 markers on 15 of its 66 joins in the hub
-  that A0's first pass left unfinished. It has not run on a full route, where it also lets the router move the
-  joins' neighbours whose vias stand inside their pins. B1's spare cells drive its changed nets with no buffer, so
-  135 pins miss slew at ss (signoff-7b). Open.
+- Revision B1: the stage routed its changed nets again and let the router rip up their neighbours, and li1 changed
+  wherever a pin via whose mcon stands past the pin moved (the kit's li1 enclosure of mcon is zero): 14 slivers on an
+  earlier build's clean route (b1-4), 12 on rc-10's first pass (signoff-7b, traced in b1-7). The stage now keeps
+  every unchanged net's wires, the A0 wires of each net that only gains pins and every via that stands past its pin,
+  and routes only the joins in a scratch session where the rest is special wiring, with each new via inside its pin.
+  On rc-10 its layer compare is empty and frozen and equiv pass (signoff-7c), but the scratch router leaves 72
+  markers on 15 of its 66 joins in the hub that A0's first pass left unfinished. It has not run on a full route,
+  where it also lets the router move the joins' neighbours whose vias stand inside their pins. B1's spare cells
+  drive its changed nets with no buffer, so 135 pins miss slew at ss. Open.
 - scripts/fit_rc.py reads the DEF and the SPEF in two loops of the same shape (the duplicates tool's one row).
 - The mutant bar (26 of 30) is missed at 22. For each of the twelve survivors of the two draws doc/verification.rst
   argues from the RTL why no input that the specification allows reaches it.
