@@ -27,8 +27,8 @@ passes and its first antenna rounds took over five hours at 8 threads, and rc-9'
 pass. B1 was built on rc-10's final database in the same make (signoff-7b), and its stage, layer compare and sign-off
 were run again with the make's own commands on the same database at `745a37d`, whose B1 stage keeps A0's wires and pin
 vias: the layer compare finds all 32 layers equal, and `signoff-7c` is SIGNOFF OPEN (19 checks pass, frozen among them).
-Of the project's own checks only the clock check fails. CI (`.ci/run`) passed on `b6c3c30` in a clean clone with an
-empty HOME (8 of 8, 30 minutes).
+Of the project's own checks only the clock check fails. CI (`.ci/run`) passed on `1d04109` in a clean clone with an
+empty HOME (8 of 8, 46 minutes).
 
 The route of the previous builds: route-3's first pass gave the first SIGNOFF OPEN (`signoff-1`, `signoff-2`); the clean
 route `route-6e` passed routing, LVS, power and IR before its ECO (`signoff-3`, a trial) but read setup -2.625 ns and
@@ -163,8 +163,8 @@ diagnosis.
   argues from the RTL why no input that the specification allows reaches it.
 - In `make signoff`, the first pass's later route passes copy their input with its date, so every sub-make runs
   them again (seconds each; the stages after them are not redone).
-- CI takes about half an hour, over its 20-minute aim (30 minutes on b6c3c30), because global placement takes
-  1,467 s of rc-10's flow at 8 threads, and the flow now runs through scan stitching for the chain check. The two
-  timing-driven passes are nearly all of global placement: without them it takes 53 s at 4 threads, but placed setup
-  falls to -0.178 ns and the placement's repair adds 0.6% of area (G1); one pass keeps setup at +0.050 ns and takes
-  1,406 s at 4 threads (G2). The flow keeps both passes.
+- CI takes half an hour or more, over its 20-minute aim (30 minutes on b6c3c30, 46 on 1d04109), because global
+  placement takes 1,467 s of rc-10's flow at 8 threads, and the flow now runs through scan stitching for the chain
+  check. The two timing-driven passes are nearly all of global placement: without them it takes 53 s at 4 threads, but
+  placed setup falls to -0.178 ns and the placement's repair adds 0.6% of area (G1); one pass keeps setup at +0.050 ns
+  and takes 1,406 s at 4 threads (G2). The flow keeps both passes.
