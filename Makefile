@@ -9,7 +9,7 @@ include flow/back.mk
 include flow/eco.mk
 include model/murphi/model.mk
 
-.PHONY: all tools bench function model-test xcheck early ci ci-place ci-early ci-check-floorplan ci-check-sram-derate \
+.PHONY: all tools bench function model-test xcheck check-route-gate early ci ci-place ci-early ci-check-floorplan ci-check-sram-derate \
 	check-sram-derate signoff clean
 
 all: gds views
@@ -31,6 +31,10 @@ model-test:
 
 xcheck:
 	bash tests/xcheck/run.sh
+
+# the route gate of the full route and the ECO, on a first pass's routed database (make route ROUTE_ITERATIONS=1)
+check-route-gate:
+	BUILD_DIR=$(BUILD_DIR) bash tests/route_gate/run.sh
 
 early: place
 	signoff run signoff/sic.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/3_place.odb --out build/signoff/early

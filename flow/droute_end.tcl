@@ -3,6 +3,7 @@ source $flow_dir/settings_back.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/report.tcl
 source $flow_dir/back_common.tcl
+source $flow_dir/route_gate.tcl
 
 # the last antenna pass (flow/droute_antenna.tcl), the antennas it left and the routed database
 set antenna_passes [llength [lindex [regexp -inline -line {^set antenna_pass_rounds \{(.*)\}$} \
@@ -52,17 +53,8 @@ for {set round 1} {$round <= ($first_pass ? 0 : 2)} {incr round} {
 }
 step_done antenna_repair
 
-set antennas [check_antennas -report_file $report_dir/5_route_antenna.rpt]
-if {$first_pass} {
-    set handle [open $report_dir/5_route_first_pass.txt w]
-    puts $handle "first pass: detailed route stopped after $::env(ROUTE_ITERATIONS) rounds with $violations\
-        violations, $antennas antenna violations"
-    close $handle
-    puts "FIRST PASS: $violations routing violations and $antennas antenna violations carried forward"
-} elseif {$violations != 0 || $antennas != 0} {
-    write_db $build_dir/5_route_failed.odb
-    stage_error "detailed route ends with $violations violations and $antennas antenna violations after antenna repair"
-}
+route_gate 5_route $violations $first_pass "detailed route after antenna repair" \
+    "first pass: detailed route stopped after [expr {$first_pass ? $::env(ROUTE_ITERATIONS) : 0}] rounds"
 
 # placement parasitics here: the routed figures come from extraction, in the views and the sign-off
 estimate_parasitics -placement

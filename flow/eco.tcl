@@ -3,6 +3,7 @@ source $flow_dir/settings_back.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/report.tcl
 source $flow_dir/back_common.tcl
+source $flow_dir/route_gate.tcl
 
 # Timing ECO on the routed database: the extracted misses are repaired by sizing and hold buffers, and only the
 # nets that change are routed again. It runs in three kinds of session, each a run of this script.
@@ -178,10 +179,8 @@ open_route_stage 5_route
 set block [ord::get_db_block]
 if {$plan eq ""} {
     puts "eco: nothing to repair"
-    set antennas [check_antennas -report_file $report_dir/5_eco_antenna.rpt]
-    if {!$first_pass && $antennas != 0} {
-        stage_error "the routed database carries $antennas antenna violations"
-    }
+    # the route stage's gate passed this database; its antennas are tested again, as after a repair
+    route_gate 5_eco 0 $first_pass "the routed database" "first pass: the eco repaired nothing and routed no round"
     write_db $build_dir/5_eco.odb
     step_done write
     exit 0
@@ -259,16 +258,7 @@ if {[catch {tee -file $route_log route_eco} message]} {
 }
 set violations [route_iteration_table $route_log $report_dir/5_eco_iterations.txt]
 step_done detailed_route
-set antennas [check_antennas -report_file $report_dir/5_eco_antenna.rpt]
-if {$first_pass} {
-    set handle [open $report_dir/5_eco_first_pass.txt w]
-    puts $handle "first pass: the eco's detailed route stopped after $eco_rounds rounds with $violations violations,\
-        $antennas antenna violations"
-    close $handle
-    puts "FIRST PASS: $violations routing violations and $antennas antenna violations carried forward"
-} elseif {$violations != 0 || $antennas != 0} {
-    write_db $build_dir/5_eco_failed.odb
-    stage_error "the eco's detailed route ends with $violations violations and $antennas antenna violations"
-}
+route_gate 5_eco $violations $first_pass "the eco's detailed route" \
+    "first pass: the eco's detailed route stopped after $eco_rounds rounds"
 write_db $build_dir/5_eco.odb
 step_done write
