@@ -99,6 +99,12 @@ if {[info exists ::env(ECO_PLAN)]} {
     # limit and 736 over their capacitance (the sign-off's electrical check, run signoff-3), where the route stage's
     # repair at global-route parasitics had left none.
     repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+    # scan_en and test_mode are constants in func, which repair skips, while the sign-off checks slew and capacitance
+    # on their nets too: after rc-10's ECO, 64 of the 88 pins over the slew limit at ss were on scan-enable nets, the
+    # worst scan_enable_646/A at 2.447 ns (signoff-7). Their trees are repaired with the case analysis lifted.
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
     set repaired [expr {[dict size [instance_names]] != [dict size $known]}]
     foreach inst [$block getInsts] {
         set name [$inst getName]
