@@ -175,6 +175,7 @@ signoff-7b  b6c3c30     B1 sign-off   -0.202      -0.202      +0.040            
 b1-7        b6c3c30     B1 trial                                                           31,452
 b1-8        b6c3c30+    B1 trial                                                           31,409
 signoff-7c  745a37d     B1 sign-off   -0.205      -0.205      +0.040                       13,197  696,474
+eco-6       b297521     eco trial     -0.448      -0.701      +0.041                       69,226
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -267,6 +268,10 @@ build folders); their counts are the router violations of B1's ``signoff run --o
 against A0's 31,408 on the same check, recorded in :doc:`hub`.
 signoff-7c is B1's ``signoff run`` with ``--record`` (8 jobs) after ``make b1`` and ``make check-layers``
 (``ROUTE_ITERATIONS=1``) at 745a37d on rc-10's folder, the commands of ``make signoff``'s B1 part.
+eco-6 is the ECO stage of b297521 on rc-10's first-pass route database (4 threads, a trial build folder); setup,
+its total and hold come from the sign-off's slack check on its finished database (4 jobs), and its count is the
+router's after the ECO's round. gate-1 is tests/route_gate/run.sh on rc-10's folder at ceb5250, recorded in
+:doc:`hub`.
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.

@@ -96,6 +96,7 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 | `make model` | the Murphi models of the window access ordering |
 | `make synth floorplan gplace place groute` | the flow through global route, one stage a script, each redone when its inputs' content changes |
 | `make spares scan cts route eco finish gds views` | the later stages and the hand-off views; `cts` is followed by hold repair in the shift mode (`4_shift.odb`); `route` is the route stage's global route (`groute_back`, which stops at its gate), detailed routing in passes of their own database (`5_droute_N.odb`), the SRAMs' obstruction widths declared from the route stage on, the antenna passes (`5_droute_ant_N.odb`, the first of which also reroutes the nets of any last markers), so that a stopped run resumes from the last pass, and a last antenna check, which fails on any violation left; every stage that routes in detail is started again in a new session when the router stops on a pin without access point; `eco` repairs slew, capacitance and timing on the extracted layout as a plan made without wires, and routes only the changed nets again |
+| `make check-route-gate` | the gate of the full route and the ECO (tests/route_gate/run.sh) on the build folder's first-pass `5_route.odb`, which must fail it, and its route-stage database, which must pass |
 | `make route ROUTE_ITERATIONS=1` | a first pass: the detailed router stops after rounds 0 and 1, the later passes hand its database on, and its violations go on to the later stages (run route-3) |
 | `make signoff` | every stage, then the project's own checks (clock skew and insertion, scan shift simulation, spares, the SRAM check derate, four-state check) and the whole `signoff run` with `--record`, then B1's synthesis, ECO, GDS and views, its layer compare against A0 and its `signoff run`, each run whatever the others give; fails if any failed (add `ROUTE_ITERATIONS=1` for the first pass, whose ECO and B1 stages route as many rounds and carry the violations on) |
 
@@ -112,9 +113,10 @@ diagnosis.
 - The antenna passes after a full route converge slowly. The 301 nets over the rule after route-8's detailed route
   are side areas on met2 and met3 that the route stage's global route does not predict (12 of them carry its
   diodes), and a 70% margin there tripled the diodes to cover half (A2).
-- The antenna gates at the end of the full route and of the ECO (7e08d68) have not been seen to fail on a bad
-  input: droute_end.tcl tests antennas only on a full route without router violations, which does not exist yet,
-  and eco.tcl only on an empty plan, while a second ECO on rc-10's ECO output still planned two resizes.
+- The full route and the ECO end at one gate (flow/route_gate.tcl), which fails a full route on any router or
+  antenna violation left. `make check-route-gate` runs it on a first pass's routed database and on the route
+  stage's, and on rc-10's folder it fails on 227 antenna violations with no router violation and passes on the
+  clean global route (gate-1). The stages themselves have not reached it on a full route, which does not exist yet.
 - A detailed-route pass started again on routed wires can stop on a pin without access point (DRT-1231). The make
   starts such a pass again in a new session with that net's wires taken out (a5d9214), and the antenna passes, the
   last antenna rounds and the ECO restart in the same way. Of these restarts only the detailed-route pass's has
@@ -123,7 +125,11 @@ diagnosis.
 - The ECO's plan estimates the nets that it changes from placement, so on a first pass's detoured wires it leaves
   88 slew pins at ss (worst 2.447 ns at `scan_enable_646/A`), one pin over its capacitance and one setup miss of
   0.202 ns at ss on the read-out select chain of banks 0 to 6, which its plan took to +0.156 ns; a second ECO on its
-  output resizes two of the chain's buffers again. Hold is met at every corner on signoff-7. Hold in the shift mode
+  output resizes two of the chain's buffers again. 64 of the 88 pins are on scan-enable nets, which the plan did
+  not repair while func held `scan_en` at 0. Since b297521 it repairs them in a round with the case analysis
+  lifted, which left 27 slew pins at ss in the trial eco-6 on rc-10's route database, with the same worst pin and
+  capacitance pin, and setup -0.448 ns on the same endpoint, since that endpoint's rerouted net grew in the ECO's
+  one round. No `make signoff` has run with it. Hold is met at every corner on signoff-7. Hold in the shift mode
   is repaired after the clock trees (flow/shift_hold.tcl) but not after routing.
 - The route stage's gate is 5% of the period (-0.610 ns), the placement's bar; rc-10 passed it at +0.019 ns.
 - The repeater relocation's legalizer still moves some repeaters far from their points: in relocate-3, 45 of 1,055
