@@ -51,7 +51,8 @@ u_ring.u_clamp_status       sdfrtp_1  CLK clk, D clamp_next, RESET_B rst_n      
 
 That is ten ``nor2_1``, five ``nand2_1``, six ``mux2_1`` and five ``sdfrtp_1``. The lane's ``clamp_event`` reaches
 ``u_ring.clamp_event[i]``. Both ``rst_n`` pins are the core reset, the output of ``u_core_rstsync``, which also
-resets ``u_ring.core_status``. The five flip-flops must come from clusters on ``clk`` leaves, not the two on
+resets ``u_ring.core_status``, and in the layout each RESET_B takes a net of that reset's buffer tree near its
+flip-flop (Layout, below). The five flip-flops must come from clusters on ``clk`` leaves, not the two on
 ``ring_clk``. Their SCD and SCE pins are tied low in the RTL and keep their A0 scan connections in the database,
 where ``scan_en`` is low in operation.
 
@@ -96,6 +97,23 @@ frozen check then counts it in ``cells_removed``, while its placement item finds
 spare cluster on ``clk`` nearest to the pins of its saturation flags, and the ring's cells take the cluster nearest to
 the snapshot register. The flip-flops keep their clock and scan pins, and their Q nets, which already carry the scan
 chain, take the new loads.
+
+The core reset leaves ``u_core_rstsync`` on ``core_rst_n`` and reaches its registers through a tree of buffers from
+placement. Each B1 flip-flop takes the net of that tree whose pin or driver is nearest to its RESET_B. Only nets
+reached from ``core_rst_n`` through buffers are candidates, so that every choice is the same signal. When all five
+shared the net that resets ``u_ring.core_status``, the lanes' wires ran back to the ring and its ``buf_2`` drove
+583.8 fF against 198.7 fF (signoff-7c). On A0's rc-10 database the script chooses the nets below (b1-12). The
+distance is Manhattan, from RESET_B to the nearest pin of the net.
+
+==================================  =====================  ===============  ========
+flip-flop                           spare cell             reset net        distance
+==================================  =====================  ===============  ========
+``g_lane[0].u_lane.u_clamp_event``  ``spare_38_sdfrtp_0``  ``net13571``     8.2 um
+``g_lane[1].u_lane.u_clamp_event``  ``spare_39_sdfrtp_0``  ``net13587``     26.5 um
+``g_lane[2].u_lane.u_clamp_event``  ``spare_40_sdfrtp_0``  ``net13590``     120.4 um
+``g_lane[3].u_lane.u_clamp_event``  ``spare_55_sdfrtp_0``  ``core_rst_n``   13.8 um
+``u_ring.u_clamp_status``           ``spare_98_sdfrtp_0``  ``net13626``     42.2 um
+==================================  =====================  ===============  ========
 
 A net that only gains pins keeps its A0 wires. A net that loses pins (the clamp ties' nets and the spare clusters'
 tie nets, which run past the very pins that B1 takes) is routed again, except for any via from li1 that stands past

@@ -214,8 +214,62 @@ proc take {cluster_name kind inputs {output ""}} {
     return $net
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+proc is_buffer {inst} {
+    return [regexp {__(clkbuf|buf)_\d+$} [[$inst getMaster] getName]]
+}
+
+# core reset tree, from the root that resets u_ring.core_status through buffers only
+set reset_root [[[find_inst [escaped "u_ring.core_status\[0\]_reg"]] findITerm RESET_B] getNet]
+while 1 {
+    set driver [net_driver $reset_root]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+    set reset_root [[[$driver getInst] findITerm A] getNet]
+}
+set reset_pins {}
+set reset_nets 0
+set queue [list $reset_root]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    incr reset_nets
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend reset_pins [list $net $x $y]
+        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+            lappend queue [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+}
+puts "b1: core reset tree from [$reset_root getName], $reset_nets nets and [llength $reset_pins] pins"
+
+# Each B1 flip-flop takes the tree's net with a pin or driver nearest to its RESET_B. One net for all five would
+# carry the lanes' wires back to the ring, far past the limits of its buffer.
+proc nearest_reset {flop} {
+    global reset_pins
+    lassign [[$flop findITerm RESET_B] getAvgXY] found x y
+    set best ""
+    foreach pin $reset_pins {
+        lassign $pin net px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    puts "b1: [$flop getName] resets from [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+    return $best
+}
+
 # each lane's clamp event, registered three cells after its saturation flags
-set core_reset [[[find_inst [escaped "u_ring.core_status\[0\]_reg"]] findITerm RESET_B] getNet]
 set events {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set prefix [escaped "g_lane\[$lane\].u_lane"]
@@ -229,7 +283,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set none1 [take cluster nor2 [list A [lindex $flags 2] B [lindex $flags 3]] lane${lane}_clamp_none_1]
     set any [take cluster nand2 [list A $none0 B $none1] lane${lane}_clamp_any]
     set seen [take cluster mux2 [list A0 0 A1 $any S [find_net $prefix.subtract_valid]] lane${lane}_clamp_seen]
-    lappend events [take cluster sdfrtp [list D $seen RESET_B $core_reset] lane${lane}_clamp_event]
+    set flop [lindex [dict get [lindex $cluster 2] sdfrtp] 0]
+    lappend events [take cluster sdfrtp [list D $seen RESET_B [nearest_reset $flop]] lane${lane}_clamp_event]
 }
 
 # the sticky bit beside the snapshot register, which now loads it in place of its tie
@@ -243,18 +298,10 @@ set spare_flop [lindex [dict get [lindex $cluster 2] sdfrtp] 0]
 set status_net [[$spare_flop findITerm Q] getNet]
 set kept [take cluster mux2 [list A0 $status_net A1 0 S $clear] clamp_kept]
 set next [take cluster mux2 [list A0 $kept A1 1 S $any] clamp_next]
-set status [take cluster sdfrtp [list D $next RESET_B $core_reset] clamp_status]
+set status [take cluster sdfrtp [list D $next RESET_B [nearest_reset $spare_flop]] clamp_status]
 # The tie reaches the register's D through the logic of its load enable: a mux2_1 in some mappings, a nor2 under
 # an a21oi in others (6abf646's synthesis). The input pins within three cells of D whose net a conb_1 drives are
 # the tie's; each loads the spare flip-flop's output instead.
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return "NULL"
-}
 set tie_pins {}
 set tie_net ""
 set frontier [list [$held findITerm D]]

@@ -174,6 +174,8 @@ rc-10       b6c3c30     B1 eco                                                  
 signoff-7b  b6c3c30     B1 sign-off   -0.202      -0.202      +0.040                       13,226  696,474
 b1-7        b6c3c30     B1 trial                                                           31,452
 b1-8        b6c3c30+    B1 trial                                                           31,409
+b1-11       b297521+    B1 trial      -0.213      -0.213      +0.040
+b1-12       b297521+    B1 trial      -0.207      -0.207      +0.040
 signoff-7c  745a37d     B1 sign-off   -0.205      -0.205      +0.040                       13,197  696,474
 eco-6       b297521     eco trial     -0.448      -0.701      +0.041                       69,226
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
@@ -268,6 +270,8 @@ build folders); their counts are the router violations of B1's ``signoff run --o
 against A0's 31,408 on the same check, recorded in :doc:`hub`.
 signoff-7c is B1's ``signoff run`` with ``--record`` (8 jobs) after ``make b1`` and ``make check-layers``
 (``ROUTE_ITERATIONS=1``) at 745a37d on rc-10's folder, the commands of ``make signoff``'s B1 part.
+b1-9 to b1-12 are B1 stages on a copy of rc-10's folder (4 threads), b1-12 with the edit of the commit after and
+b1-9 and b1-11 with trial edits, recorded in :doc:`hub`; setup and hold come from B1's slack check.
 eco-6 is the ECO stage of b297521 on rc-10's first-pass route database (4 threads, a trial build folder); setup,
 its total and hold come from the sign-off's slack check on its finished database (4 jobs), and its count is the
 router's after the ECO's round. gate-1 is tests/route_gate/run.sh on rc-10's folder at ceb5250, recorded in
