@@ -23,12 +23,20 @@ goals fail on rows of signoff/pending). rc-10 is the first layout of the RTL wit
 check derate, the antenna gates and a tie neighbour's mirror that keeps its place. Its detailed route is a first pass
 (rounds 0 and 1), so routing, DRC, LVS and antennas stay open, and one endpoint misses setup by 0.202 ns on the first
 pass's wires; hold is met at every corner. A full route does not fit in the time the machine is held: route-8's three
-passes and its first antenna rounds took over five hours at 8 threads, and rc-9's build folder was lost after its second
-pass. B1 was built on rc-10's final database in the same make (signoff-7b), and its stage, layer compare and sign-off
+passes and its first antenna rounds took over five hours at 8 threads, rc-9's build folder was lost after its second
+pass, and route-9, the full route of rc-10's route-stage database, took four hours for its first two passes. B1 was built on rc-10's final database in the same make (signoff-7b), and its stage, layer compare and sign-off
 were run again with the make's own commands on the same database at `745a37d`, whose B1 stage keeps A0's wires and pin
 vias: the layer compare finds all 32 layers equal, and `signoff-7c` is SIGNOFF OPEN (19 checks pass, frozen among them).
-Of the project's own checks only the clock check fails. CI (`.ci/run`) passed on `1d04109` in a clean clone with an
-empty HOME (8 of 8, 46 minutes).
+Of the project's own checks only the clock check fails. CI (`.ci/run`) passed on `7f22de4` in a clean clone with an
+empty HOME (8 of 8, 48 minutes).
+
+Three commits after rc-10 change later stages, and no `make signoff` has run with them. The full route and the ECO
+end at one gate (flow/route_gate.tcl), which fails on rc-10's first-pass database with its 227 antenna violations
+(gate-1). The ECO's plan also repairs the scan-enable trees, which left 27 slew pins at ss instead of 88 in the trial
+eco-6 on rc-10's route database. B1's flip-flops take their reset from the nearest net of the core reset tree,
+which left 107 slew pins at ss instead of 135 in the trial b1-12. route-9 left 2,051 and 442 router violations after
+its first two passes (route-8: 1,227 and 321), most where the hub's columns meet the tops of the macro row, and its
+third pass was running when these figures were written.
 
 The route of the previous builds: route-3's first pass gave the first SIGNOFF OPEN (`signoff-1`, `signoff-2`); the clean
 route `route-6e` passed routing, LVS, power and IR before its ECO (`signoff-3`, a trial) but read setup -2.625 ns and
@@ -79,7 +87,7 @@ needs a reason from a report or a failing test, named in its commit.
 | clock trees | skew 5% of the period, slew 150 ps at tt | sign-off: clock slew at tt 179.6 ps on 7 of 7,439 pins; clk's port skew 0.176 ns at ss (limit 0.5) passes; the project's check: register skew 1.548 ns at ss (0.897 ns at tt) and insertion delay 5.325 ns at ss against 0.610 and 4.069 ns | signoff-7, check_clocks | missed, pending `sic:clocks`, `clock_tree` |
 | slew and capacitance | 1.5 ns, the cells' capacitance limits | 88 pins over the slew limit at ss (worst 2.447 ns at `scan_enable_646/A`), 3 at tt; 1 pin over its capacitance at ss (`place14992/X` at 454.1 fF against 353.4 fF) | signoff-7 | missed, pending `sic:electrical` |
 | IR drop, power | 2% per rail; banks 4 mW, buffer 2 mW | static IR drop 0.025% (0.456 mV) on VGND and 0.017% on VPWR; power 135.7 mW on the workload at tt (estimates: the macros' share comes from their typical view) | signoff-7 | met on rc-10's first pass |
-| revision B1 | symmetric clamp and CLAMP status bit, metal only, layers through li1 unchanged | RTL and bench patch: 16 of 16 bench items pass; on rc-10's first-pass database the ECO rewires the clamp bit and joins 66 nets while every other wire and pin via stays A0's; the layer compare finds all 32 layers equal to A0's; frozen 7 of 7 (no cell added, resized or moved), equiv 6 of 6, gatesim 24 of 24 pass; the sign-off counts 31,409 router violations against A0's 31,408, and the scratch router leaves 72 markers on 15 joins; slack keeps A0's setup miss (-0.205 ns), and 135 pins are over the slew limit and 9 over their capacitance at ss (worst a spare nor2's input at 6.091 ns, `place13624/X` at 583.8 fF) | signoff-7c, rc-10 | layer compare met on the first pass; open, pending `b1` and the `sic_b1` rows |
+| revision B1 | symmetric clamp and CLAMP status bit, metal only, layers through li1 unchanged | RTL and bench patch: 16 of 16 bench items pass; on rc-10's first-pass database the ECO rewires the clamp bit and joins 66 nets while every other wire and pin via stays A0's; the layer compare finds all 32 layers equal to A0's; frozen 7 of 7 (no cell added, resized or moved), equiv 6 of 6, gatesim 24 of 24 pass; the sign-off counts 31,409 router violations against A0's 31,408, and the scratch router leaves 72 markers on 15 joins; slack keeps A0's setup miss (-0.205 ns), and 135 pins are over the slew limit and 9 over their capacitance at ss (worst a spare nor2's input at 6.091 ns, `place13624/X` at 583.8 fF); with each B1 flip-flop's reset taken from the nearest net of the core reset tree (7f22de4), 107 and 7 (worst 6.111 ns and `spare_38_sdfrtp_0/Q` at 466.5 fF), the layer compare, frozen and equiv passing as before | signoff-7c, rc-10, b1-12 | layer compare met on the first pass; open, pending `b1` and the `sic_b1` rows |
 
 ## Building
 
@@ -109,7 +117,9 @@ diagnosis.
   routing, DRC, LVS and antennas stay open on signoff-7. A full detailed route (passes of 10, 16 and 32 rounds and
   the antenna passes) takes longer than the machine is held: route-8's passes took 5,031 s, 4,174 s and 6,108 s at 8
   threads and left 1,227, 321 and 9 violations, and its first antenna pass was stopped at round 12 (1,182 markers);
-  rc-9's build folder was lost after its second pass (1,269 and 337).
+  rc-9's build folder was lost after its second pass (1,269 and 337). route-9, on rc-10's layout, left 2,051 and 442
+  after passes of 8,351 s and 6,423 s beside other runs. The router's late rounds run on few threads, because the
+  workers over the corners where the hub's columns meet the macro row take longest.
 - The antenna passes after a full route converge slowly. The 301 nets over the rule after route-8's detailed route
   are side areas on met2 and met3 that the route stage's global route does not predict (12 of them carry its
   diodes), and a 70% margin there tripled the diodes to cover half (A2).
@@ -163,13 +173,17 @@ diagnosis.
   On rc-10 its layer compare is empty and frozen and equiv pass (signoff-7c), but the scratch router leaves 72
   markers on 15 of its 66 joins in the hub that A0's first pass left unfinished. It has not run on a full route,
   where it also lets the router move the joins' neighbours whose vias stand inside their pins. B1's spare cells
-  drive its changed nets with no buffer, so 135 pins miss slew at ss. Open.
+  drive its changed nets with no buffer, so 135 pins missed slew at ss on signoff-7c. Since 7f22de4 each B1
+  flip-flop takes its reset from the nearest net of the core reset's buffer tree, which left 107 at ss in the trial
+  b1-12, the worst now on the lane event flip-flops' long Q nets. Spare-buffer repeaters on those nets (trial b1-11)
+  left 97 but doubled the scratch router's markers and put nine nets over the met3 antenna ratio, which B1 cannot
+  mend with a diode, so they are not taken. Open.
 - scripts/fit_rc.py reads the DEF and the SPEF in two loops of the same shape (the duplicates tool's one row).
 - The mutant bar (26 of 30) is missed at 22. For each of the twelve survivors of the two draws doc/verification.rst
   argues from the RTL why no input that the specification allows reaches it.
 - In `make signoff`, the first pass's later route passes copy their input with its date, so every sub-make runs
   them again (seconds each; the stages after them are not redone).
-- CI takes half an hour or more, over its 20-minute aim (30 minutes on b6c3c30, 46 on 1d04109), because global
+- CI takes half an hour or more, over its 20-minute aim (30 minutes on b6c3c30, 46 on 1d04109, 48 on 7f22de4 beside a detailed route), because global
   placement takes 1,467 s of rc-10's flow at 8 threads, and the flow now runs through scan stitching for the chain
   check. The two timing-driven passes are nearly all of global placement: without them it takes 53 s at 4 threads, but
   placed setup falls to -0.178 ns and the placement's repair adds 0.6% of area (G1); one pass keeps setup at +0.050 ns
