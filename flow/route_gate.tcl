@@ -1,9 +1,6 @@
-# The gate at the end of a stage that routes in detail (flow/droute_end.tcl, flow/eco.tcl): the router's violation
-# count, given, and the antenna violations that check_antennas finds on the block's wires, written to
-# reports/<stem>_antenna.rpt. A first pass (make ROUTE_ITERATIONS=N) carries both on, and the first_pass_note is
-# written to reports/<stem>_first_pass.txt for the sign-off's routing check. A full route fails the stage on any
-# violation of either kind, after the block is written to <stem>_failed.odb. tests/route_gate/run.sh sees the gate
-# fail on a routed database with antenna violations and pass on one without.
+# A first pass (ROUTE_ITERATIONS) carries its router and antenna violations on and writes them to
+# reports/<stem>_first_pass.txt; a full route fails the stage on any of either kind. tests/route_gate/run.sh sees
+# the gate fail on a routed database with antenna violations.
 proc route_gate {stem violations first_pass what first_pass_note} {
     global build_dir report_dir
     set antennas [check_antennas -report_file $report_dir/${stem}_antenna.rpt]
