@@ -24,13 +24,14 @@ check derate, the antenna gates and a tie neighbour's mirror that keeps its plac
 (rounds 0 and 1), so routing, DRC, LVS and antennas stay open, and one endpoint misses setup by 0.202 ns on the first
 pass's wires; hold is met at every corner. A full route does not fit in the time the machine is held: route-8's three
 passes and its first antenna rounds took over five hours at 8 threads, rc-9's build folder was lost after its second
-pass, and route-9, the full route of rc-10's route-stage database, took four hours for its first two passes. B1 was built on rc-10's final database in the same make (signoff-7b), and its stage, layer compare and sign-off
-were run again with the make's own commands on the same database at `745a37d`, whose B1 stage keeps A0's wires and pin
-vias: the layer compare finds all 32 layers equal, and `signoff-7c` is SIGNOFF OPEN (19 checks pass, frozen among them).
+pass, and route-9, the full route of rc-10's route-stage database, took four hours for its first two passes. B1 was
+built on rc-10's final database in the same make (signoff-7b), and its stage, layer compare and sign-off with the make's own commands on the same database at `745a37d`, whose B1 stage keeps A0's wires and pin vias: the
+layer compare finds all 32 layers equal, and `signoff-7c` is SIGNOFF OPEN (19 checks pass, frozen among them).
 Of the project's own checks only the clock check fails. CI (`.ci/run`) passed on `7f22de4` in a clean clone with an
 empty HOME (8 of 8, 48 minutes).
 
-Three commits after rc-10 change later stages, and no `make signoff` has run with them. The full route and the ECO
+Three commits after `fde1411` change later stages (`ceb5250`, `b297521`, `7f22de4`), and no `make signoff` has run
+with them. The full route and the ECO
 end at one gate (flow/route_gate.tcl), which fails on rc-10's first-pass database with its 227 antenna violations
 (gate-1). The ECO's plan also repairs the scan-enable trees, which left 27 slew pins at ss instead of 88 in the trial
 eco-6 on rc-10's route database. B1's flip-flops take their reset from the nearest net of the core reset tree,
