@@ -25,8 +25,9 @@ check derate, the antenna gates and a tie neighbour's mirror that keeps its plac
 pass's wires; hold is met at every corner. A full route does not fit in the time the machine is held: route-8's three
 passes and its first antenna rounds took over five hours at 8 threads, rc-9's build folder was lost after its second
 pass, and route-9, the full route of rc-10's route-stage database, took four hours for its first two passes. B1 was
-built on rc-10's final database in the same make (signoff-7b), and its stage, layer compare and sign-off with the make's own commands on the same database at `745a37d`, whose B1 stage keeps A0's wires and pin vias: the
-layer compare finds all 32 layers equal, and `signoff-7c` is SIGNOFF OPEN (19 checks pass, frozen among them).
+built on rc-10's final database in the same make (signoff-7b), and its stage, layer compare and sign-off were run
+again with the make's own commands on the same database at `745a37d`, whose B1 stage keeps A0's wires and pin vias:
+the layer compare finds all 32 layers equal, and `signoff-7c` is SIGNOFF OPEN (19 checks pass, frozen among them).
 Of the project's own checks only the clock check fails. CI (`.ci/run`) passed on `7f22de4` in a clean clone with an
 empty HOME (8 of 8, 48 minutes).
 
