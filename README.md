@@ -124,7 +124,8 @@ diagnosis.
   workers over the corners where the hub's columns meet the macro row take longest.
 - The antenna passes after a full route converge slowly. The 301 nets over the rule after route-8's detailed route
   are side areas on met2 and met3 that the route stage's global route does not predict (12 of them carry its
-  diodes), and a 70% margin there tripled the diodes to cover half (A2).
+  diodes), and a 70% margin there tripled the diodes to cover half (A2). route-9's second pass carries 333 such
+  nets (169 on met3, 139 on met2).
 - The full route and the ECO end at one gate (flow/route_gate.tcl), which fails a full route on any router or
   antenna violation left. `make check-route-gate` runs it on a first pass's routed database and on the route
   stage's, and on rc-10's folder it fails on 227 antenna violations with no router violation and passes on the
