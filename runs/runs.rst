@@ -166,6 +166,7 @@ rc-9        9a05e97     route pass 1                                            
 rc-9        9a05e97     route pass 2                                                       337
 route-9     fde1411     route pass 1                                                       2,051
 route-9     fde1411     route pass 2                                                       442
+route-9     fde1411     route pass 3                                                       275
 rc-10       b6c3c30     placement     +0.100      0.0         +0.057                               644,663
 rc-10       b6c3c30     clock tree    +0.036      0.0         +0.096                               718,884
 rc-10       b6c3c30     route (gr)    +0.019      0.0         +0.067      0 (0)
@@ -262,7 +263,8 @@ balance after the clock slew repair (4 threads, a trial build folder).
 route-8 is ``make signoff`` at a5d9214 (8 threads) in a build folder that holds rc-8's products through the route
 stage, so that it starts at the detailed route; its counts are the router's after each pass.
 route-9 is ``make signoff`` at fde1411, pulled to b297521 during its first pass (8 threads), in a build folder that
-holds rc-10's products through the route stage; its counts are the router's after each pass.
+holds rc-10's products through the route stage; its counts are the router's after each pass, and after round 12 of
+pass 3, which was still running when this record was written.
 rc-10 is ``make signoff ROUTE_ITERATIONS=1`` on a clean checkout with an empty build folder (8 threads); its rows come
 from the make started again at b6c3c30, after the first, at ef1c5c1, had stopped in the ECO's plan on overlaps left
 by the route stage's mirror of tie neighbours (:doc:`hub`). Its eco row gives setup and hold on the ECO's extraction

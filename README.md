@@ -38,7 +38,7 @@ end at one gate (flow/route_gate.tcl), which fails on rc-10's first-pass databas
 eco-6 on rc-10's route database. B1's flip-flops take their reset from the nearest net of the core reset tree,
 which left 107 slew pins at ss instead of 135 in the trial b1-12. route-9 left 2,051 and 442 router violations after
 its first two passes (route-8: 1,227 and 321), most where the hub's columns meet the tops of the macro row, and its
-third pass was running when these figures were written.
+third pass stood at 275 after 12 of its 32 rounds when these figures were written.
 
 The route of the previous builds: route-3's first pass gave the first SIGNOFF OPEN (`signoff-1`, `signoff-2`); the clean
 route `route-6e` passed routing, LVS, power and IR before its ECO (`signoff-3`, a trial) but read setup -2.625 ns and
@@ -120,7 +120,7 @@ diagnosis.
   the antenna passes) takes longer than the machine is held: route-8's passes took 5,031 s, 4,174 s and 6,108 s at 8
   threads and left 1,227, 321 and 9 violations, and its first antenna pass was stopped at round 12 (1,182 markers);
   rc-9's build folder was lost after its second pass (1,269 and 337). route-9, on rc-10's layout, left 2,051 and 442
-  after passes of 8,351 s and 6,423 s beside other runs. The router's late rounds run on few threads, because the
+  after passes of 8,351 s and 6,423 s beside other runs, and its third pass stood at 275 after round 12. The router's late rounds run on few threads, because the
   workers over the corners where the hub's columns meet the macro row take longest.
 - The antenna passes after a full route converge slowly. The 301 nets over the rule after route-8's detailed route
   are side areas on met2 and met3 that the route stage's global route does not predict (12 of them carry its
