@@ -94,22 +94,24 @@ module sic_sched
   logic                     fit_seen;
 
   // writes in order and realigns
-  // A written chip other than the write count realigns the count. The age checks see the counts of two cycles
-  // before a start, so realigns of the last two cycles are remembered for it.
+  // A word other than the write count realigns the count in the cycle in which it is taken for its bank, three
+  // cycles before the count itself moves. Words are at least nine cycles apart when taken, so the count already
+  // holds the word before. The age checks see the counts of two cycles before a start, so realigns of the last
+  // five cycles are remembered for it.
   logic       write_step;
   logic       realign;
-  logic [2:1] realign_recent;
+  logic [5:1] realign_recent;
   logic       realign_seen;
 
   assign write_step = intake_written && intake_written_chip == write_count;
-  assign realign = intake_written && intake_written_chip != write_count;
+  assign realign = intake_accept && intake_chip != write_count;
   assign realign_seen = realign || realign_recent != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       realign_recent <= '0;
     end else begin
-      realign_recent <= {realign_recent[1], realign};
+      realign_recent <= {realign_recent[4:1], realign};
     end
   end
 
@@ -557,20 +559,23 @@ module sic_sched
   logic [4:1]                            stage_beat_parity;
   logic [10:0]                           stage_offset;
   logic [AGE_BITS-1:0]                   chip_age;
+  logic [AGE_BITS-1:0]                   check_age;
   logic [1:0][SLOTS-1:0]                 chip_expired;
   logic [1:0]                            expired_sum;
 
+  // A write-back is checked in stage 3, the last stage whose write reaches port 0 after an intake word taken in
+  // the same cycle, so a realign drops every write-back that would land on a word of the new alignment.
   always_comb begin
     chip_expired = '0;
     expired_sum = '0;
     for (int h = 0; h < 2; h++) begin
       for (int s = 0; s < SLOTS; s++) begin
         for (int j = 2 * s; j < 2 * s + 2 && j < CHIPS; j++) begin
-          if ((stage_parity[2] ^ j[0]) == h[0]) begin
-            chip_expired[h][s] = chip_age > AGE_BITS'(EXPIRE_AGE + j);
+          if ((stage_parity[3] ^ j[0]) == h[0]) begin
+            chip_expired[h][s] = realign || check_age > AGE_BITS'(EXPIRE_AGE + j);
           end
         end
-        if (stage_valid[2][h][s] && stage_writes[2] && chip_expired[h][s]) begin
+        if (stage_valid[3][h][s] && stage_writes[3] && chip_expired[h][s]) begin
           expired_sum = expired_sum + 2'd1;
         end
       end
@@ -589,6 +594,7 @@ module sic_sched
       stage_beat_parity <= '0;
       stage_offset <= '0;
       chip_age <= '0;
+      check_age <= '0;
       expired_event <= 1'b0;
       expired_count_increment <= '0;
     end else begin
@@ -602,7 +608,8 @@ module sic_sched
       stage_beat[1] <= beat_read;
       stage_beat_parity[1] <= ro_request_chip[0];
 
-      chip_age <= burst_stale ? AGE_FULL : burst_age - AGE_BITS'(stage_offset);
+      chip_age <= (burst_stale || realign) ? AGE_FULL : burst_age - AGE_BITS'(stage_offset);
+      check_age <= realign ? AGE_FULL : chip_age;
 
       for (int k = 2; k <= STAGES; k++) begin
         stage_pass[k] <= stage_pass[k-1];
@@ -610,11 +617,13 @@ module sic_sched
         stage_bank[k] <= stage_bank[k-1];
         stage_address[k] <= stage_address[k-1];
       end
-      stage_writes[2] <= stage_writes[1];
-      stage_valid[2] <= stage_valid[1];
-      stage_writes[3] <= stage_writes[2];
-      stage_valid[3] <= stage_valid[2] & ~chip_expired & {2 * SLOTS{stage_writes[2]}};
-      for (int k = 4; k <= STAGES; k++) begin
+      for (int k = 2; k <= 3; k++) begin
+        stage_writes[k] <= stage_writes[k-1];
+        stage_valid[k] <= stage_valid[k-1];
+      end
+      stage_writes[4] <= stage_writes[3];
+      stage_valid[4] <= stage_valid[3] & ~chip_expired & {2 * SLOTS{stage_writes[3]}};
+      for (int k = 5; k <= STAGES; k++) begin
         stage_writes[k] <= stage_writes[k-1];
         stage_valid[k] <= stage_valid[k-1];
       end
