@@ -124,8 +124,9 @@ Every subtraction read and every read-out beat checks its chips again. A chip is
 have been written since it, which leaves 32 chips (640 cycles) for the loop and the intake skid. The 16-bit age
 cannot tell this after a realign, or once a stalled record has seen the count go round, so the scheduler counts the
 chips written since a burst's dequeue and since a read-out's start in a saturating counter, and a realign since
-then expires the whole record. An expired chip is not written back, and a read-out beat with an expired chip
-carries zero.
+then expires the whole record. The realign takes effect in the cycle in which the ``in_sync`` word is written into
+its bank, and a write-back still in the loop then is dropped. An expired chip is not written back, and a read-out
+beat with an expired chip carries zero.
 
 Clocks and resets
 -----------------

@@ -26,7 +26,8 @@ port 1                     Pass reads go first. A read-out beat reads both of it
 intake skid                A word waits at most one cycle for its bank, because consecutive pass cycles write back to
                            different banks. With words at least 10 cycles apart, one word of skid never overflows.
 write count                A word is counted in the cycle in which it is written into its bank. A word in the skid is
-                           not counted.
+                           not counted. A word with ``in_sync`` whose count would not be zero realigns the count in
+                           the cycle in which it is written into its bank.
 burst dequeue              A burst is dequeued, and the age rule is applied, in the cycle in which the previous
                            subtraction pass issues its last read. Its estimation pass starts in the next cycle.
 read-out start             A read-out starts after the last write-back of the last burst that ran, so in the cycle
@@ -40,7 +41,8 @@ read-out order             A subtraction read of chip ``c`` is held while ``c`` 
 expiry checks              A subtraction read and a read-out beat check each chip in the cycle of the read. The chip
                            is expired once more than 4,064 chips have been written since it, counting every turn of
                            the 16-bit count, or once the count has been realigned since the burst was dequeued or
-                           the read-out started. Estimation reads are not checked again.
+                           the read-out started. A write-back still in the loop when the count is realigned is
+                           dropped as expired. Estimation reads are not checked again.
 =========================  ==========================================================================================
 
 The margins follow from the intake spacing. An estimation pass lasts at most 512 + 8 cycles including the hazard
@@ -192,5 +194,9 @@ specification:
   delivers zero beats.
 * A read-out beat is two consecutive chips read in one cycle.
 * The pass is held before its read, never between its read and its write-back, so the loop has no stall.
-* The write count seen by the scheduler may lag the bank writes by up to a few cycles. This is safe for the dequeue
-  check, and the expiry margin of 32 chips covers it for the expiry checks.
+* The write count seen by the scheduler lags the bank writes by four cycles. This is safe for the dequeue check, and
+  the expiry margin of 32 chips covers it for the expiry checks by age. A realign has no such margin, because the
+  new chip 0 lands on a word whose old chip is young. The scheduler therefore sees the realign in the cycle in which
+  the ``in_sync`` word is written into its bank, drops every write-back that would reach a bank after that word, and
+  treats a burst dequeued or a read-out started in the next five cycles, which still see the old count, as started
+  after the realign.
