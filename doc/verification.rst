@@ -68,23 +68,23 @@ when the reload after a ring reset is due must show its first beat within a furt
 Runs
 ----
 
-CPU times are for one run on one core of an idle machine. The runs take about 12 s together, and up to half as
-much again on a loaded machine.
+CPU times are the user times of one run on one core, measured one after another beside an 8-thread layout run
+(load about 3). The runs take 26 s together there.
 
 ==========================  ==========  ==========  ===============================================================
 run                         CPU (s)     checks      subject
 ==========================  ==========  ==========  ===============================================================
-``+test=workload``          0.4         18,101      sustained workload, throughput and the power window
-``+test=records``           0.2         11,681      record format, queue full, counters and ``STATUS``
-``+test=age``               0.6         29,981      the age rule at its edges and forty queued records
-``+test=expiry``            2.5         385,607     expiry of held passes and read-outs, ordering cases 1 and 2
-``+test=resets +seed=1``    3.0         104,172     each reset alone, together, in traffic and in test mode
-``+test=resets +seed=2``    3.0         104,070     as seed 1 with other offsets, gaps and ``res_ready`` patterns
-``+test=ring``              0.2         5,954       ring frames, registers, crossings and ``CTRL``
-``+test=dsp``               1.4         84,268      datapath against the model, ordering cases 3 to 10
-``+test=realign``           3.5         822,082     records in flight across a realignment and a turn of the count
-``+test=clear_reset``       0.5         24,422      clears answered on the ring, then a ring reset
-``+test=held``              0.4         81,898      read-outs behind beats that wait at the residual port
+``+test=workload``          0.7         18,101      sustained workload, throughput and the power window
+``+test=records``           0.3         11,824      record format, queue full, counters and ``STATUS``
+``+test=age``               1.1         29,981      the age rule at its edges and forty queued records
+``+test=expiry``            4.4         385,607     expiry of held passes and read-outs, ordering cases 1 and 2
+``+test=resets +seed=1``    2.3         104,172     each reset alone, together, in traffic and in test mode
+``+test=resets +seed=2``    3.9         104,070     as seed 1 with other offsets, gaps and ``res_ready`` patterns
+``+test=ring``              0.2         5,959       ring frames, registers, crossings and ``CTRL``
+``+test=dsp``               2.7         84,268      datapath against the model, ordering cases 3 to 10
+``+test=realign``           9.3         902,711     records in flight across realignments and a turn of the count
+``+test=clear_reset``       0.6         24,422      clears answered on the ring, then a ring reset
+``+test=held``              0.7         81,898      read-outs behind beats that wait at the residual port
 ==========================  ==========  ==========  ===============================================================
 
 workload
@@ -194,6 +194,23 @@ first beat with a burst over chips 290 to 1,313 behind it, whose subtraction pas
 count goes once round to chip 330 of the next turn. The read-out's later beats are zero, every chip of the burst has
 expired, and chips 100 to 1,299 of the next turn read back as sent. The turn takes about 650,000 cycles, since the
 intake cannot run faster.
+
+Two sweeps follow, in which every point realigns the count in the cycles around a read of window word 0 and the next
+point runs in the alignment that it started. In the first, the burst at chip 0 of the vector case ``workload`` is taken
+over the case's intake words at a write count of 1,032, and the ``in_sync`` word arrives 580 to 603 cycles after the
+record. Alternate alignments carry the case's words negated, so every new chip differs from the old one and the burst
+stays in the window. After 472 new chips a read-out of chips 0 to 399 must carry them as sent. ``EXPIRED_COUNT`` must be
+at least the number of chips that the subtraction pass cannot have read by 8 cycles after the word's arrival, at two
+chips a cycle from 512 cycles after the record. The bound is above 255 at every point, so the counter must have
+saturated. ``STATUS`` must read ``EXPIRED``, with bit 6 (``CLAMP`` in revision B1) left unchecked. In the second sweep,
+a read-out of chips 0 to 127 is taken at a write count of 136 and the ``in_sync`` word arrives 3 to 34 cycles after it.
+Every beat must carry the old chips or zero, never data after a zero beat, and only the beats whose earliest read comes
+no later than 8 cycles after the word's arrival may carry data. ``OVERRUN_COUNT`` must count the zero beats.
+
+The offsets follow the design's timing, which the ports do not show. The subtraction read of chip 0 comes 595 cycles
+after its record, a read-out's read of chips 0 and 1 comes 20 cycles after its record, and the ``in_sync`` word is
+written 4 cycles after it arrives. The first sweep therefore places that write from 11 cycles before the read to 12
+after it, and the second from 13 before to 18 after. For each sweep the run prints the offsets at which a check failed.
 
 clear_reset
 ~~~~~~~~~~~
@@ -428,6 +445,14 @@ Not tested
 * Revision B1 beyond its RTL: the ECO netlist, its gate-level runs and its timing.
 * The cycle of a dequeue, a bank read or a hazard release, which the ports do not show. A word's write within 8
   cycles is seen only through the age rule and the data.
+* The realign sweeps cover the cycles around a read of window word 0 only at the design's present timing. A design
+  that moved the subtraction read or the read-out's first read by more than about 10 cycles would leave them
+  passing without reaching it.
+* In the read-out sweep, a beat read after the realign but before the ``in_sync`` word's latest write (8 cycles
+  after its arrival) may still carry the old chips unflagged. Only new chips in a beat, and more beats with data
+  than that bound allows, are caught.
+* In the burst sweep, ``EXPIRED_COUNT`` is checked only at its saturation, so a chip at the realign that is neither
+  written back nor counted is not seen.
 * The dsp, age, expiry, resets, realign and held runs send intake words every 10 cycles over long stretches, so
   their average rate is above the specification's one word every 20 cycles. The workload and the replayed bursts of
   the resets run keep to 20.

@@ -347,15 +347,15 @@
    // chip count moved on under records in flight
  
    task automatic wait_presented(int id);
-@@ -2715,6 +2763,7 @@
+@@ -2866,6 +2914,7 @@
        "resets": limit = 600000.0 * clock_period;
        "ring": limit = 40000.0 * clock_period;
        "dsp": limit = 400000.0 * clock_period;
 +      "clamp": limit = 300000.0 * clock_period;
-       "realign": limit = 800000.0 * clock_period;
+       "realign": limit = 1200000.0 * clock_period;
        "clear_reset": limit = 150000.0 * clock_period;
        "held": limit = 120000.0 * clock_period;
-@@ -2794,6 +2843,14 @@
+@@ -2945,6 +2994,14 @@
        end_test();
      end
    end

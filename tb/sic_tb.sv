@@ -2475,6 +2475,155 @@ module sic_tb;
     return id;
   endfunction
 
+  // The offsets follow the design's timing, which the ports do not show. The subtraction read of chip 0 comes 595
+  // cycles after the burst record is taken, a read-out's read of chips 0 and 1 comes 20 cycles after its record,
+  // and the in_sync word is written 4 cycles after it arrives. The write then falls from 11 cycles before the pass
+  // read to 12 after it, and from 13 before the read-out's read to 18 after it.
+  localparam int PASS_FIRST = 580;
+  localparam int PASS_LAST = 603;
+  localparam int READOUT_FIRST = 3;
+  localparam int READOUT_LAST = 34;
+
+  // the word with in_sync sent a given number of cycles after a record's last word is taken, with the intake paused
+  task automatic realign_after_record(int record, int offset);
+    wait_accepted(record);
+    core_cycles(offset - 3);
+    intake_sync_pending = 1'b1;
+    intake_force = 1'b1;
+    intake_on = 1'b1;
+    while (intake_sync_pending)
+      @(core_tick);
+    check_equal(longint'((alignment_time - record_accept_time[record]) / clock_period + 0.5), offset,
+                "bench fault: cycles from the record to the in_sync word");
+  endtask
+
+  function automatic logic [31:0] negated_word(logic [31:0] word);
+    logic [31:0] result;
+    for (int n = 0; n < 4; n++)
+      result[8 * n +: 8] = word[8 * n +: 8] == 8'h80 ? 8'h7F : -word[8 * n +: 8];
+    return result;
+  endfunction
+
+  // a burst over chips 0 to 1,023, with the in_sync word of the next alignment written into the same window word
+  // near the subtraction read of old chip 0
+  task automatic realign_under_pass(logic [31:0] record[$], int offset);
+    int burst;
+    int id;
+    int reads;
+    int expired;
+    logic [7:0] value;
+    string what = $sformatf("in_sync %0d cycles after a burst over chip 0", offset);
+
+    wait_chips(1032);
+    intake_on = 1'b0;
+    burst = push_record(record);
+
+    // the next alignment carries the same chips negated, so every new chip differs from the old one and still
+    // holds the burst
+    for (int chip = 0; chip < 1032; chip++)
+      file_words[chip] = negated_word(file_words[chip]);
+    realign_after_record(burst, offset);
+
+    // subtraction reads up to the latest write of the in_sync word, at two chips a cycle after the 512 cycles of
+    // the estimation pass
+    reads = 2 * (offset + 8 - 512 + 1);
+    expired = 1024 - (reads > 0 ? reads : 0);
+
+    wait_chips(472);
+    id = send_readout(0, 200);
+    wait_readout(id);
+    check_readout(id, 200, 0, {what, ", new chips 0 to 399"});
+    settle();
+    ring_read(EXPIRED_COUNT, value);
+    check(value >= (expired > 255 ? 255 : expired),
+          $sformatf("%s: EXPIRED_COUNT %0d, expected %0d or more", what, value, expired > 255 ? 255 : expired));
+
+    // bit 6 is left out, because revision B1 sets it on a clamp and the bench does not model this burst
+    ring_read(STATUS, value);
+    check_equal(value & 8'hBF, EXPIRED, {what, ", STATUS"});
+    expect_register(DROP_COUNT, 8'h00, {what, ", DROP_COUNT"});
+    expect_register(OVERRUN_COUNT, 8'h00, {what, ", OVERRUN_COUNT"});
+    clear_all();
+  endtask
+
+  // a read-out of chips 0 to 127, with the in_sync word of the next alignment written near the read-out's start and
+  // its read of chips 0 and 1
+  task automatic realign_under_readout(int offset);
+    int id;
+    int readable = 0;
+    int zero_beats;
+    realtime written;
+    string what = $sformatf("in_sync %0d cycles after a read-out of chip 0", offset);
+
+    wait_chips(136);
+    intake_on = 1'b0;
+    core_cycles(intake_gap);
+    id = push_readout(0, 64);
+    for (int k = 0; k < 64; k++) begin
+      beat_t beat = '{default: 0};
+      beat.readout = id;
+      beat.index = k;
+      beat.kind = BEAT_STALE;
+      beat.data = {window_model[2 * k + 1], window_model[2 * k]};
+      beat_queue.push_back(beat);
+    end
+    realign_after_record(id, offset);
+    wait_readout(id);
+
+    // only a beat read up to the latest write of the in_sync word may carry data
+    written = alignment_time + 8.0 * clock_period;
+    for (int k = 0; k < 64; k++)
+      if (earliest_read(id, k) <= written)
+        readable++;
+    zero_beats = readout_info[id].zero_beats;
+    check(64 - zero_beats <= readable,
+          $sformatf("%s: %0d beats with data, %0d read before the realignment at the most", what, 64 - zero_beats,
+                    readable));
+    settle();
+    expect_counters(zero_beats > 0 ? OVERRUN : 8'h00, 0, 0, 0, zero_beats, 0, what);
+    clear_all();
+  endtask
+
+  task automatic realign_near_chip_zero();
+    logic [31:0] record[$];
+    string failed;
+    int failures_seen;
+
+    // the first burst of the vector case workload, at chip 0, over the intake words of the case
+    load_case("workload");
+    for (int n = 1; n <= file_entry_count && record.size() < 6; n++)
+      if (record.size() > 0 || ((file_entries[n][63:56] & ENTRY_FIRST) && file_entries[n][31:0] == 32'h0))
+        record.push_back(file_entries[n][31:0]);
+    check(record.size() == 6, "bench fault: no burst at chip 0 in the vector case workload");
+    intake_from_file = 1'b1;
+    clear_all();
+    start_intake(10, 0);
+
+    // write-backs near new chip 0
+    failed = "";
+    for (int offset = PASS_FIRST; offset <= PASS_LAST; offset++) begin
+      failures_seen = failures;
+      realign_under_pass(record, offset);
+      if (failures > failures_seen)
+        failed = {failed, $sformatf(" %0d", offset)};
+    end
+    $display("realign: in_sync %0d to %0d cycles after a burst over chip 0, failed at%s", PASS_FIRST, PASS_LAST,
+             failed == "" ? " none" : failed);
+
+    // read-out beats near new chip 0, over hashed words, which differ in every alignment
+    intake_from_file = 1'b0;
+    failed = "";
+    for (int offset = READOUT_FIRST; offset <= READOUT_LAST; offset++) begin
+      failures_seen = failures;
+      realign_under_readout(offset);
+      if (failures > failures_seen)
+        failed = {failed, $sformatf(" %0d", offset)};
+    end
+    $display("realign: in_sync %0d to %0d cycles after a read-out of chip 0, failed at%s", READOUT_FIRST,
+             READOUT_LAST, failed == "" ? " none" : failed);
+    pause_intake();
+  endtask
+
   task automatic test_realign();
     int burst;
     int stale;
@@ -2534,6 +2683,8 @@ module sic_tb;
     expect_counters(OVERRUN | EXPIRED, 0, 0, 0, readout_info[stale].zero_beats, 1024,
                     "after a read-out and a burst held over a turn of the count");
     pause_intake();
+
+    realign_near_chip_zero();
   endtask
 
   // the frames queued so far sent, then a ring reset of the minimum length, offset ns after the edge at which the
@@ -2715,7 +2866,7 @@ module sic_tb;
       "resets": limit = 600000.0 * clock_period;
       "ring": limit = 40000.0 * clock_period;
       "dsp": limit = 400000.0 * clock_period;
-      "realign": limit = 800000.0 * clock_period;
+      "realign": limit = 1200000.0 * clock_period;
       "clear_reset": limit = 150000.0 * clock_period;
       "held": limit = 120000.0 * clock_period;
       default: finish_run({"unknown test ", test_name});
