@@ -181,6 +181,9 @@ b1-11       b297521+    B1 trial      -0.213      -0.213      +0.040
 b1-12       b297521+    B1 trial      -0.207      -0.207      +0.040
 signoff-7c  745a37d     B1 sign-off   -0.205      -0.205      +0.040                       13,197  696,474
 eco-6       b297521     eco trial     -0.448      -0.701      +0.041                       69,226
+rc-11       6d8d75c     placement     +0.089      0.0         +0.054                               648,835
+rc-11       6d8d75c     clock tree    +0.054      0.0         +0.083                               724,988
+rc-11       6d8d75c     route (gr)    -11.118     -93.754     -0.739      0 (0)
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -282,6 +285,10 @@ eco-6 is the ECO stage of b297521 on rc-10's first-pass route database (4 thread
 its total and hold come from the sign-off's slack check on its finished database (4 jobs), and its count is the
 router's after the ECO's round. gate-1 is tests/route_gate/run.sh on rc-10's folder at ceb5250, recorded in
 :doc:`hub`.
+rc-11 is ``make signoff ROUTE_ITERATIONS=1`` on a clean checkout of 6d8d75c with an empty build folder (8 threads),
+pulled to 8adaf65 during its clock-tree stage, which changes only the bench, the documents and B1's patch. Its
+route stage stopped at its gate, so the make stopped there; its route row gives setup and hold after the stage's
+repair at global-route parasitics (:doc:`hub`).
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
