@@ -19,15 +19,15 @@ figure                                value
 bank as placed                        416.54 x 683.10 um
 symbol buffer as placed               479.78 x 397.50 um
 macro row width                       8 x 416.54 + 479.78 = 3,812 um
-channels                              ten of 100 um, 1,000 um
+channels                              ten of 85 um, 850 um
 hub columns                           two of 200 um, beside the symbol buffer
-core width                            3,812 + 1,000 + 400 = 5,212.3 um
-core height                           width / 5 = 1,044.5 um on the row grid
-core                                  5,212.3 x 1,044.5 um, 5.44 mm2, 4.99:1
+core width                            3,812 + 850 + 400 = 5,062.3 um
+core height                           width / 5 = 1,014.6 um on the row grid
+core                                  5,062.3 x 1,014.6 um, 5.14 mm2, 4.99:1
 macro area                            2.467 mm2
-free area                             2.98 mm2 (core less macro footprints)
-strip height                          about 338 um
-hub above the symbol buffer           1,160 x 621 um
+free area                             2.67 mm2 (core less macro footprints)
+strip height                          about 308 um
+hub above the symbol buffer           1,130 x 591 um
 ====================================  ==========================================
 
 Utilization is standard-cell area, taps and spares included and fill excluded, over the core area less the macro
@@ -40,14 +40,12 @@ The macros block met1 to met4, so every east-west wire runs in the strip on met1
 near the hub against about 600 usable east-west tracks. Global route overflowed on every layer (groute-1 and
 groute-3). A taller strip alone gives no 2D area for the estimator and the lanes, whose own nets then cross every
 cut that runs through them. The hub is therefore widened by a column of 200 um on each side of the symbol buffer,
-and the height follows from the 5:1 aspect ratio, which leaves a strip of about 338 um. The channels are 100 um
+and the height follows from the 5:1 aspect ratio, which leaves a strip of about 308 um. The channels are 85 um
 wide. The port logic of two banks sent 110 to 130 nets up each channel on met2 and met4, which a 45 um channel
 could not hold (run place-4b), and 65 um served the wire estimates of the tech LEF (route-6). On the fitted wire
 values the repairs' buffers raise the busiest channels to 180 to 250 nets across a cut 60 um below the banks'
 tops, against about 190 tracks in 65 um, and the route stage's global route overflowed at the channels' tops
-(rc-3 in ``runs/hub.rst``); 85 um gave about 250. On rc-11 the busiest channel filled those tracks at its top, and
-the global route carried 205 nets round through the band under the banks, against 107 on rc-10, so the channels
-are 100 um wide, which gives about 295.
+(rc-3 in ``runs/hub.rst``); 85 um gives about 250.
 
 Outline at 45%
 --------------
@@ -85,12 +83,11 @@ In groute-3, the plan's outline with a 150 um strip, the strip and hub held 612,
 394 to 411 nets crossed each north-south cut against 443 met1 tracks. In place-4b the bank ports sent 110 to 130
 nets up each 45 um channel against about 106 vertical tracks, so the router crossed the banks (43,606 of the
 overflowed edges). place-4 still overflowed 40,145 edges over the banks at 65 um, and on the fitted wire values the
-busiest channels carry 180 to 250 nets across a cut (rc-3), which set 85 um, and rc-11 filled one of those, which
-set today's 100 um.
+busiest channels carry 180 to 250 nets across a cut (rc-3), which set today's 85 um.
 
 The channels' width follows from the nets that each bank's port logic sends to the strip, which do not shrink with
 utilization, and the hub's width from the lanes and the estimator, which need area in two dimensions. Ten channels
-of 100 um already take more than the 635 um that the goal leaves. With one row of turned banks at 5:1 the goal
+of 85 um already take more than the 635 um that the goal leaves. With one row of turned banks at 5:1 the goal
 needs a different macro or channel topology, for example two banks a channel or a second macro row, so the goal
 and the utilization stay open in ``signoff/pending`` with these figures.
 
@@ -99,7 +96,7 @@ Regions
 
 Each channel is split into the halves that face its two neighbours. A half holds only the port logic of the bank
 beside it (``g_bank[k].u_port``), in an exclusive fence, with spares and taps. Beside a hub column, a bank keeps a
-channel's width of 100 um and the rest of the column belongs to the hub. The hub is the area above the symbol
+channel's width of 85 um and the rest of the column belongs to the hub. The hub is the area above the symbol
 buffer between its two neighbouring banks, and the hub columns below it. It holds the lanes, the estimator, the
 scheduler, the spine and the symbol queue. The strip runs along the north edge over the whole length, carries the
 spine and the bank select, and holds the replica and intake to the west of the hub and the read-out and ring

@@ -56,10 +56,8 @@ set band_height 20.0
 # wide enough for the vertical nets of two banks' port logic on met2 and met4. At 65 um (about 190 tracks) the
 # build on the fitted wire values carried 180 to 250 nets across a cut 60 um below the banks' tops in the busiest
 # channels, against 110 to 180 in route-6's route stage, and its own global route overflowed 3,747 edges at the
-# channels' tops and over the banks beside them (rc-3); 85 um gave about 250 tracks, which the busiest channel
-# filled on rc-11 and its global route carried 205 nets round through the band under the banks (rc-10: 107), so
-# 100 um gives about 295
-set channel_width 100.0
+# channels' tops and over the banks beside them (rc-3); 85 um gives about 250 tracks
+set channel_width 85.0
 # width of each hub column beside the symbol buffer, in um
 set hub_column 200.0
 set aspect_ratio 5.0
