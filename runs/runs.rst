@@ -184,6 +184,8 @@ eco-6       b297521     eco trial     -0.448      -0.701      +0.041            
 rc-11       6d8d75c     placement     +0.089      0.0         +0.054                               648,835
 rc-11       6d8d75c     clock tree    +0.054      0.0         +0.083                               724,988
 rc-11       6d8d75c     route (gr)    -11.118     -93.754     -0.739      0 (0)
+rc-12       63a6aa8     placement
+P12b        63a6aa8+    placement     -0.739      -12.188     +0.054                               639,852
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -289,6 +291,11 @@ rc-11 is ``make signoff ROUTE_ITERATIONS=1`` on a clean checkout of 6d8d75c with
 pulled to 8adaf65 during its clock-tree stage, which changes only the bench, the documents and B1's patch. Its
 route stage stopped at its gate, so the make stopped there; its route row gives setup and hold after the stage's
 repair at global-route parasitics (:doc:`hub`).
+rc-12 is ``make signoff ROUTE_ITERATIONS=1`` on a clean checkout of 63a6aa8 (8 threads), whose global placement
+stopped on a divergence (:doc:`hub`).
+P12a and P12b are the flow of 63a6aa8 with the placer's step bound at 1.03 and 1.02, in trial build folders (8
+threads); P12a diverged in global placement, and P12b's global placement fell back to a snapshot at an overflow of
+0.243 (:doc:`hub`).
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.

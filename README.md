@@ -16,8 +16,18 @@ estimator and the scheduler fill the hub above the symbol buffer and the hub col
 write registers sit in the band under the buffer, and the strip along the north edge carries the spine and the
 smaller units.
 
-**State: not signed off.** The figures in the table come from rc-10, `make signoff ROUTE_ITERATIONS=1` on a clean
-checkout with an empty build folder (8 threads), whose stages all ran at commit `b6c3c30`, and its whole sign-off
+**State: not signed off, and the current RTL has no layout.** The RTL changed at `6d8d75c`, which mends a realign
+that the scheduler saw three cycles late (RTL freeze, below). Its rebuild, rc-11 (`make signoff ROUTE_ITERATIONS=1`
+on a clean checkout of `6d8d75c` with an empty build folder, 8 threads), met setup at placement (+0.089 ns) and after
+the clock trees (+0.054 ns), and stopped at the route stage's gate: at global-route parasitics setup was -5.253 ns
+before the stage's repair and -11.118 ns after it, against the gate's -0.610 ns. Its global route took 205 nets
+round through the band under the banks, against 107 on rc-10, because the tops of the 85 um channels are full and
+this placement put more of bank 6's port in the channel beside bank 4. With 100 um channels (`63a6aa8`, rc-12) the
+global placement diverged, and with a smaller step it stopped short at setup -0.739 ns (trial P12b), so `c389281`
+returns to 85 um. So no `make signoff` has finished on the mended RTL, and B1 has not been built on it. The bench,
+coverage and CI figures below are of the current RTL (`8adaf65`). Every layout figure in the table comes from
+rc-10, the layout of the RTL before `6d8d75c`, which is no longer the design: `make signoff ROUTE_ITERATIONS=1` on a
+clean checkout with an empty build folder (8 threads), whose stages all ran at commit `b6c3c30`, and its whole sign-off
 `signoff-7` (SIGNOFF OPEN: 18 checks pass, and mutants, routing, antenna, drc, lvs, slack, clocks, electrical, sdc and
 goals fail on rows of signoff/pending). rc-10 is the first layout of the RTL with the three mended faults, the SRAM
 check derate, the antenna gates and a tie neighbour's mirror that keeps its place. Its detailed route is a first pass
@@ -28,8 +38,11 @@ pass, and route-9, the full route of rc-10's route-stage database, took four hou
 built on rc-10's final database in the same make (signoff-7b), and its stage, layer compare and sign-off were run
 again with the make's own commands on the same database at `745a37d`, whose B1 stage keeps A0's wires and pin vias:
 the layer compare finds all 32 layers equal, and `signoff-7c` is SIGNOFF OPEN (19 checks pass, frozen among them).
-Of the project's own checks only the clock check fails. CI (`.ci/run`) passed on `7f22de4` in a clean clone with an
-empty HOME (8 of 8, 48 minutes).
+Of the project's own checks only the clock check fails. CI (`.ci/run`) passed on `8adaf65` in a clean clone with an
+empty HOME (8 of 8, 55 minutes beside rc-11's make); on `63a6aa8` its placement step stopped on the divergence.
+B1's ECO scripts and patch (flow/b1_eco.tcl, eco/b1.patch) are those of the make and none is left that only the
+earlier layout used; the mend touches no file that the patch changes, and only the patch's bench hunk follows the
+new bench.
 
 Three commits after `fde1411` change later stages (`ceb5250`, `b297521`, `7f22de4`), and no `make signoff` has run
 with them. The full route and the ECO
@@ -60,17 +73,19 @@ the commits after them (trials T1 to T7, S1, S2, P1, P2, E1, G1, G2, A2, at 4 th
 unless their records say otherwise. They are kept in [runs/runs.rst](runs/runs.rst), [runs/hub.rst](runs/hub.rst) and
 [runs/signoff.csv](runs/signoff.csv).
 
-**RTL freeze:** the RTL was frozen at commit `bcf264a`. Three faults lifted the freeze, each mended in its own
+**RTL freeze:** the RTL was frozen at commit `bcf264a`. Four faults lifted the freeze, each mended in its own
 commit with a bench run that fails on the RTL before it: expiry across a realign or a turn of the chip count
-(`8e19b0d`, `ef1c5c1`, run `realign`), a clear lost to a ring reset (`f2ae9ca`, run `clear_reset`), and a read-out
-that left the queue while beats of the one ahead still waited at the port (`25b7079`, run `held`). A later change
+(`8e19b0d`, `ef1c5c1`, run `realign`), a clear lost to a ring reset (`f2ae9ca`, run `clear_reset`), a read-out
+that left the queue while beats of the one ahead still waited at the port (`25b7079`, run `held`), and a realign
+seen three cycles late, which let a write-back land on the new chip 0 and a read-out beat carry it (`6d8d75c`, run
+`realign` from `8adaf65`). A later change
 needs a reason from a report or a failing test, named in its commit.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | +0.100 ns at placement (TNS 0), +0.036 ns after the clock trees, +0.019 ns at the route stage's global-route parasitics after its repair; -0.202 ns extracted on rc-10's first-pass layout after the ECO, in func, on one endpoint (`g_bank[0].u_port.read_ro_reg` through the select chain of banks 0 to 6 to `u_spine.ro_data[0]_reg`), +0.892 ns at tt, +1.239 ns at ff; all estimates, since the SRAM arcs come from the typical-only view under a 10% derate | rc-10, signoff-7 | met at placement and global route; missed by one endpoint on the first pass, pending `sic:slack` |
 | hold at ff_n40C_1v95 | 50 ps uncertainty | +0.057 ns at placement, +0.096 ns after the clock trees, +0.067 ns at the route stage; on rc-10's first-pass layout after the ECO +0.083 ns at ff, +0.133 ns at tt and +0.282 ns at ss in func, +0.040 ns at ff in shift and capture (estimates, the SRAM arcs as above) | rc-10, signoff-7 | met |
-| cycles per burst | at most 1,100 at four lanes (4,400/LANES; 760 at six, doc/architecture.rst, Cycle budget) | 1,093 | bench `test=workload` | met |
+| cycles per burst | at most 1,100 at four lanes (4,400/LANES; 760 at six, doc/architecture.rst, Cycle budget) | 1,093 on `8adaf65`; 753 at six lanes, before and after `6d8d75c`, on a copy of the RTL built by hand (runs/hub.rst) | bench `test=workload` | met |
 | lanes | 4, or 3 to 6 by area | 4: first synthesis gave 79,272 cells at LANES 4 and 99,939 at LANES 6 | synth-l4, synth-l6 | met |
 | cell count | about 37,000 | 80,327 cells (76,880 logic), 550,264 um2 synthesized, units kept as modules, only twin registers kept from merging; 696,470 um2 of cells on rc-10's final layout | rc-10, signoff-7 | met on the corrected planned size of about 80,000 cells at four lanes, which the size check admits (1.5 times 74,000) |
 | outline | about 5:1 | core 5,062.3 x 1,014.6 um, 4.99:1; die 5,073.3 x 1,025.4 um (5,202,406 um2) | signoff-7 | met |
@@ -82,10 +97,10 @@ needs a reason from a report or a failing test, named in its commit.
 | antennas | clean | 230 nets on rc-10's first pass, whose antenna passes do not run; the route stage's rounds leave none at global route (1,022, 115, 13, 1, 0) | signoff-7, rc-10 | open, pending `sic:antenna` |
 | spares | 3% of cell area, 150 um | 103 clusters, 4.47% of cell area with them; on rc-10's first-pass layout every point has all seven kinds within 150 um | check_spares in rc-10's make | met on the first pass; pending `spares` until the route is finished |
 | scan | full scan, 7 + 1 chains | 7 chains of 1,041 or 1,042 flops on `clk`, 148 on `ring_clk`, 7,439 of 7,439 flip-flops chained; the shift simulation of rc-10's final netlist passes through every chain | check_scan in rc-10's make, floorplan check | met |
-| bench, coverage, gatesim, equivalence | every run passes, 90% lines and branches | bench 15 of 15, coverage 99.25% of lines and 99.20% of branches, gatesim 22 of 22, final netlist equal to the synthesised one (6 of 6) | signoff-7 | met |
+| bench, coverage, gatesim, equivalence | every run passes, 90% lines and branches | on `8adaf65`: bench 15 of 15 (the realign run fails 14 of 902,711 checks on the RTL before `6d8d75c`), coverage 99.25% of lines and 99.20% of branches; on rc-10 (RTL before `6d8d75c`): gatesim 22 of 22, final netlist equal to the synthesised one (6 of 6) | CI, signoff-7 | bench and coverage met; gatesim and equivalence not run on the current RTL |
 | netlist against the RTL | proved | passes on rc-10's final netlist (7 of 7 items) | signoff-7 | met |
 | crossings | every crossing listed | 10 of 10 items | signoff-7 | met |
-| mutants | 26 of 30, 14 of 20 | 22 of 30 and 16 of 20 (5 others proved equivalent); no survivor changes a port under legal inputs | signoff-7 | open, pending `sic:mutants` |
+| mutants | 26 of 30, 14 of 20 | 22 of 30 and 16 of 20 (5 others proved equivalent); no survivor changes a port under legal inputs; 22 of 30 again on `8adaf65` | signoff-7, CI | open, pending `sic:mutants` |
 | clock trees | skew 5% of the period, slew 150 ps at tt | sign-off: clock slew at tt 179.6 ps on 7 of 7,439 pins; clk's port skew 0.176 ns at ss (limit 0.5) passes; the project's check: register skew 1.548 ns at ss (0.897 ns at tt) and insertion delay 5.325 ns at ss against 0.610 and 4.069 ns | signoff-7, check_clocks | missed, pending `sic:clocks`, `clock_tree` |
 | slew and capacitance | 1.5 ns, the cells' capacitance limits | 88 pins over the slew limit at ss (worst 2.447 ns at `scan_enable_646/A`), 3 at tt; 1 pin over its capacitance at ss (`place14992/X` at 454.1 fF against 353.4 fF) | signoff-7 | missed, pending `sic:electrical` |
 | IR drop, power | 2% per rail; banks 4 mW, buffer 2 mW | static IR drop 0.025% (0.456 mV) on VGND and 0.017% on VPWR; power 135.7 mW on the workload at tt (estimates: the macros' share comes from their typical view) | signoff-7 | met on rc-10's first pass |
@@ -114,6 +129,13 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 
 Every miss stands in [signoff/pending](signoff/pending), and [runs/hub.rst](runs/hub.rst) gives each run's
 diagnosis.
+
+- The mended RTL (`6d8d75c`) has no layout past the route stage. rc-11 stopped at the route stage's gate (setup
+  -11.118 ns at global-route parasitics after the repair) on nets that its global route took round through the band
+  under the banks, where the 85 um channels' tops are full; 100 um channels made global placement diverge (rc-12,
+  P12a) or stop short at setup -0.739 ns (P12b). Until a floorplan or placement change gives the channels room and
+  a converged placement, `make signoff` on a clean checkout stops at the route stage, and A0 and B1 of the current
+  RTL are not rebuilt or signed off. The rows below that name rc-10 describe the RTL before `6d8d75c`.
 
 - The route is a first pass. rc-10's detailed router ran rounds 0 and 1 (69,187 violations after round 1), so
   routing, DRC, LVS and antennas stay open on signoff-7. A full detailed route (passes of 10, 16 and 32 rounds and
@@ -186,7 +208,7 @@ diagnosis.
   argues from the RTL why no input that the specification allows reaches it.
 - In `make signoff`, the first pass's later route passes copy their input with its date, so every sub-make runs
   them again (seconds each; the stages after them are not redone).
-- CI takes half an hour or more, over its 20-minute aim (30 minutes on b6c3c30, 46 on 1d04109, 48 on 7f22de4 beside a detailed route), because global
+- CI takes half an hour or more, over its 20-minute aim (30 minutes on b6c3c30, 46 on 1d04109, 48 on 7f22de4 beside a detailed route, 55 on 8adaf65 beside a make), because global
   placement takes 1,467 s of rc-10's flow at 8 threads, and the flow now runs through scan stitching for the chain
   check. The two timing-driven passes are nearly all of global placement: without them it takes 53 s at 4 threads, but
   placed setup falls to -0.178 ns and the placement's repair adds 0.6% of area (G1); one pass keeps setup at +0.050 ns
