@@ -9,7 +9,7 @@ database.
 
 ![placed layout](runs/sic_place.png)
 
-The picture is the placed design (run `rc-10`, commit `b6c3c30`, drawn by flow/picture.py from its placement dump
+The picture is the placed design of the current RTL (run `rc-11`, commit `6d8d75c`, drawn by flow/picture.py from its placement dump
 as `make picture` does): the eight banks and the symbol buffer stand above the 20 um band at the south edge, with the
 bank port logic in the channels between them and each bank's select along the strip's foot above it. The lanes, the
 estimator and the scheduler fill the hub above the symbol buffer and the hub columns beside it, the symbol queue's
