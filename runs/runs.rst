@@ -186,6 +186,7 @@ rc-11       6d8d75c     clock tree    +0.054      0.0         +0.083            
 rc-11       6d8d75c     route (gr)    -11.118     -93.754     -0.739      0 (0)
 rc-12       63a6aa8     placement
 P12b        63a6aa8+    placement     -0.739      -12.188     +0.054                               639,852
+P12b        63a6aa8+    route (gr)    -14.414     -3,768.6                1,977
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -295,7 +296,7 @@ rc-12 is ``make signoff ROUTE_ITERATIONS=1`` on a clean checkout of 63a6aa8 (8 t
 stopped on a divergence (:doc:`hub`).
 P12a and P12b are the flow of 63a6aa8 with the placer's step bound at 1.03 and 1.02, in trial build folders (8
 threads); P12a diverged in global placement, and P12b's global placement fell back to a snapshot at an overflow of
-0.243 (:doc:`hub`).
+0.243; its route row gives the route stage's first global route before the repair, where it was stopped (:doc:`hub`).
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.

@@ -23,7 +23,8 @@ the clock trees (+0.054 ns), and stopped at the route stage's gate: at global-ro
 before the stage's repair and -11.118 ns after it, against the gate's -0.610 ns. Its global route took 205 nets
 round through the band under the banks, against 107 on rc-10, because the tops of the 85 um channels are full and
 this placement put more of bank 6's port in the channel beside bank 4. With 100 um channels (`63a6aa8`, rc-12) the
-global placement diverged, and with a smaller step it stopped short at setup -0.739 ns (trial P12b), so `c389281`
+global placement diverged, and with a smaller step it stopped short at setup -0.739 ns and the route stage's first
+global route overflowed 1,977 edges (trial P12b), so `c389281`
 returns to 85 um. So no `make signoff` has finished on the mended RTL, and B1 has not been built on it. The bench,
 coverage and CI figures below are of the current RTL (`8adaf65`). Every layout figure in the table comes from
 rc-10, the layout of the RTL before `6d8d75c`, which is no longer the design: `make signoff ROUTE_ITERATIONS=1` on a
@@ -38,8 +39,9 @@ pass, and route-9, the full route of rc-10's route-stage database, took four hou
 built on rc-10's final database in the same make (signoff-7b), and its stage, layer compare and sign-off were run
 again with the make's own commands on the same database at `745a37d`, whose B1 stage keeps A0's wires and pin vias:
 the layer compare finds all 32 layers equal, and `signoff-7c` is SIGNOFF OPEN (19 checks pass, frozen among them).
-Of the project's own checks only the clock check fails. CI (`.ci/run`) passed on `8adaf65` in a clean clone with an
-empty HOME (8 of 8, 55 minutes beside rc-11's make); on `63a6aa8` its placement step stopped on the divergence.
+Of the project's own checks only the clock check fails. CI (`.ci/run`) passed on `309f5f3` in a clean clone with an
+empty HOME (8 of 8, 41 minutes beside a trial's route stage), and on `8adaf65` (55 minutes beside rc-11's make); on
+`63a6aa8` its placement step stopped on the divergence.
 B1's ECO scripts and patch (flow/b1_eco.tcl, eco/b1.patch) are those of the make and none is left that only the
 earlier layout used; the mend touches no file that the patch changes, and only the patch's bench hunk follows the
 new bench.
@@ -208,7 +210,7 @@ diagnosis.
   argues from the RTL why no input that the specification allows reaches it.
 - In `make signoff`, the first pass's later route passes copy their input with its date, so every sub-make runs
   them again (seconds each; the stages after them are not redone).
-- CI takes half an hour or more, over its 20-minute aim (30 minutes on b6c3c30, 46 on 1d04109, 48 on 7f22de4 beside a detailed route, 55 on 8adaf65 beside a make), because global
+- CI takes half an hour or more, over its 20-minute aim (30 minutes on b6c3c30, 46 on 1d04109, 48 on 7f22de4 beside a detailed route, 55 on 8adaf65 beside a make, 41 on 309f5f3), because global
   placement takes 1,467 s of rc-10's flow at 8 threads, and the flow now runs through scan stitching for the chain
   check. The two timing-driven passes are nearly all of global placement: without them it takes 53 s at 4 threads, but
   placed setup falls to -0.178 ns and the placement's repair adds 0.6% of area (G1); one pass keeps setup at +0.050 ns
