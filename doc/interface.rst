@@ -207,23 +207,23 @@ which its response's byte 2 leaves.
 Registers
 ---------
 
-=========  =================  ======  =======  ==================================================================
-address    name               access  reset    content
-=========  =================  ======  =======  ==================================================================
-0x00       ``ID``             R       0x5C     block identifier
-0x01       ``CTRL``           R/W     0x03     bit 0 ``RUN`` (records are dequeued), bit 1 ``SUBTRACT`` (the
-                                               subtraction pass writes back), bits 7:2 read 0. ``SUBTRACT`` is
-                                               taken when a subtraction pass starts and holds for the whole pass
-0x02       ``STATUS``         R/W1C   0x20     sticky bits, below (``CORE_RESET`` is set after power-up)
-0x03       ``DROP_COUNT``     R/WC    0x00     bursts dropped by the age rule
-0x04       ``FORMAT_COUNT``   R/WC    0x00     records dropped for their type or length
-0x05       ``LOST_COUNT``     R/WC    0x00     records discarded after a core reset
-0x06       ``OVERRUN_COUNT``  R/WC    0x00     read-out beats delivered as zero
-0x07       ``EXPIRED_COUNT``  R/WC    0x00     chips not written back because they had expired
-0x08       ``QUEUE_LEVEL``    R       0x00     records in the symbol queue, 0 to 40
-0x09       ``WRITE_COUNT_LO`` R       0x00     write count, bits 7:0
-0x0A       ``WRITE_COUNT_HI`` R       0x00     write count, bits 15:8
-=========  =================  ======  =======  ==================================================================
+=========  ==================  ======  =======  ==================================================================
+address    name                access  reset    content
+=========  ==================  ======  =======  ==================================================================
+0x00       ``ID``              R       0x5C     block identifier
+0x01       ``CTRL``            R/W     0x03     bit 0 ``RUN`` (records are dequeued), bit 1 ``SUBTRACT`` (the
+                                                subtraction pass writes back), bits 7:2 read 0. ``SUBTRACT`` is
+                                                taken when a subtraction pass starts and holds for the whole pass
+0x02       ``STATUS``          R/W1C   0x20     sticky bits, below (``CORE_RESET`` is set after power-up)
+0x03       ``DROP_COUNT``      R/WC    0x00     bursts dropped by the age rule
+0x04       ``FORMAT_COUNT``    R/WC    0x00     records dropped for their type or length
+0x05       ``LOST_COUNT``      R/WC    0x00     records discarded after a core reset
+0x06       ``OVERRUN_COUNT``   R/WC    0x00     read-out beats delivered as zero
+0x07       ``EXPIRED_COUNT``   R/WC    0x00     chips not written back because they had expired
+0x08       ``QUEUE_LEVEL``     R       0x00     records in the symbol queue, 0 to 40
+0x09       ``WRITE_COUNT_LO``  R       0x00     write count, bits 7:0
+0x0A       ``WRITE_COUNT_HI``  R       0x00     write count, bits 15:8
+=========  ==================  ======  =======  ==================================================================
 
 Other addresses read as zero and ignore writes. Counters saturate at 255, and a write of any value to a counter
 clears it. ``STATUS`` bits:
