@@ -144,6 +144,8 @@ A read-out that fails still delivers its ``N`` beats, each with data zero, and e
 A chip of a dequeued burst or of a started read-out is expired once more than 4,064 chips have been written since
 it, counting every turn of the 16-bit count, or once the count has been realigned since the burst was dequeued or
 the read-out started. The count is realigned in the cycle in which the ``in_sync`` word is written into its bank.
+A burst dequeued or a read-out started in that cycle or the five after it is judged by the age rule on the count
+before the realign, and every chip of it is expired.
 The subtraction pass checks every chip when it reads it, and again for a realign until its write-back, and does not
 write back an expired chip, which counts in ``EXPIRED_COUNT`` and sets ``STATUS.EXPIRED``. A
 read-out checks both chips of every beat when it reads them. While ``CTRL.SUBTRACT`` is clear nothing is

@@ -198,5 +198,5 @@ specification:
   the expiry margin of 32 chips covers it for the expiry checks by age. A realign has no such margin, because the
   new chip 0 lands on a word whose old chip is young. The scheduler therefore sees the realign in the cycle in which
   the ``in_sync`` word is written into its bank, drops every write-back that would reach a bank after that word, and
-  treats a burst dequeued or a read-out started in the next five cycles, which still see the old count, as started
-  after the realign.
+  treats a burst dequeued or a read-out started in the next five cycles, which still see the old count, as dequeued
+  or started before it.
