@@ -370,6 +370,38 @@ proc join_fences_by_location {known} {
     }
     puts "joined $joined new cells to the fences they stand in, moved $moved to the fences they serve and lifted\
         $lifted out of channels they do not serve"
+    keep_members_inside
+}
+
+# Every fence member stands wholly inside its fence before legalization. A cell joins a fence that it stands beside
+# or straddles, and in rc-11's place stage one long-wire buffer (buf_16) stood with its west edge 0.83 um outside
+# bank6_west; the legalizer then moved about 200 of the fence's other cells from the middle of the channel, whose
+# rows they filled to a third, up to its last 85 um under the strip, and the route stage's global route sent 205 nets
+# round through the band under the banks (runs/hub.rst). With that buffer inside, the same legalization left them
+# where they stood.
+proc keep_members_inside {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set group [$inst getGroup]
+        if {$group eq "NULL" || [$inst isFixed]} continue
+        set box [$inst getBBox]
+        set best ""
+        foreach fence [[$group getRegion] getBoundaries] {
+            set x [expr {min(max([$box xMin], [$fence xMin]), [$fence xMax] - [$box getDX])}]
+            set y [expr {min(max([$box yMin], [$fence yMin]), [$fence yMax] - [$box getDY])}]
+            set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $x $y]
+            }
+        }
+        if {$best eq "" || [lindex $best 0] == 0} continue
+        lassign $best distance x y
+        lassign [$inst getLocation] location_x location_y
+        $inst setLocation [expr {$location_x + $x - [$box xMin]}] [expr {$location_y + $y - [$box yMin]}]
+        incr moved
+    }
+    puts "moved $moved fence members wholly inside their fences"
 }
 
 # the tree builder puts some buffers at the centre of their sinks, and the resizer some next to macro pins or
