@@ -187,6 +187,8 @@ rc-11       6d8d75c     route (gr)    -11.118     -93.754     -0.739      0 (0)
 rc-12       63a6aa8     placement
 P12b        63a6aa8+    placement     -0.739      -12.188     +0.054                               639,852
 P12b        63a6aa8+    route (gr)    -14.414     -3,768.6                1,977
+H17a        f78963b+    route (gr)    -11.118     -93.754     -0.739      0 (0)
+H17b        f78963b+    route (gr)    -4.511      -116.613    -0.412      0 (0)
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -297,6 +299,9 @@ stopped on a divergence (:doc:`hub`).
 P12a and P12b are the flow of 63a6aa8 with the placer's step bound at 1.03 and 1.02, in trial build folders (8
 threads); P12a diverged in global placement, and P12b's global placement fell back to a snapshot at an overflow of
 0.243; its route row gives the route stage's first global route before the repair, where it was stopped (:doc:`hub`).
+H17a and H17b are the route stage of f78963b on rc-11's shift-stage database with the global router's share of
+critical nets at 10% and 30% (8 threads, trial build folders); their rows give setup and hold after the stage's
+repair, where the gate stopped them (:doc:`hub`).
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
