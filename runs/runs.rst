@@ -189,6 +189,14 @@ P12b        63a6aa8+    placement     -0.739      -12.188     +0.054            
 P12b        63a6aa8+    route (gr)    -14.414     -3,768.6                1,977
 H17a        f78963b+    route (gr)    -11.118     -93.754     -0.739      0 (0)
 H17b        f78963b+    route (gr)    -4.511      -116.613    -0.412      0 (0)
+rc-13       2c201f6     placement     +0.089      0.0         +0.054                               648,059
+rc-13       2c201f6     clock tree    +0.055      0.0         +0.081                               723,448
+rc-13       2c201f6     route (gr)    +0.014      0.0         +0.063      0 (0)
+rc-13       2c201f6     route pass 1                                                       75,608
+rc-13       2c201f6     eco           -0.092      -0.189      +0.082                       75,523
+signoff-8   2c201f6     sign-off      -0.032      -0.032      +0.061                       14,283  701,786
+rc-13       2c201f6     B1 eco                                                             88
+signoff-8b  2c201f6     B1 sign-off   -0.033      -0.033      +0.061                       14,284  701,786
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -302,6 +310,10 @@ threads); P12a diverged in global placement, and P12b's global placement fell ba
 H17a and H17b are the route stage of f78963b on rc-11's shift-stage database with the global router's share of
 critical nets at 10% and 30% (8 threads, trial build folders); their rows give setup and hold after the stage's
 repair, where the gate stopped them (:doc:`hub`).
+rc-13 is ``make signoff ROUTE_ITERATIONS=1`` on a clean checkout of 2c201f6 (8 threads) in a build folder that held
+rc-11's synthesis, floorplan and global placement with their stamps, whose inputs 2c201f6 leaves unchanged, so the
+make began at the place stage; signoff-8 and signoff-8b are its A0 and B1 sign-offs, and its B1 eco row gives the
+scratch router's markers after its last round (:doc:`hub`).
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.
