@@ -197,6 +197,7 @@ rc-13       2c201f6     eco           -0.092      -0.189      +0.082            
 signoff-8   2c201f6     sign-off      -0.032      -0.032      +0.061                       14,283  701,786
 rc-13       2c201f6     B1 eco                                                             88
 signoff-8b  2c201f6     B1 sign-off   -0.033      -0.033      +0.061                       14,284  701,786
+FR17        2c201f6+    route pass 1                                                       1,685
 eco-2       568d177+    eco trial     -2.616      -284.4      -0.114                       2,227
 b1-2        968c84a+    B1 trial
 ==========  ==========  ============  ==========  ==========  ==========  ===============  ======  ===========
@@ -314,6 +315,8 @@ rc-13 is ``make signoff ROUTE_ITERATIONS=1`` on a clean checkout of 2c201f6 (8 t
 rc-11's synthesis, floorplan and global placement with their stamps, whose inputs 2c201f6 leaves unchanged, so the
 make began at the place stage; signoff-8 and signoff-8b are its A0 and B1 sign-offs, and its B1 eco row gives the
 scratch router's markers after its last round (:doc:`hub`).
+FR17 is the first pass of the full detailed route (``flow/droute.tcl`` with ``ROUTE_PASS=1``) on rc-13's route-stage
+database, run by hand with the thread count at 6 in a trial folder (:doc:`hub`).
 eco-2 is the ECO stage on route-6's first pass (3 threads, the router cut to three rounds): its
 figures are those of the extracted layout before repair, and the router's count after its third round. b1-1 and
 b1-2 are the B1 ECO on route-5's first pass (3 threads, two router rounds), recorded in :doc:`hub`.

@@ -136,12 +136,15 @@ diagnosis.
   moved about 200 of that fence's cells to the top of their channel (runs/hub.rst); `2c201f6` moves every fence
   member wholly inside its fence before legalization. Why the legalizer does so for one member outside was not
   traced inside the tool.
-- The route is a first pass. rc-13's detailed router ran one round (`ROUTE_ITERATIONS=1`, 75,608 violations), so
+- The route is a first pass. rc-13's detailed router ran rounds 0 and 1 (`ROUTE_ITERATIONS=1`, 75,608 violations), so
   routing, DRC, LVS and antennas stay open on signoff-8. A full detailed route (passes of 10, 16 and 32 rounds and
   the antenna passes) takes longer than the machine is held: route-8's passes took 5,031 s, 4,174 s and 6,108 s at 8
   threads and left 1,227, 321 and 9 violations, and its first antenna pass was stopped at round 12 (1,182 markers);
   rc-9's build folder was lost after its second pass (1,269 and 337). route-9, on rc-10's layout, left 2,051 and 442
   after passes of 8,351 s and 6,423 s beside other runs, and its third pass stood at 275 after round 12.
+  FR17, the first full pass on rc-13's route-stage database (6 threads, a trial folder, beside rc-13's make and
+  CI), left 1,685 after its rounds (10,713 s), 1,164 of them shorts and 1,265 on met1; 1,340 stand in the strip and hub between 1,750 and 3,750 um,
+  where the hub's columns meet the tops of the macro row.
   The router's late rounds run on few threads, because the workers over the corners where the hub's columns meet
   the macro row take longest.
 - The antenna passes after a full route converge slowly. The 301 nets over the rule after route-8's detailed route
