@@ -9,7 +9,7 @@ include flow/back.mk
 include flow/eco.mk
 include model/murphi/model.mk
 
-.PHONY: all tools bench function model-test xcheck check-route-gate early ci ci-place ci-early ci-check-floorplan ci-check-sram-derate \
+.PHONY: all tools bench function six-lanes model-test xcheck check-route-gate early ci ci-place ci-early ci-check-floorplan ci-check-sram-derate \
 	check-sram-derate signoff clean
 
 all: gds views
@@ -26,6 +26,10 @@ bench:
 function:
 	signoff run signoff/sic.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# the bench's runs on sic_top built with six lanes (tests/six_lanes/run)
+six-lanes:
+	bash tests/six_lanes/run
+
 model-test:
 	python3 -m pytest -q model/test_model.py
 
@@ -39,7 +43,7 @@ check-route-gate:
 early: place
 	signoff run signoff/sic.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/3_place.odb --out build/signoff/early
 
-ci: model-test xcheck function ci-place ci-early ci-check-floorplan ci-check-sram-derate
+ci: model-test xcheck function six-lanes ci-place ci-early ci-check-floorplan ci-check-sram-derate
 
 # the flow through scan stitching, as CI runs it
 ci-place: scan

@@ -367,9 +367,53 @@ def ordering_schedule(case, bursts, rng):
         case.record(release, model.readout_record(burst.start, model.BURST_CHIPS // 2))
 
 
+GAIN_EDGE_SPACING = model.BURST_CHIPS + 32
+
+
+def tail_energy(burst):
+    """Energy of the replica's two samples after the burst (m = 2048 and 2049), the filter tail over its last
+    chips, which the replica energy E leaves out."""
+    chips = model.chip_values(burst.code_seed, burst.symbols)
+    total = 0
+    for parity in range(2):
+        taps = model.TAPS[burst.timing_phase][parity]
+        for component in range(2):
+            value = sum(tap * chips[model.BURST_CHIPS + 3 - k][component] for k, tap in enumerate(taps)
+                        if model.BURST_CHIPS + 3 - k < model.BURST_CHIPS)
+            total += value * value
+    return total
+
+
+def gain_edge_scene(first_chip):
+    """Four bursts, one for each timing phase, whose gain quotient lies so close above an integer that an energy
+    larger by the tail after the burst lowers one component by one: I in two bursts and Q in two. The bursts are
+    drawn until they meet this, on noise that does not depend on them (their symbols are given), so each burst's
+    window is the same alone as in the scene."""
+    rng = random.Random(41)
+    chosen = []
+    for slot in range(4):
+        start = 16 + GAIN_EDGE_SPACING * slot
+        while True:
+            burst = random_burst(rng, start, 1.2 + 0.1 * slot, phase=slot)
+            burst.symbols = [rng.randrange(4) for _ in range(model.SYMBOLS)]
+            alone = model.make_scene(23, [burst], noise=1.5, chips=start + model.BURST_CHIPS)
+            samples = model.unpack_samples(alone.words[start:])
+            result = model.estimate(samples, burst.code_seed, burst.timing_phase, burst.coarse_freq, burst.symbols)
+            component = slot % 2
+            fitted = result.fit
+            lowered = model.gain_component(fitted.centre[component], fitted.sh, result.energy + tail_energy(burst))
+            if 0 < abs(fitted.gain[component]) < model.GAIN_LIMIT and lowered != fitted.gain[component]:
+                chosen.append(burst)
+                break
+    scene = model.make_scene(23, chosen, noise=1.5, chips=16 + GAIN_EDGE_SPACING * 4 + 64)
+    for burst in scene.bursts:
+        burst.start += first_chip
+    return scene
+
+
 def dsp_case(revision):
-    """Bursts across the coarse-frequency range and all four timing phases, one with SUBTRACT clear, then the
-    ordering counterexamples."""
+    """Bursts across the coarse-frequency range and all four timing phases, one with SUBTRACT clear, the ordering
+    counterexamples, and four bursts whose gain lies at the edge of its floor."""
     rng = random.Random(21)
     coarse = [-2048, -1500, -700, -100, 350, 900, 1600, 2047]
     bursts = [random_burst(rng, 200 + 256 * j + j % 2, 0.35 - 0.03 * j, coarse[j], j % 4) for j in range(8)]
@@ -380,9 +424,10 @@ def dsp_case(revision):
     quiet_windows(scene.words, rng)
     filled = iter(scene.bursts[9:])
     ordering = {name: [next(filled) for _ in group] for name, group in ordering.items()}
+    edge = gain_edge_scene(len(scene.words))
 
     # each read-out here overlaps the next burst, whose held subtraction pass leaves it the read path
-    case = Case("dsp", scene.words, 10, beat_cycles=2, revision=revision)
+    case = Case("dsp", scene.words + edge.words, 10, beat_cycles=2, revision=revision)
     for burst in scene.bursts[:8]:
         release = burst.start + model.BURST_CHIPS + 32
         case.record(release, burst.record())
@@ -398,6 +443,13 @@ def dsp_case(revision):
     last = scene.bursts[7].start + model.BURST_CHIPS
     case.record(release, model.readout_record(first, (last - first) // 2), ENTRY_POWER)
     ordering_schedule(case, ordering, rng)
+
+    # At six lanes a burst's last pass cycle carries two chips past it, whose replica samples must be zero. With the
+    # filter tail in them, E would take in its energy and each of these bursts would lose one step of gain.
+    for burst in edge.bursts:
+        release = burst.start + model.BURST_CHIPS + 32
+        case.record(release, burst.record())
+        case.record(release, model.readout_record(burst.start, model.BURST_CHIPS // 2))
     case.solve()
     return case
 
