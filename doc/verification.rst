@@ -3,9 +3,10 @@ Verification
 
 The top-level testbench (``tb/sic_tb.sv``) drives ``sic_top`` at its ports and judges every output against
 :doc:`interface`, :doc:`datapath` and :doc:`ordering`. It was written from those chapters without the RTL, and it
-neither overrides a parameter nor looks inside the design, so it runs at the default of four lanes. ``clk`` runs at
-12.207 ns and ``ring_clk`` at 50 ns, 7.3 ns out of phase. Inputs change at falling edges and outputs are sampled at
-rising edges.
+neither overrides a parameter nor looks inside the design, so the sign-off runs it at the default of four lanes.
+``tests/six_lanes/run`` runs it again on ``sic_top`` built with six lanes (Six lanes, below). ``clk`` runs at 12.207 ns
+and ``ring_clk`` at 50 ns, 7.3 ns out of phase. Inputs change at falling edges and outputs are sampled at rising
+edges.
 
 A run is chosen with ``+test=NAME`` and, for the reset run, ``+seed=N``. Every check that fails prints its core and
 ring cycle with the observed and expected values. A run ends with the number of checks made and failed and a last
@@ -68,23 +69,23 @@ when the reload after a ring reset is due must show its first beat within a furt
 Runs
 ----
 
-CPU times are the user times of one run on one core, measured one after another beside an 8-thread layout run
-(load about 3). The runs take 26 s together there.
+CPU times are the user times of one run on one core, measured one after another with the sign-off's build of the
+bench at commit ``8d1c651`` and no other run on the machine. The runs take 15 s together there.
 
 ==========================  ==========  ==========  ===============================================================
 run                         CPU (s)     checks      subject
 ==========================  ==========  ==========  ===============================================================
 ``+test=workload``          0.7         18,101      sustained workload, throughput and the power window
 ``+test=records``           0.3         11,824      record format, queue full, counters and ``STATUS``
-``+test=age``               1.1         29,981      the age rule at its edges and forty queued records
-``+test=expiry``            4.4         385,607     expiry of held passes and read-outs, ordering cases 1 and 2
-``+test=resets +seed=1``    2.3         104,172     each reset alone, together, in traffic and in test mode
-``+test=resets +seed=2``    3.9         104,070     as seed 1 with other offsets, gaps and ``res_ready`` patterns
-``+test=ring``              0.2         5,959       ring frames, registers, crossings and ``CTRL``
-``+test=dsp``               2.7         84,268      datapath against the model, ordering cases 3 to 10
-``+test=realign``           9.3         902,711     records in flight across realignments and a turn of the count
-``+test=clear_reset``       0.6         24,422      clears answered on the ring, then a ring reset
-``+test=held``              0.7         81,898      read-outs behind beats that wait at the residual port
+``+test=age``               0.8         29,981      the age rule at its edges and forty queued records
+``+test=expiry``            2.2         385,607     expiry of held passes and read-outs, ordering cases 1 and 2
+``+test=resets +seed=1``    2.0         104,172     each reset alone, together, in traffic and in test mode
+``+test=resets +seed=2``    1.9         104,070     as seed 1 with other offsets, gaps and ``res_ready`` patterns
+``+test=ring``              0.1         5,959       ring frames, registers, crossings and ``CTRL``
+``+test=dsp``               1.6         96,835      datapath against the model, ordering cases 3 to 10, gain edges
+``+test=realign``           5.0         902,711     records in flight across realignments and a turn of the count
+``+test=clear_reset``       0.5         24,422      clears answered on the ring, then a ring reset
+``+test=held``              0.4         81,898      read-outs behind beats that wait at the residual port
 ==========================  ==========  ==========  ===============================================================
 
 workload
@@ -179,7 +180,12 @@ phase, with the intake at a word every 10 cycles and each read-out overlapping t
 after cancellation and ``FIGURE residual_reduction_centibel`` over them. Then come ordering cases 3 to 10, a burst
 during which ``RUN`` is cleared and which must complete, and four fit corners: a window of zeros (no phase step and
 no shift), a sparse window of single steps, and two bursts at four times full scale whose gain saturates at 511 in
-I and in Q. Every beat is compared with the model.
+I and in Q. Last come four gain-edge bursts, one at each timing phase, at 1.2 to 1.5 times full scale. In each, the
+quotient ``|Z_s| 2^(sh + 8) / (127 E)`` of one gain component (I in two bursts, Q in the other two) lies so little
+above an integer that a replica energy ``E`` larger by the filter tail after the burst, the two samples of chip
+1,024, would lower that component by one step. The generator draws bursts until the model shows that step. At six
+lanes the last pass cycle of a burst carries chips 1,023 to 1,025, and the replica must be zero in the four lanes
+past the burst; these bursts make a tail there visible in the residual. Every beat is compared with the model.
 
 realign
 ~~~~~~~
@@ -285,13 +291,41 @@ The expiry run prints, for each instance of case 1, ``EXPIRED_COUNT`` with its b
 held read-out. The dsp run prints the power of each read-out and each hold of ``res_ready`` with its beat and
 length.
 
+Six lanes
+---------
+
+``tests/six_lanes/run`` (``make six-lanes``, a step of CI) copies the RTL into its build folder, changes only the
+default of ``LANES`` in ``sic_top`` from 4 to 6, and fails if any other line differs. It builds the bench with
+Verilator as the sign-off does, with the SRAM macros' own models and the kit cells modelled as in the core unit
+bench, and runs every run that ``design.json`` lists, four at a time, with the same vector cases. A run passes when
+it exits with status 0, prints ``BENCH PASS`` and prints no ``BENCH FAIL``. ``RTL=FOLDER`` runs it on another copy
+of the RTL.
+
+With the replica's test for a sample past the burst changed from ``<`` to ``<=`` (``sic_replica``, ``g_partial``),
+lanes 2 and 3 of each burst's last pass cycle carry the filter tail. The scheduler neither reads nor writes chips
+past the burst, so the fault reaches the ports only through the fit. ``E`` grows by the tail's energy (about 2 parts
+in 100,000), and the last segment sum takes in the tail's product with whatever those lanes' window words hold. At
+commit ``8d1c651`` all eleven runs pass at six lanes, in 45 s with the build. With the fault, the dsp run fails
+1,691 of 96,752 checks, first at the first beat of the first gain-edge burst's read-out, and the ten other runs
+pass. With the vector cases of commit ``5869d3d``, which lack the gain-edge bursts, the same fault passes all eleven
+runs.
+
+The vector cases bound each dequeue in time with four lanes' passes (the bounds above). At six lanes a pass takes 342
+cycles, so a dequeue behind a burst may come before that bound. With six lanes' bound of 684 cycles, the generator
+stops on a record of ordering case 8's chain, which then meets the age rule only part of the time, so at six lanes
+the dsp run could fail there without a fault in the design. The sweeps of the realign, expiry and held runs were
+written for four lanes' timing; at six lanes they pass, but whether they reach the cycles that they aim at was not
+checked. The sign-off's coverage and mutants run at four lanes only, so code that only six lanes builds, such as the
+replica's ``g_partial``, is neither counted nor drawn.
+
 Coverage and mutants
 --------------------
 
-The runs together reach 99.2% of the RTL's lines (1,170 of 1,179) and 99.2% of its branches (476 of 480), with no
-exclusion. The intake's second skid entry is never loaded, since a word waits at most one cycle for its bank and
-words are at least 10 cycles apart. One branch of the estimator's early lanes and the replica's zero for a missing
-sample are not reached by any run.
+The runs together reach 99.3% of the RTL's lines (1,195 of 1,204) and 99.2% of its branches (496 of 500), with no
+exclusion (``make function`` at commit ``8d1c651``). The intake's second skid entry is never loaded, since a word
+waits at most one cycle for its bank and words are at least 10 cycles apart. One branch of the estimator's early
+lanes is not reached by any run. The replica's zero for a sample past the burst is reached only at six lanes, which
+the coverage does not count.
 
 A sign-off run on this bench (``signoff run signoff/sic.toml --only lock,design,bench,coverage,mutants``) catches 22
 of 30 mutants drawn over all modules and 16 of 20 in control logic, and proves seven more equivalent, five of the
@@ -440,7 +474,8 @@ negative Q flag left out in every lane          clamp               0x00 after t
 Not tested
 ----------
 
-* Six lanes, since the bench does not override parameters.
+* Six lanes beyond the bench's runs: coverage and mutants at six lanes, the realign, expiry and held sweeps at six
+  lanes' timing, and vector cases whose timing bounds hold at six lanes (Six lanes).
 * Scan shift and capture, which are left to the scan shift simulation.
 * Revision B1 beyond its RTL: the ECO netlist, its gate-level runs and its timing.
 * The cycle of a dequeue, a bank read or a hazard release, which the ports do not show. A word's write within 8

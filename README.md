@@ -40,8 +40,12 @@ passed on `2c201f6` in a clean clone with an empty HOME (8 of 8, 36 minutes besi
 (8 of 8, 41 minutes beside FR17), and its
 placement step, from an empty build folder, gave rc-13's placement figures exactly. rc-13's `make signoff` ended
 with `failed: check_clocks`; its two sign-off runs, SIGNOFF OPEN, did not fail it. The table's
-figures come from rc-13, signoff-8 and signoff-8b at `2c201f6` unless a row names another run; the documents
-changed after that commit, and no flow, RTL or bench file.
+figures come from rc-13, signoff-8 and signoff-8b at `2c201f6` unless a row names another run. After that commit
+no flow, RTL or bench source changed. `8d1c651` added four gain-edge bursts to the bench's dsp vector case and
+`tests/six_lanes/run`, which runs every bench run on `sic_top` built with six lanes (doc/verification.rst, Six
+lanes). On `8d1c651` `make function` gives the same bench, coverage and mutant figures as signoff-8 (dsp now makes
+96,835 checks), and all eleven runs pass at six lanes, where the dsp run fails on a replica that lets the filter
+tail into the lanes past the burst.
 
 rc-13 is the first make with the route gate of the full route and the ECO (`ceb5250`), the ECO's round for the
 scan-enable trees (`b297521`) and B1's resets from the core reset tree (`7f22de4`). The gate fails on a first pass's
@@ -84,7 +88,7 @@ needs a reason from a report or a failing test, named in its commit.
 |---|---|---|---|---|
 | core clock at ss_100C_1v60, setup | 12.207 ns, 3% uncertainty, 5% OCV | +0.089 ns at placement (TNS 0), +0.055 ns after the clock trees, +0.014 ns at the route stage's global-route parasitics after its repair; -0.032 ns extracted on rc-13's first-pass layout after the ECO, in func, on one endpoint of 15,006 (`scan_in[4]` to `u_estim.product_1b[17]_reg/SCD`, a scan input timed in func), +0.839 ns at tt, +1.198 ns at ff; all estimates, since the SRAM arcs come from the typical-only view under a 10% derate | rc-13, signoff-8 | met at placement and global route; missed by one endpoint on the first pass, pending `sic:slack` |
 | hold at ff_n40C_1v95 | 50 ps uncertainty | +0.054 ns at placement, +0.081 ns after the clock trees, +0.063 ns at the route stage; on rc-13's first-pass layout after the ECO +0.061 ns at ff in func and shift (estimates, the SRAM arcs as above) | rc-13, signoff-8 | met |
-| cycles per burst | at most 1,100 at four lanes (4,400/LANES; 760 at six, doc/architecture.rst, Cycle budget) | 1,093 on `8adaf65`; 753 at six lanes, before and after `6d8d75c`, on a copy of the RTL built by hand (runs/hub.rst) | bench `test=workload` | met |
+| cycles per burst | at most 1,100 at four lanes (4,400/LANES; 760 at six, doc/architecture.rst, Cycle budget) | 1,093 on `8adaf65`; 753 at six lanes, before and after `6d8d75c`, on a copy of the RTL built by hand (runs/hub.rst), and by `make six-lanes` on `8d1c651` | bench `test=workload` | met |
 | lanes | 4, or 3 to 6 by area | 4: first synthesis gave 79,272 cells at LANES 4 and 99,939 at LANES 6 | synth-l4, synth-l6 | met |
 | cell count | about 37,000 | 80,477 cells (77,042 logic), 552,138 um2 synthesized, units kept as modules, only twin registers kept from merging; 701,786 um2 of cells on rc-13's final layout | rc-13, signoff-8 | met on the corrected planned size of about 80,000 cells at four lanes, which the size check admits (1.5 times 74,000) |
 | outline | about 5:1 | core 5,062.3 x 1,014.6 um, 4.99:1; die 5,073.3 x 1,025.4 um (5,202,406 um2) | signoff-8 | met |
@@ -96,7 +100,7 @@ needs a reason from a report or a failing test, named in its commit.
 | antennas | clean | 298 nets on rc-13's first pass, whose antenna passes do not run; the route stage's five rounds found 1,004, 132, 24, 9 and 1 and leave one net at global route | signoff-8, rc-13 | open, pending `sic:antenna` |
 | spares | 3% of cell area, 150 um | 103 clusters, 412 cells, 4.14% of the final cell area; on rc-13's first-pass layout every point has all seven kinds within 150 um | check_spares in rc-13's make | met on the first pass; pending `spares` until the route is finished |
 | scan | full scan, 7 + 1 chains | 7 chains of 1,044 or 1,045 flops on `clk`, 148 on `ring_clk`, 7,457 flip-flops with the spares' chained; the shift simulation of rc-13's final netlist passes through every chain | check_scan in rc-13's make, floorplan check | met |
-| bench, coverage, gatesim, equivalence | every run passes, 90% lines and branches | bench 15 of 15 (the realign run fails 14 of 902,711 checks on the RTL before `6d8d75c`), coverage 99.25% of lines and 99.20% of branches, gatesim 22 of 22, final netlist equal to the synthesised one (6 of 6) | signoff-8, CI | met |
+| bench, coverage, gatesim, equivalence | every run passes, 90% lines and branches | bench 15 of 15 (the realign run fails 14 of 902,711 checks on the RTL before `6d8d75c`), coverage 99.25% of lines and 99.20% of branches, gatesim 22 of 22, final netlist equal to the synthesised one (6 of 6); at six lanes the eleven bench runs pass (`make six-lanes` on `8d1c651`), with no coverage or mutants there | signoff-8, CI | met |
 | netlist against the RTL | proved | passes on rc-13's final netlist (7 of 7 items) | signoff-8 | met |
 | crossings | every crossing listed | 10 of 10 items | signoff-8 | met |
 | mutants | 26 of 30, 14 of 20 | 22 of 30 and 16 of 20 (5 others proved equivalent), the same draw and survivors as signoff-7; no survivor changes a port under legal inputs | signoff-8, CI | open, pending `sic:mutants` |
@@ -115,8 +119,9 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the B1 bench, with the flow through scan stitching running beside them, then early sign-off on the placed database and the floorplan and scan check on the stitched one (36 minutes in a clean clone of 2c201f6 with an empty HOME beside rc-13's make, 8 passed, 0 failed; its placement, from an empty build folder, gives rc-13's figures, setup +0.089 ns, TNS 0 and 648,059 um2 of cells; global placement takes most of it, over the 20-minute aim) |
+| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the bench at six lanes, the B1 bench, with the flow through scan stitching running beside them, then early sign-off on the placed database and the floorplan and scan check on the stitched one (36 minutes in a clean clone of 2c201f6 with an empty HOME beside rc-13's make, 8 passed, 0 failed; its placement, from an empty build folder, gives rc-13's figures, setup +0.089 ns, TNS 0 and 648,059 um2 of cells; global placement takes most of it, over the 20-minute aim) |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
+| `make six-lanes` | every bench run on `sic_top` built with six lanes (tests/six_lanes/run) |
 | `make model` | the Murphi models of the window access ordering |
 | `make synth floorplan gplace place groute` | the flow through global route, one stage a script, each redone when its inputs' content changes |
 | `make spares scan cts route eco finish gds views` | the later stages and the hand-off views; `cts` is followed by hold repair in the shift mode (`4_shift.odb`); `route` is the route stage's global route (`groute_back`, which stops at its gate), detailed routing in passes of their own database (`5_droute_N.odb`), the SRAMs' obstruction widths declared from the route stage on, the antenna passes (`5_droute_ant_N.odb`, the first of which also reroutes the nets of any last markers), so that a stopped run resumes from the last pass, and a last antenna check, which fails on any violation left; every stage that routes in detail is started again in a new session when the router stops on a pin without access point; `eco` repairs slew, capacitance and timing on the extracted layout as a plan made without wires, and routes only the changed nets again |
