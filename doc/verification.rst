@@ -307,8 +307,7 @@ past the burst, so the fault reaches the ports only through the fit. ``E`` grows
 in 100,000), and the last segment sum takes in the tail's product with whatever those lanes' window words hold. At
 commit ``8d1c651`` all eleven runs pass at six lanes, in 45 s with the build. With the fault, the dsp run fails
 1,691 of 96,752 checks, first at the first beat of the first gain-edge burst's read-out, and the ten other runs
-pass. With the vector cases of commit ``5869d3d``, which lack the gain-edge bursts, the same fault passes all eleven
-runs.
+pass. Without the gain-edge bursts, every run passes with the fault.
 
 The vector cases bound each dequeue in time with four lanes' passes (the bounds above). At six lanes a pass takes 342
 cycles, so a dequeue behind a burst may come before that bound. With six lanes' bound of 684 cycles, the generator

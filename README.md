@@ -37,7 +37,7 @@ the same make: its stage keeps A0's wires and pin vias and joins 70 nets, the la
 equal to A0's, and its sign-off `signoff-8b` is SIGNOFF OPEN (19 checks pass, frozen, equiv and gatesim among them; the same ten checks open as A0's). Of the project's own checks only the clock check fails
 (clk's register skew 0.864 ns and insertion delay 4.736 ns at ss, against 0.610 and 4.069 ns). CI (`.ci/run`)
 passed on `2c201f6` in a clean clone with an empty HOME (8 of 8, 36 minutes beside rc-13's make) and on `debfe12`
-(8 of 8, 41 minutes beside FR17), and its
+(8 of 8, 41 minutes beside FR17), and on `9efd595` with the six-lane step (9 of 9, 38 minutes, nothing beside it), and its
 placement step, from an empty build folder, gave rc-13's placement figures exactly. rc-13's `make signoff` ended
 with `failed: check_clocks`; its two sign-off runs, SIGNOFF OPEN, did not fail it. The table's
 figures come from rc-13, signoff-8 and signoff-8b at `2c201f6` unless a row names another run. After that commit
@@ -119,7 +119,7 @@ under `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make tools` install
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the bench at six lanes, the B1 bench, with the flow through scan stitching running beside them, then early sign-off on the placed database and the floorplan and scan check on the stitched one (36 minutes in a clean clone of 2c201f6 with an empty HOME beside rc-13's make, 8 passed, 0 failed; its placement, from an empty build folder, gives rc-13's figures, setup +0.089 ns, TNS 0 and 648,059 um2 of cells; global placement takes most of it, over the 20-minute aim) |
+| `bash .ci/run` | the test command: model tests, four-state check, `make function`, the bench at six lanes, the B1 bench, with the flow through scan stitching running beside them, then early sign-off on the placed database and the floorplan and scan check on the stitched one (38 minutes in a clean clone of 9efd595 with an empty HOME, 9 passed, 0 failed; 36 minutes on 2c201f6 beside rc-13's make; its placement, from an empty build folder, gives rc-13's figures, setup +0.089 ns, TNS 0 and 648,059 um2 of cells; global placement takes most of it, over the 20-minute aim) |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make six-lanes` | every bench run on `sic_top` built with six lanes (tests/six_lanes/run) |
 | `make model` | the Murphi models of the window access ordering |
@@ -220,7 +220,7 @@ diagnosis.
   argues from the RTL why no input that the specification allows reaches it.
 - In `make signoff`, the first pass's later route passes copy their input with its date, so every sub-make runs
   them again (seconds each; the stages after them are not redone).
-- CI takes half an hour or more, over its 20-minute aim (30 minutes on b6c3c30, 46 on 1d04109, 48 on 7f22de4 beside a detailed route, 55 on 8adaf65 beside a make, 41 on 309f5f3, 36 on 2c201f6 beside a make, 41 on debfe12 beside a detailed route), because global
+- CI takes half an hour or more, over its 20-minute aim (30 minutes on b6c3c30, 46 on 1d04109, 48 on 7f22de4 beside a detailed route, 55 on 8adaf65 beside a make, 41 on 309f5f3, 36 on 2c201f6 beside a make, 41 on debfe12 beside a detailed route, 38 on 9efd595), because global
   placement takes 1,467 s of rc-10's flow at 8 threads, and the flow now runs through scan stitching for the chain
   check. The two timing-driven passes are nearly all of global placement: without them it takes 53 s at 4 threads, but
   placed setup falls to -0.178 ns and the placement's repair adds 0.6% of area (G1); one pass keeps setup at +0.050 ns
